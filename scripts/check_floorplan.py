@@ -56,17 +56,21 @@ def read_lef(paths):
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
             kind = re.search(r"CLASS ([A-Z ]+?) ;", body)
             pins = {}
+            directions = {}
             for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
                 if re.search(r"USE (POWER|GROUND)", pin.group(2)):
                     continue
                 rects = [tuple(map(float, rect)) for rect in
                          re.findall(r"RECT ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)", pin.group(2))]
                 pins[pin.group(1)] = rects
+                direction = re.search(r"DIRECTION (\w+)", pin.group(2))
+                directions[pin.group(1)] = direction.group(1) if direction else "INOUT"
             masters[match.group(1)] = {
                 "width": float(size.group(1)),
                 "height": float(size.group(2)),
                 "class": kind.group(1) if kind else "",
                 "pins": pins,
+                "directions": directions,
             }
     return masters
 
@@ -78,7 +82,10 @@ def def_section(text, name):
 
 def read_def(path):
     with open(path) as file:
-        text = file.read()
+        return parse_def(file.read())
+
+
+def parse_def(text):
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(value) / units for value in
            re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
@@ -118,7 +125,7 @@ def read_def(path):
         if match:
             rect = [float(value) / units for value in match.groups()[2:]]
             blockages.append({"layer": match.group(2) or "PLACEMENT", "rect": rect})
-    return {"die": die, "components": components, "pins": pins, "blockages": blockages}
+    return {"units": units, "die": die, "components": components, "pins": pins, "blockages": blockages}
 
 
 # ---------------------------------------------------------------------------
