@@ -37,7 +37,55 @@ because the block restores its 8 credits and frees its miss queue on reset.
 After ``rst_core_n`` rises, ``sc_frag_ready`` stays low for the 64-cycle tag
 sweep.
 
-4 Software
+4 Scan
+======
+
+The block has nine scan chains, stitched by placement after global
+placement. Chains 0 to 7 hold the flops on ``clk_core``, spare flops
+included, and chain 8 holds the flops on ``clk_ring``. The SRAM macros and
+the flops of the two reset synchronizers, which have an asynchronous reset
+and no scan input, are not in any chain.
+
+In shift mode ``scan_en`` is 1, both clocks run at 100 MHz and both resets
+are held inactive. Every clock gate is open while ``scan_en`` is 1, so each
+chain moves one bit on every rising edge of its own clock. A bit applied at
+``scan_in`` appears at ``scan_out`` after as many rising edges as the chain
+has flops, and a full load of the longest chain takes 17.24 us.
+
+The ASAP7 scan flops have only an inverted output, and each flop takes its
+scan input from the inverted output of the flop before it, so every flop in
+a chain inverts the data once. A chain of odd length therefore returns its
+input inverted at ``scan_out``, and one of even length returns it unchanged.
+The flop at position k, counted from ``scan_in`` starting at 0, holds the
+bit applied k edges earlier, inverted when k is odd. The order of the flops
+in each chain is written by the scan stage of the flow with the placed
+database.
+
+The lengths in the table below are from run scan-01, made on the placement
+of run place-08.
+
+.. table:: Scan chains
+
+   ===== ============ ================ ================= ======= ================
+   Chain Clock        Input            Output            Flops   Output polarity
+   ===== ============ ================ ================= ======= ================
+   0     ``clk_core`` ``scan_in[0]``   ``scan_out[0]``   1,724   as applied
+   1     ``clk_core`` ``scan_in[1]``   ``scan_out[1]``   1,724   as applied
+   2     ``clk_core`` ``scan_in[2]``   ``scan_out[2]``   1,724   as applied
+   3     ``clk_core`` ``scan_in[3]``   ``scan_out[3]``   1,724   as applied
+   4     ``clk_core`` ``scan_in[4]``   ``scan_out[4]``   1,723   inverted
+   5     ``clk_core`` ``scan_in[5]``   ``scan_out[5]``   1,724   as applied
+   6     ``clk_core`` ``scan_in[6]``   ``scan_out[6]``   1,724   as applied
+   7     ``clk_core`` ``scan_in[7]``   ``scan_out[7]``   1,724   as applied
+   8     ``clk_ring`` ``scan_in[8]``   ``scan_out[8]``   148     as applied
+   ===== ============ ================ ================= ======= ================
+
+No chain ends on the first stage of a synchronizer. Each of the three
+two-flop synchronizers, one on ``clk_core`` and two on ``clk_ring``, is
+stitched with its first stage directly ahead of its second, so the first
+stage drives nothing else.
+
+5 Software
 ==========
 
 Descriptors are written over the ring after each core reset, because a core
@@ -47,7 +95,7 @@ it are in the block: software waits for ``STATUS.IDLE`` or sets
 returned with an error response stays in the cache; ``COUNT_ERRORS`` counts
 such lines.
 
-5 Physical
+6 Physical
 ==========
 
 The keep-out for the GPU's thermal sensor and process monitor is 24 x 24 um,

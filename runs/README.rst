@@ -34,10 +34,13 @@ that the stage does not give.
                       placement
    place-08  a4bf1b9  detailed       -491.3    -62.1      --     --       --    85,825 cells
                       placement
+   scan-01   cd0da59  detailed       -499.9    -66.5      --     --       --    26,267 um2, 56% of core
+                      placement
    ========= ======== ============== ========= ========== ====== ======== ===== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
 ``fceb9d5`` and ``a4bf1b9``; their record is *Runs place-02 to place-07: RTL
 rounds*. Place-07's netlist differs from ``a4bf1b9`` only by comment and
 declaration-order edits, as that record says. Place-08 is the committed
-RTL of ``a4bf1b9`` itself, synthesized and placed again.
+RTL of ``a4bf1b9`` itself, synthesized and placed again. Scan-01 stitches
+the scan chains on place-08's spare-stage database and legalizes it again.
