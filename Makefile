@@ -9,7 +9,7 @@ CONFIG  := signoff/elnath_tmu.toml
 RTL     := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: help lint cases check-cases model-test model bench function early \
-        check-floorplan check-floorplan-bad fourstate ci
+        check-floorplan check-floorplan-bad check-layout check-layout-bad scan-shift scan-shift-bad fourstate ci
 
 help:
 	@echo "targets: lint cases check-cases model-test model bench function"
@@ -66,6 +66,43 @@ check-floorplan-bad: $(PNR_DIR)/2_1_floorplan.odb
 	! $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --floorplan $(PNR_DIR)/2_1_floorplan.def --placed tests/cases/floorplan_bad/placed.def
 
+# Keep-out wiring, SLVT share and spares on the routed design, with the
+# floorplan, pin and macro checks on the same DEF
+check-layout: $(PNR_DIR)/6_final.def
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --floorplan $(PNR_DIR)/2_1_floorplan.def --placed $<; floorplan=$$?; \
+	$(PYTHON) scripts/check_layout.py --def $<; \
+	test $$floorplan -eq 0 -a $$? -eq 0
+
+# Each bad excerpt must fail its own check, and the clean one must pass
+define layout_bad
+	@mkdir -p build/layout_bad
+	$(PYTHON) scripts/check_layout.py --def tests/cases/layout/$(1).def > build/layout_bad/$(1).log; \
+	  status=$$?; cat build/layout_bad/$(1).log; \
+	  test $$status -ne 0 && grep -q '^FAIL  $(2)' build/layout_bad/$(1).log
+endef
+
+check-layout-bad:
+	rm -rf build/layout_cases
+	$(PYTHON) scripts/layout_cases.py --out build/layout_cases
+	diff -r build/layout_cases tests/cases/layout
+	$(PYTHON) scripts/check_layout.py --def tests/cases/layout/good.def
+	$(call layout_bad,keepout,keep-out wiring)
+	$(call layout_bad,slvt,slvt share)
+	$(call layout_bad,spare_share,spare share)
+	$(call layout_bad,spare_group,spare groups)
+	$(call layout_bad,spare_clock,spare groups)
+	$(call layout_bad,spare_reach,spare reach)
+	$(call layout_bad,missing,read layout)
+
+# Shift through every chain of the stitched netlist. The faults break chains
+# 3 and 6, and the bad run must fail on exactly those.
+scan-shift: $(PNR_DIR)/3_3_scan.odb $(PNR_DIR)/3_3_scan_chains.json
+	bash scripts/scan_shift.sh --out build/scan_shift $^
+
+scan-shift-bad: $(PNR_DIR)/3_3_scan.odb $(PNR_DIR)/3_3_scan_chains.json
+	bash scripts/scan_shift.sh --faults tests/cases/scan_bad/faults.txt --out build/scan_shift_bad $^
+
 # Four-state simulation of the synthesized netlist in Icarus; the bad run
 # never asserts the resets and must fail
 fourstate: $(SYNTH_RESULTS)/base/1_synth.v
@@ -76,4 +113,4 @@ fourstate: $(SYNTH_RESULTS)/base/1_synth.v
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-ci: model-test check-cases function ci-place early check-floorplan-bad fourstate
+ci: model-test check-cases function ci-place early check-floorplan-bad check-layout-bad fourstate

@@ -12,17 +12,31 @@ OPENROAD      ?= openroad -no_init -exit
 PYTHON        ?= python3
 
 PNR_SCRIPTS   := flow/scripts
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE    ?= python3
+
+# The layout's views: the cells of the three threshold voltages and the
+# SRAMs' abstracts, which have no GDS of their own
+GDS_LEFS      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(foreach macro,fakeram_256x128 fakeram7_64x28 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PNR_LOGS      := $(PNR_DIR)/logs
 PNR_SDC       := $(FUNC_SDC) constraints/elnath_tmu_common.sdc
 PNR_COMMON    := flow/settings.tcl $(PNR_SCRIPTS)/libraries.tcl
 PNR_ENV       := PNR_DIR=$(abspath $(PNR_DIR)) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
                  SDC_FILE=$(FUNC_SDC)
 
-.PHONY: floorplan pdn place ci-place pnr-force
+.PHONY: floorplan pdn place scan cts groute route final ci-place pnr-force
 
 floorplan: $(PNR_DIR)/2_1_floorplan.odb
 pdn: $(PNR_DIR)/2_2_pdn.odb
 place: $(PNR_DIR)/3_3_place_detail.odb
+scan: $(PNR_DIR)/3_3_scan.odb
+cts: $(PNR_DIR)/4_1_cts.odb
+groute: $(PNR_DIR)/5_1_grt.odb
+route: $(PNR_DIR)/5_2_route.odb
+final: $(PNR_DIR)/6_final.gds
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -50,8 +64,27 @@ $(PNR_DIR)/spares.sha256: $(PNR_DIR)/3_1_place_global.odb $(PNR_COMMON) \
                           $(PNR_SCRIPTS)/spares.tcl $(PNR_SCRIPTS)/reach.tcl pnr-force
 	$(pnr_stamp)
 
-$(PNR_DIR)/detail.sha256: $(PNR_DIR)/3_2_spares.odb $(PNR_SDC) $(PNR_COMMON) \
+$(PNR_DIR)/scan.sha256: $(PNR_DIR)/3_2_spares.odb $(PNR_COMMON) $(PNR_SCRIPTS)/scan.tcl pnr-force
+	$(pnr_stamp)
+
+$(PNR_DIR)/detail.sha256: $(PNR_DIR)/3_3_scan.odb $(PNR_SDC) $(PNR_COMMON) \
                           $(PNR_SCRIPTS)/place_detail.tcl $(PNR_SCRIPTS)/reach.tcl pnr-force
+	$(pnr_stamp)
+
+$(PNR_DIR)/cts.sha256: $(PNR_DIR)/3_3_place_detail.odb $(PNR_SDC) $(PNR_COMMON) \
+                       $(PNR_SCRIPTS)/cts.tcl pnr-force
+	$(pnr_stamp)
+
+$(PNR_DIR)/grt.sha256: $(PNR_DIR)/4_1_cts.odb $(PNR_SDC) $(PNR_COMMON) \
+                       $(PNR_SCRIPTS)/global_route.tcl pnr-force
+	$(pnr_stamp)
+
+$(PNR_DIR)/route.sha256: $(PNR_DIR)/5_1_grt.odb $(PNR_COMMON) \
+                         $(PNR_SCRIPTS)/detail_route.tcl pnr-force
+	$(pnr_stamp)
+
+$(PNR_DIR)/final.sha256: $(PNR_DIR)/5_2_route.odb $(PNR_SDC) $(PNR_COMMON) \
+                         $(PNR_SCRIPTS)/final.tcl pnr-force
 	$(pnr_stamp)
 
 # ---------------------------------------------------------------------------
@@ -61,7 +94,7 @@ $(PNR_DIR)/detail.sha256: $(PNR_DIR)/3_2_spares.odb $(PNR_SDC) $(PNR_COMMON) \
 # before it.
 define pnr_stage
 	@mkdir -p $(PNR_LOGS)
-	$(PNR_ENV) $(OPENROAD) $(PNR_SCRIPTS)/$(1).tcl > $(PNR_LOGS)/$(2).log 2>&1 \
+	$(PNR_ENV) ANALYSIS_CORNERS="$(or $(3),ss)" $(OPENROAD) $(PNR_SCRIPTS)/$(1).tcl > $(PNR_LOGS)/$(2).log 2>&1 \
 	  || { tail -20 $(PNR_LOGS)/$(2).log; exit 1; }
 endef
 
@@ -77,10 +110,39 @@ $(PNR_DIR)/3_1_place_global.odb: $(PNR_DIR)/place.sha256
 $(PNR_DIR)/3_2_spares.odb: $(PNR_DIR)/spares.sha256
 	$(call pnr_stage,spares,3_2_spares)
 
+$(PNR_DIR)/3_3_scan.odb: $(PNR_DIR)/scan.sha256
+	$(call pnr_stage,scan,3_3_scan)
+	@cat $(PNR_DIR)/reports/scan_chains.rpt
+
+$(PNR_DIR)/3_3_scan_chains.json: $(PNR_DIR)/3_3_scan.odb ;
+
 $(PNR_DIR)/3_3_place_detail.odb: $(PNR_DIR)/detail.sha256
 	$(call pnr_stage,place_detail,3_3_place_detail)
 	@cat $(PNR_DIR)/reports/3_3_spares.rpt
 	@sed -n '/^worst slack/,/^wns/p' $(PNR_DIR)/reports/3_3_place_detail.rpt
+
+$(PNR_DIR)/4_1_cts.odb: $(PNR_DIR)/cts.sha256
+	$(call pnr_stage,cts,4_1_cts,ss ff)
+	@sed -n '/^worst slack/,/^tns/p' $(PNR_DIR)/reports/4_1_cts.rpt
+
+$(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/grt.sha256
+	$(call pnr_stage,global_route,5_1_grt,ss ff)
+	@sed -n '/^worst slack/,/^tns/p' $(PNR_DIR)/reports/5_1_grt.rpt
+
+$(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/route.sha256
+	$(call pnr_stage,detail_route,5_2_route,ss)
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/final.sha256
+	$(call pnr_stage,final,6_final,ss ff)
+	@sed -n '/^worst slack/,/^tns/p' $(PNR_DIR)/reports/6_final.rpt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(PNR_DIR)/klayout.lyt \
+	  --lef-files $(GDS_LEFS) --reference-dir $(abspath $(PNR_DIR))
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=elnath_tmu \
+	  -rd in_def=$(abspath $(PNR_DIR))/6_final.def -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file="" -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(PNR_DIR))/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(PNR_LOGS)/6_gds.log 2>&1 \
+	  || { tail -20 $(PNR_LOGS)/6_gds.log; exit 1; }
 
 # ---------------------------------------------------------------------------
 # CI

@@ -39,7 +39,16 @@ set spare_reach          25.0
 set scan_tie_fanout      16
 
 # ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+set gate_max_sinks       16
+set sram_clock_skip      2
+set hold_margin          10
+
+# ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 set signal_layers        M2-M7
 set clock_layers         M4-M7
+set routing_adjustment   0.25
+set route_threads        8

@@ -1,5 +1,5 @@
 # ===========================================================================
-# libraries.tcl - SS Liberty, settings and threads for every stage
+# libraries.tcl - Liberty by corner, settings and threads
 # ===========================================================================
 
 set_thread_count 4
@@ -10,15 +10,30 @@ source $flow_dir/settings.tcl
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set macro_masters {fakeram_256x128 fakeram7_64x28 fakeregfile_128x64}
 
-# Cells at SS, every threshold voltage that synthesis may pick
-source $platform_dir/liberty_suppressions.tcl
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
-  }
+# Placement works at SS alone. From the clock tree on, hold is repaired at FF
+# too, so those stages set ANALYSIS_CORNERS to "ss ff".
+set analysis_corners ss
+if {[info exists ::env(ANALYSIS_CORNERS)]} {
+  set analysis_corners $::env(ANALYSIS_CORNERS)
+}
+if {[llength $analysis_corners] > 1} {
+  define_corners {*}$analysis_corners
 }
 
-# The SRAM views are single typical tables, so every SRAM path is an estimate
-foreach macro $macro_masters {
-  read_liberty $platform_dir/lib/NLDM/$macro.lib
+# Cells, every threshold voltage that synthesis may pick
+source $platform_dir/liberty_suppressions.tcl
+foreach corner $analysis_corners {
+  set corner_option [expr {[llength $analysis_corners] > 1 ? [list -corner $corner] : {}}]
+  set tag [string toupper $corner]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty {*}$corner_option [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] 0]
+    }
+  }
+
+  # The SRAM views are single typical tables, so every SRAM path is an
+  # estimate. The constraints give them 10% derates.
+  foreach macro $macro_masters {
+    read_liberty {*}$corner_option $platform_dir/lib/NLDM/$macro.lib
+  }
 }

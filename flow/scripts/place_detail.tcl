@@ -9,7 +9,7 @@ set pnr_dir $::env(PNR_DIR)
 set report_dir $pnr_dir/reports
 file mkdir $report_dir
 
-read_db $pnr_dir/3_2_spares.odb
+read_db $pnr_dir/3_3_scan.odb
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -24,6 +24,10 @@ set dbu [$block getDbUnitsPerMicron]
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
+
+# Setup repair on placement parasitics, every failing endpoint. Synthesis
+# leaves x1 drivers on long nets, which this resizes and buffers.
+repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
 global_connect

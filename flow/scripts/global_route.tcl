@@ -1,0 +1,56 @@
+# ===========================================================================
+# global_route.tcl - global routing and repair on its parasitics
+# ===========================================================================
+
+source [file join [file dirname [info script]] libraries.tcl]
+
+set pnr_dir $::env(PNR_DIR)
+set report_dir $pnr_dir/reports
+file mkdir $report_dir
+
+read_db $pnr_dir/4_1_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+suppress_message ODB 383
+
+# ---------------------------------------------------------------------------
+# Global routing
+# ---------------------------------------------------------------------------
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+pin_access
+global_route -congestion_iterations 100 \
+  -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+
+# ---------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ---------------------------------------------------------------------------
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+check_placement -verbose
+global_connect
+write_db $pnr_dir/5_1_grt.odb
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+estimate_parasitics -global_routing
+set report $report_dir/5_1_grt.rpt
+file delete $report
+tee -file $report -append {report_worst_slack -max -digits 1}
+tee -file $report -append {report_worst_slack -min -digits 1}
+tee -file $report -append {report_tns -digits 1}
+tee -file $report -append {report_clock_skew}
+tee -file $report -append {report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format summary}
+tee -file $report -append {report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format summary}
+tee -file $report -append {report_checks -path_delay max -fields {slew cap fanout} -digits 1}
+tee -file $report -append {report_design_area}
