@@ -40,7 +40,7 @@ check-cases:
 model-test:
 	$(PYTHON) -m pytest model -q -p no:cacheprovider
 
-# Murphi models of the miss protocol (about six minutes, outside CI)
+# Murphi models of the miss protocol (about five minutes, outside CI)
 model:
 	bash model/murphi/run.sh
 

@@ -82,4 +82,14 @@ The findings are listed in the order of the review, serious ones first.
                  there evicts its own line; the    (rule 3, section 6.4).
                  head exception then overwrites
                  data that the head still needs.
+   S2   serious  With the tag read one cycle ahead The read stage applies the tag    Pipeline model with and without
+        (spec.)  of the compare, a lookup of line  write of each of its cycles to    the read-stage merge
+                 B is read in the cycle in which   the lookup's match and valid      (``no_read_forwarding``);
+                 the compare two lookups ahead     bits, and the compare still takes ``thrash`` and ``reset_core``
+                 allocates way 0, which held B.    the previous cycle's allocation   runs, which fail on RTL without
+                 The allocation is not the         (rule 5). A lookup held in the    it.
+                 previous cycle's when B is        read stage takes every write, so
+                 compared, so B hits the stale way its tags are never read again.
+                 0 and its records read the new
+                 line's fill.
    ==== ======== ================================= ================================= ==================================

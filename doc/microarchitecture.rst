@@ -123,6 +123,79 @@ cycle.
    ``head_valid`` to ``sc_samp_valid``        8
    ========================================== ======================
 
-The budget adds up to 22, the limit itself. As built, the units take 8, 5
-and 7 cycles, and the testbench measures 20 cycles from acceptance to sample
+The budget adds up to 22, the limit itself. As built, the units take 8, 6
+and 7 cycles, and the testbench measures 21 cycles from acceptance to sample
 on a sustained hit stream (section 15 of the block specification).
+
+4 Tag stage
+===========
+
+4.1 Lookup pipeline
+-------------------
+
+Each tag bank (``tmu_tag_bank``) looks up one line a cycle in three stages.
+The tag macros are read in the pick stage, and their output is compared in
+the read stage, so that no path runs from a macro output to a compare
+decision, an allocation or a miss-queue register in one cycle. The table
+lists the registers that hold a lookup in each stage.
+
+.. table:: Lookup stages
+
+   ========= ====================================== ====================================
+   Stage     Registers                              Work
+   ========= ====================================== ====================================
+   pick      ``pick_line``, ``pick_slot``,          tag read of set ``pick_line[6:1]``
+             ``pick_onehot`` (``tmu_tag``)
+   read      ``read_line``, ``read_texels``,        27-bit compare of each way, CAM,
+             ``read_same_set``,                     entries holding a way of the set,
+             ``read_first_record``, ``read_pass``,  ways used by the pass, ``older``
+             ``read_way_hit``, ``read_way_valid``
+   compare   ``compare_*``, ``match_live``,         merge, hit or allocate, victim,
+             ``match_any``, ``alloc_block``,        claims, set update
+             ``done_block``
+   ========= ====================================== ====================================
+
+A lookup moves from pick to read when it is accepted (``accept``), and from
+read to compare when neither bank holds (``advance``). Both moves stop on
+``freeze``, so the two compare stages always hold lookups of one pass. The
+read registers load on a clock gate enabled by ``accept``.
+
+``read_way_hit`` and ``read_way_valid`` are loaded in every cycle. In the
+first cycle of a lookup in the read stage they take the compare of the macro
+output. Later they keep their value. In both cases the tag write of the
+cycle (``last_alloc``, ``write_index``, ``write_tag``, ``last_alloc_way``)
+replaces the bits of the written way when it names the lookup's set, so that
+a lookup held in the read stage needs no second tag read. The compare stage
+adds the allocation of the cycle before it (``alloc_block``,
+``forward_line_equal``), as in rule 5 of the block specification.
+
+The compare registers load on ``shift``, which is ``read_valid`` without a
+hold of the own bank, through a clock gate. A lookup shifted while the other
+bank holds leaves the compare stage empty. ``match_any`` is the OR of the
+next ``match_live``, so the merge decision and ``hold`` start from one flop.
+
+4.2 Pick registers
+------------------
+
+``pick_line`` and ``pick_slot`` load on a clock gate enabled by
+``pass_load`` or ``accept``. Their data select is ``behind == 0``, which
+comes from registers, because a pass is loaded only when no slot of the old
+pass is behind the picks, and the line of an empty pick is never used.
+``hold`` therefore reaches the pick registers only through clock-gate
+enables.
+
+4.3 Pass hand-over
+------------------
+
+A pass leaves the pass register when its last picks are accepted. Its record
+fields go to the assembly register, or to the waiting register while the
+assembly register holds the pass before it. A pass is assembled into its two
+records once none of its lookups is in a read or compare stage, and the
+waiting pass then moves up. Without the waiting register the longer lookup
+would allow only one pass in three cycles.
+
+``texel_way`` and the wait masks are kept for each of four pass numbers
+(``pass_number``, the count of loaded passes modulo 4). The assembly pass,
+the waiting pass and the pass in the pass register can all have lookups or
+unwritten records at once, and a later pass's lookups can finish while an
+earlier pass waits behind the second record of the one before it.

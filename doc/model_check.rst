@@ -51,22 +51,23 @@ state count and run time of one run on two threads.
 
 .. table:: Configurations and results
 
-   ==================== ======== ======= ====== ====================================
-   Configuration        Expected States  Time   Result
-   ==================== ======== ======= ====== ====================================
-   ``messages``         pass     6,128   1 s    no error
-   ``pipeline``         pass     205,724 37 s   no error
-   ``two_sets``         pass     448,705 100 s  no error
-   ``respin``           pass     192,273 32 s   no error
-   ``literal_older``    pass     209,594 38 s   no error
-   ``stale_fill``       fail     3,012   0 s    fill of another line written into
-                                                an entry
-   ``stale_credit``     fail     74      0 s    credit returned above the maximum
-   ``no_exclusion``     fail     38,433  4 s    bank read returns another line
-   ``no_forwarding``    fail     26,303  2 s    bank read returns another line
-   ``no_head_literal``  fail     6       0 s    pending work did not finish
-   ``no_head_two_sets`` fail     83      0 s    pending work did not finish
-   ==================== ======== ======= ====== ====================================
+   ====================== ======== ======= ====== ====================================
+   Configuration          Expected States  Time   Result
+   ====================== ======== ======= ====== ====================================
+   ``messages``           pass     6,128   1 s    no error
+   ``pipeline``           pass     293,058 37 s   no error
+   ``two_sets``           pass     565,030 94 s   no error
+   ``respin``             pass     270,907 33 s   no error
+   ``literal_older``      pass     297,957 37 s   no error
+   ``stale_fill``         fail     2,870   0 s    fill of another line written into
+                                                  an entry
+   ``stale_credit``       fail     151     0 s    credit returned above the maximum
+   ``no_exclusion``       fail     35,470  3 s    bank read returns another line
+   ``no_forwarding``      fail     4,088   0 s    one request per line in flight
+   ``no_read_forwarding`` fail     89,858  7 s    bank read returns another line
+   ``no_head_literal``    fail     6       0 s    pending work did not finish
+   ``no_head_two_sets``   fail     160     0 s    pending work did not finish
+   ====================== ======== ======= ====== ====================================
 
 The configurations differ from the model files only in the constants below.
 A failing configuration shows that the rule it drops is needed and that the
@@ -75,27 +76,28 @@ run, because two threads search in parallel.
 
 .. table:: Configuration constants
 
-   ==================== ============== ===============================================
-   Configuration        Model          Constants changed
-   ==================== ============== ===============================================
-   ``messages``         messages       none
-   ``pipeline``         pipeline       none (one set, three lines, passes of up to
-                                       two lines)
-   ``two_sets``         pipeline       ``SETS`` 2, ``TAGS`` 2, ``PASS_LINES`` 1
-   ``respin``           pipeline       ``RESPIN_THRESHOLD`` 1
-   ``literal_older``    pipeline       ``OLDER_BEFORE_PASS`` false
-   ``stale_fill``       messages       ``STALE_FILL_AFTER_SWEEP`` true
-   ``stale_credit``     messages       ``STALE_CREDIT`` true
-   ``no_exclusion``     pipeline       ``SAME_PASS_EXCLUSION`` false
-   ``no_forwarding``    pipeline       ``FORWARD_ALLOCATION`` false
-   ``no_head_literal``  pipeline       ``HEAD_EXCEPTION`` false, ``OLDER_BEFORE_PASS``
-                                       false
-   ``no_head_two_sets`` pipeline       as ``two_sets``, ``HEAD_EXCEPTION`` false
-   ==================== ============== ===============================================
+   ====================== ============== ===============================================
+   Configuration          Model          Constants changed
+   ====================== ============== ===============================================
+   ``messages``           messages       none
+   ``pipeline``           pipeline       none (one set, three lines, passes of up to
+                                         two lines)
+   ``two_sets``           pipeline       ``SETS`` 2, ``TAGS`` 2, ``PASS_LINES`` 1
+   ``respin``             pipeline       ``RESPIN_THRESHOLD`` 1
+   ``literal_older``      pipeline       ``OLDER_BEFORE_PASS`` false
+   ``stale_fill``         messages       ``STALE_FILL_AFTER_SWEEP`` true
+   ``stale_credit``       messages       ``STALE_CREDIT`` true
+   ``no_exclusion``       pipeline       ``SAME_PASS_EXCLUSION`` false
+   ``no_forwarding``      pipeline       ``FORWARD_ALLOCATION`` false
+   ``no_read_forwarding`` pipeline       ``FORWARD_READ`` false
+   ``no_head_literal``    pipeline       ``HEAD_EXCEPTION`` false, ``OLDER_BEFORE_PASS``
+                                         false
+   ``no_head_two_sets``   pipeline       as ``two_sets``, ``HEAD_EXCEPTION`` false
+   ====================== ============== ===============================================
 
-The ``no_exclusion`` and ``no_forwarding`` configurations also turn off the
-drain rule (``DRAIN_CHECK`` false), so that their counterexamples are traces
-of single cycles. The whole script took 6 minutes 8 seconds. The state
+The ``no_exclusion``, ``no_forwarding`` and ``no_read_forwarding``
+configurations also turn off the drain rule (``DRAIN_CHECK`` false), so that their counterexamples are traces
+of single cycles. The whole script took 5 minutes 8 seconds. The state
 counts of the pipeline model are after symmetry reduction over sets, tags
 and ways.
 
@@ -156,8 +158,9 @@ The message model checks the following.
 5.1 Contents
 ------------
 
-The sizes below keep two passes in the FIFO, one pass at the tag compare and
-one at the tag read, and more lines than ways in a set. The ``pipeline``
+The sizes below keep two passes in the FIFO, lookups of two passes at the
+tag read, in the read stage and at the compare, and more lines than ways in
+a set. The ``pipeline``
 configuration has one set with three lines and passes of one or two lines.
 The ``two_sets`` configuration has two sets of two lines each and passes of
 one line, so that a set can go unread while the read pointer wraps.
@@ -197,11 +200,13 @@ cycle open, the choice is listed in section 7.
    ================================ ==========================================
    Step                             Cycle
    ================================ ==========================================
-   Tag read and CAM of a lookup     t, on the state at the start of t
-   Tag compare, merge, hit or       t + 1, with the allocation of cycle t
+   Tag read of a lookup             t, on the state at the start of t
+   Read stage: CAM, tag write       t + 1, the CAM on the state at the start
+   merged into the match            of t + 1, with the tag write of t + 1
+   Compare, merge, hit or           t + 2, with the allocation of cycle t + 1
    allocate                         forwarded
-   Tag write of an allocation       t + 2, no tag read in that cycle
-   First tag read of a pass         as early as the last compare of the pass
+   Tag write of an allocation       t + 3, no tag read in that cycle
+   First tag read of a pass         cycle after the last tag read of the pass
                                     before it
    Issue select                     from the registers, with the issued flag
                                     and the credit count loaded at the end of
@@ -274,13 +279,14 @@ passes.
 6.4 Allocation forwarding
 -------------------------
 
-Without the comparison with the previous cycle's allocation, a bank read
-returns the wrong line (``no_forwarding``). A pass of line A fills way 1.
-A later pass reads B and then A. B misses and takes way 1 in the cycle in
-which A's tag is read, so A's compare sees a stale hit on way 1 and its
-records read B's fill. Other runs of the same configuration end in two
-unfilled entries for one line, when two passes in a row look up one cold
-line. With forwarding the model passes.
+Without the comparison with the previous cycle's allocation, the model
+fails (``no_forwarding``). In the run recorded here, two passes in a row
+look up one cold line. The second lookup is compared in the cycle after the
+first allocates, so both allocate and two unfilled entries hold one line.
+Other runs end in a stale hit. A pass of line A fills way 1, and a later
+pass looks up B and then A. B takes way 1, and A's compare in the next
+cycle sees A's old tag there, so A's records read B's fill. With forwarding
+the model passes.
 
 6.5 The ``older`` number of a second miss in one set
 ----------------------------------------------------
@@ -320,7 +326,7 @@ option is not modelled.
 6.7 Merge into an entry filled between CAM and compare
 ------------------------------------------------------
 
-The CAM runs in the tag-read cycle and the merge in the next cycle, so an
+The CAM runs in the read stage and the merge in the next cycle, so an
 entry can be filled in between (the ``no_exclusion`` trace contains such a
 merge). The merge still names the filled entry and updates its ``last``.
 This is safe, because an entry is freed no earlier than two cycles after its
@@ -335,22 +341,40 @@ for more than one cycle, which is why a stalled compare replays its lookup
 With the respin rule (only the head record's entry issues when few credits
 remain, here one of two), the model passes, including deadlock freedom.
 
+6.9 Tag write during the read stage
+-----------------------------------
+
+The tags of a lookup are read two cycles before its compare. An allocation
+made in the cycle of the read writes its tag in the next cycle, while the
+lookup is in its read stage, and is no longer the previous cycle's when the
+lookup is compared. Without the read stage's merge of that write, a bank
+read returns the wrong line (``no_read_forwarding``). A pass of line A
+misses and takes way 0, which holds line B, in the cycle in which the next
+pass's lookup of B is read. The read returns B's old tag, B's compare finds
+a hit on way 0, and B's records read A's fill. With the merge the model
+passes.
+
 7 Decisions taken in the models
 ===============================
 
 The block specification leaves the points below open. The models take these
 choices, and the RTL must take the same or show that its own is equivalent.
 
-* A lookup reads the tags and the CAM in one cycle and compares in the next.
+* A lookup reads the tags in one cycle, runs the CAM and merges the tag
+  write of the next cycle in its read stage, and compares in the cycle after.
   The allocation's tag write takes the port in the cycle after the compare.
 * A lookup that must wait (no allowed way or no free entry) is replayed: it
-  is read again, and the lookup read behind it is discarded and read after
-  it. A compare therefore always works on a read of the cycle before, and
-  the only forwarding needed is that of the previous cycle's allocation.
+  is read again, and the lookups behind it in the read stage and at the tag
+  read are discarded and read after it. A compare therefore always works on
+  a read of two cycles before, with the write of the cycle between merged,
+  and the only other forwarding needed is that of the previous cycle's
+  allocation. The RTL holds a waiting lookup's successor in its read stage
+  instead, and merges every tag write of its set there, which gives the
+  match bits of a new read.
 * The held-way mask and the free entry are taken from the entry registers
   in the compare cycle, so they include the previous cycle's allocation.
-* The first lookup of a pass may be read in the cycle of the last compare of
-  the pass before it, so forwarding also acts across passes.
+* The first lookup of a pass may be read in the cycle after the last tag
+  read of the pass before it, so both forwardings also act across passes.
 * ``set_last`` is updated at each lookup's compare. ``older`` follows
   section 6.5.
 * ``set_last`` resets to the read pointer minus one (8'hFF), so it reads as
@@ -457,15 +481,15 @@ and should assert this.
 1. Place tile B in the cache with one quad and wait for its samples. Then
    send quad 1 with samples 0 and 1 on B and samples 2 and 3 on cold tile
    A, followed at once by quad 2 with all samples on A. Quad 1 looks up B
-   and A in consecutive cycles, and quad 2's lookup of A is read in the
-   cycle of quad 1's compare of A. Expected: exactly one request for A, and
-   both quads' samples are correct.
+   and A in consecutive cycles, and quad 2's lookup of A is compared in the
+   cycle after quad 1's compare of A. Expected: exactly one request for A,
+   and both quads' samples are correct.
 2. After a reset, fill the set with A, B, C and E as in section 9.3, step
    1. The pseudo-LRU then points at way 0 (A). Send a quad with samples 0
    and 1 on D and samples 2 and 3 on A. D takes way 0, and the lookup of A
-   is read in the cycle of D's compare, so it sees A's old tag. Expected:
-   a request for D, then one for A (which takes way 2), and correct
-   samples.
+   is compared in the cycle after D's compare, with A's old tag in its
+   match bits. Expected: a request for D, then one for A (which takes way
+   2), and correct samples.
 
 9.5 Two misses of one pass in one set
 -------------------------------------
@@ -496,6 +520,19 @@ and should assert this.
    cycle of the second quad's CAM.
 3. Expected: one request for A in every run, and correct samples.
 
+9.8 Tag write during the read stage
+-----------------------------------
+
+1. After a reset, fill the set with A, B, C and E as in section 9.3, step
+   1, so that the pseudo-LRU points at way 0 (A).
+2. Send a quad with sample 0 on D, sample 1 on B and samples 2 and 3 on A.
+   The lookups of D, B and A are read in consecutive cycles, so A is read in
+   the cycle of D's compare, in which D takes way 0. D's tag write falls in
+   A's read stage.
+3. Expected: B hits way 1, a request for D, then one for A (which takes way
+   2), and correct samples. Without the read stage's merge, A hits way 0
+   and sample 2 and 3 return D's texels.
+
 10 What the models leave out
 ============================
 
@@ -515,3 +552,6 @@ sets and two-line passes ran past five minutes (over 1.6 million states).
 Deadlock freedom is checked for one drain from each state, with a prompt
 L2, no readout stall and one victim choice, and not as liveness over every
 input. The proposed ``set_last`` valid bit (section 6.6) is not modelled.
+The RTL's waiting register for a second pass and its four sets of pass
+results are left out, because the model writes records in the cycle after
+the last compare.

@@ -306,7 +306,11 @@ Each set keeps ``set_last``, the number of the last record that reads it.
 
 The tag stage handles one pass of a quad at a time. Its distinct lines are
 looked up one per tag bank per cycle, in increasing slot order (section
-9.2). For every lookup:
+9.2). A lookup takes three cycles in its bank. The four ways of its set are
+read in the first. In the second (the read stage) the read data is compared
+with the line, only a match bit and a valid bit per way are kept, and the
+CAM runs. The third (the compare) takes the decision below from registers.
+For every lookup:
 
 1. The line is compared with the entries in the allocated or issued state
    (the CAM). A match merges the lookup into that entry: the texels use the
@@ -314,7 +318,7 @@ looked up one per tag bank per cycle, in increasing slot order (section
    filled entry.
 2. Otherwise a valid tag match in the set is a hit.
 3. Otherwise the lookup misses and allocates a free entry and a victim way
-   in the cycle of its tag compare, and the new tag (valid) is written. The
+   in the cycle of its compare, and the new tag (valid) is written. The
    victim is chosen among the ways that are neither held by an allocated or
    issued entry of that set nor used by an earlier lookup of the same pass:
    the lowest-numbered invalid way if there is one, else the pseudo-LRU way
@@ -322,11 +326,16 @@ looked up one per tag bank per cycle, in increasing slot order (section
    allowed or no entry is free, the lookup waits: it is replayed from its
    tag read, together with every lookup of its bank behind it. At most one
    entry is allocated in each cycle in each tag bank.
-4. The tag write takes its bank's single port for one cycle, and the next
-   lookup in that bank waits for one cycle.
-5. Each lookup is compared with the allocation of the cycle before it in its
-   bank. The same line merges into that entry, and a hit on the way just
-   taken as victim is a miss.
+4. The tag write takes its bank's single port in the cycle after the
+   compare, and the next tag read in that bank waits for one cycle.
+5. Each lookup in the compare is compared with the allocation of the cycle
+   before it in its bank. The same line merges into that entry, and a hit on
+   the way just taken as victim is a miss. A tag write made while a lookup
+   is in its read stage is applied to that lookup's match and valid bits:
+   the written way becomes valid, and it matches only if the new tag is the
+   lookup's own. A lookup that stays in the read stage while a lookup ahead
+   of it waits takes every such write, which gives the bits of a new tag
+   read.
 6. At allocation the entry copies ``set_last`` into ``older``, except
    that when ``set_last`` already holds the number of the pass's own second
    record it copies the number of the record just before the pass. Then
@@ -479,15 +488,16 @@ beat was accepted.
    1, 2   FP32 to fixed point
    3, 4   derivatives, leading one, level and passes
    5, 6   level scaling, wrap, footprints, line addresses, distinct lines
-   7, 8   tag reads, one line a bank a cycle, CAM in parallel
-   8, 9   way compare, hit, merge or allocate, pseudo-LRU
-   10, 11 records of beats 1 and 2 written to the FIFO
-   12     head record and readiness
-   13     bank read
-   14     crossbar, texel slot registers
-   15-17  horizontal blend, vertical blend, round
-   18     trilinear blend or pass-through
-   19     output register, sample valid
+   7, 8   tag reads, one line a bank a cycle
+   8, 9   way match bits and CAM (read stage)
+   9, 10  hit, merge or allocate, pseudo-LRU (compare)
+   11, 12 records of beats 1 and 2 written to the FIFO
+   13     head record and readiness
+   14     bank read
+   15     crossbar, texel slot registers
+   16-18  horizontal blend, vertical blend, round
+   19     trilinear blend or pass-through
+   20     output register, sample valid
    ====== ===============================================================
 
 A pass whose distinct lines need more than two lookups in one tag bank takes
@@ -712,7 +722,7 @@ on the typical-only SRAM views and is an estimate too.
    ============================= ===================== =========================
    Hit throughput, bilinear      1,999 samples per     bench ``workload``
                                  1,000 cycles
-   Hit latency, bilinear         20 cycles             bench ``workload``
+   Hit latency, bilinear         21 cycles             bench ``workload``
    Cells, synthesized            85,825                place-08
    Setup WNS at placement, SS    -491 ps               place-08
    Setup TNS at placement, SS    -62.1 ns              place-08

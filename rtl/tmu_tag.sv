@@ -70,7 +70,7 @@ module tmu_tag
   lookup_t             pass;
   logic                pass_valid;
   logic [RECNUM_W-1:0] pass_first_record;
-  logic                pass_parity;
+  logic [1:0]          pass_number;
   logic [SLOTS-1:0]    accepted;
   logic [RECNUM_W-1:0] alloc_pointer;
 
@@ -196,12 +196,14 @@ module tmu_tag
   logic [1:0]                   take;
   logic [1:0]                   port_busy;
   logic [1:0]                   hold;
+  logic [1:0]                   read_valid;
+  logic [1:0][1:0]              read_pass;
   logic [1:0]                   compare_valid;
-  logic [1:0]                   compare_parity;
+  logic [1:0][1:0]              compare_pass;
   logic [1:0]                   bank_free_valid;
   logic [1:0][ENTRY_W-1:0]      bank_free_entry;
   logic                         freeze;
-  logic [SLOTS-1:0][1:0]        texel_way;
+  logic [3:0][SLOTS-1:0][1:0]   texel_way;
 
   assign freeze       = hold[0] || hold[1];
   assign pick_pending = (pick_onehot[0] != '0) || (pick_onehot[1] != '0);
@@ -254,16 +256,33 @@ module tmu_tag
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (pass_load) begin
-        pick_line[b] <= incoming_line[b];
-        pick_slot[b] <= incoming_slot[b];
-      end else if (accept[b]) begin
-        pick_line[b] <= behind_line[b];
-        pick_slot[b] <= behind_slot[b];
+  // A pass is loaded only when no slot is behind the picks, and the line
+  // of an empty pick is never used. The data select therefore comes from
+  // registers, and the late load and accept signals only enable the clock.
+  for (genvar b = 0; b < 2; b++) begin : g_pick
+    logic              pick_clk;
+    logic [LINE_W-1:0] line_q;
+    logic [3:0]        slot_q;
+
+    tmu_clock_gate u_pick_gate (
+      .clk       (clk),
+      .enable    (pass_load || accept[b]),
+      .scan_en   (scan_en),
+      .gated_clk (pick_clk)
+    );
+
+    always_ff @(posedge pick_clk) begin
+      if (behind[b] == '0) begin
+        line_q <= incoming_line[b];
+        slot_q <= incoming_slot[b];
+      end else begin
+        line_q <= behind_line[b];
+        slot_q <= behind_slot[b];
       end
     end
+
+    assign pick_line[b] = line_q;
+    assign pick_slot[b] = slot_q;
   end
 
   // Bank 0 takes the lowest free entry and bank 1 the highest. Bank 1 waits
@@ -294,11 +313,12 @@ module tmu_tag
       .sweep_addr        (sweep_count),
       .accept            (accept[b]),
       .take              (take[b]),
+      .freeze            (freeze),
       .pick_line         (pick_line[b]),
       .pick_texels       (pick_texels[b]),
       .pick_same_set     (pick_same_set[b]),
       .pick_first_record (pass_first_record),
-      .pick_parity       (pass_parity),
+      .pick_pass         (pass_number),
       .read_pointer      (read_pointer),
       .alloc_pointer     (alloc_pointer),
       .entry_valid       (entry_valid),
@@ -310,8 +330,10 @@ module tmu_tag
       .free_entry        (bank_free_entry[b]),
       .texel_way         (texel_way),
       .port_busy         (port_busy[b]),
+      .read_valid        (read_valid[b]),
+      .read_pass         (read_pass[b]),
       .compare_valid     (compare_valid[b]),
-      .compare_parity    (compare_parity[b]),
+      .compare_pass      (compare_pass[b]),
       .hold              (hold[b]),
       .done              (done[b]),
       .done_way          (done_way[b]),
@@ -338,11 +360,12 @@ module tmu_tag
   // Pass hand-over
   // ---------------------------------------------------------------------------
 
-  // The pass register is released once every slot has entered a compare
+  // The pass register is released once every slot has entered a read
   // stage. Its record fields wait in the assembly register until the last
-  // compare of the pass has finished.
+  // compare of the pass has finished. The next pass can leave meanwhile and
+  // waits behind it in the waiting register.
   logic                      assembly_valid;
-  logic                      assembly_parity;
+  logic [1:0]                assembly_pass;
   logic [SLOTS-1:0][2:0]     assembly_bank;
   logic [SLOTS-1:0][5:0]     assembly_addr;
   logic [3:0][3:0]           assembly_sel;
@@ -351,69 +374,132 @@ module tmu_tag
   logic [7:0]                assembly_lod_frac;
   logic [1:0]                assembly_kind;
   logic [1:0][9:0]           assembly_tag;
+  logic                      waiting_valid;
+  logic [1:0]                waiting_pass;
+  logic [SLOTS-1:0][2:0]     waiting_bank;
+  logic [SLOTS-1:0][5:0]     waiting_addr;
+  logic [3:0][3:0]           waiting_sel;
+  logic [3:0][7:0]           waiting_fx;
+  logic [3:0][7:0]           waiting_fy;
+  logic [7:0]                waiting_lod_frac;
+  logic [1:0]                waiting_kind;
+  logic [1:0][9:0]           waiting_tag;
   logic                      assembly_busy;
   logic                      assemble;
+  logic                      load_from_pass;
+  logic                      load_from_waiting;
+  logic                      assembly_load;
+  logic                      waiting_load;
+  logic                      waiting_clk;
   logic                      second_valid;
   record_t                   second;
   logic                      assembly_clk;
   logic                      second_clk;
 
-  assign assembly_busy = (compare_valid[0] && (compare_parity[0] == assembly_parity))
-                      || (compare_valid[1] && (compare_parity[1] == assembly_parity));
+  assign assembly_busy = (read_valid[0] && (read_pass[0] == assembly_pass))
+                      || (read_valid[1] && (read_pass[1] == assembly_pass))
+                      || (compare_valid[0] && (compare_pass[0] == assembly_pass))
+                      || (compare_valid[1] && (compare_pass[1] == assembly_pass));
   assign assemble      = assembly_valid && !assembly_busy && !second_valid;
 
   // The pass leaves once its last picks are accepted. Everything but the
   // freeze is known from registers, so the freeze comes last.
   assign leave         = pass_valid && last_ready[0] && last_ready[1]
-                      && (!assembly_valid || assemble) && (!freeze || !pick_pending);
+                      && (!waiting_valid || assemble) && (!freeze || !pick_pending);
+
+  // An empty waiting register implies an empty or assembling assembly
+  // register, so waiting_valid alone selects the source.
+  assign load_from_pass    = leave && (!assembly_valid || (assemble && !waiting_valid));
+  assign load_from_waiting = assemble && waiting_valid;
+  assign assembly_load     = load_from_pass || load_from_waiting;
+  assign waiting_load      = leave && !load_from_pass;
+
+  tmu_clock_gate u_waiting_gate (
+    .clk       (clk),
+    .enable    (waiting_load),
+    .scan_en   (scan_en),
+    .gated_clk (waiting_clk)
+  );
+
+  always_ff @(posedge waiting_clk) begin
+    for (int j = 0; j < SLOTS; j++) begin
+      waiting_bank[j] <= {pass.line[j][1] ^ pass.line[j][0], pass.word[j]};
+      waiting_addr[j] <= pass.line[j][6:1];
+    end
+    waiting_sel      <= pass.sel;
+    waiting_fx       <= pass.fx;
+    waiting_fy       <= pass.fy;
+    waiting_lod_frac <= pass.lod_frac;
+    waiting_kind     <= pass.kind;
+    waiting_tag      <= pass.tag;
+    waiting_pass     <= pass_number;
+  end
 
   tmu_clock_gate u_assembly_gate (
     .clk       (clk),
-    .enable    (leave),
+    .enable    (assembly_load),
     .scan_en   (scan_en),
     .gated_clk (assembly_clk)
   );
 
   always_ff @(posedge assembly_clk) begin
-    for (int j = 0; j < SLOTS; j++) begin
-      assembly_bank[j] <= {pass.line[j][1] ^ pass.line[j][0], pass.word[j]};
-      assembly_addr[j] <= pass.line[j][6:1];
+    if (waiting_valid) begin
+      assembly_bank     <= waiting_bank;
+      assembly_addr     <= waiting_addr;
+      assembly_sel      <= waiting_sel;
+      assembly_fx       <= waiting_fx;
+      assembly_fy       <= waiting_fy;
+      assembly_lod_frac <= waiting_lod_frac;
+      assembly_kind     <= waiting_kind;
+      assembly_tag      <= waiting_tag;
+      assembly_pass     <= waiting_pass;
+    end else begin
+      for (int j = 0; j < SLOTS; j++) begin
+        assembly_bank[j] <= {pass.line[j][1] ^ pass.line[j][0], pass.word[j]};
+        assembly_addr[j] <= pass.line[j][6:1];
+      end
+      assembly_sel      <= pass.sel;
+      assembly_fx       <= pass.fx;
+      assembly_fy       <= pass.fy;
+      assembly_lod_frac <= pass.lod_frac;
+      assembly_kind     <= pass.kind;
+      assembly_tag      <= pass.tag;
+      assembly_pass     <= pass_number;
     end
-    assembly_sel      <= pass.sel;
-    assembly_fx       <= pass.fx;
-    assembly_fy       <= pass.fy;
-    assembly_lod_frac <= pass.lod_frac;
-    assembly_kind     <= pass.kind;
-    assembly_tag      <= pass.tag;
-    assembly_parity   <= pass_parity;
   end
 
   // ---------------------------------------------------------------------------
   // Lookup results
   // ---------------------------------------------------------------------------
 
-  logic [1:0][ENTRIES-1:0] wait_mask;
-  logic [1:0][ENTRIES-1:0] wait_mask_next;
+  // Ways and wait masks are kept for each of four pass numbers. Up to three
+  // passes have lookups or records not yet written, and lookups of a later
+  // pass can finish while an earlier one waits to be assembled.
+  logic [3:0][1:0][ENTRIES-1:0] wait_mask;
+  logic [3:0][1:0][ENTRIES-1:0] wait_mask_next;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       if (done[b]) begin
         for (int j = 0; j < SLOTS; j++) begin
           if (done_texels[b][j]) begin
-            texel_way[j] <= done_way[b];
+            texel_way[compare_pass[b]][j] <= done_way[b];
           end
         end
       end
     end
   end
 
-  // The masks restart when the previous pass is assembled.
+  // The masks of a pass number restart when its pass is assembled.
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      wait_mask_next[k] = assemble ? '0 : wait_mask[k];
-      for (int b = 0; b < 2; b++) begin
-        if (done[b] && done_pending[b] && (done_texels[b][8*k +: 8] != '0)) begin
-          wait_mask_next[k][done_entry[b]] = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 2; k++) begin
+        wait_mask_next[p][k] = (assemble && (assembly_pass == p[1:0])) ? '0 : wait_mask[p][k];
+        for (int b = 0; b < 2; b++) begin
+          if (done[b] && done_pending[b] && (compare_pass[b] == p[1:0])
+              && (done_texels[b][8*k +: 8] != '0)) begin
+            wait_mask_next[p][k][done_entry[b]] = 1'b1;
+          end
         end
       end
     end
@@ -439,7 +525,7 @@ module tmu_tag
       built[k].kind      = assembly_kind;
       built[k].lod_frac  = assembly_lod_frac;
       built[k].tag       = assembly_tag[k];
-      built[k].wait_mask = wait_mask[k];
+      built[k].wait_mask = wait_mask[assembly_pass][k];
       for (int s = 0; s < 2; s++) begin
         built[k].sel[s] = assembly_sel[2*k + s];
         built[k].fx[s]  = assembly_fx[2*k + s];
@@ -447,7 +533,7 @@ module tmu_tag
       end
       for (int t = 0; t < 8; t++) begin
         built[k].bank[t] = assembly_bank[8*k + t];
-        built[k].addr[t] = {texel_way[8*k + t], assembly_addr[8*k + t]};
+        built[k].addr[t] = {texel_way[assembly_pass][8*k + t], assembly_addr[8*k + t]};
       end
       for (int t = 0; t < 4; t++) begin
         for (int m = 4; m < 8; m++) begin
@@ -482,25 +568,27 @@ module tmu_tag
       skid_valid        <= 1'b0;
       pass_valid        <= 1'b0;
       pass_first_record <= '0;
-      pass_parity       <= 1'b0;
+      pass_number       <= '0;
       accepted          <= '0;
       pick_onehot       <= '0;
       alloc_pointer     <= '0;
       assembly_valid    <= 1'b0;
+      waiting_valid     <= 1'b0;
       second_valid      <= 1'b0;
       lookup_ready      <= 1'b0;
       event_miss        <= '0;
     end else begin
       skid_valid     <= skid_valid ? !pass_load : skid_load;
       pass_valid     <= pass_load || (pass_valid && !leave);
-      assembly_valid <= leave || (assembly_valid && !assemble);
+      assembly_valid <= assembly_load || (assembly_valid && !assemble);
+      waiting_valid  <= waiting_load || (waiting_valid && !load_from_waiting);
       second_valid   <= assemble;
       lookup_ready   <= !(skid_valid ? !pass_load : skid_load) && !(sweep && (sweep_count != 6'd63));
       event_miss     <= 2'(claim_new[0]) + 2'(claim_new[1]);
       pick_onehot    <= pick_onehot_next;
       if (pass_load) begin
         pass_first_record <= alloc_pointer;
-        pass_parity       <= !pass_parity;
+        pass_number       <= pass_number + 1'b1;
         alloc_pointer     <= alloc_pointer + RECNUM_W'(2);
         accepted          <= '0;
       end else begin
@@ -509,8 +597,8 @@ module tmu_tag
     end
   end
 
-  assign busy = skid_valid || pass_valid || assembly_valid || second_valid
-             || compare_valid[0] || compare_valid[1];
+  assign busy = skid_valid || pass_valid || assembly_valid || waiting_valid || second_valid
+             || read_valid[0] || read_valid[1] || compare_valid[0] || compare_valid[1];
 
   // ---------------------------------------------------------------------------
   // Checks
@@ -522,6 +610,12 @@ module tmu_tag
       assert (skid_select == {4{skid_valid}});
       assert (!(claim_new[0] && claim_new[1] && (claim_entry[0] == claim_entry[1])));
       assert (!(compare_valid[0] && compare_valid[1] && (bank_last[0] != bank_last[1])));
+      assert (!(waiting_valid && !assembly_valid));
+      assert (!(pass_load && ((behind[0] != '0) || (behind[1] != '0))));
+      for (int b = 0; b < 2; b++) begin
+        assert (!(done[b] && assembly_valid && !assembly_busy && !assemble
+                  && (compare_pass[b] == assembly_pass)));
+      end
     end
   end
 

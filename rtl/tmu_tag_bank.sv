@@ -15,11 +15,12 @@ module tmu_tag_bank
   // Lookup picked in this cycle
   input  logic                               accept,
   input  logic                               take,
+  input  logic                               freeze,
   input  logic [LINE_W-1:0]                  pick_line,
   input  logic [SLOTS-1:0]                   pick_texels,
   input  logic [SLOTS-1:0]                   pick_same_set,
   input  logic [RECNUM_W-1:0]                pick_first_record,
-  input  logic                               pick_parity,
+  input  logic [1:0]                         pick_pass,
 
   // Record numbers in flight
   input  logic [RECNUM_W-1:0]                read_pointer,
@@ -34,11 +35,13 @@ module tmu_tag_bank
   input  logic                               free_valid,
   input  logic [ENTRY_W-1:0]                 free_entry,
 
-  input  logic [SLOTS-1:0][1:0]              texel_way,
+  input  logic [3:0][SLOTS-1:0][1:0]         texel_way,
 
   output logic                               port_busy,
+  output logic                               read_valid,
+  output logic [1:0]                         read_pass,
   output logic                               compare_valid,
-  output logic                               compare_parity,
+  output logic [1:0]                         compare_pass,
   output logic                               hold,
 
   // Outcome of the lookup in the compare stage
@@ -61,10 +64,44 @@ module tmu_tag_bank
 );
 
   // ---------------------------------------------------------------------------
+  // Read stage registers
+  // ---------------------------------------------------------------------------
+
+  // Lookup after its tag read
+  logic                read_clk;
+  logic                read_new;
+  logic                advance;
+  logic [LINE_W-1:0]   read_line;
+  logic [SLOTS-1:0]    read_texels;
+  logic [SLOTS-1:0]    read_same_set;
+  logic [RECNUM_W-1:0] read_first_record;
+
+  tmu_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_line         <= pick_line;
+    read_texels       <= pick_texels;
+    read_same_set     <= pick_same_set;
+    read_first_record <= pick_first_record;
+    read_pass         <= pick_pass;
+  end
+
+  assign advance = read_valid && !freeze;
+
+  // ---------------------------------------------------------------------------
   // Compare stage registers
   // ---------------------------------------------------------------------------
 
   logic                retry;
+  logic                shift;
+  logic                compare_clk;
+  logic                match_any;
+  logic [ENTRIES-1:0]  match_live_next;
   logic [LINE_W-1:0]   compare_line;
   logic [SLOTS-1:0]    compare_same_set;
   logic [RECNUM_W-1:0] compare_first_record;
@@ -90,31 +127,31 @@ module tmu_tag_bank
   logic [5:0]          write_index;
   logic [TAG_W-1:0]    write_tag;
 
-  // The CAM and the entries that hold a way of the picked set
-  logic [ENTRIES-1:0]  pick_held;
-  logic [ENTRIES-1:0]  pick_match;
+  // The CAM and the entries that hold a way of the read stage's set
+  logic [ENTRIES-1:0]  read_held;
+  logic [ENTRIES-1:0]  read_match;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      pick_held[e]  = entry_valid[e] && !entry_filled[e] && (entry_line[e][6:0] == pick_line[6:0]);
-      pick_match[e] = pick_held[e] && (entry_line[e][33:7] == pick_line[33:7]);
+      read_held[e]  = entry_valid[e] && !entry_filled[e] && (entry_line[e][6:0] == read_line[6:0]);
+      read_match[e] = read_held[e] && (entry_line[e][33:7] == read_line[33:7]);
     end
   end
 
-  // Ways of the picked set that cannot be a victim, as far as known at the
-  // pick. The compare stage adds the lookup of this cycle.
-  logic [3:0] pick_blocked;
+  // Ways of the read stage's set that cannot be a victim, as far as known
+  // there. The compare stage adds the lookup of this cycle.
+  logic [3:0] read_blocked;
 
   always_comb begin
-    pick_blocked = '0;
+    read_blocked = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (pick_held[e]) begin
-        pick_blocked[entry_way[e]] = 1'b1;
+      if (read_held[e]) begin
+        read_blocked[entry_way[e]] = 1'b1;
       end
     end
     for (int j = 0; j < SLOTS; j++) begin
-      if (pick_same_set[j]) begin
-        pick_blocked[texel_way[j]] = 1'b1;
+      if (read_same_set[j]) begin
+        read_blocked[texel_way[read_pass][j]] = 1'b1;
       end
     end
   end
@@ -147,6 +184,45 @@ module tmu_tag_bank
   end
 
   // ---------------------------------------------------------------------------
+  // Way match of the read stage
+  // ---------------------------------------------------------------------------
+
+  // The read data is compared in the cycle it arrives and only the match
+  // and valid bits are kept. The tag write of this cycle comes from the
+  // allocation of the previous cycle and is missing from the read, so it is
+  // merged here. The lookup in the compare stage then misses only the
+  // write of the next cycle.
+  logic [3:0] read_way_hit;
+  logic [3:0] read_way_valid;
+  logic [3:0] way_hit_next;
+  logic [3:0] way_valid_next;
+  logic       write_same_set;
+  logic       write_same_tag;
+
+  assign write_same_set = last_alloc && (write_index == read_line[6:1]);
+  assign write_same_tag = (write_tag == read_line[33:7]);
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      if (write_same_set && (last_alloc_way == 2'(w))) begin
+        way_hit_next[w]   = write_same_tag;
+        way_valid_next[w] = 1'b1;
+      end else if (read_new) begin
+        way_hit_next[w]   = tag_data[w][27] && (tag_data[w][26:0] == read_line[33:7]);
+        way_valid_next[w] = tag_data[w][27];
+      end else begin
+        way_hit_next[w]   = read_way_hit[w];
+        way_valid_next[w] = read_way_valid[w];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_way_hit   <= way_hit_next;
+    read_way_valid <= way_valid_next;
+  end
+
+  // ---------------------------------------------------------------------------
   // Replacement state and last readers per set
   // ---------------------------------------------------------------------------
 
@@ -167,7 +243,7 @@ module tmu_tag_bank
 
   assign set_index    = compare_line[6:1];
   assign plru_now     = (update_valid && (update_set == set_index)) ? update_plru : plru[set_index];
-  assign set_last_now = (update_valid && (update_set == pick_line[6:1])) ? update_last : set_last[pick_line[6:1]];
+  assign set_last_now = (update_valid && (update_set == read_line[6:1])) ? update_last : set_last[read_line[6:1]];
 
   function automatic logic [1:0] lowest_way(input logic [3:0] ways);
     lowest_way = ways[0] ? 2'd0 : (ways[1] ? 2'd1 : (ways[2] ? 2'd2 : 2'd3));
@@ -210,7 +286,8 @@ module tmu_tag_bank
   logic [ENTRIES-1:0]  merge_vector;
   logic                merge;
   logic [ENTRY_W-1:0]  merge_entry;
-  logic [3:0]          hit_raw;
+  logic [3:0]          compare_way_hit;
+  logic [3:0]          compare_way_valid;
   logic [3:0]          hit_vector;
   logic                hit;
   logic [1:0]          hit_way;
@@ -227,16 +304,16 @@ module tmu_tag_bank
 
   assign first_try = compare_valid && !retry;
 
-  // The CAM ran a cycle ago, so its matches are masked by the entries filled
-  // since, one cycle ahead in match_live, and the entry allocated in the
-  // previous cycle is found by the line compare. A matching entry is
+  // The CAM ran in the read stage, so its matches are masked by the entries
+  // filled since, one cycle ahead in match_live, and the entry allocated in
+  // the previous cycle is found by the line compare. A matching entry is
   // unfilled, so it cannot be freed while it stays in match_live.
   logic               merge_forward;
   logic [ENTRY_W-1:0] match_entry;
 
   assign merge_vector  = match_live;
   assign merge_forward = last_alloc && forward_line_equal;
-  assign merge         = first_try && ((merge_vector != '0) || merge_forward);
+  assign merge         = first_try && (match_any || merge_forward);
 
   always_comb begin
     match_entry = '0;
@@ -249,14 +326,9 @@ module tmu_tag_bank
 
   assign merge_entry = merge_forward ? last_alloc_entry : match_entry;
 
-  // A hit on the way taken by the previous allocation in this set reads the
-  // tag before that write, so it counts as a miss.
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      hit_raw[w]    = tag_data[w][27] && (tag_data[w][26:0] == compare_line[33:7]);
-      hit_vector[w] = hit_raw[w] && !alloc_block[w];
-    end
-  end
+  // A hit on the way taken by the previous allocation in this set comes
+  // from a tag before that write, so it counts as a miss.
+  assign hit_vector = compare_way_hit & ~alloc_block;
 
   assign hit     = first_try && !merge && (hit_vector != '0);
   assign hit_way = {hit_vector[3] || hit_vector[2], hit_vector[3] || hit_vector[1]};
@@ -282,7 +354,7 @@ module tmu_tag_bank
     held = held | alloc_block;
     for (int j = 0; j < SLOTS; j++) begin
       if (compare_same_set[j]) begin
-        used[texel_way[j]] = 1'b1;
+        used[texel_way[compare_pass][j]] = 1'b1;
       end
     end
   end
@@ -296,13 +368,13 @@ module tmu_tag_bank
     blocked = compare_blocked | alloc_block | done_block;
   end
 
-  // A retried lookup has lost its tag read, but no tag of its set has been
-  // written since the first try, so the saved valid bits still hold. The way
-  // written in the previous cycle is valid although the read missed it.
+  // No tag of the set of a retried lookup has been written since its first
+  // try, so the saved valid bits still hold. The way written in the
+  // previous cycle is valid although the read stage missed it.
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       way_valid[w] = retry ? saved_valid[w]
-                   : tag_data[w][27] || alloc_block[w];
+                   : compare_way_valid[w] || alloc_block[w];
     end
   end
 
@@ -317,19 +389,19 @@ module tmu_tag_bank
 
   assign second_record = compare_first_record + 1'b1;
 
-  // The older reader of the picked set is found at the pick. The lookup in
+  // The older reader of the set is found in the read stage. The lookup in
   // the compare stage writes set_last at the end of this cycle, so its
   // number is forwarded when it reads the same set.
-  logic [RECNUM_W-1:0] pick_set_last;
-  logic [RECNUM_W-1:0] pick_older;
+  logic [RECNUM_W-1:0] read_set_last;
+  logic [RECNUM_W-1:0] read_older;
 
-  assign pick_set_last = (compare_valid && (pick_line[6:0] == compare_line[6:0])) ? second_record
+  assign read_set_last = (compare_valid && (read_line[6:0] == compare_line[6:0])) ? second_record
                        : set_last_now;
 
   // A set last read by this same pass has lost its older reader, so the
   // record just before the pass stands in for it.
-  assign pick_older = (pick_set_last == pick_first_record + 1'b1) ? pick_first_record - 1'b1
-                    : pick_set_last;
+  assign read_older = (read_set_last == read_first_record + 1'b1) ? read_first_record - 1'b1
+                    : read_set_last;
 
   assign done_way     = merge ? entry_way[merge_entry] : (hit ? hit_way : victim);
   assign done_pending = merge || allocate;
@@ -354,26 +426,43 @@ module tmu_tag_bank
   // Registers
   // ---------------------------------------------------------------------------
 
-  // Only a lookup accepted in this cycle is in the compare stage next, so
-  // the blocks of every other cycle are cleared.
-  assign next_same_set  = accept && (pick_line[6:0] == compare_line[6:0]);
-  assign next_same_pass = accept && compare_valid && (pick_parity == compare_parity);
+  // Only a lookup that advances in this cycle is in the compare stage next,
+  // so the blocks of every other cycle are cleared.
+  assign next_same_set  = advance && (read_line[6:0] == compare_line[6:0]);
+  assign next_same_pass = advance && compare_valid && (read_pass == compare_pass);
 
-  // The compare registers and the tag read follow take, which ignores a
-  // hold of the other bank. A lookup taken but not accepted leaves the
-  // compare stage empty, so its fields are never used, and take drives far
-  // fewer loads than accept.
+  // The compare registers follow shift, which ignores a hold of the other
+  // bank, so that freeze stays off their enables. A lookup shifted but not
+  // advanced leaves the compare stage empty, so its fields are never used.
+  assign shift = read_valid && !hold;
+
+  tmu_clock_gate u_compare_gate (
+    .clk       (clk),
+    .enable    (shift),
+    .scan_en   (scan_en),
+    .gated_clk (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    compare_line         <= read_line;
+    done_texels          <= read_texels;
+    compare_same_set     <= read_same_set;
+    compare_first_record <= read_first_record;
+    compare_pass         <= read_pass;
+    compare_older        <= read_older;
+    compare_way_hit      <= way_hit_next;
+    compare_way_valid    <= way_valid_next;
+    forward_line_equal   <= (read_line == compare_line);
+  end
+
+  // Merge takes the OR of the live matches from a register, which keeps the
+  // 16-input OR off the hold path.
+  assign match_live_next = (shift ? read_match : match_live) & ~entry_filled_next;
+
   always_ff @(posedge clk) begin
-    if (take) begin
-      compare_line         <= pick_line;
-      done_texels          <= pick_texels;
-      compare_same_set     <= pick_same_set;
-      compare_first_record <= pick_first_record;
-      compare_parity       <= pick_parity;
-      compare_held         <= pick_held;
-      compare_blocked      <= pick_blocked;
-      compare_older        <= pick_older;
-      forward_line_equal   <= (pick_line == compare_line);
+    if (shift) begin
+      compare_held    <= read_held;
+      compare_blocked <= read_blocked;
     end
     // Read only in the cycle after an allocation, so loaded in every cycle
     last_alloc_way   <= victim;
@@ -383,8 +472,9 @@ module tmu_tag_bank
     if (first_try) begin
       saved_valid <= way_valid;
     end
-    match_live <= (take ? pick_match : match_live) & ~entry_filled_next;
-    if (!take) begin
+    match_live <= match_live_next;
+    match_any  <= (match_live_next != '0);
+    if (!shift) begin
       compare_held    <= (compare_held & ~entry_filled) | forward_held;
       compare_blocked <= held | used;
     end
@@ -392,13 +482,17 @@ module tmu_tag_bank
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_valid    <= 1'b0;
+      read_new      <= 1'b0;
       compare_valid <= 1'b0;
       retry         <= 1'b0;
       last_alloc    <= 1'b0;
       alloc_block   <= '0;
       done_block    <= '0;
     end else begin
-      compare_valid <= accept || (hold && miss);
+      read_valid    <= accept || (read_valid && freeze);
+      read_new      <= accept;
+      compare_valid <= advance || (hold && miss);
       retry         <= hold && miss;
       last_alloc    <= allocate;
       for (int w = 0; w < 4; w++) begin
@@ -472,6 +566,7 @@ module tmu_tag_bank
     if (rst_n) begin
       assert (!(take && (last_alloc || sweep_write)));
       assert ((match_live & ~(entry_valid & ~entry_filled)) == '0);
+      assert (match_any == (match_live != '0));
       assert (!accept || take);
       for (int e = 0; e < ENTRIES; e++) begin
         assert (!(allocate && entry_valid[e] && !entry_filled[e]
@@ -480,7 +575,7 @@ module tmu_tag_bank
       assert (!(allocate && used[victim]));
       assert (!compare_valid || ((held | used) & ~blocked) == 4'd0);
       assert (!(allocate && first_try && (hit_vector != '0)));
-      if (first_try) begin
+      if (read_valid && read_new) begin
         for (int a = 0; a < 4; a++) begin
           for (int b = a + 1; b < 4; b++) begin
             assert (!(tag_data[a][27] && tag_data[b][27] && (tag_data[a][26:0] == tag_data[b][26:0])));

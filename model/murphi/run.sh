@@ -82,6 +82,8 @@ expect_failure "bank read returns another line" \
   no_exclusion tmu_pipeline SAME_PASS_EXCLUSION=false DRAIN_CHECK=false
 expect_failure "one request per line in flight|bank read returns another line" \
   no_forwarding tmu_pipeline FORWARD_ALLOCATION=false DRAIN_CHECK=false
+expect_failure "bank read returns another line" \
+  no_read_forwarding tmu_pipeline FORWARD_READ=false DRAIN_CHECK=false
 expect_failure "pending work did not finish" \
   no_head_literal tmu_pipeline HEAD_EXCEPTION=false OLDER_BEFORE_PASS=false
 expect_failure "pending work did not finish" \

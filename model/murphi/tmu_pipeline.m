@@ -17,6 +17,7 @@ const
   -- Rules under test
   SAME_PASS_EXCLUSION : true;
   FORWARD_ALLOCATION  : true;
+  FORWARD_READ        : true;
   HEAD_EXCEPTION      : true;
   OLDER_BEFORE_PASS   : true;
   RESPIN_THRESHOLD    : 0;
@@ -68,7 +69,7 @@ type
     mask      : array [entry_id] of boolean;
   end;
 
-  -- Lookup between tag read and tag compare
+  -- Lookup in the read stage or the compare stage
   compare_t : record
     valid   : boolean;
     context : context_id;
@@ -110,6 +111,7 @@ var
   -- Tag pipeline
   pass         : array [context_id] of pass_t;
   oldest       : context_id;
+  match        : compare_t;
   compare      : compare_t;
   last_alloc   : allocation_t;
   write_number : record_num;
@@ -284,7 +286,7 @@ end;
 -- The pass whose next lookup is read in this cycle
 function read_context() : 0 .. 2;
 begin
-  if tag_busy | compare_stall() then
+  if tag_busy | (compare.valid & compare_stall()) then
     return 2;
   end;
   for k : 0 .. 1 do
@@ -331,7 +333,7 @@ end;
 
 function quiescent() : boolean;
 begin
-  return !pass[0].valid & !pass[1].valid & !compare.valid
+  return !pass[0].valid & !pass[1].valid & !match.valid & !compare.valid
        & read_number = write_number
        & credits = CREDITS_MAX
        & !request.valid & !beat0.valid & !fill_write.valid
@@ -363,6 +365,12 @@ begin
   compare.valid := false;
 end;
 
+procedure clear_match();
+begin
+  undefine match;
+  match.valid := false;
+end;
+
 procedure clear_transfer(var f : transfer_t);
 begin
   undefine f;
@@ -384,6 +392,7 @@ startstate "reset"
     clear_pass(c);
   end;
   oldest := 0;
+  clear_match();
   clear_compare();
   undefine last_alloc;
   last_alloc.valid := false;
@@ -435,6 +444,8 @@ var c          : context_id;
 var line       : line_id;
 var n          : record_num;
 var read       : compare_t;
+var shifted    : compare_t;
+var match_line : line_id;
 var finished   : boolean;
 var alloc      : boolean;
 begin
@@ -476,7 +487,7 @@ begin
     end;
   end;
 
-  -- Tag read and CAM of the next lookup, on the state before this cycle
+  -- Tag read of the next lookup, on the state before this cycle
   reading := read_context();
   undefine read;
   read.valid := false;
@@ -493,10 +504,26 @@ begin
         read.hit_way := w;
       end;
     end;
+  end;
+
+  -- Read stage: the tag write of this cycle, which the read missed, is
+  -- merged into the match, and the CAM runs on the state before this cycle
+  shifted := match;
+  if match.valid then
+    match_line := pass[match.context].line[match.slot];
+    if FORWARD_READ & last_alloc.valid & last_alloc.line.set = match_line.set then
+      if last_alloc.line.tag = match_line.tag then
+        shifted.hit := true;
+        shifted.hit_way := last_alloc.way;
+      elsif match.hit & match.hit_way = last_alloc.way then
+        shifted.hit := false;
+        undefine shifted.hit_way;
+      end;
+    end;
     for e : entry_id do
-      if unfilled(e) & entry[e].line = read_line then
-        read.cam := true;
-        read.entry := e;
+      if unfilled(e) & entry[e].line = match_line then
+        shifted.cam := true;
+        shifted.entry := e;
       end;
     end;
   end;
@@ -600,8 +627,13 @@ begin
     set_last[line.set] := n;
     finished := pass[c].done = pass[c].count;
   end;
+  -- A waiting lookup is replayed from its tag read, and so is the lookup
+  -- in the read stage behind it.
   if do_stall then
     pass[compare.context].next_read := compare.slot;
+    if match.valid & match.context != compare.context then
+      pass[match.context].next_read := match.slot;
+    end;
   end;
   tag_busy := alloc;
   undefine last_alloc;
@@ -633,11 +665,17 @@ begin
     oldest := (c + 1) % 2;
   end;
 
-  -- Compare stage register
-  if read.valid then
-    pass[read.context].next_read := pass[read.context].next_read + 1;
+  -- Read and compare stage registers
+  if do_stall then
+    clear_match();
+    clear_compare();
+  else
+    if read.valid then
+      pass[read.context].next_read := pass[read.context].next_read + 1;
+    end;
+    compare := shifted;
+    match := read;
   end;
-  compare := read;
 end;
 
 -- A new pass of one line (a = b) or two lines, loaded with the registers
