@@ -34,6 +34,8 @@ that the stage does not give.
                       placement
    place-08  a4bf1b9  detailed       -491.3    -62.1      --     --       --    85,825 cells
                       placement
+   synth-02  da00f5f  synthesis      --        --         --     --       --    89,337 cells, 24,452 um2
+                                                                                with macros
    ========= ======== ============== ========= ========== ====== ======== ===== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits

@@ -20,7 +20,7 @@ in `runs/`.
 | Core clock at SS, 0.63 V, 100 C | 0.9375 ns | placed WNS -491 ps, TNS -62.1 ns (not met) | place-08, `a4bf1b9` |
 | Placement gate (5% of the period) | WNS >= -47 ps | -491 ps (not met); -366 ps in place-07 | place-08, `a4bf1b9` |
 | Hit throughput, bilinear | >= 1,900 samples / 1,000 cycles | 1,999 | bench `workload`, `a4bf1b9` |
-| Hit latency, bilinear | <= 22 cycles | 20 | bench `workload`, `a4bf1b9` |
+| Hit latency, bilinear | <= 22 cycles | 21 | bench `workload`, `da00f5f` |
 | Cells including spares | about 52,000 | 85,825 synthesized, 2,248 spare cells | place-08, `a4bf1b9` |
 | `LANES` | 1 or 2 | 2 (the sizing rule gives 1; see synth-01) | synth-01, `fceb9d5` |
 | SLVT share | <= 35% of cells | 13.4% synthesized | synth-01, `fceb9d5` |
