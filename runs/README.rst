@@ -36,6 +36,8 @@ that the stage does not give.
                       placement
    scan-01   cd0da59  detailed       -499.9    -66.5      --     --       --    26,267 um2, 56% of core
                       placement
+   synth-02  da00f5f  synthesis      --        --         --     --       --    89,337 cells, 24,452 um2
+                                                                                with macros
    ========= ======== ============== ========= ========== ====== ======== ===== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
