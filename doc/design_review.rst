@@ -82,4 +82,19 @@ The findings are listed in the order of the review, serious ones first.
                  there evicts its own line; the    (rule 3, section 6.4).
                  head exception then overwrites
                  data that the head still needs.
+   S2   serious  ``rst_ring_n`` falls near the     Both pins are sampled as data by  ``check-resets`` on the synthesized
+                 ``clk_ring`` edge that launches a their two-flop synchronizers, so  netlist: no asynchronous set or
+                 register write. The request flop  assertion reaches every register  reset pin in use, and each reset
+                 captures 1 while some address or  as a timed one-cycle path; the    pin reaches only its synchronizer.
+                 data flops take their reset       reset takes effect at the third   Seen to fail on the netlist of the
+                 value, and the core writes a      edge (specification 2.2).         earlier synchronizer and on a
+                 wrong value or register. The                                        small bad case.
+                 asynchronous assertion was not
+                 simulated or timed.
+   S3   serious  A draw loads line L, software     ``CONTROL.INVALIDATE`` stops the  RTL assertions: the sweep starts
+                 writes new texels to L's memory,  input at a quad boundary, drains  only with the tag stage empty, and
+                 and the next draw hits the old    the block, and runs the 64-cycle  no lookup meets a sweep write. No
+                 texels. An error line keeps       tag sweep with the descriptors    bench test of the invalidation yet.
+                 hitting. Only a core reset        kept; ``STATUS.INVALIDATING``
+                 cleared the tags.                 reports it (specification 6.5).
    ==== ======== ================================= ================================= ==================================

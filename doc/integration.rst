@@ -29,13 +29,19 @@ insertion delay reported in the hand-off timing views.
 3 Resets
 ========
 
-``rst_core_n`` and ``rst_ring_n`` are asserted asynchronously and released
-synchronously inside the block. Each must be held low for at least four
-cycles of both clocks. The L2 port of this core must be reset together with
-``rst_core_n`` and must discard this core's requests and fills in flight,
-because the block restores its 8 credits and frees its miss queue on reset.
-After ``rst_core_n`` rises, ``sc_frag_ready`` stays low for the 64-cycle tag
-sweep.
+``rst_core_n`` and ``rst_ring_n`` may be driven asynchronously. Inside the
+block each passes through a two-flop synchronizer, for assertion as well as
+release, so a reset takes effect at the third rising edge of its clock after
+the pin falls. The clock must therefore run while the pin is low. Each pin
+must be held low for at least four cycles of both clocks. The shader core
+and the L2 must ignore the block's outputs at power-up until the first reset
+has taken effect.
+
+The L2 port of this core must be reset together with ``rst_core_n`` and must
+discard this core's requests and fills in flight, including a request sent in
+the three cycles before the reset takes effect, because the block restores
+its 8 credits and frees its miss queue on reset. After ``rst_core_n`` rises,
+``sc_frag_ready`` stays low for the 64-cycle tag sweep.
 
 4 Software
 ==========
@@ -43,9 +49,16 @@ sweep.
 Descriptors are written over the ring after each core reset, because a core
 reset clears them. A descriptor must not be changed while fragments that use
 it are in the block: software waits for ``STATUS.IDLE`` or sets
-``CONTROL.HALT`` and then waits for ``STATUS.IDLE``. A line that the L2
-returned with an error response stays in the cache; ``COUNT_ERRORS`` counts
-such lines.
+``CONTROL.HALT`` and then waits for ``STATUS.IDLE``.
+
+The cache is not coherent with memory. When software has written new texels
+to memory that a draw has already read, it writes 1 to
+``CONTROL.INVALIDATE`` and waits until ``STATUS.INVALIDATING`` reads 0
+before the next draw starts. The ring write is performed in the core domain
+some cycles after its frame, and the read of ``STATUS`` makes sure that the
+draw's fragments cannot overtake it. A line that the L2 returned with an error response stays
+in the cache until such an invalidation or a core reset; ``COUNT_ERRORS``
+counts such lines.
 
 5 Physical
 ==========

@@ -10,10 +10,12 @@ Elnath-TMU interface
 =======
 
 Ports are grouped by edge and each group has its own prefix. Every port is
-synchronous to ``clk_core`` except the ring and ``rst_ring_n`` (``clk_ring``)
-and the two reset pins (asynchronous assertion). Every output is driven from
-a register, and every input goes to registers before any logic that loops
-back to an output.
+synchronous to ``clk_core`` except the ring (``clk_ring``) and the two reset
+pins. A reset pin may change at any time. It is sampled by a two-flop
+synchronizer in its own domain, and takes effect at the third rising edge of
+that domain's clock after it falls (block specification, section 2.2). Every
+output is driven from a register, and every input goes to registers before
+any logic that loops back to an output.
 
 .. table:: Ports
 
@@ -82,7 +84,9 @@ no beat of such a request after the 64-cycle tag sweep that follows it.
 ===========
 
 The register map is in the block specification, section 10.4. Registers are
-reached over the ring (section 10.1 of the block specification).
+reached over the ring (section 10.1 of the block specification). A write of
+1 to ``CONTROL.INVALIDATE`` invalidates the cache, and ``STATUS.INVALIDATING``
+reads 1 until it is done (section 6.5 of the block specification).
 
 3 Requests that meet
 ====================
@@ -121,7 +125,8 @@ address or resource.
    not issued
    A fill with an error response    Data written as returned; the tag stays valid;
                                     ``COUNT_ERRORS`` is incremented. Later hits
-                                    return the data with no further report.
+                                    return the data with no further report, until
+                                    an invalidation or a core reset.
    A ring write and a ring read of  Served in frame order. The read returns the
    one register                     written value.
    A ring write and a core update   ``COUNT_*`` and ``STATUS.DROPPED``: the write
@@ -137,8 +142,34 @@ address or resource.
    Ring reset during a handshake    The core side finishes it; a write that
                                     reached the core domain is performed; the
                                     frame is dropped.
+   A transfer at edges 1 to 3 after Completed at the port as usual. The work it
+   a reset pin falls                starts is lost with the rest of the work in
+                                    flight; a request must be discarded by the
+                                    L2 port.
+   ``CONTROL.INVALIDATE`` and       Beats accepted before ``sc_frag_ready`` falls
+   fragment beats                   are served from the old cache contents.
+                                    Beats offered later wait, and are accepted
+                                    after the sweep and looked up in an empty
+                                    cache.
+   ``CONTROL.INVALIDATE`` with      The sweep waits until every issued request
+   requests in flight               has been filled and its records have read
+                                    the banks. A fill beat during the sweep names
+                                    no issued entry and is dropped and counted.
+   ``CONTROL.INVALIDATE`` while     The write sets ``HALT`` from bit 0 and has
+   ``STATUS.INVALIDATING`` is 1     no other effect.
+   ``CONTROL.INVALIDATE`` and       The invalidation goes on and ``sc_frag_ready``
+   ``CONTROL.HALT``                 stays low after it. Both stop the input at a
+                                    quad boundary.
+   A ring access during an          Served as usual. Descriptor writes take
+   invalidation                     effect at once, because no beat is in the
+                                    block after the drain.
+   Core reset during an             The reset wins: ``INVALIDATING`` reads 0 and
+   invalidation                     the sweep after the reset clears the tags.
+   Ring reset during an             No effect on the invalidation.
+   invalidation
    An access in the first cycle     Core: ``sc_frag_ready`` rises after the
    after a reset ends               64-cycle tag sweep, and the first accepted
                                     beat is served normally. Ring: the first frame
                                     whose header follows an idle cycle is served.
+                                    The same holds after an invalidation.
    ================================ ==============================================

@@ -43,8 +43,9 @@ a trilinear quad (``kind`` 01, then 10). ``u`` and ``v`` are the converted
 s8.20 coordinates of samples 0 to 3. ``level`` is the pass's level, and
 ``lod_frac`` the trilinear fraction ``f`` (0 for a bilinear quad).
 ``log2_width`` and ``log2_height`` are the level-0 values after the clamp to
-12. The coordinate unit holds ``sc_frag_ready`` low while ``halt`` is high;
-``halt`` is the OR of ``CONTROL.HALT`` and the tag sweep.
+12. The coordinate unit holds ``sc_frag_ready`` low while ``halt`` is high,
+from the next quad boundary. ``halt`` is the OR of ``CONTROL.HALT``, the tag
+sweep, and an invalidation that waits for the block to drain.
 
 2.2 Footprint unit to cache
 ---------------------------
@@ -92,7 +93,10 @@ synchronizes ``ack`` and ``core_active``.
    ===================== ========== ==================================================
    Signal                From       Meaning
    ===================== ========== ==================================================
-   ``sweep``             cache      tag invalidation in progress after a core reset
+   ``sweep``             cache      tag sweep in progress, after a core reset or
+                                    for ``CONTROL.INVALIDATE``
+   ``sweep_start``       regs       one-cycle strobe: start the sweep of an
+                                    invalidation
    ``credits``           cache      current credit count, 0 to 8
    ``empty``             cache      no lookup, record, entry or fill in the cache
    ``empty``             readout    no record, beat or sample in the readout

@@ -67,11 +67,28 @@ In scan shift mode both clocks run at 100 MHz and ``scan_en`` is 1.
 ----------
 
 Each domain has its own active-low reset pin, ``rst_core_n`` and
-``rst_ring_n``. Each is asserted asynchronously at the pin and released
-through a two-flop reset synchronizer in its own domain. The logic behind the
-synchronizer uses synchronous reset, because the ASAP7 scan flops have no
-asynchronous reset. A reset pin must be held low for at least four cycles of
-``clk_ring`` and of ``clk_core``.
+``rst_ring_n``. The pin is sampled as data by a two-flop synchronizer in its
+own domain, and the synchronizer output is the synchronous reset of every
+other register of that domain. Assertion and release both pass through the
+synchronizer, so every register enters and leaves reset at the same clock
+edge over a path that is timed like any other. The block contains no flop
+with an asynchronous set or reset.
+
+The clock of a domain must run while its reset pin is low, and a reset pin
+must be held low for at least four cycles of ``clk_ring`` and of
+``clk_core``. The rising edges of the domain's clock are counted from the
+first one after the pin changes. The registers take their reset values at
+edge 3 after the pin falls, and they leave them at edge 3 after the pin
+rises, which is the first edge with the synchronized reset released. When
+the pin changes within the setup and hold window of the first flop, each of
+these edges can come one cycle later.
+
+Until edge 3 after the pin falls, the domain works as if no reset were
+coming. The outputs take their reset values at edge 3, so a fragment beat, a
+sample beat or an L2 request can still be transferred at edges 1 to 3, while
+fill beats, credits and flits sampled at edge 3 are already ignored. Work
+started at those edges is lost with the rest of the work in flight. At
+power-up the outputs are undefined until edge 3 of the first reset.
 
 A core reset alone does the following.
 
@@ -80,27 +97,32 @@ A core reset alone does the following.
   not been delivered are lost.
 * The credit counter is set to 8.
 * All descriptors and the control register are cleared. The counters and
-  the status fields are cleared.
+  the status fields are cleared, and an invalidation in progress
+  (section 6.5) ends.
 * The tags are invalidated by a sweep that takes 64 cycles after the
-  synchronized reset is released. ``sc_frag_ready`` stays low during the
-  reset and the sweep. ``STATUS.SWEEP`` reads 1 during the sweep.
-* ``sc_samp_valid`` and ``l2_req_valid`` are low during the reset.
-* Fill beats that arrive during the reset are ignored. The L2 port is reset
-  together with the block and discards this core's requests and fills that
-  are in flight. A fill beat that arrives after the reset and names an entry
-  that is not issued is dropped and counted (``STATUS.DROPPED``).
+  synchronized reset is released. ``STATUS.SWEEP`` reads 1 during the sweep.
+* ``sc_frag_ready`` is low from edge 3 after the pin falls until the sweep
+  has ended. ``sc_samp_valid`` and ``l2_req_valid`` are low from edge 3
+  until the release.
+* Fill beats are ignored until the release. The L2 port is reset together with
+  the block and discards this core's requests and fills that are in flight,
+  including requests sent at edges 1 to 3. A fill beat that arrives after
+  the reset and names an entry that is not issued is dropped and counted
+  (``STATUS.DROPPED``).
 * A ring access served while the core is in reset completes with read data
   of zero and performs no write.
 
-A ring reset alone returns the ring node to idle. A frame in progress is
-dropped and ``ring_out_valid`` is low during the reset. The core-domain
-registers keep their values. A register handshake that was already started
-is finished by the core side, so a write is performed only if its request
-reached the core domain, and its result is dropped.
+A ring reset alone returns the ring node to idle. Flits sampled at edges 1
+and 2 are passed on, and ``ring_out_valid`` is low from edge 3 until the
+release. A frame in progress is dropped. The core-domain registers keep
+their values. A register handshake that was already started is finished by
+the core side, so a write is performed only if its request reached the core
+domain, and its result is dropped.
 
-No port accepts a transfer while the logic behind it is in reset:
-``sc_frag_ready`` is low, fill beats are ignored, and the ring node does not
-interpret flits.
+No port accepts a transfer while the logic behind it is in reset. Inputs
+sampled from edge 3 after the pin falls to edge 2 after it rises are
+ignored, and ``sc_frag_ready`` is low from edge 3, so no fragment beat can
+be transferred at edge 4 or later until the sweep has ended.
 
 3 Texture model
 ===============
@@ -289,10 +311,19 @@ an allocation points the bits away from the way used.
 -----------------------
 
 A record is one beat's work for one pass (section 9.2). Records are numbered
-by the FIFO write pointer with one wrap bit (8 bits). A record has completed
-when its bank read has been issued; the number of completed records is the
-read pointer. Record ``n`` has completed when
-``(read_pointer - n - 1) mod 256 < 128``.
+modulo 256, one wrap bit above the 128 FIFO places. The tag stage gives each
+pass the next two numbers of its allocation pointer when the pass starts. A
+record has completed when its bank read has been issued, and the number of
+completed records is the read pointer. The records that have not completed
+therefore hold the numbers from the read pointer up to, but not including,
+the allocation pointer. A number ``n`` is taken as not completed when it
+lies in this window::
+
+   (n - read_pointer) mod 256 < (allocation_pointer - read_pointer) mod 256
+
+Every other number has completed. An entry applies this test to ``older``
+when it is allocated. After that, ``older`` and ``last`` complete in the
+cycle in which the read pointer moves past them, and they stay completed.
 
 The miss queue has 16 entries. An entry is free, allocated (waiting to
 issue), issued, or filled. Each entry holds its line address, set, way, the
@@ -358,13 +389,14 @@ looked up one per tag bank per cycle, in increasing slot order (section
 12. An entry is freed when it is filled and record ``last`` has completed.
 13. Samples leave in fragment order.
 
-A stale ``set_last`` or ``older`` number can only delay a request, because
-rule 8 always lets the head record's entry issue. Record numbers have one
-wrap bit, so the ``set_last`` of a set whose last reader completed 128 or
-more records earlier (the reset value included) reads as not completed
-again, and a miss in that set waits until its record is at the head. The
-head exception is therefore needed for correctness as well as for
-progress. ``COUNT_HELD`` counts the cycles lost this way.
+The ``set_last`` of a set whose last reader has completed lies outside the
+window, however long ago that was, so a miss in that set is eligible at
+once. The reset value 255 is such a number. A stale number falls inside the
+window again only after the allocation pointer has wrapped round to it. It
+then names a record of an earlier pass, and the request waits until that
+record completes or the entry's record is at the head, so a stale number can
+only delay a request. ``COUNT_HELD`` counts the cycles in which the head
+record waits on an entry that has not been issued.
 
 6.4 Decisions taken in this specification
 -----------------------------------------
@@ -379,11 +411,44 @@ progress. ``COUNT_HELD`` counts the cycles lost this way.
   only delays requests or frees.
 * A pass is started only when the FIFO has room for its two records, so no
   record number in use is ever 128 or more ahead of the read pointer.
+* Completion is decided by the window of numbers in use, and not by the
+  distance from the read pointer. With the distance rule, a set left unread
+  for 128 records would read its ``set_last`` as not completed, and its next
+  miss would wait for the FIFO head.
 * A second miss of one pass in one set would copy the pass's own number
   into ``older`` under the plain rule 6, and its request would then wait
   until the head record waits on it. The exception in rule 6 is safe
   because no record of the pass reads the victim's old line, and the
   pipeline model passes with it (*Elnath-TMU miss protocol model checking*, section 6.5).
+
+6.5 Invalidation
+----------------
+
+Software invalidates the whole cache by writing 1 to ``CONTROL.INVALIDATE``,
+for example after it has written new texels to memory that the cache may
+hold, or after a line has returned with an error response. An invalidation
+runs in three steps.
+
+1. Stop. From the cycle after the write is performed, ``STATUS.INVALIDATING``
+   reads 1 and the fragment input stops at the next quad boundary, as for
+   ``HALT`` (section 10.4). Beats offered after that wait at the port.
+2. Drain. The block serves every beat that it has accepted, from the cache
+   contents before the invalidation. The step ends when ``sc_frag_ready`` is
+   low and the block is empty in the sense of ``STATUS.IDLE``: the input
+   pairing, the pipeline, the FIFO and the fill buffer are empty, every
+   miss-queue entry is free (so every issued request has been filled), and
+   every sample has been taken at the sample port.
+3. Sweep. The tag sweep of the core reset starts at most two cycles after
+   the drain ends. It clears the valid bit of every way in 64 cycles, during which
+   ``STATUS.SWEEP`` reads 1. ``INVALIDATING`` falls together with ``SWEEP``.
+
+The descriptors, ``CONTROL.HALT``, the counters, ``STATUS.DROPPED``, the
+credit count, the pseudo-LRU bits and ``set_last`` are kept. When the sweep
+has ended, ``sc_frag_ready`` rises in the next cycle unless ``HALT`` is set,
+and every line that later beats read is requested from the L2 again. The
+drain needs the L2 to return every fill and the shader core to take every
+sample. The interface specification gives the outcome where an invalidation
+meets fragments, fills, ring accesses and resets.
 
 7 L2 port
 =========
@@ -555,28 +620,45 @@ ignore writes.
 
 .. table:: Registers
 
-   =========== ================= ==== ==========================================
-   Address     Name              Type Fields
-   =========== ================= ==== ==========================================
-   0x00 + 2n   ``DESC_BASE``\ n  RW   31:0 ``BASE`` of descriptor n (0 to 7)
-   0x01 + 2n   ``DESC_FORMAT``\ n RW  3:0 ``LOG2_WIDTH``, 7:4 ``LOG2_HEIGHT``,
-                                      11:8 ``LAST_LEVEL``, 13:12 ``WRAP_U``,
-                                      15:14 ``WRAP_V``, 16 ``TRILINEAR``
-   0x10        ``CONTROL``       RW   0 ``HALT``: ``sc_frag_ready`` is held low
-   0x11        ``STATUS``        RW   0 reserved (0), 1 ``SWEEP``, 2 ``IDLE``,
-                                      7:4 ``CREDITS``, 15:8 ``DROPPED``
-                                      (saturating); a write clears ``DROPPED``
-   0x12        ``COUNT_SAMPLES`` RW   beats delivered; a write clears it
-   0x13        ``COUNT_MISSES``  RW   entries allocated; a write clears it
-   0x14        ``COUNT_ERRORS``  RW   lines filled with an error response;
-                                      a write clears it
-   0x15        ``COUNT_HELD``    RW   cycles in which the head record waits
-                                      on an entry that is not yet issued; a
-                                      write clears it
-   =========== ================= ==== ==========================================
+   =========== ================== ==== ==========================================
+   Address     Name               Type Fields
+   =========== ================== ==== ==========================================
+   0x00 + 2n   ``DESC_BASE``\ n   RW   31:0 ``BASE`` of descriptor n (0 to 7)
+   0x01 + 2n   ``DESC_FORMAT``\ n RW   3:0 ``LOG2_WIDTH``, 7:4 ``LOG2_HEIGHT``,
+                                       11:8 ``LAST_LEVEL``, 13:12 ``WRAP_U``,
+                                       15:14 ``WRAP_V``, 16 ``TRILINEAR``
+   0x10        ``CONTROL``        RW   0 ``HALT``: ``sc_frag_ready`` is held low
+                                       from the next quad boundary,
+                                       1 ``INVALIDATE``: a write of 1 starts an
+                                       invalidation (section 6.5), reads 0
+   0x11        ``STATUS``         RW   0 reserved (0), 1 ``SWEEP``, 2 ``IDLE``,
+                                       3 ``INVALIDATING``, 7:4 ``CREDITS``,
+                                       15:8 ``DROPPED`` (saturating); a write
+                                       clears ``DROPPED``
+   0x12        ``COUNT_SAMPLES``  RW   beats delivered; a write clears it
+   0x13        ``COUNT_MISSES``   RW   entries allocated; a write clears it
+   0x14        ``COUNT_ERRORS``   RW   lines filled with an error response;
+                                       a write clears it
+   0x15        ``COUNT_HELD``     RW   cycles in which the head record waits
+                                       on an entry that is not yet issued; a
+                                       write clears it
+   =========== ================== ==== ==========================================
 
-Reserved bits read 0. ``IDLE`` is 1 when the input, the pipeline, the FIFO
-and the miss queue are empty. Counters wrap at 2^32.
+Reserved bits read 0. ``IDLE`` is 1 when the input pairing, the pipeline,
+the FIFO, the miss queue and the fill buffer are empty and every sample has
+been taken at the sample port. ``SWEEP`` is 1 while the tag sweep runs,
+after a core reset or in an invalidation. ``INVALIDATING`` is 1 from the
+cycle after a write of 1 to ``INVALIDATE`` until the sweep of that
+invalidation has ended. A write of 1 to ``INVALIDATE`` while
+``INVALIDATING`` is 1 has no further effect, because no beat is accepted in
+between. Counters wrap at 2^32.
+
+``HALT`` and an invalidation stop the fragment input at a quad boundary.
+When the first beat of a quad has been accepted, ``sc_frag_ready`` behaves
+as without the stop until the second beat has been accepted, and is low
+from the next cycle. Otherwise it is low from the second cycle after the
+write is performed. A quad is therefore never left half in the block, and
+``IDLE`` can be reached while the input is stopped.
 
 11 Memories
 ===========
