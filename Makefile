@@ -9,12 +9,12 @@ CONFIG  := signoff/elnath_tmu.toml
 RTL     := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: help lint cases check-cases model-test model bench function early \
-        check-floorplan check-floorplan-bad fourstate ci
+        check-floorplan check-floorplan-bad check-resets fourstate ci
 
 help:
 	@echo "targets: lint cases check-cases model-test model bench function"
 	@echo "         synth synth-units floorplan pdn place ci-place early"
-	@echo "         check-floorplan ci"
+	@echo "         check-floorplan check-resets ci"
 
 include flow/synth.mk
 include flow/pnr.mk
@@ -66,6 +66,14 @@ check-floorplan-bad: $(PNR_DIR)/2_1_floorplan.odb
 	! $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --floorplan $(PNR_DIR)/2_1_floorplan.def --placed tests/cases/floorplan_bad/placed.def
 
+# No asynchronous set or reset pin in use, and each reset pin reaches only
+# the first flop of its synchronizer; the bad netlist must fail
+RESET_SYNCS := --reset rst_core_n=u_core_reset_sync --reset rst_ring_n=u_ring_reset_sync
+
+check-resets: $(SYNTH_RESULTS)/base/1_synth.v
+	$(PYTHON) scripts/check_resets.py $(RESET_SYNCS) $<
+	! $(PYTHON) scripts/check_resets.py $(RESET_SYNCS) tests/cases/reset_bad/netlist.v
+
 # Four-state simulation of the synthesized netlist in Icarus; the bad run
 # never asserts the resets and must fail
 fourstate: $(SYNTH_RESULTS)/base/1_synth.v
@@ -76,4 +84,4 @@ fourstate: $(SYNTH_RESULTS)/base/1_synth.v
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-ci: model-test check-cases function ci-place early check-floorplan-bad fourstate
+ci: model-test check-cases function ci-place early check-floorplan-bad check-resets fourstate

@@ -39,15 +39,17 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 set core_period 937.5
 
 # Core reset
-# rst_core_n is asserted asynchronously and reaches only the two flops of its
-# synchronizer. The path is bounded to one core period instead of timed.
+# rst_core_n may change at any time and is sampled as data by the first flop
+# of its synchronizer, for assertion and release alike. The path is bounded
+# to one core period instead of timed.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -to [get_cells u_core_reset_sync.*]
 # The pin has no clock, and a hold check against clk_core has no meaning.
 set_false_path -hold -from [get_ports rst_core_n] -to [get_cells u_core_reset_sync.*]
 
 # Ring reset
-# rst_ring_n is asserted asynchronously and reaches only the two flops of its
-# synchronizer. The path is bounded to one core period instead of timed.
+# rst_ring_n may change at any time and is sampled as data by the first flop
+# of its synchronizer, for assertion and release alike. The path is bounded
+# to one core period instead of timed.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_ring_n] -to [get_cells u_ring_reset_sync.*]
 # The pin has no clock, and a hold check against clk_ring has no meaning.
 set_false_path -hold -from [get_ports rst_ring_n] -to [get_cells u_ring_reset_sync.*]

@@ -61,8 +61,11 @@ module elnath_tmu #(
 
   // Registers
   desc_t       desc [8];
-  logic        halt;
+  logic        input_stop;
+  logic        sweep_start;
   logic        sweep;
+  logic        idle;
+  logic        lookup_handoff;
   logic        coord_busy;
   logic        footprint_busy;
   logic        cache_empty;
@@ -92,9 +95,11 @@ module elnath_tmu #(
     .read_data        (core_read_data),
     .core_active      (core_active),
     .desc             (desc),
-    .halt             (halt),
+    .input_stop       (input_stop),
+    .sweep_start      (sweep_start),
     .sweep            (sweep),
-    .idle             (!coord_busy && !footprint_busy && cache_empty && readout_empty),
+    .idle             (idle),
+    .input_stopped    (!sc_frag_ready),
     .credits          (credits),
     .event_miss       (event_miss),
     .event_fill_error (event_fill_error),
@@ -134,7 +139,7 @@ module elnath_tmu #(
     .frag_desc   (sc_frag_desc),
     .frag_tag    (sc_frag_tag),
     .desc        (desc),
-    .halt        (halt || sweep),
+    .halt        (input_stop || sweep),
     .pass_valid  (pass_valid),
     .pass_ready  (pass_ready),
     .pass_out    (pass),
@@ -158,6 +163,20 @@ module elnath_tmu #(
     .lookup_out   (lookup),
     .busy         (footprint_busy)
   );
+
+  // Block empty
+  // The cache's empty flag is registered and lags a lookup that the
+  // footprint unit has just passed on by one cycle. lookup_handoff covers
+  // that cycle, so that neither IDLE nor an invalidation sees a false empty.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      lookup_handoff <= 1'b0;
+    end else begin
+      lookup_handoff <= lookup_valid && lookup_ready;
+    end
+  end
+
+  assign idle = !coord_busy && !footprint_busy && !lookup_handoff && cache_empty && readout_empty;
 
   // Tags, miss queue, fill buffer and FIFO
   logic           head_valid;
@@ -191,6 +210,7 @@ module elnath_tmu #(
     .fill_parity      (fill_parity),
     .fill_addr        (fill_addr),
     .fill_data        (fill_data),
+    .sweep_start      (sweep_start),
     .sweep            (sweep),
     .credits          (credits),
     .empty            (cache_empty),

@@ -32,6 +32,7 @@ module tmu_cache
   output logic [7:0]           fill_addr,
   output logic [511:0]         fill_data,
 
+  input  logic                 sweep_start,
   output logic                 sweep,
   output logic [3:0]           credits,
   output logic                 empty,
@@ -111,6 +112,7 @@ module tmu_cache
     .alloc_way     (alloc_way),
     .alloc_older   (alloc_older),
     .alloc_older_done (alloc_older_done),
+    .sweep_start   (sweep_start),
     .sweep         (sweep),
     .event_miss    (event_miss),
     .busy          (tag_busy)

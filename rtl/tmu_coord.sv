@@ -590,6 +590,7 @@ module tmu_coord
   logic fraction_valid_next;
   logic pass_valid_next;
   logic in_take_next;
+  logic quad_open_next;
 
   assign in_valid_next = accept || (in_valid && !in_take);
   assign second_q_next = second_q ^ in_take;
@@ -605,6 +606,10 @@ module tmu_coord
   assign in_take_next = in_valid_next && (second_q_next || !first_valid_next
                         || (second_valid_next && !spread_valid_next));
 
+  // A halt waits for the second beat of a quad whose first beat is in,
+  // because a lone first beat would keep the block busy until the halt ends.
+  assign quad_open_next = second_q_next ^ in_valid_next;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
@@ -619,7 +624,7 @@ module tmu_coord
       kind_q <= PASS_BILINEAR;
       busy <= 1'b0;
     end else begin
-      ready_q <= (!in_valid_next || in_take_next) && !halt;
+      ready_q <= (!in_valid_next || in_take_next) && !(halt && !quad_open_next);
       in_valid <= in_valid_next;
       second_q <= second_q_next;
       first_valid <= first_valid_next;

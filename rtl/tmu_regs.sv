@@ -19,11 +19,13 @@ module tmu_regs
 
   // Configuration
   output desc_t       desc [8],
-  output logic        halt,
+  output logic        input_stop,
+  output logic        sweep_start,
 
   // Status and events
   input  logic        sweep,
   input  logic        idle,
+  input  logic        input_stopped,
   input  logic [3:0]  credits,
   input  logic [1:0]  event_miss,
   input  logic        event_fill_error,
@@ -160,6 +162,7 @@ module tmu_regs
   // low part of desc_t.
   logic [7:0][31:0] base;
   logic [7:0][16:0] format;
+  logic             halt;
 
   for (genvar n = 0; n < 8; n++) begin : g_descriptor
     always_ff @(posedge clk) begin
@@ -177,6 +180,35 @@ module tmu_regs
   always_ff @(posedge clk) begin
     if (write_control) begin
       halt <= write_value[0];
+    end
+  end
+
+  // ===========================================================================
+  // Invalidation
+  // ===========================================================================
+  // The sweep starts once the input is stopped and the block is empty.
+  // sweeping marks the sweep as this invalidation's own, so that a sweep
+  // after a core reset does not read as one.
+  logic invalidate_pending;
+  logic sweeping;
+  logic invalidating;
+
+  assign invalidating = invalidate_pending || sweep_start || (sweeping && sweep);
+  assign input_stop   = halt || invalidate_pending || sweep_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      invalidate_pending <= 1'b0;
+      sweep_start        <= 1'b0;
+      sweeping           <= 1'b0;
+    end else begin
+      if (write_control && write_value[1] && !invalidating) begin
+        invalidate_pending <= 1'b1;
+      end else if (input_stopped && idle) begin
+        invalidate_pending <= 1'b0;
+      end
+      sweep_start <= invalidate_pending && input_stopped && idle;
+      sweeping    <= sweep_start || (sweeping && sweep);
     end
   end
 
@@ -228,7 +260,7 @@ module tmu_regs
   end
 
   assign source[16]        = {31'd0, halt};
-  assign source[17]        = {16'd0, dropped, credits, 1'b0, idle, sweep, 1'b0};
+  assign source[17]        = {16'd0, dropped, credits, invalidating, idle, sweep, 1'b0};
   assign source_select[16] = select_control;
   assign source_select[17] = select_status;
 

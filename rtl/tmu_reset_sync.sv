@@ -1,5 +1,5 @@
 // ===========================================================================
-// tmu_reset_sync.sv - reset synchronizer, asynchronous assert
+// tmu_reset_sync.sv - reset synchronizer, synchronous assert and release
 // ===========================================================================
 
 module tmu_reset_sync (
@@ -11,14 +11,12 @@ module tmu_reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // The pin is sampled as data in both directions. Every register behind
+  // the synchronizer then enters and leaves reset on one clock edge, over a
+  // path that is timed like any other.
+  always_ff @(posedge clk) begin
+    stage1 <= rst_in_n;
+    stage2 <= stage1;
   end
 
   assign rst_out_n = stage2;

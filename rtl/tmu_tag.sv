@@ -37,13 +37,14 @@ module tmu_tag
   output logic [1:0][RECNUM_W-1:0]           alloc_older,
   output logic [1:0]                         alloc_older_done,
 
+  input  logic                               sweep_start,
   output logic                               sweep,
   output logic [1:0]                         event_miss,
   output logic                               busy
 );
 
   // ---------------------------------------------------------------------------
-  // Tag sweep after reset
+  // Tag sweep after reset and on invalidation
   // ---------------------------------------------------------------------------
 
   logic [5:0] sweep_count;
@@ -58,6 +59,8 @@ module tmu_tag
     end else if (sweep) begin
       sweep_count <= sweep_count + 1'b1;
       sweep       <= (sweep_count != 6'd63);
+    end else if (sweep_start) begin
+      sweep <= 1'b1;
     end
   end
 
@@ -519,6 +522,7 @@ module tmu_tag
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(lookup_take && skid_valid));
+      assert (!(sweep_start && (busy || lookup_valid || sweep || (sweep_count != '0))));
       assert (skid_select == {4{skid_valid}});
       assert (!(claim_new[0] && claim_new[1] && (claim_entry[0] == claim_entry[1])));
       assert (!(compare_valid[0] && compare_valid[1] && (bank_last[0] != bank_last[1])));

@@ -53,10 +53,10 @@ reason = "scan flops are swapped in and the chains stitched on the placed databa
 # ---------------------------------------------------------------------------
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from   = ["rst_core_n", "rst_ring_n"]
 modes  = ["func"]
-reason = "each reset pin is asserted asynchronously and released through a two-flop synchronizer in its own domain"
+reason = "each reset pin is sampled as data by a two-flop synchronizer in its own domain for assertion and release alike, and only the synchronizer output resets the domain's registers"
 
 [[crossing]]
 scheme = "other"
