@@ -54,18 +54,19 @@ state count and run time of one run on two threads.
    ==================== ======== ======= ====== ====================================
    Configuration        Expected States  Time   Result
    ==================== ======== ======= ====== ====================================
-   ``messages``         pass     6,128   1 s    no error
-   ``pipeline``         pass     205,724 37 s   no error
-   ``two_sets``         pass     448,705 100 s  no error
-   ``respin``           pass     192,273 32 s   no error
-   ``literal_older``    pass     209,594 38 s   no error
-   ``stale_fill``       fail     3,012   0 s    fill of another line written into
+   ``messages``         pass     6,128   0 s    no error
+   ``pipeline``         pass     202,128 22 s   no error
+   ``two_sets``         pass     450,063 65 s   no error
+   ``respin``           pass     188,869 27 s   no error
+   ``literal_older``    pass     205,914 27 s   no error
+   ``window_no_head``   pass     452,643 71 s   no error
+   ``stale_fill``       fail     3,986   0 s    fill of another line written into
                                                 an entry
-   ``stale_credit``     fail     74      0 s    credit returned above the maximum
-   ``no_exclusion``     fail     38,433  4 s    bank read returns another line
-   ``no_forwarding``    fail     26,303  2 s    bank read returns another line
+   ``stale_credit``     fail     90      0 s    credit returned above the maximum
+   ``no_exclusion``     fail     38,766  3 s    bank read returns another line
+   ``no_forwarding``    fail     8,292   0 s    one request per line in flight
    ``no_head_literal``  fail     6       0 s    pending work did not finish
-   ``no_head_two_sets`` fail     83      0 s    pending work did not finish
+   ``distance_no_head`` fail     207     0 s    pending work did not finish
    ==================== ======== ======= ====== ====================================
 
 The configurations differ from the model files only in the constants below.
@@ -88,14 +89,16 @@ run, because two threads search in parallel.
    ``stale_credit``     messages       ``STALE_CREDIT`` true
    ``no_exclusion``     pipeline       ``SAME_PASS_EXCLUSION`` false
    ``no_forwarding``    pipeline       ``FORWARD_ALLOCATION`` false
+   ``window_no_head``   pipeline       as ``two_sets``, ``HEAD_EXCEPTION`` false
    ``no_head_literal``  pipeline       ``HEAD_EXCEPTION`` false, ``OLDER_BEFORE_PASS``
                                        false
-   ``no_head_two_sets`` pipeline       as ``two_sets``, ``HEAD_EXCEPTION`` false
+   ``distance_no_head`` pipeline       as ``window_no_head``,
+                                       ``WINDOW_COMPLETION`` false
    ==================== ============== ===============================================
 
 The ``no_exclusion`` and ``no_forwarding`` configurations also turn off the
 drain rule (``DRAIN_CHECK`` false), so that their counterexamples are traces
-of single cycles. The whole script took 6 minutes 8 seconds. The state
+of single cycles. The whole script took 5 minutes 2 seconds. The state
 counts of the pipeline model are after symmetry reduction over sets, tags
 and ways.
 
@@ -303,19 +306,33 @@ reads the victim's old line, so this is safe. The model passes with it
 6.6 Stale ``set_last`` numbers
 ------------------------------
 
-When ``DEPTH`` records (128 in the design) have completed after the last
-record that read a set, that set's ``set_last`` reads as not completed
-again, because the record numbers have only one wrap bit. This includes the reset value. A miss
-in such a set copies the stale number, and its request is then held until
-its own record is at the FIFO head. Without the head exception this
-deadlocks (``no_head_two_sets``): after reset, passes of set 1 move the read
-pointer four records on, and a miss in set 0 copies the reset value 7, which
-then reads as not completed. With the head exception the model passes, so
-the exception is required for correctness. The delay can be common under a
-streaming load, and the miss-streaming run must report ``COUNT_HELD`` to
-measure it. A per-set valid bit for ``set_last``, cleared by a background walk of one
-set per cycle once its record has completed, would remove the delay. That
-option is not modelled.
+A set's ``set_last`` keeps the number of its last reader after that record
+has completed. The models first took a number as completed when it lay in
+the ``DEPTH`` numbers below the read pointer (the distance rule). Once
+``DEPTH`` records (128 in the design) have completed after the last reader
+of a set, its ``set_last`` then reads as not completed again, the reset
+value included. A miss in such a set copies the stale number and is held
+until its own record is at the FIFO head. Without the head exception this
+deadlocks (``distance_no_head``): after reset, passes of set 1 move the read
+pointer four records on, and a miss in set 0 copies the reset value 7,
+which then reads as not completed.
+
+The RTL instead takes a number as completed when it lies outside the window
+from the read pointer up to the allocation pointer, which holds exactly the
+numbers of the records that have not completed. The entry applies the test
+once, at allocation, and then waits for the read pointer to move past
+``older``. The models now follow the RTL (``WINDOW_COMPLETION`` true). A stale
+number then reads as completed, and the two-set model passes without the
+head exception (``window_no_head``). The specification (sections 6.1 and
+6.3) states the window rule.
+
+A stale number can still fall inside the window after the allocation
+pointer has wrapped round to it. In the RTL the next pass takes its numbers
+when the current pass's last lookup is read, one cycle before that lookup's
+compare, so a stale ``set_last`` equal to the next pass's second number
+makes the miss wait until its own record is at the head. The models give a
+pass its numbers only after the last compare of the pass before it, so they
+do not reach this case. The head exception is kept, and covers it.
 
 6.7 Merge into an entry filled between CAM and compare
 ------------------------------------------------------
@@ -355,6 +372,9 @@ choices, and the RTL must take the same or show that its own is equivalent.
   section 6.5.
 * ``set_last`` resets to the read pointer minus one (8'hFF), so it reads as
   completed.
+* A number has completed when it lies outside the window from the read
+  pointer to the allocation pointer. An entry tests ``older`` once, at
+  allocation, and then waits for the read pointer to move past it.
 * Every record of a pass carries the pass's whole wait mask and reads all of
   its lines. This is conservative against per-beat masks.
 * The head's entry (rule 8) is the lowest-numbered entry of the head record's
@@ -383,11 +403,11 @@ section 7 already carry the first three of them.
 * Section 7, and interface section 1.2: after a core reset the L2 port
   returns no credit for a request issued before the reset, and delivers no
   beat of such a request after the tag sweep has ended.
-* Section 6.3, the note after rule 13: a stale ``set_last`` delays a request
-  until its record is at the FIFO head, and this happens to a miss in any
-  set whose last reader completed 128 or more records earlier, the reset
-  value included. The head exception of rule 8 is required
-  for correctness, not only for progress.
+* Sections 6.1 and 6.3: a record number has completed when it lies outside
+  the window from the read pointer to the allocation pointer, so a stale
+  ``set_last`` does not hold back a miss. With the distance rule that the
+  models first used, the head exception of rule 8 was required for
+  correctness (section 6.6).
 * Section 6.4, first item: without the exclusion the victim's fill can
   overwrite the pass's own line whether the request issues through the head
   exception or through ``older``.
@@ -512,6 +532,8 @@ stalls, and the FIFO's record write stage (records enter the FIFO in the
 cycle after their last compare, one cycle early). Passes of two lines and a
 stale ``set_last`` are not checked together, because the model with two
 sets and two-line passes ran past five minutes (over 1.6 million states).
+The models give a pass its record numbers one cycle later than the RTL
+(section 6.6).
 Deadlock freedom is checked for one drain from each state, with a prompt
 L2, no readout stall and one victim choice, and not as liveness over every
-input. The proposed ``set_last`` valid bit (section 6.6) is not modelled.
+input. The distance rule is kept only for ``distance_no_head``.

@@ -72,6 +72,7 @@ expect_pass pipeline      tmu_pipeline
 expect_pass two_sets      tmu_pipeline SETS=2 TAGS=2 PASS_LINES=1
 expect_pass respin        tmu_pipeline RESPIN_THRESHOLD=1
 expect_pass literal_older tmu_pipeline OLDER_BEFORE_PASS=false
+expect_pass window_no_head tmu_pipeline SETS=2 TAGS=2 PASS_LINES=1 HEAD_EXCEPTION=false
 
 # Configurations that must fail
 expect_failure "fill of another line written into an entry" \
@@ -85,6 +86,7 @@ expect_failure "one request per line in flight|bank read returns another line" \
 expect_failure "pending work did not finish" \
   no_head_literal tmu_pipeline HEAD_EXCEPTION=false OLDER_BEFORE_PASS=false
 expect_failure "pending work did not finish" \
-  no_head_two_sets tmu_pipeline SETS=2 TAGS=2 PASS_LINES=1 HEAD_EXCEPTION=false
+  distance_no_head tmu_pipeline SETS=2 TAGS=2 PASS_LINES=1 HEAD_EXCEPTION=false \
+  WINDOW_COMPLETION=false
 
 exit "$failed"

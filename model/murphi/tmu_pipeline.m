@@ -19,6 +19,7 @@ const
   FORWARD_ALLOCATION  : true;
   HEAD_EXCEPTION      : true;
   OLDER_BEFORE_PASS   : true;
+  WINDOW_COMPLETION   : true;
   RESPIN_THRESHOLD    : 0;
   DRAIN_CHECK         : true;
 
@@ -46,8 +47,9 @@ type
     state : entry_state;
     line  : line_id;
     way   : way_id;
-    last  : record_num;
-    older : record_num;
+    last       : record_num;
+    older      : record_num;
+    older_done : boolean;
   end;
 
   tag_t : record
@@ -134,9 +136,17 @@ var
 -- Record numbers
 -- ===========================================================================
 
+-- With the window rule a number has completed unless it lies between the
+-- read pointer and the allocation pointer (write_number). The older rule
+-- takes the DEPTH numbers below the read pointer as completed.
 function completed(n : record_num) : boolean;
 begin
-  return (read_number + 4 * DEPTH - n - 1) % (2 * DEPTH) < DEPTH;
+  if WINDOW_COMPLETION then
+    return (n + 2 * DEPTH - read_number) % (2 * DEPTH)
+           >= (write_number + 2 * DEPTH - read_number) % (2 * DEPTH);
+  else
+    return (read_number + 4 * DEPTH - n - 1) % (2 * DEPTH) < DEPTH;
+  end;
 end;
 
 function next_number(n : record_num; k : record_num) : record_num;
@@ -198,10 +208,21 @@ begin
   return ENTRIES;
 end;
 
+-- With the window rule an entry tests older once, at allocation, and then
+-- waits for the read pointer to move past it, as the RTL does.
+function older_completed(e : entry_id) : boolean;
+begin
+  if WINDOW_COMPLETION then
+    return entry[e].older_done;
+  else
+    return completed(entry[e].older);
+  end;
+end;
+
 function eligible(e : entry_id) : boolean;
 begin
   return entry[e].state = ALLOCATED
-       & (completed(entry[e].older) | (HEAD_EXCEPTION & head_entry() = e))
+       & (older_completed(e) | (HEAD_EXCEPTION & head_entry() = e))
        & (credits > RESPIN_THRESHOLD | head_entry() = e);
 end;
 
@@ -349,6 +370,7 @@ begin
   undefine entry[e].way;
   undefine entry[e].last;
   undefine entry[e].older;
+  undefine entry[e].older_done;
 end;
 
 procedure clear_pass(c : context_id);
@@ -437,6 +459,8 @@ var n          : record_num;
 var read       : compare_t;
 var finished   : boolean;
 var alloc      : boolean;
+var newest     : record_num;
+var alloc_done : boolean;
 begin
   -- Readout and miss queue decisions
   head_read := head_present()
@@ -446,6 +470,18 @@ begin
                  !fifo[head_index()].mask[e] | entry[e].state = FILLED
                endforall;
   issue := issue_choice();
+
+  -- An older number completes when the read pointer moves past it. The flag
+  -- is loaded like a register, after the issue decision.
+  newest := next_number(read_number, 2 * DEPTH - 1);
+  if WINDOW_COMPLETION then
+    for e : entry_id do
+      if entry[e].state = ALLOCATED & !entry[e].older_done
+         & entry[e].older = newest then
+        entry[e].older_done := true;
+      end;
+    end;
+  end;
   for e : entry_id do
     free[e] := entry[e].state = FILLED & completed(entry[e].last);
   end;
@@ -473,6 +509,11 @@ begin
       alloc := true;
       target := free_entry();
       way := victim;
+      if OLDER_BEFORE_PASS & set_last[line.set] = n then
+        alloc_done := completed(next_number(pass[c].first, 2 * DEPTH - 1));
+      else
+        alloc_done := completed(set_last[line.set]);
+      end;
     end;
   end;
 
@@ -559,6 +600,7 @@ begin
   end;
   if issue < ENTRIES then
     entry[issue].state := ISSUED;
+    undefine entry[issue].older_done;
     request.valid := true;
     request.entry := issue;
     request.line := entry[issue].line;
@@ -588,6 +630,9 @@ begin
       entry[target].older := set_last[line.set];
       if OLDER_BEFORE_PASS & set_last[line.set] = n then
         entry[target].older := next_number(pass[c].first, 2 * DEPTH - 1);
+      end;
+      if WINDOW_COMPLETION then
+        entry[target].older_done := alloc_done;
       end;
       entry[target].last := n;
       pass[c].mask[target] := true;
