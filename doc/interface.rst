@@ -157,12 +157,18 @@ address or resource.
                                     no issued entry and is dropped and counted.
    ``CONTROL.INVALIDATE`` while     The write sets ``HALT`` from bit 0 and has
    ``STATUS.INVALIDATING`` is 1     no other effect.
+   ``CONTROL.HALT`` or an           The second beat is still accepted, and
+   invalidation after the first     ``sc_frag_ready`` is low from the cycle after
+   beat of a quad                   it. A quad is never left half in the block.
+   An invalidation while the        The drain waits until the shader core takes
+   sample port is held              every sample.
    ``CONTROL.INVALIDATE`` and       The invalidation goes on and ``sc_frag_ready``
    ``CONTROL.HALT``                 stays low after it. Both stop the input at a
                                     quad boundary.
-   A ring access during an          Served as usual. Descriptor writes take
-   invalidation                     effect at once, because no beat is in the
-                                    block after the drain.
+   A ring access during an          Served as usual. During the drain the
+   invalidation                     descriptor rule above applies; during the
+                                    sweep no beat is in the block, so a
+                                    descriptor write is safe.
    Core reset during an             The reset wins: ``INVALIDATING`` reads 0 and
    invalidation                     the sweep after the reset clears the tags.
    Ring reset during an             No effect on the invalidation.
