@@ -84,11 +84,12 @@ the pin changes within the setup and hold window of the first flop, each of
 these edges can come one cycle later.
 
 Until edge 3 after the pin falls, the domain works as if no reset were
-coming. The outputs take their reset values at edge 3, so a fragment beat, a
-sample beat or an L2 request can still be transferred at edges 1 to 3, while
-fill beats, credits and flits sampled at edge 3 are already ignored. Work
-started at those edges is lost with the rest of the work in flight. At
-power-up the outputs are undefined until edge 3 of the first reset.
+coming. The outputs take their reset values at edge 3 and hold them in the
+cycle after it, so a fragment beat, a sample beat or an L2 request can still
+be transferred at edges 1 to 3, while fill beats, credits and flits sampled
+at edge 3 are already ignored. Work started at those edges is lost with the
+rest of the work in flight. At power-up the outputs are undefined until edge
+3 of the first reset.
 
 A core reset alone does the following.
 
@@ -101,28 +102,29 @@ A core reset alone does the following.
   (section 6.5) ends.
 * The tags are invalidated by a sweep that takes 64 cycles after the
   synchronized reset is released. ``STATUS.SWEEP`` reads 1 during the sweep.
-* ``sc_frag_ready`` is low from edge 3 after the pin falls until the sweep
-  has ended. ``sc_samp_valid`` and ``l2_req_valid`` are low from edge 3
-  until the release.
-* Fill beats are ignored until the release. The L2 port is reset together with
-  the block and discards this core's requests and fills that are in flight,
-  including requests sent at edges 1 to 3. A fill beat that arrives after
-  the reset and names an entry that is not issued is dropped and counted
-  (``STATUS.DROPPED``).
+* ``sc_frag_ready`` is low from the cycle after edge 3 until the sweep has
+  ended. ``sc_samp_valid`` and ``l2_req_valid`` are low from the cycle after
+  edge 3 until the release.
+* Fill beats are ignored until the release. The L2 port is reset together
+  with the block and discards this core's requests and fills that are in
+  flight, including requests sent at edges 1 to 3. A fill beat that arrives
+  after the reset and names an entry that is not issued is dropped and
+  counted (``STATUS.DROPPED``).
 * A ring access served while the core is in reset completes with read data
   of zero and performs no write.
 
 A ring reset alone returns the ring node to idle. Flits sampled at edges 1
-and 2 are passed on, and ``ring_out_valid`` is low from edge 3 until the
-release. A frame in progress is dropped. The core-domain registers keep
-their values. A register handshake that was already started is finished by
-the core side, so a write is performed only if its request reached the core
-domain, and its result is dropped.
+and 2 are passed on, and ``ring_out_valid`` is low from the cycle after edge
+3 until the release. A frame in progress is dropped. The core-domain
+registers keep their values. A register handshake that was already started
+is finished by the core side, so a write is performed only if its request
+reached the core domain, and its result is dropped.
 
 No port accepts a transfer while the logic behind it is in reset. Inputs
 sampled from edge 3 after the pin falls to edge 2 after it rises are
-ignored, and ``sc_frag_ready`` is low from edge 3, so no fragment beat can
-be transferred at edge 4 or later until the sweep has ended.
+ignored, and ``sc_frag_ready`` is low in the cycle after edge 3, so no
+fragment beat can be transferred at edge 4 or later until the sweep has
+ended.
 
 3 Texture model
 ===============
