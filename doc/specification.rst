@@ -441,8 +441,9 @@ runs in three steps.
    miss-queue entry is free (so every issued request has been filled), and
    every sample has been taken at the sample port.
 3. Sweep. The tag sweep of the core reset starts at most two cycles after
-   the drain ends. It clears the valid bit of every way in 64 cycles, during which
-   ``STATUS.SWEEP`` reads 1. ``INVALIDATING`` falls together with ``SWEEP``.
+   the drain ends. It clears the valid bit of every way in 64 cycles, during
+   which ``STATUS.SWEEP`` reads 1. ``INVALIDATING`` falls together with
+   ``SWEEP``.
 
 The descriptors, ``CONTROL.HALT``, the counters, ``STATUS.DROPPED``, the
 credit count, the pseudo-LRU bits and ``set_last`` are kept. When the sweep
