@@ -9,12 +9,13 @@ CONFIG  := signoff/elnath_tmu.toml
 RTL     := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: help lint cases check-cases model-test model bench function early \
-        check-floorplan check-floorplan-bad check-layout check-layout-bad scan-shift scan-shift-bad fourstate ci
+        check-floorplan check-floorplan-bad check-layout check-layout-bad \
+        scan-shift scan-shift-bad check-resets fourstate ci
 
 help:
 	@echo "targets: lint cases check-cases model-test model bench function"
 	@echo "         synth synth-units floorplan pdn place ci-place early"
-	@echo "         check-floorplan ci"
+	@echo "         check-floorplan check-resets ci"
 
 include flow/synth.mk
 include flow/pnr.mk
@@ -103,6 +104,14 @@ scan-shift: $(PNR_DIR)/3_3_scan.odb $(PNR_DIR)/3_3_scan_chains.json
 scan-shift-bad: $(PNR_DIR)/3_3_scan.odb $(PNR_DIR)/3_3_scan_chains.json
 	bash scripts/scan_shift.sh --faults tests/cases/scan_bad/faults.txt --out build/scan_shift_bad $^
 
+# No asynchronous set or reset pin in use, and each reset pin reaches only
+# the first flop of its synchronizer; the bad netlist must fail
+RESET_SYNCS := --reset rst_core_n=u_core_reset_sync --reset rst_ring_n=u_ring_reset_sync
+
+check-resets: $(SYNTH_RESULTS)/base/1_synth.v
+	$(PYTHON) scripts/check_resets.py $(RESET_SYNCS) $<
+	! $(PYTHON) scripts/check_resets.py $(RESET_SYNCS) tests/cases/reset_bad/netlist.v
+
 # Four-state simulation of the synthesized netlist in Icarus; the bad run
 # never asserts the resets and must fail
 fourstate: $(SYNTH_RESULTS)/base/1_synth.v
@@ -113,4 +122,5 @@ fourstate: $(SYNTH_RESULTS)/base/1_synth.v
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-ci: model-test check-cases function ci-place early check-floorplan-bad check-layout-bad fourstate
+ci: model-test check-cases function ci-place early check-floorplan-bad check-layout-bad \
+    check-resets fourstate
