@@ -70,6 +70,7 @@ class Case:
         self.quads = []
         self.window = 0
         self.lines = []
+        self.steps = []
 
     def describe(self, index, base, log2_width, log2_height, last_level, wrap_u, wrap_v,
                  trilinear=0):
@@ -120,6 +121,31 @@ class Case:
         self.texel_quad(index, rng.uniform(low, high) * width, rng.uniform(low, high) * height,
                         step_x, step_y)
 
+    def tile_quad(self, index, level, tx, ty):
+        """Quad at bilinear level `level` whose every texel lies in tile (tx, ty) of that level."""
+        desc = self.descriptor(index)
+        lw, lh = model.level_log2(desc, level)
+        line = model.texel_address(desc, level, 4 * tx, 4 * ty)[0]
+        scale = float(1 << level)
+        for dx, dy in ((0, 0), (1, 0), (0, 1), (1, 1)):
+            x = (min(4 * tx + dx, (1 << lw) - 1) + 0.5) * scale
+            y = (min(4 * ty + dy, (1 << lh) - 1) + 0.5) * scale
+            self.texel_quad(index, x, y, (scale, 0.0), (0.0, scale))
+            if self.pass_lines(self.quads[-1]) == [{line}]:
+                return line
+            self.quads.pop()
+            del self.fragments[-2:]
+        raise AssertionError(f"no quad reads tile ({tx}, {ty}) of level {level} alone")
+
+    def step(self, generation=0):
+        """Starts a step that the bench plays on its own, on texture data of one generation."""
+        self.steps.append((len(self.fragments), len(self.lines), generation))
+
+    def pass_lines(self, quad):
+        """Distinct lines of each pass."""
+        _, passes = self.passes(quad)
+        return [{line for pixel in texels for line, _ in pixel} for texels in passes]
+
     def passes(self, quad):
         """Levels and, per pass and pixel, the footprint texels (line, n)."""
         index, pixels = quad
@@ -129,8 +155,18 @@ class Case:
         return levels, [[model.footprint(desc, level, u[p], v[p])[0] for p in range(4)]
                         for level in levels]
 
+    def samples(self):
+        starts = self.steps or [(0, 0, 0)]
+        assert starts[0][0] == 0
+        ends = [first for first, _, _ in starts[1:]] + [len(self.fragments)]
+        samples = []
+        for (first, _, generation), end in zip(starts, ends):
+            memory = lambda line, n, generation=generation: model.texel_hash(line, n, generation)
+            samples += model.run(self.registers, self.fragments[first:end], memory)
+        return samples
+
     def write(self, root):
-        samples = model.run(self.registers, self.fragments)
+        samples = self.samples()
         folder = root / self.name
         if folder.exists():
             shutil.rmtree(folder)
@@ -141,6 +177,9 @@ class Case:
         write_hex(folder / "count.hex", [len(self.fragments), self.window], 8)
         if self.lines:
             write_hex(folder / "lines.hex", self.lines, 9)
+        if self.steps:
+            bounds = [word for first, line, _ in self.steps for word in (first, line)]
+            write_hex(folder / "steps.hex", bounds + [len(self.fragments), len(self.lines)], 8)
         return len(self.fragments)
 
 
@@ -410,12 +449,25 @@ def errors():
     case.describe(0, 0x00060000, 6, 6, 6, REPEAT, REPEAT)
 
     # Every level-0 tile once, then hits on tiles already filled
+    case.step()
     tiles = [(tx, ty) for ty in range(16) for tx in range(16)]
     rng.shuffle(tiles)
     for tx, ty in tiles + rng.sample(tiles, 128):
         x = 4 * tx + 1.0 + rng.randrange(128) / 256
         y = 4 * ty + 1.0 + rng.randrange(128) / 256
         case.texel_quad(0, x, y)
+
+    # Draw 1 reads two new level-1 lines, L and the error line E
+    case.step()
+    for tx in (0, 1):
+        case.lines.append(case.tile_quad(0, 1, tx, 0))
+
+    # Draw 2, after an invalidation, reads L, E and a level-0 line of the stream from the next
+    # generation of the texture
+    case.step(generation=1)
+    for tx in (0, 1):
+        case.lines.append(case.tile_quad(0, 1, tx, 0))
+    case.lines.append(case.tile_quad(0, 0, 5, 5))
     return case
 
 
@@ -439,6 +491,90 @@ def credits():
         scale = 2.0 ** rng.uniform(0.0, 3.0)
         case.texel_quad(index, x, y, (scale, 0.0), (0.0, scale))
         recent.append((index, x, y))
+    return case
+
+
+# ---------------------------------------------------------------------------
+# Directed steps
+# ---------------------------------------------------------------------------
+
+def directed():
+    case = Case("directed", 1313)
+    case.describe(0, 0x00C00000, 10, 10, 0, CLAMP, CLAMP)
+    case.describe(1, 0x00D00001, 6, 6, 6, REPEAT, REPEAT, trilinear=1)
+    case.describe(2, 0x00D00001, 6, 6, 6, REPEAT, REPEAT)
+    case.describe(3, 0x00E00000, 6, 4, 6, CLAMP, CLAMP)
+    case.describe(4, 0x00E10000, 4, 6, 6, REPEAT, MIRROR)
+    wide = case.descriptor(0)
+    trilinear = case.descriptor(1)
+
+    def wide_line(tx, ty):
+        return model.texel_address(wide, 0, 4 * tx, 4 * ty)[0]
+
+    # Set 0 of the 1024x1024 texture: A, B and three lines for the held ways
+    line_a = wide_line(0, 0)
+    line_b = wide_line(16, 0)
+    held_tiles = [(0, 8), (16, 8), (0, 16)]
+    held = [wide_line(tx, ty) for tx, ty in held_tiles]
+    assert {set_index(line) for line in [line_a, line_b] + held} == {0}
+    assert line_b - line_a == 256
+
+    # Levels 0 and 1 of the 64x64 trilinear texture share a set, as do three lines of the wide one
+    line_near = model.texel_address(trilinear, 0, 0, 0)[0]
+    line_far = model.texel_address(trilinear, 1, 0, 0)[0]
+    held_near_tiles = [(2, 8), (18, 0), (2, 16)]
+    held_near = [wide_line(tx, ty) for tx, ty in held_near_tiles]
+    assert line_far - line_near == model.level_offset(trilinear, 1) == 256
+    assert len({set_index(line) for line in [line_near, line_far] + held_near} | {0}) == 2
+
+    # Line A alone, then ways 1 to 3 of its set, then samples 0 and 2 on A and 1 and 3 on B
+    case.step()
+    case.texel_quad(0, 0.5, 0.5)
+    case.lines.append(line_a)
+    case.step()
+    for tx, ty in held_tiles:
+        case.texel_quad(0, 4 * tx + 0.5, 4 * ty + 0.5)
+    case.lines.extend(held)
+    case.step()
+    case.texel_quad(0, 1.5, 1.5, (64.0, 0.0), (0.0, 1.0))
+    case.lines.append(line_b)
+    _, passes = case.passes(case.quads[-1])
+    assert [{line for line, _ in pixel} for pixel in passes[0]] == [{line_a}, {line_b}] * 2
+
+    # The same on the trilinear texture: the near line through descriptor 2, which reads it
+    # bilinear, then a quad whose level-0 pass reads only the near line and whose level-1 pass
+    # reads only the far line
+    case.step()
+    case.texel_quad(2, 1.5, 1.5)
+    case.lines.append(line_near)
+    case.step()
+    for tx, ty in held_near_tiles:
+        case.texel_quad(0, 4 * tx + 0.5, 4 * ty + 0.5)
+    case.lines.extend(held_near)
+    case.step()
+    case.texel_quad(1, 1.5, 1.5, (1.5, 0.0), (0.0, 0.0))
+    case.lines.append(line_far)
+    assert case.pass_lines(case.quads[-1]) == [{line_near}, {line_far}]
+    desc = case.descriptor(1)
+    u, v = model.convert_quad(desc, case.quads[-1][1])
+    assert model.select_levels(desc, model.lod(desc, u, v)) == ([0, 1], 128)
+
+    # Non-square layouts, wide and tall: corners and middle tiles of every level
+    for index in (3, 4):
+        case.step()
+        desc = case.descriptor(index)
+        for level in range(desc.last_level + 1):
+            a, b = model.tile_log2(desc, level)
+            across, down = 1 << a, 1 << b
+            tiles = [(0, 0), (across - 1, 0), (0, down - 1), (across - 1, down - 1),
+                     (across // 2, 0), (0, down // 2)]
+            for tx, ty in dict.fromkeys(tiles):
+                case.lines.append(case.tile_quad(index, level, tx, ty))
+    assert len(case.lines) == len(set(case.lines))
+
+    # Every quad before the layouts reads one line, except the two that test the hazards
+    for number in (0, 1, 2, 3, 5, 6, 7, 8):
+        assert len(set().union(*case.pass_lines(case.quads[number]))) == 1
     return case
 
 
@@ -495,6 +631,7 @@ BUILDERS = [
     errors,
     corner,
     ring,
+    directed,
 ]
 
 

@@ -203,3 +203,47 @@ def test_layout():
     assert model.texel_address(top, 1, 0, 0) == (0, 0)
 
     assert model.texel_hash(0, 0) == 0
+
+
+# Line numbers below are worked out by hand from the tile numbering of the specification
+@pytest.mark.parametrize("level, tx, ty, line", [
+    (0, 8, 0, 32), (0, 15, 3, 63), (0, 5, 2, 25), (1, 7, 1, 79), (1, 4, 0, 72),
+    (2, 3, 0, 85), (3, 1, 0, 89), (4, 0, 0, 92), (6, 0, 0, 100),
+])
+def test_layout_wide(level, tx, ty, line):
+    wide = model.Descriptor(0, 6, 4, 6, 0, 0, False)
+    assert model.texel_address(wide, level, 4 * tx, 4 * ty)[0] == line
+
+
+@pytest.mark.parametrize("level, tx, ty, line", [
+    (0, 0, 8, 32), (0, 3, 15, 63), (0, 2, 5, 22), (1, 1, 7, 79), (2, 0, 3, 86),
+    (3, 0, 1, 90), (5, 0, 0, 96),
+])
+def test_layout_tall(level, tx, ty, line):
+    tall = model.Descriptor(0, 4, 6, 6, 0, 0, False)
+    assert model.texel_address(tall, level, 4 * tx, 4 * ty)[0] == line
+
+
+def test_level_sizes_of_non_square_chains():
+    for log2_width, log2_height in ((6, 4), (4, 6)):
+        desc = model.Descriptor(0, log2_width, log2_height, 6, 0, 0, False)
+        assert [model.level_lines(desc, level) for level in range(7)] == [64, 16, 8, 4, 4, 4, 4]
+        assert [model.level_offset(desc, level) for level in range(7)] == [0, 64, 80, 88, 92, 96, 100]
+
+
+def test_layout_with_base():
+    # 64x16 at BASE 0x00E00000, tile (8, 0) of level 0
+    wide = model.Descriptor(0x00E00000, 6, 4, 6, 0, 0, False)
+    assert model.texel_address(wide, 0, 32, 0)[0] == 0x3800020
+
+    # 1024x1024: tiles 16 apart across or 8 apart down share set 0
+    large = model.Descriptor(0, 10, 10, 0, 0, 0, False)
+    lines = [model.texel_address(large, 0, 4 * tx, 4 * ty)[0] for tx, ty in
+             ((16, 0), (0, 8), (16, 8), (0, 16))]
+    assert lines == [256, 128, 384, 512]
+
+
+def test_generation_changes_every_texel():
+    for n in range(16):
+        assert model.texel_hash(0x3000000, n, 0) == model.texel_hash(0x3000000, n)
+        assert model.texel_hash(0x3000000, n, 1) != model.texel_hash(0x3000000, n)

@@ -21,8 +21,10 @@ WRAP_MIRROR = 1
 # Texture memory as returned by the testbench L2
 # ---------------------------------------------------------------------------
 
-def texel_hash(line, n):
-    h = (line * 0x9E3779B97F4A7C15 + n * 0xC2B2AE3D27D4EB4F) & MASK64
+# A new generation stands for the texture rewritten in memory
+def texel_hash(line, n, generation=0):
+    h = (line * 0x9E3779B97F4A7C15 + n * 0xC2B2AE3D27D4EB4F
+         + generation * 0x94D049BB133111EB) & MASK64
     h ^= h >> 29
     h = (h * 0xBF58476D1CE4E5B9) & MASK64
     h ^= h >> 32

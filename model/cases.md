@@ -6,24 +6,25 @@
 
 ## 1 Cases
 
-Each case is one testbench run, selected with `+test=NAME`. `gen_cases.py` writes every case into its own folder under `tests/cases/` from fixed seeds, so the folders are identical on every run of the generator, which takes about 3 s. The expected samples come from the reference model `tmu_model.py`, which implements sections 3 and 4 of the block specification. Every expected sample depends only on its own quad and the descriptors, so a stream can be stopped and resumed at any quad boundary.
+Each case is one testbench run, selected with `+test=NAME`. `gen_cases.py` writes every case into its own folder under `tests/cases/` from fixed seeds, so the folders are identical on every run of the generator, which takes about 3 s. The expected samples come from the reference model `tmu_model.py`, which implements sections 3 and 4 of the block specification. Every expected sample depends only on its own quad, the descriptors and the generation of the texture (section 2), so a stream can be stopped and resumed at any quad boundary.
 
-The sizes of the cases are listed below. The window is the first beat of the throughput measurement, and 0 where a case has none.
+The `directed` case is the exception: the `corner` run plays it before its own stream. The sizes of the cases are listed below. The window is the first beat of the throughput measurement, and 0 where a case has none.
 
-| Case         | Quads | Beats | Window | `lines.hex` |
-|--------------|------:|------:|-------:|-------------|
-| `basic`      |   320 |   640 |      0 | no          |
-| `random`     | 2,000 | 4,000 |      0 | no          |
-| `trilinear`  |   400 |   800 |      0 | no          |
-| `workload`   | 2,368 | 4,736 |    640 | no          |
-| `missstream` |   512 | 1,024 |      0 | no          |
-| `thrash`     |   480 |   960 |      0 | yes         |
-| `credits`    |   256 |   512 |      0 | no          |
-| `reset_core` | 1,200 | 2,400 |      0 | no          |
-| `reset_ring` |    64 |   128 |      0 | no          |
-| `errors`     |   384 |   768 |      0 | no          |
-| `corner`     |   744 | 1,488 |      0 | no          |
-| `ring`       |    16 |    32 |      0 | no          |
+| Case         | Quads | Beats | Window | `lines.hex` | Steps |
+|--------------|------:|------:|-------:|-------------|------:|
+| `basic`      |   320 |   640 |      0 | no          |     0 |
+| `random`     | 2,000 | 4,000 |      0 | no          |     0 |
+| `trilinear`  |   400 |   800 |      0 | no          |     0 |
+| `workload`   | 2,368 | 4,736 |    640 | no          |     0 |
+| `missstream` |   512 | 1,024 |      0 | no          |     0 |
+| `thrash`     |   480 |   960 |      0 | yes         |     0 |
+| `credits`    |   256 |   512 |      0 | no          |     0 |
+| `reset_core` | 1,200 | 2,400 |      0 | no          |     0 |
+| `reset_ring` |    64 |   128 |      0 | no          |     0 |
+| `errors`     |   389 |   778 |      0 | yes         |     3 |
+| `corner`     |   744 | 1,488 |      0 | no          |     0 |
+| `ring`       |    16 |    32 |      0 | no          |     0 |
+| `directed`   |    48 |    96 |      0 | yes         |     8 |
 
 ### 1.1 basic
 
@@ -65,7 +66,9 @@ This is a short stream of the same mix, from another seed. The bench resets the 
 
 ### 1.10 errors
 
-Descriptor 0 is a 64x64 bilinear texture. The first 256 quads each read one level-0 tile, every tile once in random order, and the last 128 quads return to tiles already read, so they hit. The bench returns some lines with a non-zero response and sends fill beats for entries that are not issued. Because a line with an error response carries the normal data, the expected samples are unchanged. The bench checks `COUNT_ERRORS` and `STATUS.DROPPED`, and that later hits on an error line report nothing further.
+Descriptor 0 is a 64x64 bilinear texture. In the first step, 256 quads each read one level-0 tile, every tile once in random order, and the next 128 quads return to tiles already read, so they hit. The bench returns some lines with a non-zero response and sends fill beats for entries that are not issued. Because a line with an error response carries the normal data, the expected samples are unchanged. The bench checks `COUNT_ERRORS` and `STATUS.DROPPED`, and that later hits on an error line report nothing further.
+
+The second step, draw 1, reads level-1 tiles (0, 0) and (1, 0), which the first step never reads. The bench returns the second with an error response. The bench then invalidates the cache, and the third step, draw 2, reads these two tiles and level-0 tile (5, 5). Its samples are computed from generation 1 of the texture, which the bench's L2 returns from the invalidation on, so a draw that still hits the old lines fails. `lines.hex` holds the lines that each draw must request.
 
 ### 1.11 corner
 
@@ -74,6 +77,14 @@ The eight descriptors are 64x64 textures with the wrap pairs (repeat, repeat), (
 ### 1.12 ring
 
 All fields of the eight descriptors differ from one descriptor to the next, for register write and read-back checks. The 16 quads use every descriptor, so their samples confirm that the written values took effect.
+
+### 1.13 directed
+
+Five descriptors serve eight steps, each played by the bench on its own from a clean cache. Descriptor 0 is a 1024x1024 bilinear texture with one level and clamp, at BASE 0x00C00000, so that tiles 16 apart across or 8 apart down share a set. Descriptor 1 is a 64x64 trilinear texture with repeat and all seven levels, at BASE 0x00D00001, and descriptor 2 reads the same texture bilinear. Descriptors 3 and 4 are 64x16 and 16x64 bilinear textures with all seven levels.
+
+Steps 0 to 2 read line A (tile (0, 0) of descriptor 0), then tiles (0, 8), (16, 8) and (0, 16), one quad each, and then a quad whose samples 0 and 2 read A and whose samples 1 and 3 read line B, tile (16, 0), 64 texels to the right. All five lines are in set 0. Steps 3 to 5 do the same in set 4. Step 3 reads tile (0, 0) of level 0 of descriptor 1 through descriptor 2, step 4 reads tiles (2, 8), (18, 0) and (2, 16) of descriptor 0, and step 5 is one trilinear quad at LOD 128 whose level-0 pass reads only tile (0, 0) of level 0 and whose level-1 pass reads only tile (0, 0) of level 1. These two lines are 256 lines apart, the size of level 0, so they share a set. Steps 6 and 7 read, one quad each, the corner tiles, the middle tile of the top row and the middle tile of the left column of every level of descriptors 3 and 4, at the bilinear level of the tile. The generator checks that every quad of steps 0, 1, 3, 4, 6 and 7 reads exactly one line, and that the quads of steps 2 and 5 read the lines given above.
+
+`lines.hex` holds, step by step, the lines that each step requests from the clean cache.
 
 ## 2 Files
 
@@ -85,12 +96,13 @@ Every file is read with `$readmemh`. It holds one hexadecimal word per line with
 | `frag.hex`  | one per beat           |     36 | bits 127:0 `sc_frag_coord`, 137:128 `sc_frag_tag`, 140:138 `sc_frag_desc`, 143:141 zero    |
 | `samp.hex`  | one per beat           |     20 | expected beat, bits 63:0 `sc_samp_data`, 73:64 `sc_samp_tag`, 79:74 zero                  |
 | `count.hex` | 2                      |      8 | number of beats, first beat of the window                                                |
-| `lines.hex` | up to 64               |      9 | 34-bit line addresses for directed checks (section 1 gives their meaning)                |
+| `lines.hex` | up to 256              |      9 | 34-bit line addresses for directed checks (section 1 gives their meaning)                |
+| `steps.hex` | two per step, and two  |      8 | first beat and first word of `lines.hex` of each step, then the numbers of beats and lines |
 
-Beats 2i and 2i + 1 form quad i. Texture memory is not stored. For line address L and texel n = 4w + t (word w and texel t, 0 to 3 each), the testbench L2 returns the RGBA8 value below, with all products taken modulo 2^64.
+Beats 2i and 2i + 1 form quad i. Texture memory is not stored. For line address L and texel n = 4w + t (word w and texel t, 0 to 3 each), the testbench L2 returns the RGBA8 value below, with all products taken modulo 2^64. The generation g is 0 except in the last step of `errors`, where it is 1.
 
 ```
-h     = L * 0x9E3779B97F4A7C15 + n * 0xC2B2AE3D27D4EB4F
+h     = L * 0x9E3779B97F4A7C15 + n * 0xC2B2AE3D27D4EB4F + g * 0x94D049BB133111EB
 h     = h xor (h >> 29)
 h     = h * 0xBF58476D1CE4E5B9
 h     = h xor (h >> 32)
@@ -108,4 +120,4 @@ python3 model/gen_cases.py
 python3 -m pytest model -q
 ```
 
-`gen_cases.py --out DIR` writes the folders elsewhere. The model and the generator use only the Python 3.11 standard library, and the checks need pytest. The checks in `test_model.py` compare the model with results worked out by hand from the specification. They cover texel centres and half-texel blends on a magnified 4x4 texture, clamp at both edges, mirrored repeat at -0.3, the LOD of 1:1, 1.5:1 and 2:1 quads, level selection, trilinear blends, the FP32 special values and the line layout. One check confirms that a sample one bit off is reported as a failure.
+`gen_cases.py --out DIR` writes the folders elsewhere. The model and the generator use only the Python 3.11 standard library, and the checks need pytest. The checks in `test_model.py` compare the model with results worked out by hand from the specification. They cover texel centres and half-texel blends on a magnified 4x4 texture, clamp at both edges, mirrored repeat at -0.3, the LOD of 1:1, 1.5:1 and 2:1 quads, level selection, trilinear blends, the FP32 special values, the line layout of square, 64x16 and 16x64 textures at several levels, and the generation of the texel hash. One check confirms that a sample one bit off is reported as a failure.
