@@ -145,6 +145,16 @@ module elnath_tmu_tb;
   logic [31:0]  case_count [2];
   int           case_beats  = 0;
   int           case_window = 0;
+  int           case_stream = 0;
+  int           extra_beats = 0;
+
+  // Steps of a case, each played on its own: first beat and first expected line, then the totals
+  localparam int MAX_STEPS = 16;
+
+  logic [31:0] step_bounds [2 * MAX_STEPS + 2];
+  logic [33:0] step_lines  [256];
+  logic [31:0] step_desc   [16];
+  int          step_count  = 0;
 
   logic [143:0] plan_frag    [PLAN_SIZE];
   logic [79:0]  plan_samp    [PLAN_SIZE];
@@ -452,6 +462,80 @@ module elnath_tmu_tb;
     expect_register(REG_COUNT_SAMPLES, samples_counted, what);
     expect_register(REG_COUNT_MISSES, u_l2.requests, what);
     expect_register(REG_COUNT_ERRORS, u_l2.error_fills, what);
+  endtask
+
+  // ===========================================================================
+  // Case steps
+  // ===========================================================================
+
+  task automatic load_steps(input string path, input int offset);
+    for (int i = 0; i < 2 * MAX_STEPS + 2; i++) begin
+      step_bounds[i] = '1;
+    end
+    $readmemh({path, "steps.hex"}, step_bounds);
+    $readmemh({path, "lines.hex"}, step_lines);
+    step_count = 0;
+    while (step_count < MAX_STEPS && step_bounds[2 * step_count + 2] != '1) begin
+      step_count++;
+    end
+    for (int i = 0; i <= step_count; i++) begin
+      step_bounds[2 * i] = step_bounds[2 * i] + 32'(offset);
+    end
+  endtask
+
+  function automatic int step_first(input int step);
+    return int'(step_bounds[2 * step]);
+  endfunction
+
+  function automatic int step_line(input int step);
+    return int'(step_bounds[2 * step + 1]);
+  endfunction
+
+  function automatic void append_step(input int step);
+    append_case(step_first(step), step_first(step + 1));
+  endfunction
+
+  // The lines requested since the L2 log was cleared must be those of steps first to last
+  function automatic void check_step_lines(input int first, input int last, input string what);
+    logic [33:0] expected [$];
+    logic [33:0] seen [$];
+    for (int i = step_line(first); i < step_line(last + 1); i++) begin
+      expected.push_back(step_lines[i]);
+    end
+    seen = u_l2.requested_lines;
+    expected.sort();
+    seen.sort();
+    $display("%s: %0d L2 requests, %0d expected", what, seen.size(), expected.size());
+    if (seen.size() != expected.size()) begin
+      fail($sformatf("%s: %0d L2 requests, expected %0d", what, seen.size(), expected.size()));
+    end else begin
+      foreach (seen[i]) begin
+        if (seen[i] != expected[i]) begin
+          fail($sformatf("%s: line %h requested, expected %h", what, seen[i], expected[i]));
+          break;
+        end
+      end
+    end
+  endfunction
+
+  task automatic play_step(input int step, input string what);
+    u_l2.clear_phase();
+    append_step(step);
+    stream(plan_length);
+    wait_quiet();
+    check_step_lines(step, step, what);
+  endtask
+
+  // Offers the beats of a step without waiting for their samples
+  task automatic offer_step(input int step);
+    append_step(step);
+    drive_end = plan_length;
+  endtask
+
+  task automatic wait_requests(input int count);
+    while (u_l2.requested_lines.size() < count) begin
+      @(posedge clk_core);
+    end
   endtask
 
   // ===========================================================================
@@ -801,12 +885,14 @@ module elnath_tmu_tb;
     core_reset_low();
   endtask
 
-  // Asserted 0.4 of a period after the rising edge at which it is called
+  // Asserted 0.4 of a period after the rising edge at which it is called. The outputs may still
+  // move at edges 1 to 3 after the pin falls, so they are checked from edge 4 on.
   task automatic core_reset_low();
     #(period_ns * 0.4);
     rst_core_n = 1'b0;
     drive_abort = 1'b1;
-    wait_core(2);
+    wait_core(3);
+    #(period_ns * 0.1);
     check_reset_outputs = 1'b1;
     samples_counted = 0;
     u_l2.clear_statistics();
@@ -828,11 +914,13 @@ module elnath_tmu_tb;
     rst_ring_n = 1'b0;
     drive_abort = 1'b1;
     wait_core(3);
+    #(period_ns * 0.1);
     watching = 1'b1;
     check_reset_outputs = 1'b1;
-    wait_ring(2);
+    wait_ring(3);
+    #0.1;
     check_ring_reset = 1'b1;
-    wait_ring(4);
+    wait_ring(3);
     check_ring_reset = 1'b0;
     @(posedge clk_ring);
     #1.0;
@@ -1072,6 +1160,34 @@ module elnath_tmu_tb;
       phase_check(variant == 0 ? "thrash: a miss beside a way held by an unissued entry" :
                                  "thrash: a miss beside a way held by an issued entry");
     end
+
+    // The same with the fills held behind eleven misses in other sets of tag bank 0, so that N1
+    // and N2 take entries that no earlier test of a held way used
+    set = set_of(set_tile_line(93, 0));
+    queue_line(model_line(set, 1));
+    queue_line(model_line(set, 0));
+    queue_line(model_line(set, 2));
+    queue_line(model_line(set, 3));
+    direct_phase("thrash: rereads that point the bits at way 1 behind eleven misses");
+    u_l2.hold_fills = 1'b1;
+    model_held = 1'b1;
+    group = 0;
+    for (int i = 0; group < 11; i++) begin
+      if (set_of(set_tile_line(i, 0)) % 2 == 0) begin
+        queue_line(set_tile_line(i, 20));
+        group++;
+      end
+    end
+    queue_line(set_tile_line(93, 20));
+    phase_start();
+    offer_queued();
+    wait_core(40);
+    queue_lines(model_line(set, 0), model_line(set, 0), model_line(set, 3), set_tile_line(93, 21));
+    offer_queued();
+    wait_core(100);
+    u_l2.hold_fills = 1'b0;
+    model_held = 1'b0;
+    phase_check("thrash: a miss beside a way held behind eleven misses");
 
     // Four new lines fill the four ways of a set with unfilled entries while the L2 holds every
     // fill, so a fifth must wait until a fill is written. It is built once the model counts the
@@ -1378,6 +1494,122 @@ module elnath_tmu_tb;
     if (u_l2.error_fills == 0) begin
       fail("no error response was sent");
     end
+    invalidate_draws();
+  endtask
+
+  // Draw 1 reads two new lines, the second with an error response. The texture is then rewritten
+  // in memory, the cache invalidated, and draw 2 must see the new texels of these lines and of a
+  // line of the stream, each requested again, with no error response.
+  task automatic invalidate_draws();
+    logic [31:0] status;
+    logic [31:0] errors;
+    int polls;
+
+    u_l2.error_percent = 0;
+    u_l2.error_line = step_lines[step_line(1) + 1];
+    u_l2.error_line_valid = 1'b1;
+    play_step(1, "errors: draw 1");
+    u_l2.error_line_valid = 1'b0;
+    check_idle_registers("after draw 1");
+    u_ring.read(REG_COUNT_ERRORS, errors);
+
+    u_l2.generation = 1;
+    u_ring.write(REG_CONTROL, 32'd2);
+    polls = 0;
+    do begin
+      u_ring.read(REG_STATUS, status);
+      polls++;
+    end while (status[3] && polls < 20);
+    $display("errors: STATUS %h after CONTROL.INVALIDATE, %0d reads", status, polls);
+    if (status != status_word(1'b0, 1'b1, 8, expected_dropped())) begin
+      fail($sformatf("STATUS reads %h after the invalidation, expected %h", status,
+                     status_word(1'b0, 1'b1, 8, expected_dropped())));
+    end
+    expect_register(REG_CONTROL, 32'd0, "after the invalidation");
+    expect_register(REG_COUNT_ERRORS, errors, "after the invalidation");
+
+    play_step(2, "errors: draw 2 after CONTROL.INVALIDATE");
+    check_descriptors("after the invalidation");
+    check_idle_registers("after draw 2");
+  endtask
+
+  // Steps of the directed case on a clean cache, then the corner stream
+  task automatic run_corner();
+    logic [31:0] misses;
+    logic [33:0] far_line;
+    int fills;
+
+    for (int i = 0; i < 16; i++) begin
+      u_ring.write(8'(i), step_desc[i]);
+    end
+
+    // Line A in way 0, then three misses in ways 1 to 3 of its set whose fills the L2 holds. The
+    // next pass hits A and misses B in that set. It has used way 0 and ways 1 to 3 are held, so
+    // no way is allowed, and B must wait without an entry until a fill frees a way.
+    play_step(0, "directed: line A in way 0");
+    u_l2.hold_fills = 1'b1;
+    u_l2.clear_phase();
+    offer_step(1);
+    wait_requests(1);
+    offer_step(2);
+    wait_core(300);
+    u_ring.read(REG_COUNT_MISSES, misses);
+    if (misses != 32'(step_line(2))) begin
+      fail($sformatf("COUNT_MISSES reads %0d, expected %0d: B allocated with every way held or used",
+                     misses, step_line(2)));
+    end
+    fills = u_l2.fills;
+    u_l2.release_line = step_lines[step_line(1)];
+    u_l2.release_line_valid = 1'b1;
+    while (u_l2.fills == fills) begin
+      @(posedge clk_core);
+    end
+    wait_core(100);
+    u_ring.read(REG_COUNT_MISSES, misses);
+    if (misses != 32'(step_line(3))) begin
+      fail($sformatf("COUNT_MISSES reads %0d, expected %0d: B still waits after the fill of way 1",
+                     misses, step_line(3)));
+    end
+    u_l2.release_line_valid = 1'b0;
+    u_l2.hold_fills = 1'b0;
+    stream(plan_length);
+    wait_quiet();
+    check_step_lines(1, 2, "directed: a miss beside a way hit by its own pass");
+
+    // The same set-up in another set, then a trilinear quad whose level-0 pass hits the near line
+    // in way 0 and whose level-1 pass misses the far line there. Way 0 is the only way allowed,
+    // and the far line's request must wait until both level-0 records have read the near line,
+    // which they do only after the held fills.
+    play_step(3, "directed: near line in way 0");
+    u_l2.hold_fills = 1'b1;
+    u_l2.clear_phase();
+    offer_step(4);
+    wait_requests(1);
+    offer_step(5);
+    wait_core(300);
+    u_ring.read(REG_COUNT_MISSES, misses);
+    if (misses != 32'(step_line(6))) begin
+      fail($sformatf("COUNT_MISSES reads %0d, expected %0d: the far line was not allocated in way 0", misses,
+                     step_line(6)));
+    end
+    far_line = step_lines[step_line(5)];
+    foreach (u_l2.requested_lines[i]) begin
+      if (u_l2.requested_lines[i] == far_line) begin
+        fail("the far line was requested before the level-0 records had read the line in its way");
+      end
+    end
+    u_l2.hold_fills = 1'b0;
+    stream(plan_length);
+    wait_quiet();
+    check_step_lines(4, 5, "directed: trilinear passes in one set");
+
+    // Non-square layouts
+    play_step(6, "directed: 64x16 levels");
+    play_step(7, "directed: 16x64 levels");
+
+    program_descriptors();
+    append_case(0, case_beats);
+    run_stream();
   endtask
 
   task automatic run_reset_core();
@@ -1598,7 +1830,8 @@ module elnath_tmu_tb;
         wait_ring(6);
         #3.0;
         rst_ring_n = 1'b0;
-        wait_ring(2);
+        wait_ring(3);
+        #0.1;
         check_ring_reset = 1'b1;
       end
     join
@@ -1625,7 +1858,185 @@ module elnath_tmu_tb;
     end
     check_descriptors("after the ring reset");
     expect_register(REG_CONTROL, 32'd0, "after the ring reset");
-    run_stream();
+
+    // Frames for another node cut by a ring reset, released before their data slots and after
+    // them, with the stream still running
+    for (int swallow = 0; swallow < 2; swallow++) begin
+      if (plan_length - drive_next < 64) begin
+        append_case(0, case_beats);
+        drive_end = plan_length;
+      end
+      first = check_next;
+      ring_reset_passing(swallow == 1);
+      if (check_next == first) begin
+        fail("the fragment stream was not running across the ring reset of a passing frame");
+      end
+    end
+    stream(plan_length);
+    wait_quiet();
+
+    // Writes of descriptors 4 to 7, which the case leaves free, with the pin falling just before
+    // and just after each ring edge from 4 edges before the edge that takes the last flit to 4
+    // edges after it
+    for (int i = 8; i < 16; i++) begin
+      desc_shadow[i] = (random_word() | 32'h0000_0100) & field_mask(i);
+      u_ring.write(8'(i), desc_shadow[i]);
+    end
+    for (int trial = 0; trial < 18; trial++) begin
+      ring_reset_write(trial, trial / 2 - 4, trial % 2 == 0);
+    end
+    check_idle_registers("end of run");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Ring resets in mid-frame
+  // ---------------------------------------------------------------------------
+
+  // Waits until 1 ps after ring edge number edge_number of the master's count
+  task automatic wait_ring_edge(input int edge_number);
+    while (u_ring.edges < edge_number) begin
+      @(posedge clk_ring);
+      #0.001;
+    end
+  endtask
+
+  // The pin falls 1 ps before or 1 ps after ring edge edge_number
+  task automatic ring_pin_fall(input int edge_number, input bit ahead);
+    if (ahead) begin
+      wait_ring_edge(edge_number - 1);
+      #9.998;
+    end else begin
+      wait_ring_edge(edge_number);
+    end
+    rst_ring_n = 1'b0;
+  endtask
+
+  // Holds the pin low for five more ring cycles and releases it 1 ns after an edge, which it returns.
+  // Flits taken from the third edge after that one are interpreted again.
+  task automatic ring_pin_release(output int last_edge);
+    wait_ring(3);
+    #0.1;
+    check_ring_reset = 1'b1;
+    wait_ring(2);
+    check_ring_reset = 1'b0;
+    @(posedge clk_ring);
+    #1.0;
+    last_edge = u_ring.edges;
+    rst_ring_n = 1'b1;
+  endtask
+
+  // A write frame for another node, whose header has passed, is cut by a ring reset. Every flit
+  // after the header reads as a write of a descriptor with hop count 0, so a node that took one as
+  // a header would return it as served and write a descriptor. The frame is released before its
+  // data slots, or swallowed whole, and the next frame must be served.
+  task automatic ring_reset_passing(input bit swallow);
+    logic [15:0] expected;
+    logic [31:0] value;
+    bit          returned [16];
+    int          start;
+    int          header;
+    int          last_edge;
+    int          index;
+
+    u_ring.raw_frame[0] = {2'b10, 6'd3, 8'h01};
+    for (int i = 1; i < 16; i++) begin
+      u_ring.raw_frame[i] = {2'b10, 6'd0, 8'(i)};
+      returned[i] = 1'b0;
+    end
+    returned[0] = 1'b0;
+    u_ring.captured_data.delete();
+    u_ring.captured_edge.delete();
+    u_ring.capture = 1'b1;
+    start = u_ring.edges;
+    fork
+      u_ring.send_raw(16);
+      begin
+        wait (u_ring.header_edge > start);
+        header = u_ring.header_edge;
+        ring_pin_fall(header + 1, 1'b0);
+        if (swallow) begin
+          wait_ring_edge(header + 12);
+        end
+        ring_pin_release(last_edge);
+      end
+    join
+    wait_ring_edge(header + 18);
+    u_ring.capture = 1'b0;
+
+    // Flits come back one edge after the node takes them, the header with its hop count decreased
+    foreach (u_ring.captured_edge[i]) begin
+      index = u_ring.captured_edge[i] - header - 1;
+      if (index >= 0 && index < 16) begin
+        expected = index == 0 ? {2'b10, 6'd2, 8'h01} : u_ring.raw_frame[index];
+        returned[index] = 1'b1;
+        if (u_ring.captured_data[i] != expected) begin
+          fail($sformatf("passing frame cut by a ring reset: flit %0d returned as %h, expected %h", index,
+                         u_ring.captured_data[i], expected));
+        end
+      end
+    end
+    for (int i = 0; i < 16; i++) begin
+      if (header + i >= last_edge + 3 && !returned[i]) begin
+        fail($sformatf("passing frame cut by a ring reset: flit %0d, taken after the reset, did not return", i));
+      end
+    end
+    $display("reset_ring: passing frame cut at ring edge %0d, released after edge %0d, %0d flits returned",
+             header + 1, last_edge, u_ring.captured_data.size());
+
+    // The next frame, then every register that a taken flit could have written
+    wait_ring_edge(last_edge + 2);
+    u_ring.read(8'h03, value);
+    if (value != desc_shadow[3]) begin
+      fail($sformatf("first frame after a passing frame was cut read %h, expected %h", value, desc_shadow[3]));
+    end
+    check_descriptors("after a passing frame was cut by a ring reset");
+    expect_register(REG_CONTROL, 32'd0, "after a passing frame was cut by a ring reset");
+  endtask
+
+  // A descriptor write with the pin falling near the edge at which the node starts its handshake.
+  // The register must hold its old or its new value, and no other register may change.
+  task automatic ring_reset_write(input int trial, input int offset, input bit ahead);
+    logic [7:0]  target;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    string       side;
+    string       kept;
+    int          start;
+    int          last_edge;
+
+    target = 8'(8 + trial % 8);
+    old_value = desc_shadow[target[3:0]];
+    new_value = ~old_value & field_mask(int'(target));
+    start = u_ring.edges;
+    fork
+      u_ring.abandon(2'b10, target, new_value, 16);
+      begin
+        wait (u_ring.header_edge > start);
+        ring_pin_fall(u_ring.header_edge + 15 + offset, ahead);
+        ring_pin_release(last_edge);
+      end
+    join
+    u_ring.forget();
+    wait_ring_edge(last_edge + 2);
+    u_ring.read(target, value);
+    if (value != old_value && value != new_value) begin
+      fail($sformatf("ring reset %0d edges from the last flit of a write: register %h reads %h, old %h, new %h",
+                     offset, target, value, old_value, new_value));
+    end
+    side = "after";
+    if (ahead) begin
+      side = "before";
+    end
+    kept = "new";
+    if (value == old_value) begin
+      kept = "old";
+    end
+    $display("reset_ring: pin falls 1 ps %s edge %0d from the last flit of a write, register %h keeps its %s value",
+             side, offset, target, kept);
+    desc_shadow[target[3:0]] = value;
+    check_descriptors("after a ring reset near a register write");
+    expect_register(REG_CONTROL, 32'd0, "after a ring reset near a register write");
   endtask
 
   task automatic run_ring();
@@ -1803,8 +2214,25 @@ module elnath_tmu_tb;
     end
     $readmemh({case_path, "frag.hex"}, case_frag, 0, case_beats - 1);
     $readmemh({case_path, "samp.hex"}, case_samp, 0, case_beats - 1);
-    append_case(0, case_beats);
-    cycle_limit = 150000 + 200 * case_beats;
+    case_stream = case_beats;
+    extra_beats = 0;
+
+    // The errors case carries its own steps. The corner run plays the steps of the directed case
+    // first, whose beats are placed after its own.
+    if (test_name == "errors") begin
+      load_steps(case_path, 0);
+      case_stream = step_first(1);
+    end else if (test_name == "corner") begin
+      $readmemh("tests/cases/directed/count.hex", case_count);
+      $readmemh("tests/cases/directed/desc.hex", step_desc);
+      $readmemh("tests/cases/directed/frag.hex", case_frag, case_beats, case_beats + int'(case_count[0]) - 1);
+      $readmemh("tests/cases/directed/samp.hex", case_samp, case_beats, case_beats + int'(case_count[0]) - 1);
+      load_steps("tests/cases/directed/", case_beats);
+      extra_beats = int'(case_count[0]);
+      case_stream = 0;
+    end
+    append_case(0, case_stream);
+    cycle_limit = 150000 + 200 * (case_beats + extra_beats);
 
     // Settings by run
     case (test_name)
@@ -1888,7 +2316,9 @@ module elnath_tmu_tb;
     endcase
 
     reset_both();
-    program_descriptors();
+    if (test_name != "corner") begin
+      program_descriptors();
+    end
 
     case (test_name)
       "workload":   run_workload();
@@ -1899,6 +2329,7 @@ module elnath_tmu_tb;
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
       "ring":       run_ring();
+      "corner":     run_corner();
       default:      run_stream();
     endcase
 

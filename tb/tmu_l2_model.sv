@@ -38,6 +38,17 @@ module tmu_l2_model (
   bit          hold_line_valid = 1'b0;
   logic [33:0] hold_line       = '0;
 
+  // A line whose fill returns while hold_fills holds the others
+  bit          release_line_valid = 1'b0;
+  logic [33:0] release_line       = '0;
+
+  // A line whose fills return with an error response on beat 0
+  bit          error_line_valid = 1'b0;
+  logic [33:0] error_line       = '0;
+
+  // Texture data of the lines returned from now on
+  int          generation = 0;
+
   // Lines that a directed case may request; none means any
   logic [33:0] allowed_lines [64];
   int          allowed_count = 0;
@@ -150,7 +161,8 @@ module tmu_l2_model (
   // Texel n = 4 * word + texel select of line
   function automatic logic [31:0] texel(input logic [33:0] line, input int n);
     logic [63:0] h;
-    h = {30'b0, line} * 64'h9E3779B97F4A7C15 + 64'(n) * 64'hC2B2AE3D27D4EB4F;
+    h = {30'b0, line} * 64'h9E3779B97F4A7C15 + 64'(n) * 64'hC2B2AE3D27D4EB4F
+      + 64'(generation) * 64'h94D049BB133111EB;
     h = h ^ (h >> 29);
     h = h * 64'hBF58476D1CE4E5B9;
     h = h ^ (h >> 32);
@@ -303,7 +315,9 @@ module tmu_l2_model (
         fill_due[req_id] = cycle + 64'(random_range(latency_min, latency_max));
         resp_beat0[req_id] = 2'b00;
         resp_beat1[req_id] = 2'b00;
-        if (error_percent > 0 && random_range(0, 99) < error_percent) begin
+        if (error_line_valid && req_addr == error_line) begin
+          resp_beat0[req_id] = 2'b10;
+        end else if (error_percent > 0 && random_range(0, 99) < error_percent) begin
           case (random_range(0, 2))
             0: resp_beat0[req_id] = 2'(random_range(1, 3));
             1: resp_beat1[req_id] = 2'(random_range(1, 3));
@@ -429,7 +443,7 @@ module tmu_l2_model (
           stale_lines[i - 1] = stale_lines[i];
         end
         stale_pending--;
-      end else if (!hold_fills) begin
+      end else begin
         pick = -1;
         oldest = 0;
         offset = random_order ? random_range(0, 15) : 0;
@@ -437,7 +451,8 @@ module tmu_l2_model (
           int i;
           i = (k + offset) % 16;
           if (in_flight[i] && fill_due[i] <= cycle &&
-              !(hold_line_valid && in_flight_line[i] == hold_line)) begin
+              !(hold_line_valid && in_flight_line[i] == hold_line) &&
+              (!hold_fills || (release_line_valid && in_flight_line[i] == release_line))) begin
             if (pick < 0 || (!random_order && fill_due[i] < oldest)) begin
               pick = i;
               oldest = fill_due[i];

@@ -38,6 +38,16 @@ module tmu_ring_master (
   int          collect_edge    = 0;
   int          edges           = 0;
 
+  // Every flit seen on the ring output while capture is set, with its edge, also in reset
+  bit          capture         = 1'b0;
+  logic [15:0] captured_data   [$];
+  int          captured_edge   [$];
+
+  // Flits of a frame sent as given, and the edge at which the node takes its first flit
+  logic [15:0] raw_frame       [MAX_FLITS];
+  bit          raw_mode        = 1'b0;
+  int          header_edge     = 0;
+
   initial begin
     longint unsigned seed_value;
     seed_value = 0;
@@ -66,6 +76,10 @@ module tmu_ring_master (
 
   always @(posedge clk) begin
     edges++;
+    if (capture && in_valid) begin
+      captured_data.push_back(in_data);
+      captured_edge.push_back(edges);
+    end
     if (!rst_n) begin
       collect_length = 0;
     end else if (in_valid) begin
@@ -123,12 +137,16 @@ module tmu_ring_master (
         // Looks like a write header, which must pass unchanged
         flit = {OP_WRITE, 6'd0, sent[index][0][7:0]};
       end
+      if (raw_mode) begin
+        flit = raw_frame[i];
+      end
       sent[index][i] = flit;
       @(negedge clk);
       out_valid = 1'b1;
       out_data = flit;
       if (i == 0) begin
         sent_edge[index] = edges;
+        header_edge = edges + 1;
       end
     end
     @(negedge clk);
@@ -212,6 +230,7 @@ module tmu_ring_master (
   localparam int JOB_ACCESS     = 0;
   localparam int JOB_WRITE_READ = 1;
   localparam int JOB_ABANDON    = 2;
+  localparam int JOB_RAW        = 3;
 
   bit          job_valid  = 1'b0;
   int          job_kind   = JOB_ACCESS;
@@ -241,6 +260,12 @@ module tmu_ring_master (
           build(job_op, 6'd0, job_addr, job_data, 16);
           transmit(0, job_length);
         end
+        JOB_RAW: begin
+          build(raw_frame[0][15:14], raw_frame[0][13:8], raw_frame[0][7:0], 32'd0, job_length);
+          raw_mode = 1'b1;
+          transmit(0, job_length);
+          raw_mode = 1'b0;
+        end
         default: begin
           build(job_op, job_hop, job_addr, job_data, job_length);
           transmit(0, job_length);
@@ -248,7 +273,7 @@ module tmu_ring_master (
           job_result = check(0);
         end
       endcase
-      if (job_kind != JOB_ABANDON) begin
+      if (job_kind != JOB_ABANDON && job_kind != JOB_RAW) begin
         forget();
       end
       job_valid = 1'b0;
@@ -289,6 +314,12 @@ module tmu_ring_master (
   task automatic write_read(input logic [7:0] addr, input logic [31:0] data,
                             output logic [31:0] read_data);
     run_job(JOB_WRITE_READ, OP_WRITE, 6'd0, addr, data, 16, read_data);
+  endtask
+
+  // The flits of raw_frame as they stand; nothing is expected back
+  task automatic send_raw(input int flits);
+    logic [31:0] ignored;
+    run_job(JOB_RAW, OP_NONE, 6'd0, 8'd0, 32'd0, flits, ignored);
   endtask
 
   // The first flits of a frame; nothing is expected back
