@@ -10,7 +10,7 @@ RTL     := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("des
 
 .PHONY: help lint cases check-cases model-test model bench function early \
         check-floorplan check-floorplan-bad check-layout check-layout-bad \
-        scan-shift scan-shift-bad check-resets fourstate ci
+        scan-shift scan-shift-bad check-resets fourstate ci signoff
 
 help:
 	@echo "targets: lint cases check-cases model-test model bench function"
@@ -53,7 +53,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/function
 
 early: $(PNR_DIR)/3_1_place_global.odb
 	signoff run $(CONFIG) --early $(PNR_DIR)/3_1_place_global.odb --out build/signoff/early
@@ -117,6 +117,20 @@ check-resets: $(SYNTH_RESULTS)/base/1_synth.v
 fourstate: $(SYNTH_RESULTS)/base/1_synth.v
 	bash scripts/fourstate.sh --out build/fourstate $<
 	bash scripts/fourstate.sh --bad --out build/fourstate/bad $<
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# From a clean checkout to GDS, then the command and the project's own
+# checks. Every part runs, and the target fails if any of them failed.
+signoff: $(PNR_DIR)/6_final.gds
+	status=0; \
+	signoff run $(CONFIG) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory check-layout check-layout-bad || status=1; \
+	bash scripts/scan_shift.sh --out build/scan_shift_final \
+	  $(PNR_DIR)/6_final.odb $(PNR_DIR)/3_3_scan_chains.json || status=1; \
+	$(MAKE) --no-print-directory scan-shift-bad check-floorplan-bad check-resets fourstate || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Continuous integration

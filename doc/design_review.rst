@@ -108,3 +108,42 @@ The findings are listed in the order of the review, serious ones first.
                  hitting. Only a core reset        kept; ``STATUS.INVALIDATING``     after an invalidation).
                  cleared the tags.                 reports it (specification 6.5).
    ==== ======== ================================= ================================= ==================================
+
+3 Second review
+===============
+
+A second review of the plan worked six more cases through it. Each case
+held against the plan as written. The table gives the outcome on this
+design, where rows S3 and S4 above hold the two that needed a change.
+
+.. table:: Cases of the second review
+
+   ==== ======== ================================= ================================= ==================================
+   Item Severity Failing case                      Outcome on this design            Covered by
+   ==== ======== ================================= ================================= ==================================
+   T1   serious  A quad hits line A in way 0 of a  Already handled. A victim is      ``directed`` steps in the
+                 set whose other ways wait for     never a way used earlier in the   ``corner`` run: the miss waits
+                 fills, then misses line B there.  same pass (row S1), so B waits    with every fill held, then is
+                 The only victim is way 0, and B's for a free way.                   allocated once a fill returns.
+                 fill overwrites A before sample
+                 0 reads it.
+   T2   serious  Trilinear records written beat 1  Already handled. Both beats of    ``directed`` steps in the
+                 level d, beat 1 level d2, then    level d come before level d2      ``corner`` run, with the two
+                 beat 2. A line read only by beat  (specification 9.2), and a        levels in one set.
+                 2 at level d is evicted by a      level-d2 miss waits on the
+                 level-d2 miss issued through the  level-d records through
+                 head exception.                   ``older``.
+   T3   serious  A ring reset during a passing     Already handled. A header is a    ``reset_ring`` run, with data
+                 frame makes the node take a data  valid flit after an idle cycle,   flits shaped as hop-0 writes.
+                 flit as a header and write a      and the node samples
+                 descriptor.                       ``ring_in_valid`` during its
+                                                   reset (specification 10.1).
+   T4   serious  Non-square textures have two      Already handled. Specification    ``directed`` steps (64x16 and
+                 Morton readings, so the driver    3.2 gives the address formula     16x64, every level) and unit
+                 and the block can disagree.       and each level's start.           checks in the model tests.
+   T5   serious  An asynchronous reset assertion   Fixed, row S3.                    ``check-resets`` and the
+                 reaches registers untimed and                                       ``reset_ring`` trials.
+                 splits a register write.
+   T6   serious  Software cannot invalidate the    Fixed, row S4.                    ``errors`` run.
+                 cache without a core reset.
+   ==== ======== ================================= ================================= ==================================

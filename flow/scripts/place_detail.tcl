@@ -23,7 +23,13 @@ set dbu [$block getDbUnitsPerMicron]
 # Repair and legalization
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
+
+# Case analysis holds scan_en, which reaches every scan flop and clock gate,
+# and the repair skips a constant net. It is lifted for the slew, load and
+# fan-out repair, so the net gets its buffer tree.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Setup repair on placement parasitics, every failing endpoint. Synthesis
 # leaves x1 drivers on long nets, which this resizes and buffers.
