@@ -47,27 +47,28 @@ Rumur 2025.02.02 (Debian package ``rumur``) and GCC 12.4 were used.
 =========
 
 The table below lists every configuration that ``run.sh`` checks, with the
-state count and run time of one run on two threads.
+state count and run time of one run of the script, its two threads pinned to
+one processor core.
 
 .. table:: Configurations and results
 
    ====================== ======== ======= ====== ====================================
    Configuration          Expected States  Time   Result
    ====================== ======== ======= ====== ====================================
-   ``messages``           pass     @       @      no error
-   ``pipeline``           pass     @       @      no error
-   ``two_sets``           pass     @       @      no error
-   ``respin``             pass     @       @      no error
-   ``literal_older``      pass     @       @      no error
-   ``window_no_head``     pass     @       @      no error
-   ``stale_fill``         fail     @       @      fill of another line written into
+   ``messages``           pass     6128    0 s    no error
+   ``pipeline``           pass     286246  72 s   no error
+   ``two_sets``           pass     567738  163 s  no error
+   ``respin``             pass     265251  60 s   no error
+   ``literal_older``      pass     291229  69 s   no error
+   ``stale_fill``         fail     1628    0 s    fill of another line written into
                                                   an entry
-   ``stale_credit``       fail     @       @      credit returned above the maximum
-   ``no_exclusion``       fail     @       @      bank read returns another line
-   ``no_forwarding``      fail     @       @      one request per line in flight
-   ``no_read_forwarding`` fail     @       @      bank read returns another line
-   ``no_head_literal``    fail     @       @      pending work did not finish
-   ``distance_no_head``   fail     @       @      pending work did not finish
+   ``stale_credit``       fail     151     0 s    credit returned above the maximum
+   ``no_exclusion``       fail     43552   6 s    bank read returns another line
+   ``no_forwarding``      fail     24353   3 s    one request per line in flight
+   ``no_read_forwarding`` fail     73521   14 s   bank read returns another line
+   ``no_head_literal``    fail     6       0 s    pending work did not finish
+   ``two_sets_no_head``   fail     931     0 s    pending work did not finish
+   ``distance_no_head``   fail     41      0 s    pending work did not finish
    ====================== ======== ======= ====== ====================================
 
 The configurations differ from the model files only in the constants below.
@@ -91,17 +92,18 @@ run, because two threads search in parallel.
    ``no_exclusion``       pipeline       ``SAME_PASS_EXCLUSION`` false
    ``no_forwarding``      pipeline       ``FORWARD_ALLOCATION`` false
    ``no_read_forwarding`` pipeline       ``FORWARD_READ`` false
-   ``window_no_head``     pipeline       as ``two_sets``, ``HEAD_EXCEPTION`` false
    ``no_head_literal``    pipeline       ``HEAD_EXCEPTION`` false, ``OLDER_BEFORE_PASS``
                                          false
-   ``distance_no_head``   pipeline       as ``window_no_head``,
+   ``two_sets_no_head``   pipeline       as ``two_sets``, ``HEAD_EXCEPTION`` false
+   ``distance_no_head``   pipeline       as ``two_sets_no_head``,
                                          ``WINDOW_COMPLETION`` false
    ====================== ============== ===============================================
 
 The ``no_exclusion``, ``no_forwarding`` and ``no_read_forwarding``
 configurations also turn off the drain rule (``DRAIN_CHECK`` false), so that
 their counterexamples are traces of single cycles. The whole script took
-@ minutes @ seconds. The state
+8 minutes 25 seconds, including the generation and compilation of each
+verifier. The state
 counts of the pipeline model are after symmetry reduction over sets, tags
 and ways.
 
@@ -329,17 +331,34 @@ from the read pointer up to the allocation pointer, which holds exactly the
 numbers of the records that have not completed. The entry applies the test
 once, at allocation, and then waits for the read pointer to move past
 ``older``. The models now follow the RTL (``WINDOW_COMPLETION`` true). A stale
-number then reads as completed, and the two-set model passes without the
-head exception (``window_no_head``). The specification (sections 6.1 and
-6.3) states the window rule.
+number that lies outside the window then reads as completed. The
+specification (sections 6.1 and 6.3) states the window rule.
 
 A stale number can still fall inside the window after the allocation
-pointer has wrapped round to it. In the RTL the next pass takes its numbers
-when the current pass's last lookup is read, one cycle before that lookup's
-compare, so a stale ``set_last`` equal to the next pass's second number
-makes the miss wait until its own record is at the head. The models give a
-pass its numbers only after the last compare of the pass before it, so they
-do not reach this case. The head exception is kept, and covers it.
+pointer has wrapped round to it, and it can then name a record of a later
+pass. Without the head exception the two-set model deadlocks
+(``two_sets_no_head``). After reset, two passes of set 1 complete and move
+both pointers to 4. A pass of a cold line of set 0 takes records 4 and 5.
+While its lookup is in the read stage, the next pass is accepted and takes
+records 6 and 7, which wraps the allocation pointer to 0. The lookup then
+misses at its compare and copies the reset value 7 of ``set_last`` into
+``older``. Number 7 lies in the window and is the second record of the next
+pass. It cannot complete before records 4 and 5, and these wait on the new
+entry, so only the head exception can issue its request.
+
+Before the read stage was added, the next pass could be accepted no earlier
+than the cycle of the last compare of the pass ahead of it, so the two-set
+model passed without the exception. In the RTL a pass takes its numbers in
+the cycle of the last tag read of the pass ahead of it, two cycles before
+that lookup's compare, so the case belongs to the design and not to the
+model. Rule 6 already replaces the pass's own second number, and
+``set_last`` only ever holds a second number. A stale number in the window
+therefore names either an earlier pass, which only delays the request, or a
+later one, which holds the request until its own record is at the head. The
+head exception of rule 8 is required for progress with the window rule too,
+and the design keeps it. The specification (section 6.3) states this. With
+the exception the ``pipeline``, ``two_sets`` and ``respin`` configurations
+pass.
 
 6.7 Merge into an entry filled between CAM and compare
 ------------------------------------------------------
@@ -430,9 +449,9 @@ section 7 already carry the first three of them.
   beat of such a request after the tag sweep has ended.
 * Sections 6.1 and 6.3: a record number has completed when it lies outside
   the window from the read pointer to the allocation pointer, so a stale
-  ``set_last`` does not hold back a miss. With the distance rule that the
-  models first used, the head exception of rule 8 was required for
-  correctness (section 6.6).
+  ``set_last`` outside the window does not hold back a miss. The head
+  exception of rule 8 stays required for progress, because a stale number
+  inside the window can name a record of a later pass (section 6.6).
 * Section 6.4, first item: without the exclusion the victim's fill can
   overwrite the pass's own line whether the request issues through the head
   exception or through ``older``.
@@ -528,9 +547,9 @@ and should assert this.
    of sets other than that of A, with an L2 latency of 20 cycles, and wait
    for their samples. This completes 128 records.
 2. Send a quad with all samples on A, with an L2 latency of 100 cycles.
-3. Expected: the samples are correct and the block does not hang. With the
-   base rules the request for A is held until the quad's first record is at
-   the FIFO head, and ``COUNT_HELD`` increases.
+3. Expected: the samples are correct and the block does not hang. The
+   reset value 255 of ``set_last`` lies outside the window, so the request
+   for A is eligible at once.
 
 9.7 Fill written between CAM and compare
 ----------------------------------------
@@ -553,6 +572,23 @@ and should assert this.
 3. Expected: B hits way 1, a request for D, then one for A (which takes way
    2), and correct samples. Without the read stage's merge, A hits way 0
    and sample 2 and 3 return D's texels.
+
+9.9 Stale ``set_last`` naming a later pass
+------------------------------------------
+
+1. After the reset and sweep, send 126 quads whose samples lie only in
+   tiles of sets other than that of A, with an L2 latency of 20 cycles, and
+   wait for their samples. This completes 252 records, and A's set still
+   holds the reset value 255 in ``set_last``. Three of these tiles must lie
+   in A's tag bank.
+2. Send a quad with samples 0 to 2 on those three tiles and sample 3 on A,
+   followed at once by a quad on one of those tiles, with an L2 latency of
+   100 cycles. A is looked up last of four lines in its bank, so the second
+   quad's pass takes records 254 and 255 before A's compare.
+3. Expected: the samples are correct and the block does not hang. The
+   request for A is held until record 252 is at the FIFO head, and
+   ``COUNT_HELD`` increases. Without the head exception the request would
+   never issue.
 
 10 What the models leave out
 ============================

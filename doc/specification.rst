@@ -404,10 +404,16 @@ The ``set_last`` of a set whose last reader has completed lies outside the
 window, however long ago that was, so a miss in that set is eligible at
 once. The reset value 255 is such a number. A stale number falls inside the
 window again only after the allocation pointer has wrapped round to it. It
-then names a record of an earlier pass, and the request waits until that
-record completes or the entry's record is at the head, so a stale number can
-only delay a request. ``COUNT_HELD`` counts the cycles in which the head
-record waits on an entry that has not been issued.
+is always the second number of some pass, and rule 6 replaces the pass's
+own. If it names a record of an earlier pass, the request waits until that
+record completes or the entry's record is at the head. It can also name a
+record of a later pass, because the next pass takes its numbers before the
+last compare of the pass ahead of it. That record cannot complete before the
+entry's own records, so the request issues only when the entry's record is
+at the head. A stale number therefore only delays a request, and the head
+exception of rule 8 is required for progress (*Elnath-TMU miss protocol
+model checking*, section 6.6). ``COUNT_HELD`` counts the cycles in which the
+head record waits on an entry that has not been issued.
 
 6.4 Decisions taken in this specification
 -----------------------------------------

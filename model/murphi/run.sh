@@ -72,7 +72,6 @@ expect_pass pipeline      tmu_pipeline
 expect_pass two_sets      tmu_pipeline SETS=2 TAGS=2 PASS_LINES=1
 expect_pass respin        tmu_pipeline RESPIN_THRESHOLD=1
 expect_pass literal_older tmu_pipeline OLDER_BEFORE_PASS=false
-expect_pass window_no_head tmu_pipeline SETS=2 TAGS=2 PASS_LINES=1 HEAD_EXCEPTION=false
 
 # Configurations that must fail
 expect_failure "fill of another line written into an entry" \
@@ -87,6 +86,8 @@ expect_failure "bank read returns another line" \
   no_read_forwarding tmu_pipeline FORWARD_READ=false DRAIN_CHECK=false
 expect_failure "pending work did not finish" \
   no_head_literal tmu_pipeline HEAD_EXCEPTION=false OLDER_BEFORE_PASS=false
+expect_failure "pending work did not finish" \
+  two_sets_no_head tmu_pipeline SETS=2 TAGS=2 PASS_LINES=1 HEAD_EXCEPTION=false
 expect_failure "pending work did not finish" \
   distance_no_head tmu_pipeline SETS=2 TAGS=2 PASS_LINES=1 HEAD_EXCEPTION=false \
   WINDOW_COMPLETION=false
