@@ -23,7 +23,7 @@ set_wire_rc -clock -layer M5
 # Clock gates
 # ---------------------------------------------------------------------------
 source $flow_dir/scripts/clock_gates.tcl
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 
 # ---------------------------------------------------------------------------
 # Trees
@@ -87,7 +87,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
