@@ -209,6 +209,14 @@ module elnath_tmu_tb;
   int dropped_base = 0;
   int thrash_lines = 0;
 
+  // The last stop of the fragment input longer than 40 cycles, with the beats accepted before it
+  bit ready_seen     = 1'b0;
+  int ready_low_from = 0;
+  int ready_low_beat = 0;
+  int stop_rise      = 0;
+  int stop_beat      = 0;
+  int stop_requests  = 0;
+
   function automatic logic [31:0] random_word();
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 7);
@@ -278,6 +286,18 @@ module elnath_tmu_tb;
         release_pending = 1'b0;
       end
     end
+
+    // Long stops of the fragment input
+    if (!sc_frag_ready && ready_seen) begin
+      ready_low_from = cycle;
+      ready_low_beat = drive_next;
+    end
+    if (sc_frag_ready && !ready_seen && cycle - ready_low_from > 40) begin
+      stop_rise = cycle;
+      stop_beat = ready_low_beat;
+      stop_requests = u_l2.requests;
+    end
+    ready_seen = sc_frag_ready;
 
     // Fragment accepted
     if (sc_frag_valid && sc_frag_ready) begin
@@ -1077,6 +1097,26 @@ module elnath_tmu_tb;
     end
     direct_phase("thrash: rereads after the same-pass exclusion");
 
+    // Sample 0 hits way k (2 or 3), and hits on way k ^ 1 and way 0 then point the bits back at
+    // way k. Only way 1 is left for the miss of sample 3. A victim in way k would evict the line
+    // that opened the pass, which the rereads would request again.
+    for (int i = 32; i < 48; i++) begin
+      set = set_of(set_tile_line(i, 0));
+      way = 2 + (i / 2) % 2;
+      queue_lines(model_line(set, way), model_line(set, way ^ 1), model_line(set, 0), set_tile_line(i, 9));
+    end
+    direct_phase("thrash: same-pass exclusion of ways 2 and 3");
+    for (int i = 32; i < 48; i++) begin
+      set = set_of(set_tile_line(i, 0));
+      if (model_line(set, 1) != set_tile_line(i, 9)) begin
+        fail($sformatf("victim model: set %0d took the new line outside way 1", set));
+      end
+      for (int way = 0; way < 4; way++) begin
+        queue_line(model_line(set, way));
+      end
+    end
+    direct_phase("thrash: rereads after the exclusion of ways 2 and 3");
+
     // A hit and a miss of a cold line, and at once a second pass on that line, which must merge
     for (int i = 48; i < 64; i++) begin
       set = set_of(set_tile_line(i, 0));
@@ -1336,6 +1376,7 @@ module elnath_tmu_tb;
     int stream_first;
     int cycles;
     int gap;
+    logic [33:0] merged [$];
 
     plan_length = 0;
     program_direct();
@@ -1381,6 +1422,49 @@ module elnath_tmu_tb;
              u_l2.request_cycles[1], u_l2.first_fill_cycle);
     if (u_l2.request_cycles.size() == 2 && u_l2.request_cycles[1] <= u_l2.first_fill_cycle) begin
       fail("a miss was requested before the older reader of its set had read the banks");
+    end
+
+    // Sixteen misses in tag bank 0 take every entry while the L2 holds their fills, and a second pass
+    // on each line merges into its entry. Once the fills are released, every first pass completes
+    // before the merged passes read the banks. The merge made each merged pass the last reader of its
+    // entry, so no entry may be freed before it and every pass must be delivered. The same is done
+    // with fifteen misses in tag bank 1, which must leave one entry free.
+    u_l2.latency_min = 30;
+    u_l2.latency_max = 30;
+    for (int bank = 0; bank < 2; bank++) begin
+      merged.delete();
+      for (int i = 0; merged.size() < 16 - bank; i++) begin
+        if (set_of(set_tile_line(i, 3 + bank)) % 2 == bank) begin
+          merged.push_back(set_tile_line(i, 3 + bank));
+        end
+      end
+      foreach (merged[k]) begin
+        queue_line(merged[k]);
+      end
+      foreach (merged[k]) begin
+        queue_line(merged[k]);
+      end
+      u_l2.hold_fills = 1'b1;
+      model_held = 1'b1;
+      phase_start();
+      offer_queued();
+      while (u_l2.requested_lines.size() < merged.size()) begin
+        @(posedge clk_core);
+      end
+      wait_core(50);
+      u_l2.hold_fills = 1'b0;
+      gap = 0;
+      while (check_next < plan_length && gap < 2000) begin
+        @(posedge clk_core);
+        gap++;
+      end
+      if (check_next < plan_length) begin
+        fail($sformatf("tag bank %0d: beat %0d of %0d not delivered 2000 cycles after the fills of merged entries",
+                       bank, check_next, plan_length));
+        finish_run();
+      end
+      model_held = 1'b0;
+      phase_check($sformatf("missstream: merges into %0d entries held by tag bank %0d", merged.size(), bank));
     end
 
     // 64 quads outside the set of base tile 100 complete 128 records after the reset. The reset
@@ -1495,6 +1579,7 @@ module elnath_tmu_tb;
       fail("no error response was sent");
     end
     invalidate_draws();
+    invalidate_phases();
   endtask
 
   // Draw 1 reads two new lines, the second with an error response. The texture is then rewritten
@@ -1547,6 +1632,58 @@ module elnath_tmu_tb;
     play_step(2, "errors: draw 2 after CONTROL.INVALIDATE");
     check_descriptors("after the invalidation");
     check_idle_registers("after draw 2");
+  endtask
+
+  // Invalidations written while quads on one line arrive 30 cycles apart, at ten phases of the
+  // quads against the write. The drain ends only once every sample has been taken, so sc_frag_ready
+  // must stay low for the 64-cycle sweep after the last sample of the beats accepted before it fell.
+  // The quads that waited are then looked up in an empty cache, so the line is requested again.
+  task automatic invalidate_phases();
+    logic [33:0] line;
+    int first;
+    int taken;
+
+    program_direct();
+    gap_percent = 0;
+    stall_percent = 0;
+    line = set_tile_line(5, 0);
+    for (int phase = 0; phase < 10; phase++) begin
+      model_reset();
+      first = plan_length;
+      for (int q = 0; q < 12; q++) begin
+        queue_line(line);
+      end
+      run_job(JOB_BUILD, "");
+      stop_rise = 0;
+      fork
+        u_ring.write(REG_CONTROL, 32'd2);
+        begin
+          wait_core(3 * phase);
+          for (int q = 0; q < 12; q++) begin
+            drive_end = first + 2 * q + 2;
+            wait_core(30);
+          end
+        end
+      join
+      stream(plan_length);
+      wait_quiet();
+
+      if (stop_rise == 0 || stop_beat <= first) begin
+        fail($sformatf("invalidation at phase %0d: no stop of sc_frag_ready after a quad of the train", phase));
+      end else begin
+        taken = take_cycle[stop_beat - 1];
+        $display("errors: invalidation at phase %0d after %0d beats, last drained sample %0d cycles before sc_frag_ready rose",
+                 phase, stop_beat - first, stop_rise - taken);
+        if (stop_rise - taken <= 64) begin
+          fail($sformatf("invalidation at phase %0d: sc_frag_ready rose %0d cycles after the last sample of the drain",
+                         phase, stop_rise - taken));
+        end
+        if (stop_beat < plan_length && u_l2.requests == stop_requests) begin
+          fail($sformatf("invalidation at phase %0d: the quads accepted after the sweep made no request", phase));
+        end
+      end
+    end
+    check_idle_registers("after the invalidations at ten phases");
   endtask
 
   // Steps of the directed case on a clean cache, then the corner stream
