@@ -19,6 +19,7 @@ help:
 
 include flow/synth.mk
 include flow/pnr.mk
+include flow/eco.mk
 
 # ---------------------------------------------------------------------------
 # RTL and model

@@ -496,6 +496,13 @@ routed base.
   fill-error strobe and a registered status-write strobe, and reads bit 0 as
   0.
 
+Under the issue rule an entry is eligible through ``older`` (rule 8) only
+while more than two credits remain in the cycle of its request, that is
+after that cycle's request and returned credit are counted. The head
+record's entry stays eligible. For example, when sixteen cold lines of
+sixteen sets miss after a core reset and the L2 returns each credit after
+its fill, at most six requests are in flight, against eight in the base.
+
 9 Pipeline
 ==========
 
