@@ -80,8 +80,7 @@ yosys -q -l "$out/proof.log" -p "
 if grep -q 'SUCCESS' "$out/proof.log" && [[ $result == equivalent ]]; then
   echo "cones equivalent: $(wc -l < "$out/registers.txt") registers"
 elif grep -q 'FAIL' "$out/proof.log" && [[ $result == different ]]; then
-  echo "cones differ: $(wc -l < "$out/registers.txt") registers"
-  grep -A3 'trigger' "$out/proof.log" | head -4 || true
+  echo "cones differ: $(wc -l < "$out/registers.txt") registers, counterexample in $out/proof.log"
 else
   echo "FAIL  the proof ended without a verdict, see $out/proof.log"
   exit 1

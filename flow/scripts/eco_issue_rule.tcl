@@ -159,18 +159,6 @@ proc distance {x1 y1 x2 y2} {
   expr {abs($x1 - $x2) + abs($y1 - $y2)}
 }
 
-# Few-credit decode in the group nearest the credit register, which needs
-# its AO22, NOR2 and inverter free
-set sum_x 0
-set sum_y 0
-foreach index {0 1 2 3} {
-  lassign [[dict get $credits $index] getLocation] x y
-  incr sum_x $x
-  incr sum_y $y
-}
-set credit_x [expr {$sum_x / 4}]
-set credit_y [expr {$sum_y / 4}]
-
 set roles_by_group [dict create]
 foreach spare $spares {
   lassign $spare group role inst x y
@@ -178,32 +166,19 @@ foreach spare $spares {
   dict set spare_inst $group $role $inst
   dict set group_place $group [list $x $y]
 }
-set decode_group ""
-set best 1e18
-dict for {group roles} $roles_by_group {
-  if {[llength [lsearch -all -inline -regexp $roles {^(mux|nor2|inv)$}]] == 3} {
-    set d [distance {*}[dict get $group_place $group] $credit_x $credit_y]
-    if {$d < $best} {
-      set best $d
-      set decode_group $group
-    }
-  }
-}
-if {$decode_group eq ""} {
-  error "ECO: no spare group has a free AO22, NOR2 and inverter"
-}
 
-# Masks, nearest pair first. A mux (AO22) takes older_done_n on both inputs
-# of one AND and few_credits on both of the other. A NAND2, or an AOI22
-# wired as one, takes older_done and few_credits_n.
+# Masks, nearest first. A NAND2, or an AOI22 wired as one, takes older_done
+# and few_credits_n. An entry with no older_done net takes a mux (AO22),
+# with older_done_n on both inputs of one AND and few_credits on both of the
+# other.
 set candidates {}
 foreach spare $spares {
   lassign $spare group role inst x y
-  if {$group eq $decode_group} {
+  if {$role ni {mux nand2 aoi22}} {
     continue
   }
   dict for {index entry} $entries {
-    if {$role eq "mux" || ($role in {nand2 aoi22} && [dict get $entry true] ne "NULL")} {
+    if {($role eq "mux") == ([dict get $entry true] eq "NULL")} {
       lappend candidates [list [distance $x $y [dict get $entry x] [dict get $entry y]] $index $inst $role $group]
     }
   }
@@ -217,6 +192,48 @@ foreach candidate [lsort -integer -index 0 $candidates] {
   }
   dict set masks $index [list $inst $role $group $d]
   dict set used_cells [$inst getName] 1
+}
+foreach index [dict keys $entries] {
+  if {![dict exists $masks $index]} {
+    error "ECO: no free spare gate for older_done\[$index\]"
+  }
+}
+
+# Few-credit decode (AO22, NOR2 and inverter) in the group closest in sum
+# to the credit register and to the masks. The NOR2 is the weakest gate, so
+# it drives only its neighbour inverter and the AO22 masks, and the
+# inverter drives the rest.
+set sum_x 0
+set sum_y 0
+foreach index {0 1 2 3} {
+  lassign [[dict get $credits $index] getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set sinks [list [list [expr {$sum_x / 4}] [expr {$sum_y / 4}]]]
+dict for {index mask} $masks {
+  lappend sinks [dict get $group_place [lindex $mask 2]]
+}
+set decode_group ""
+set best 1e18
+dict for {group roles} $roles_by_group {
+  if {[llength [lsearch -all -inline -regexp $roles {^(mux|nor2|inv)$}]] != 3} {
+    continue
+  }
+  if {[dict exists $used_cells [[dict get $spare_inst $group mux] getName]]} {
+    continue
+  }
+  set d 0
+  foreach sink $sinks {
+    set d [expr {$d + [distance {*}[dict get $group_place $group] {*}$sink]}]
+  }
+  if {$d < $best} {
+    set best $d
+    set decode_group $group
+  }
+}
+if {$decode_group eq ""} {
+  error "ECO: no spare group has a free AO22, NOR2 and inverter"
 }
 
 # ---------------------------------------------------------------------------
@@ -271,9 +288,6 @@ puts "ECO few-credit decode: group $decode_group (mux, nor2, inv)"
 set groups [list $decode_group]
 set gates 3
 foreach index [lsort -integer [dict keys $entries]] {
-  if {![dict exists $masks $index]} {
-    error "ECO: no free spare gate for older_done\[$index\]"
-  }
   lassign [dict get $masks $index] inst role group d
   set entry [dict get $entries $index]
   set masked [new_net issue_rule_older_done_n_$index]
@@ -307,7 +321,8 @@ puts "ECO spare gates used: $gates in [llength $groups] groups ([join [lsort -in
 # Routing
 # ---------------------------------------------------------------------------
 # Only nets whose pins changed lose their wires. Detailed routing then
-# routes them again in V1 and above, on the base's signal layers.
+# routes them again in V1 and above, on the layers set above, because this
+# release of the router refuses layer options of its own (DRT-0509).
 set destroyed 0
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -318,10 +333,7 @@ dict for {name net} $touched {
 puts "ECO nets touched: [dict size $touched], wires removed: $destroyed"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route \
-  -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer \
   -output_drc $report_dir/eco_route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
@@ -346,6 +358,6 @@ file delete $report
 tee -file $report -append {report_worst_slack -max -digits 1}
 tee -file $report -append {report_worst_slack -min -digits 1}
 tee -file $report -append {report_tns -digits 1}
-tee -file $report -append {report_checks -path_delay max -through [get_nets issue_rule_few_credits_n] -format full_clock_expanded -digits 1}
-tee -file $report -append {report_checks -path_delay max -through [get_nets issue_rule_few_credits] -format full_clock_expanded -digits 1}
-tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+report_checks -path_delay max -through [get_nets issue_rule_few_credits] -format full_clock_expanded -digits 1 -fields {slew cap fanout} >> $report
+report_checks -path_delay max -to [get_pins {u_cache.u_missq.issue_index*/D u_cache.u_missq.issue_valid*/D u_cache.u_missq.event_held*/D}] \
+  -group_path_count 6 -endpoint_path_count 1 -digits 1 -format summary >> $report
