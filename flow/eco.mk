@@ -42,8 +42,8 @@ eco-issue-rule-synth: $(ECO_DIR)/synth/1_synth.v
 # Spare-gate ECO and its equivalence
 # ---------------------------------------------------------------------------
 
+# The final stage writes its database together with the GDS
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.gds ;
-
 
 $(ECO_DIR)/6_final.odb: $(ECO_BASE_ODB) $(PNR_SCRIPTS)/eco_issue_rule.tcl $(PNR_COMMON)
 	@mkdir -p $(ECO_DIR)/logs

@@ -13,32 +13,34 @@ that the stage does not give.
 
 .. table:: Runs
 
-   ========= ======== ============== ========= ========== ====== ======== ===== ==========================
-   Run       Commit   Stage reached  WNS (ps)  TNS (ns)   Hold   Overflow DRC   Area
-   ========= ======== ============== ========= ========== ====== ======== ===== ==========================
-   synth-01  fceb9d5  synthesis      --        --         --     --       --    83,358 cells, 23,754 um2
-                                                                                with macros
-   place-01  fceb9d5  detailed       -361.4    -220.7     --     --       --    26,013 um2, 56% of core
-                      placement
-   place-02  --       detailed       -311.8    -91.4      --     --       --    84,420 cells
-                      placement
-   place-03  --       detailed       -321.3    -109.8     --     --       --    84,321 cells
-                      placement
-   place-04  --       detailed       -351.9    -148.0     --     --       --    85,748 cells
-                      placement
-   place-05  --       detailed       -354.0    -94.7      --     --       --    86,159 cells
-                      placement
-   place-06  --       detailed       -375.3    -48.8      --     --       --    85,761 cells
-                      placement
-   place-07  a4bf1b9  detailed       -366.2    -51.5      --     --       --    85,827 cells
-                      placement
-   place-08  a4bf1b9  detailed       -491.3    -62.1      --     --       --    85,825 cells
-                      placement
-   scan-01   cd0da59  detailed       -499.9    -66.5      --     --       --    26,267 um2, 56% of core
-                      placement
-   synth-02  da00f5f  synthesis      --        --         --     --       --    89,337 cells, 24,452 um2
-                                                                                with macros
-   ========= ======== ============== ========= ========== ====== ======== ===== ==========================
+   ============ ======== ============== ========= ========== ====== ======== ===== ==========================
+   Run          Commit   Stage reached  WNS (ps)  TNS (ns)   Hold   Overflow DRC   Area
+   ============ ======== ============== ========= ========== ====== ======== ===== ==========================
+   synth-01     fceb9d5  synthesis      --        --         --     --       --    83,358 cells, 23,754 um2
+                                                                                   with macros
+   place-01     fceb9d5  detailed       -361.4    -220.7     --     --       --    26,013 um2, 56% of core
+                         placement
+   place-02     --       detailed       -311.8    -91.4      --     --       --    84,420 cells
+                         placement
+   place-03     --       detailed       -321.3    -109.8     --     --       --    84,321 cells
+                         placement
+   place-04     --       detailed       -351.9    -148.0     --     --       --    85,748 cells
+                         placement
+   place-05     --       detailed       -354.0    -94.7      --     --       --    86,159 cells
+                         placement
+   place-06     --       detailed       -375.3    -48.8      --     --       --    85,761 cells
+                         placement
+   place-07     a4bf1b9  detailed       -366.2    -51.5      --     --       --    85,827 cells
+                         placement
+   place-08     a4bf1b9  detailed       -491.3    -62.1      --     --       --    85,825 cells
+                         placement
+   scan-01      cd0da59  detailed       -499.9    -66.5      --     --       --    26,267 um2, 56% of core
+                         placement
+   synth-02     da00f5f  synthesis      --        --         --     --       --    89,337 cells, 24,452 um2
+                                                                                   with macros
+   respin-trial b96fe1f  ECO at global -979.2    -24.2      3.3    0        --    19 spare gates in 8 groups
+                         route
+   ============ ======== ============== ========= ========== ====== ======== ===== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
 ``fceb9d5`` and ``a4bf1b9``; their record is *Runs place-02 to place-07: RTL
@@ -46,3 +48,7 @@ rounds*. Place-07's netlist differs from ``a4bf1b9`` only by comment and
 declaration-order edits, as that record says. Place-08 is the committed
 RTL of ``a4bf1b9`` itself, synthesized and placed again. Scan-01 stitches
 the scan chains on place-08's spare-stage database and legalizes it again.
+Respin-trial rewires spares on the clock-tree database of ``85967a8``
+(``4_1_cts.odb``) and reads timing with propagated clocks on
+a global route of infinite capacity, so its figures are not comparable with
+the rows above. Its record is *Run respin-trial: issue-rule ECO on spares*.

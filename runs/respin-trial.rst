@@ -1,0 +1,198 @@
+.. ===========================================================================
+.. respin-trial.rst - issue-rule ECO trial from spare gates
+.. ===========================================================================
+
+==========================================
+Run respin-trial: issue-rule ECO on spares
+==========================================
+
+1 Run
+=====
+
+The issue rule of the respin (specification section 8) was written as
+``eco/issue_rule.patch`` and tried as a metal-only ECO before a routed base
+existed. The patch was applied by ``make eco-issue-rule-rtl`` to copies of
+``rtl/`` and ``tb/``. Its bench ran on the RTL of ``788a912``. The database
+was the clock-tree stage of the routed flow then running on ``85967a8``
+(``4_1_cts.odb``, 08:33), so the reference netlist for the equivalence
+check was synthesized by the same ORFS script from ``85967a8`` with the
+patch applied. The missq module is the same in both commits.
+``flow/scripts/eco_issue_rule.tcl`` then rewired spare gates on that
+database and on a global route of it. Detailed routing of the ECO was tried
+only on the ORFS ``gcd`` example, because no routed base was ready.
+
+2 Change
+========
+
+The patch masks the ``older`` term of each entry's eligibility with
+``few_credits``, which is ``credits_next <= 2``, so that with two credits or
+fewer left at the request only the head record's entry (the head exception
+of rule 8) can be picked. Rule 9 is unchanged, so the issue index, the
+issued flags and the credit count still follow the pick.
+
+Synthesis recodes ``head_wait_entry`` as a one-hot state register of 16
+flops, so the netlist has no 4-bit head entry number to select a request
+with, as the fix of review case R6 assumed. Each entry's eligibility gate
+(an OA21 or OAI21) reads ``older_done`` inverted, and the ECO moves that pin
+to ``older_done_n | few_credits``. The gates used are listed below.
+
+.. table:: Spare gates of the ECO
+
+   =================== ===== ======================================================
+   Function            Count Spare cell and wiring
+   =================== ===== ======================================================
+   c1 c0 + c2          1     AO22 of the decode group, on the credit D nets
+   few_credits         1     NOR2 of the decode group, with c3
+   few_credits_n       1     inverter of the decode group
+   mask, NAND form     14    NAND2, or AOI22 with paired inputs, of older_done
+                             and few_credits_n
+   mask, AO22 form     2     AO22 with older_done_n on one pair and few_credits on
+                             the other, for entries 1 and 8, whose older_done
+                             has no inverter to take it from
+   =================== ===== ======================================================
+
+On ``4_1_cts.odb`` the script used 19 gates in 8 groups (20, 144, 164,
+165, 166, 185, 186 and 187), with masks 2.3 um to 21.7 um from the gates
+that they drive::
+
+   ECO few-credit decode: group 186 (mux, nor2, inv)
+   ECO older_done[5]: spare_20_nand2 as mask, 21.7 um from its gate
+   ECO spare gates used: 19 in 8 groups (20, 144, 164, 165, 166, 185, 186, 187)
+
+3 Bench
+=======
+
+All twelve runs pass on the patched RTL. Only ``reset_core`` needed a
+change, which the patch holds. After a core reset sixteen cold lines are
+requested with each credit returned after its fill, and the base uses all
+eight credits. Under the rule the last two wait for the head record's
+entry, which was the first requested, so the bench now expects six. That
+check is the one in the bench that only the rule satisfies. The patched
+bench was run once on the unpatched RTL and failed there::
+
+   BENCH FAIL at most 8 requests in flight after the reset, expected 6 (cycle 39726)
+
+The ``credits`` run passes on both. Its figures, from the two runs of
+``--only design,bench``, are compared below.
+
+.. table:: Bench figures, base RTL against the patched RTL
+
+   ========================================== ========== ==========
+   Figure                                     Base       Issue rule
+   ========================================== ========== ==========
+   ``COUNT_HELD`` with one credit (cycles)    11,086     2,405
+   Requests in flight with two credits, max   2          1
+   ``credits`` run length (cycles)            27,621     32,631
+   Cycles without a credit, whole run         19,721     14,610
+   Requests in flight after a core reset      8          6
+   Workload (samples per 1,000 cycles)        1,999      1,999
+   ========================================== ========== ==========
+
+With one credit the head record waits on an unissued entry for a fifth of
+the cycles that it did, but the run is 18% longer, because misses of later
+records no longer go out ahead of the head's.
+
+4 Equivalence
+=============
+
+``scripts/eco_equiv.sh`` takes the registers that a used spare gate reaches
+in one cycle (``issue_index[3:0]``, ``issue_valid`` and ``event_held``,
+which synthesis keeps for ``head_wait_unissued``) and extracts their input
+cones from both netlists, cut at registers, macros, clock gates and ports.
+Both cones read the same 231 cut points. Yosys proves them equal by SAT.
+On the ECO netlist of ``4_1_cts.odb``::
+
+   cones: 6 registers, 652 cells, 231 inputs
+   cones: 6 registers, 563 cells, 231 inputs
+   cones equivalent: 6 registers
+   PASS  equivalent, as expected
+
+Against the base netlist (``--differ``) the same cones differ, as they
+must, and the check passes only in that direction::
+
+   cones differ: 6 registers, counterexample in .../proof.log
+   PASS  different, as expected
+
+The check covers only the changed cones. It rests on the rest of the
+netlist being the base's, which the base's own ``equiv`` check covers, and
+on both syntheses giving ``head_wait_entry`` the same one-hot coding, which
+the matching cut points show. Sign-off's ``equiv`` on the whole netlist
+(``signoff/elnath_tmu_issue_rule.toml``) was not run.
+
+5 Timing
+========
+
+The cost of the change was read at SS in two ways before a routed base
+existed. The first uses placement parasitics on ``4_1_cts.odb``. The second
+uses a global route of the same database made for this trial only, with
+infinite capacity (``-infinite_cap``, 1,117,490 um, 4 min 29 s), because
+the flow's own global route was still removing overflow. The ECO lengthens
+the paths from ``issue_valid`` through the credit adder and the priority
+encoder to ``event_held`` and ``issue_index``, and adds the path from the
+core reset synchronizer, whose output gates the credit register's D
+inputs.
+
+.. table:: Setup to ``issue_index``, ``issue_valid`` and ``event_held``, SS
+
+   =================================== ========== ========== ============= =============
+   Figure (ps)                         Placement  Placement  Global route  Global route
+                                       base       ECO        base          ECO
+   =================================== ========== ========== ============= =============
+   Worst slack of the design           88.8       -144.6     -127.5        -979.2
+   Worst slack to these registers      139.3      -144.6     -46.5         -979.2
+   From ``issue_valid``                244.5      -144.6     114.7         -800.0
+   From ``u_core_reset_sync``          550.7      -88.7      313.9         -979.2
+   =================================== ========== ========== ============= =============
+
+At placement the spare part of the worst path is the AO22 (39 ps), the
+NOR2 (54 ps), the inverter with 20 loads and 7.2 fF (77 ps) and the mask
+(62 ps). At global route the inverter's net spans 27 um by 36 um over eight
+groups and carries 24.0 fF, and the NOR2, the inverter and the mask take
+171, 244 and 207 ps::
+
+   5    6.7  301.4  171.3 1493.6 ^ spare_186_nor2/Y (NOR2xp33_ASAP7_75t_R)
+  20   24.0  296.5  243.8 1737.3 v spare_186_inv/Y (INVx1_ASAP7_75t_R)
+   1    4.4  258.6  207.0 1944.3 ^ spare_187_nand2/Y (NAND2xp33_ASAP7_75t_R)
+
+A first version that gave each group its own inverter used 25 gates and
+reached -172.1 ps at placement. The 150 ps that review case R17 keeps on
+respin paths does not cover this change. The xp33 and x1 spares cannot
+drive one signal to sixteen gates spread over the miss queue within the
+period, so the base needs stronger cells in the two miss-queue groups,
+placed at the centre of the sixteen eligibility gates, and more slack on
+these three registers. Taking the credit count ahead of its reset gating
+would also remove the reset path.
+
+6 Routing
+=========
+
+The edits and the incremental global route ran on the trial's global route
+in 1 min 12 s in all, with 61 nets touched and no error. That database
+has no detailed wiring, so no wire was removed and nothing was
+detailed-routed.
+
+The sequence of the script was tried on the routed ORFS ``gcd`` example,
+with two input pins of one NAND2 swapped. Detailed routing took 41 s on 3
+threads and routed both nets, but it also rerouted six untouched nets,
+among them ``clk``, ``clknet_0_clk`` and ``clknet_2_1__leaf_clk``. Their
+new V1 vias bring new M1 enclosures, so a respin routed this way differs
+from the base in M1 too. Holding every other net, as special wiring in a
+scratch session from the DEF, is the next step, and its cost is not known.
+
+In this release of OpenROAD, ``detailed_route`` stops with DRT-0509 when it
+is given ``-bottom_routing_layer`` or ``-top_routing_layer``. The ECO script
+sets the layers with ``set_routing_layers`` only. The flow's
+``detail_route.tcl`` still passes both options.
+
+7 Not checked
+=============
+
+No routed base existed, so the ECO was not detailed-routed on this design,
+and DRC, antennas, extracted timing, the GDS and sign-off's ``frozen``,
+``equiv`` and layer checks were not run. Timing misses at both estimates,
+and the placement figures are the only ones from the flow's own data. The
+end of ``eco_issue_rule.tcl`` (detailed routing, extraction and the
+views) has not run on this design. The ``signoff`` configuration and
+the make targets for them are in place. The bench has no check of the rule
+with one or two credits beyond the ``reset_core`` count, because the
+entry that the head record waits on is not visible at the ports.
