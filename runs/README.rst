@@ -38,7 +38,7 @@ that the stage does not give.
                          placement
    synth-02     da00f5f  synthesis      --        --         --     --       --    89,337 cells, 24,452 um2
                                                                                    with macros
-   respin-trial b96fe1f  ECO at global -979.2    -24.2      3.3    0        --    19 spare gates in 8 groups
+   respin-trial b96fe1f  ECO at global  -979.2    -24.2      3.3    0        --    19 spare gates in 8 groups
                          route
    ============ ======== ============== ========= ========== ====== ======== ===== ==========================
 
