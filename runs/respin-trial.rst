@@ -166,6 +166,11 @@ would also remove the reset path.
 6 Routing
 =========
 
+Sign-off's ``frozen`` check, run alone with ``4_1_cts.odb`` as the start
+and the ECO database of that stage as the result, found 0 cells added,
+removed, resized or moved, and no change to ports, pins, the clock tree or
+the outline. Neither database has wiring, so its M1 item says nothing yet.
+
 The edits and the incremental global route ran on the trial's global route
 in 1 min 12 s in all, with 61 nets touched and no error. That database
 has no detailed wiring, so no wire was removed and nothing was
@@ -174,10 +179,11 @@ detailed-routed.
 The sequence of the script was tried on the routed ORFS ``gcd`` example,
 with two input pins of one NAND2 swapped. Detailed routing took 41 s on 3
 threads and routed both nets, but it also rerouted six untouched nets,
-among them ``clk``, ``clknet_0_clk`` and ``clknet_2_1__leaf_clk``. Their
-new V1 vias bring new M1 enclosures, so a respin routed this way differs
-from the base in M1 too. Holding every other net, as special wiring in a
-scratch session from the DEF, is the next step, and its cost is not known.
+among them ``clk``, ``clknet_0_clk`` and ``clknet_2_1__leaf_clk``. Some of
+their V1 vias moved, and each VIA12 carries an M1 enclosure, so a respin
+routed this way can differ from the base in M1. Holding every other net,
+as special wiring in a scratch session from the DEF, is the next step, and
+its cost is not known.
 
 In this release of OpenROAD, ``detailed_route`` stops with DRT-0509 when it
 is given ``-bottom_routing_layer`` or ``-top_routing_layer``. The ECO script
@@ -188,11 +194,11 @@ sets the layers with ``set_routing_layers`` only. The flow's
 =============
 
 No routed base existed, so the ECO was not detailed-routed on this design,
-and DRC, antennas, extracted timing, the GDS and sign-off's ``frozen``,
-``equiv`` and layer checks were not run. Timing misses at both estimates,
-and the placement figures are the only ones from the flow's own data. The
-end of ``eco_issue_rule.tcl`` (detailed routing, extraction and the
-views) has not run on this design. The ``signoff`` configuration and
-the make targets for them are in place. The bench has no check of the rule
-with one or two credits beyond the ``reset_core`` count, because the
-entry that the head record waits on is not visible at the ports.
+and DRC, antennas, extracted timing, the GDS and the M1 comparison were
+not run. The end of ``eco_issue_rule.tcl`` (detailed routing, extraction
+and the views) has not run on this design, although the sign-off
+configuration and the make targets for it are in place. Timing misses at
+both estimates, and only the placement figures come from the flow's own
+data. The bench has no check of the rule with one or two credits beyond
+the ``reset_core`` count, because the entry that the head record waits on
+is not visible at the ports.
