@@ -16,7 +16,7 @@ existed. The patch was applied by ``make eco-issue-rule-rtl`` to copies of
 was the clock-tree stage of the routed flow then running on ``85967a8``
 (``4_1_cts.odb``, 08:33), so the reference netlist for the equivalence
 check was synthesized by the same ORFS script from ``85967a8`` with the
-patch applied. The missq module is the same in both commits.
+patch applied. ``tmu_missq.sv`` is the same in both commits.
 ``flow/scripts/eco_issue_rule.tcl`` then rewired spare gates on that
 database and on a global route of it. Detailed routing of the ECO was tried
 only on the ORFS ``gcd`` example, because no routed base was ready.
@@ -41,7 +41,8 @@ to ``older_done_n | few_credits``. The gates used are listed below.
    =================== ===== ======================================================
    Function            Count Spare cell and wiring
    =================== ===== ======================================================
-   c1 c0 + c2          1     AO22 of the decode group, on the credit D nets
+   c1 & c0 | c2        1     AO22 of the decode group, on the D nets c0 to c3 of
+                             ``credits``
    few_credits         1     NOR2 of the decode group, with c3
    few_credits_n       1     inverter of the decode group
    mask, NAND form     14    NAND2, or AOI22 with paired inputs, of older_done
@@ -107,17 +108,20 @@ On the ECO netlist of ``4_1_cts.odb``::
    cones equivalent: 6 registers
    PASS  equivalent, as expected
 
-Against the base netlist (``--differ``) the same cones differ, as they
-must, and the check passes only in that direction::
+Against the base netlist the same cones differ. Run for equivalence there,
+the check fails, and with ``--differ``, as the make target runs it, it
+passes::
+
+   cones differ: 6 registers, counterexample in .../proof.log
+   FAIL  different, expected equivalent
 
    cones differ: 6 registers, counterexample in .../proof.log
    PASS  different, as expected
 
-The check covers only the changed cones. It rests on the rest of the
-netlist being the base's, which the base's own ``equiv`` check covers, and
-on both syntheses giving ``head_wait_entry`` the same one-hot coding, which
-the matching cut points show. Sign-off's ``equiv`` on the whole netlist
-(``signoff/elnath_tmu_issue_rule.toml``) was not run.
+The check covers only the changed cones, and the rest of the netlist is
+left to sign-off's ``equiv``. The cut points are matched by name, so both
+syntheses must give ``head_wait_entry`` the same one-hot coding. A
+different coding would make the proof fail, never pass.
 
 5 Timing
 ========

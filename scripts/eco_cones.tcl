@@ -2,9 +2,6 @@
 # eco_cones.tcl - register input cones of a netlist as a module
 # ===========================================================================
 
-# Environment: CONE_DESIGN (an .odb, or a netlist with the kit's Liberty),
-# CONE_TARGETS (a file of register names, written here when CONE_FROM_SPARES
-# is 1) and CONE_OUT (the Verilog module).
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set design $::env(CONE_DESIGN)
 set target_file $::env(CONE_TARGETS)

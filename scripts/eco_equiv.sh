@@ -2,9 +2,6 @@
 # ===========================================================================
 # eco_equiv.sh - changed register cones of an ECO against a netlist
 # ===========================================================================
-# The cones are those of every register that a used spare gate reaches in
-# one cycle, cut at registers, macros, clock gates and ports, which keep
-# their names through the flow. With --differ the two must not be equivalent.
 
 set -euo pipefail
 
@@ -32,6 +29,9 @@ out=$(realpath "$out")
 # ---------------------------------------------------------------------------
 # Cones
 # ---------------------------------------------------------------------------
+# Only registers that a used spare gate reaches in one cycle are compared.
+# Their cones are cut at registers, macros, clock gates and ports, whose
+# names the flow keeps.
 CONE_DESIGN=$eco CONE_TARGETS=$out/registers.txt CONE_FROM_SPARES=1 CONE_OUT=$out/eco_cone.v \
   openroad -no_init -exit "$here/eco_cones.tcl" > "$out/eco_cone.log" 2>&1 \
   || { tail -5 "$out/eco_cone.log"; exit 1; }
