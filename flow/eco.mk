@@ -67,6 +67,7 @@ eco-issue-rule: $(ECO_DIR)/6_final.gds
 
 # The ECO netlist must equal the patched RTL and differ from the base RTL
 eco-issue-rule-equiv: $(ECO_DIR)/6_final.odb $(ECO_DIR)/synth/1_synth.v $(SYNTH_RESULTS)/base/1_synth.v
+	signoff run $(ECO_CONFIG) --only equiv --out build/signoff/issue_rule_equiv
 	bash scripts/eco_equiv.sh --out $(ECO_DIR)/equiv $(ECO_DIR)/6_final.odb $(ECO_DIR)/synth/1_synth.v
 	bash scripts/eco_equiv.sh --differ --out $(ECO_DIR)/equiv_base $(ECO_DIR)/6_final.odb \
 	  $(SYNTH_RESULTS)/base/1_synth.v

@@ -118,10 +118,23 @@ passes::
    cones differ: 6 registers, counterexample in .../proof.log
    PASS  different, as expected
 
-The check covers only the changed cones, and the rest of the netlist is
-left to sign-off's ``equiv``. The cut points are matched by name, so both
-syntheses must give ``head_wait_entry`` the same one-hot coding. A
-different coding would make the proof fail, never pass.
+The cut points are matched by name, so both syntheses must give
+``head_wait_entry`` the same one-hot coding. A different coding would make
+the proof fail, never pass.
+
+Sign-off's own ``equiv`` covers the whole netlist. It was run alone from a
+copy of ``signoff/elnath_tmu_issue_rule.toml`` whose database was the ECO
+database of ``4_1_cts.odb``, and passed in 46 s::
+
+   PASS  equiv        6 of 6 items passed, 46 s
+   13692 of 13692 registers' next states proved equal to the synthesised netlist
+   1846 of 1846 macro inputs proved equal to the synthesised netlist
+
+With the base netlist as ``files.synth`` it failed on exactly the six
+registers above::
+
+   fail registers: 6 of 13692 registers' next states differ from the synthesised netlist:
+   u_cache.u_missq.event_held, u_cache.u_missq.issue_index[0], u_cache.u_missq.issue_index[1], ...
 
 5 Timing
 ========
