@@ -172,7 +172,10 @@ groups and carries 24.0 fF, and the NOR2, the inverter and the mask take
    1    4.4  258.6  207.0 1944.3 ^ spare_187_nand2/Y (NAND2xp33_ASAP7_75t_R)
 
 A first version that gave each group its own inverter used 25 gates and
-reached -172.1 ps at placement. The 150 ps that review case R17 keeps on
+reached -172.1 ps at placement. A third, not kept, put a buffer (an AO22 or
+XOR2 of the group) ahead of each group's masks. It used 26 gates and gained
+only 9 ps at global route (-791.1 ps from ``issue_valid``), because the
+inverter still drives the wire to every group. The 150 ps that review case R17 keeps on
 respin paths does not cover this change. The xp33 and x1 spares cannot
 drive one signal to sixteen gates spread over the miss queue within the
 period, so the base needs stronger cells in the two miss-queue groups,
