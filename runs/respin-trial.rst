@@ -199,11 +199,22 @@ detailed-routed.
 The sequence of the script was tried on the routed ORFS ``gcd`` example,
 with two input pins of one NAND2 swapped. Detailed routing took 41 s on 3
 threads and routed both nets, but it also rerouted six untouched nets,
-among them ``clk``, ``clknet_0_clk`` and ``clknet_2_1__leaf_clk``. Some of
-their V1 vias moved, and each VIA12 carries an M1 enclosure, so a respin
-routed this way can differ from the base in M1. Holding every other net,
-as special wiring in a scratch session from the DEF, is the next step, and
-its cost is not known.
+among them ``clk``, ``clknet_0_clk`` and ``clknet_2_1__leaf_clk``. Both DEFs
+were streamed to GDS and compared layer by layer in KLayout (an XOR of the
+merged shapes)::
+
+   M1 shapes before 2182 after 2182 xor polygons 10 xor area um2 0.001667
+   V1 shapes before 7354 after 7354 xor polygons 16 xor area um2 0.005184
+   M2 shapes before 1401 after 1404 xor polygons 20 xor area um2 0.062676
+
+The ten M1 differences lie at moved VIA12 vias, whose M1 enclosure (18 nm
+by 22 nm) reaches past an 18 nm pin. Four come from the two nets that were
+changed and six from the clock nets. Holding every other net, as special
+wiring in a scratch session from the DEF, would remove the second kind,
+and its cost is not known. The first kind comes with every new V1 via on a
+pin, so whether a VIA12 enclosure counts as M1 in the requirement that the
+respin differs from the base only in V1 and above must be settled before
+the real respin.
 
 In this release of OpenROAD, ``detailed_route`` stops with DRT-0509 when it
 is given ``-bottom_routing_layer`` or ``-top_routing_layer``. The ECO script
