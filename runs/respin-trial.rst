@@ -73,6 +73,9 @@ bench was run once on the unpatched RTL and failed there::
 
    BENCH FAIL at most 8 requests in flight after the reset, expected 6 (cycle 39726)
 
+The patch also applies to ``6fc4d7d``, whose bench has more tests, and
+all twelve runs pass there too.
+
 The ``credits`` run passes on both. Its figures, from the two runs of
 ``--only design,bench``, are compared below.
 
