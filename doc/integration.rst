@@ -115,3 +115,13 @@ The keep-out for the GPU's thermal sensor and process monitor is 24 x 24 um,
 centred at 60% of the block width from the west edge and 35% of its height
 from the south edge. It holds no cells and no M1 to M4 metal; M5 to M7 may
 cross it. Signals use M1 to M7. The supply pins are on M9, on the M8 and M9 mesh.
+
+7 Sign-off views
+================
+
+The block is implemented flat, with no hardened partition inside it, so
+its sign-off timing is the flat timing of the whole layout with extracted
+parasitics. No separate flat analysis across levels is needed within the
+block. The shader core that instantiates it times the block from its
+timing views, and the static IR drop limit of 2% per rail applies to the
+block's own grid. The drop of the levels above adds to it.

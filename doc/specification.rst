@@ -809,9 +809,9 @@ placement has 247 groups (2.2% of the instances) and no cell farther than
 ===================
 
 The table gives the figures measured so far, with the run that produced
-each. Timing is at SS with placement parasitics and ideal clocks, so it is
-an estimate until the clock tree and routing exist; every SRAM path rests
-on the typical-only SRAM views and is an estimate too.
+each (runs/README.rst). Timing is at SS with placement parasitics, after the
+clock tree where the run says so. Every SRAM path rests on the typical-only
+SRAM views and is an estimate.
 
 .. table:: Measured results
 
@@ -821,11 +821,30 @@ on the typical-only SRAM views and is an estimate too.
    Hit throughput, bilinear      1,999 samples per     bench ``workload``
                                  1,000 cycles
    Hit latency, bilinear         21 cycles             bench ``workload``
-   Cells, synthesized            85,825                place-08
-   Setup WNS at placement, SS    -491 ps               place-08
-   Setup TNS at placement, SS    -62.1 ns              place-08
-   Spare cells                   2,248 (2.45%)         place-08
+   Cells, synthesized            89,011                synth-03
+   Setup WNS at placement, SS    -2.5 ps               place-10
+   Setup WNS after the tree, SS  -54.2 ps              cts-04
+   Hold WNS after the tree       +3.4 ps               cts-04
+   Spare cells                   2,248 (2.36%)         place-10
    ============================= ===================== =========================
 
-The placement gate of -47 ps is not met. The remaining paths are in the tag
-stage (run record *Runs place-02 to place-07: RTL rounds*).
+The placement gate of -47 ps is met. After the clock tree the enables of
+some clock gates miss by up to 54 ps.
+
+15.1 RTL freeze
+---------------
+
+The RTL is frozen at commit ``934faa1``. Later RTL changes need a reason
+from a report, a review or a failing test. The frozen design has the
+figures below.
+
+.. table:: Frozen design
+
+   ============================= ====================================
+   Item                          Value
+   ============================= ====================================
+   ``LANES``                     2
+   Cells, synthesized            89,011 (run synth-03)
+   Die                           270.162 um x 180.090 um (48,654 um2)
+   Core utilization at start     52%
+   ============================= ====================================

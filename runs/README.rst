@@ -8,8 +8,9 @@ Elnath-TMU run table
 
 Each run that decided something has a record in this folder, failed runs
 too. Timing is setup at SS, 0.63 V, 100 C, with 5% derates and 28 ps of
-uncertainty, before the clock tree (ideal clocks). A dash marks a figure
-that the stage does not give.
+uncertainty, before the clock tree (ideal clocks) up to place-10, and with
+propagated clocks and placement parasitics from cts-01 on, where hold is the
+worst of SS and FF. A dash marks a figure that the stage does not give.
 
 .. table:: Runs
 
@@ -40,6 +41,16 @@ that the stage does not give.
                                                                                    with macros
    respin-trial b96fe1f  ECO at global  -979.2    -24.2      3.3    0        --    19 spare gates in 8 groups
                          route
+   place-09     85967a8  detailed       -8.5      -0.03      --     --       --    26,273 um2, 56% of core
+                         placement
+   cts-01       --       clock tree     -112.9    --         --     --       --    legalization failed
+   cts-02       --       clock tree     -40.5     -12.4      --     --       --    legalization failed
+   cts-03       85967a8  clock tree     -65.4     -3.4       3.7    --       --    28,742 um2, 61% of core
+   synth-03     bff5ff7  synthesis      --        --         --     --       --    89,011 cells, 24,449 um2
+                                                                                   with macros
+   place-10     bff5ff7  detailed       -2.5      -0.006     --     --       --    27,103 um2, 57% of core
+                         placement
+   cts-04       74a2601  clock tree     -54.2     -0.23      3.4    --       --    29,702 um2, 62% of core
    ============ ======== ============== ========= ========== ====== ======== ===== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -52,3 +63,9 @@ Respin-trial rewires spares on the clock-tree database of ``85967a8``
 (``4_1_cts.odb``) and reads timing with propagated clocks on
 a global route of infinite capacity, so its figures are not comparable with
 the rows above. Its record is *Run respin-trial: issue-rule ECO on spares*.
+
+Place-09 and cts-01 to cts-03 ran the flow of this session on the RTL of
+``cb8f4c7``, cts-01 and cts-02 with working versions of the clock-tree
+stage; their record is *Runs place-09 and cts-01 to cts-03: first trees*.
+Synth-03, place-10 and cts-04 are the frozen RTL (``934faa1``) with the
+same flow, and the scan_en buffer tree of ``bff5ff7`` added at placement.

@@ -27,11 +27,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} {M2 0.25 M3 0.20 M4 0.15 M5 0.15 M6 0.10 M7 0.10} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The router drops the double-spacing rule of the clock nets one net at a
+# time where it meets congestion, and starts its rounds again after each,
+# which did not end in 40 minutes. The rule is taken off every net first.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # The bank row and the FIFO files leave M6 as the only horizontal layer over
 # a third of the die, and the router had not cleared the overflow there
-# after 30 rounds. The route is kept with its overflow and reported, so
+# after 20 rounds. The route is kept with its overflow and reported, so
 # that detailed routing and sign-off show where it remains.
-global_route -congestion_iterations 20 -allow_congestion \
+global_route -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 
 # ---------------------------------------------------------------------------
