@@ -42,16 +42,19 @@ set core_period 937.5
 # rst_core_n may change at any time and is sampled as data by the first flop
 # of its synchronizer, for assertion and release alike. The path is bounded
 # to one core period instead of timed.
+# The zero input delay gives the pin an arrival, so that the bound applies.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -to [get_cells u_core_reset_sync.*]
-# The pin has no clock, and a hold check against clk_core has no meaning.
+# The pin is asynchronous, so a hold check against clk_core has no meaning.
 set_false_path -hold -from [get_ports rst_core_n] -to [get_cells u_core_reset_sync.*]
 
 # Ring reset
 # rst_ring_n may change at any time and is sampled as data by the first flop
 # of its synchronizer, for assertion and release alike. The path is bounded
 # to one core period instead of timed.
+set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_ring_n] -to [get_cells u_ring_reset_sync.*]
-# The pin has no clock, and a hold check against clk_ring has no meaning.
+# The pin is asynchronous, so a hold check against clk_ring has no meaning.
 set_false_path -hold -from [get_ports rst_ring_n] -to [get_cells u_ring_reset_sync.*]
 
 # ---------------------------------------------------------------------------
