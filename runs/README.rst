@@ -51,6 +51,7 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
    place-10     bff5ff7  detailed       -2.5      -0.006     --     --       --    27,103 um2, 57% of core
                          placement
    cts-04       74a2601  clock tree     -54.2     -0.23      3.4    --       --    29,702 um2, 62% of core
+   grt-01       aa0e124  global route   -374.6    -57.0      -322.0 745      --    29,788 um2, 62% of core
    ============ ======== ============== ========= ========== ====== ======== ===== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -69,3 +70,5 @@ Place-09 and cts-01 to cts-03 ran the flow of this session on the RTL of
 stage; their record is *Runs place-09 and cts-01 to cts-03: first trees*.
 Synth-03, place-10 and cts-04 are the frozen RTL (``934faa1``) with the
 same flow, and the scan_en buffer tree of ``bff5ff7`` added at placement.
+Grt-01 routes the cts-04 database; its record is *Runs cts-04 and grt-01:
+frozen RTL, first route*.

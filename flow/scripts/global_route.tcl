@@ -27,6 +27,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} {M2 0.25 M3 0.20 M4 0.15 M5 0.15 M6 0.10 M7 0.10} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
 # The router drops the double-spacing rule of the clock nets one net at a
 # time where it meets congestion, and starts its rounds again after each,
 # which did not end in 40 minutes. The rule is taken off every net first.
@@ -46,14 +47,15 @@ global_route -congestion_iterations 10 -allow_congestion \
 # ---------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ---------------------------------------------------------------------------
+# Setup and hold are repaired after the clock tree and after routing. Here
+# repair_timing on global-route parasitics made no move in 17 minutes on
+# 1,192 endpoints, so only slew, load and fan-out are repaired.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_congestion_repair.rpt
 check_placement -verbose
 global_connect

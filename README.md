@@ -13,22 +13,24 @@ is `elnath_tmu`, implemented flat on ASAP7 at 1,066.7 MHz with 19 SRAM macros.
 ## Targets and results
 
 Every figure names the run and commit that produced it. The run records are
-in `runs/`.
+in `runs/`. The RTL is frozen at `934faa1` (specification section 15.1).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.9375 ns | placed WNS -491 ps, TNS -62.1 ns (not met) | place-08, `a4bf1b9` |
-| Placement gate (5% of the period) | WNS >= -47 ps | -491 ps (not met); -366 ps in place-07 | place-08, `a4bf1b9` |
-| Hit throughput, bilinear | >= 1,900 samples / 1,000 cycles | 1,999 | bench `workload`, `a4bf1b9` |
-| Hit latency, bilinear | <= 22 cycles | 21 | bench `workload`, `da00f5f` |
-| Cells including spares | about 52,000 | 85,825 synthesized, 2,248 spare cells | place-08, `a4bf1b9` |
+| Core clock at SS, 0.63 V, 100 C | 0.9375 ns | after the clock tree WNS -54.2 ps, TNS -0.23 ns (not met) | cts-04, `74a2601` |
+| Placement gate (5% of the period) | WNS >= -47 ps | -2.5 ps (met) | place-10, `bff5ff7` |
+| Hold at FF and SS | >= 0 | +3.4 ps after the clock tree; -322 ps at global route (not met) | cts-04, grt-01 |
+| Global route | no overflow | 745 overflowing edges after 10 rounds (not met) | grt-01, `aa0e124` |
+| Hit throughput, bilinear | >= 1,900 samples / 1,000 cycles | 1,999 | bench `workload`, `6fc4d7d` |
+| Hit latency, bilinear | <= 22 cycles | 21 | bench `workload`, `6fc4d7d` |
+| Cells including spares | about 52,000 | 89,011 synthesized, 2,248 spare cells | synth-03, place-10 |
 | `LANES` | 1 or 2 | 2 (the sizing rule gives 1; see synth-01) | synth-01, `fceb9d5` |
-| SLVT share | <= 35% of cells | 13.4% synthesized | synth-01, `fceb9d5` |
-| Spares | >= 2% of instances, every cell within 25 um | 2.45%, 13.7 um at most (placed) | place-08, `a4bf1b9` |
-| Keep-out, pins, macros, utilization | floorplan targets | 7 of 7 checks pass | place-01, `fceb9d5` |
-| Bench runs | 12 pass | 12 pass | sign-off `bench`, `a4bf1b9` |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control (strengthened bench) | sign-off `mutants`, bench of the next commit |
-| Coverage | 90% lines and branches | 99.35% lines, 98.74% branches | sign-off `coverage`, same run |
+| SLVT share | <= 35% of cells | 13.1% placed | place-10, `check_layout.py` |
+| Spares | >= 2% of instances, every cell within 25 um | 2.36%, 14.4 um at most (placed) | place-10, `check_layout.py` |
+| Keep-out, pins, macros, utilization | floorplan targets | 7 of 7 checks pass on the placed design | place-10 |
+| Bench runs | 12 pass | 12 pass | sign-off `bench`, `6fc4d7d` |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control | sign-off `mutants`, `8d74736` |
+| Coverage | 90% lines and branches | 99.4% lines, 99.0% branches | sign-off `coverage`, `8d74736` |
 | Static IR drop | <= 2% per rail | 4.9% estimated in OpenROAD at placement (not met, not signed off) | place-01 |
 
 The placed layout in the picture is run place-01 (cells blue, spare groups
@@ -36,29 +38,38 @@ red, macros orange; the empty square among the banks is the keep-out).
 
 ## Status
 
-Closed: the specification, the model check of the miss protocol, the
-reference model, the full RTL at size, the self-checking bench with its
-twelve runs and the workload figures, the constraints of both modes (the
-early sign-off checks pass on the placed database), synthesis with the
-`LANES` choice, a designed floorplan through detailed placement with the
-scan-flop swap and spare groups, the floorplan check and the four-state
-netlist check, and CI through global placement.
+Closed: the specification with the cases of both design reviews, the model
+check of the miss protocol, the reference model, the full RTL at size
+(frozen), the self-checking bench with its twelve runs, coverage and the
+mutant draw, the constraints of both modes, synthesis with the `LANES`
+choice, a designed floorplan, placement with setup repair (the 5% gate is
+met), nine scan chains stitched by placement and shifted through in
+simulation, clock trees with timing repair at SS and FF, and CI through
+global placement with the function group, coverage included.
 
 Open, and so not signed off:
 
-- Placed timing misses the 5% gate by about 320 to 440 ps, all in the tag
-  stage (run records place-02 to place-08). The flow has no `repair_timing` yet.
-- Two mutants survive the strengthened bench (the held-way mask of tag
-  bank 0, and a miss-queue claim port that only moves request timing); they
-  still need better tests. The RTL does not hold a request behind a stale
-  last-reader number, which the specification says it may; one of the two
-  must change.
-- The cell count is 65% over the estimate of 52,000; the sizing rule for
+- Global routing does not clear its overflow. The bank row along the south
+  edge and the FIFO files above it leave M6 as the only horizontal layer over
+  a third of the die, and the bank read data crowds the channels and the band
+  above the banks. The flow keeps the route with its overflow and goes on, so
+  detailed routing, the GDS and sign-off show what remains. A floorplan
+  change is the next work.
+- After the clock tree the enables of a few clock gates miss setup by up to
+  54 ps, because a gate's clock pin arrives ahead of the registers that drive
+  its enable.
+- One mutant survives in control logic (the FIFO's empty flag after a core
+  reset), which the bench cannot reach because the flag only matters when
+  the FIFO alone is busy.
+- The issue-rule respin, tried on spare gates (run respin-trial), is proved
+  equivalent to its patched RTL but misses setup by about 145 ps at
+  placement, because the spares are weak and far from the 16 gates they
+  drive.
+- The cell count is 71% over the estimate of 52,000; the sizing rule for
   `LANES` gives 1, and 2 is kept for the throughput goal.
 - The estimated static IR drop is 4.9%, against 2%.
-- Clock tree, routing, scan chain stitching, the full sign-off run, coverage
-  in CI and the respin are not started. `signoff/pending` lists the
-  sign-off checks that cannot pass yet, with their reasons.
+- `signoff/pending` lists every sign-off check that does not pass yet, with
+  its figure and reason.
 - Icarus 13 cannot elaborate the RTL, so the four-state check runs on the
   synthesized netlist.
 
@@ -67,8 +78,9 @@ Open, and so not signed off:
 The project needs the tools installed on the build machine: `signoff` (the
 project's sign-off, from which only SIGNOFF PASS counts as signed off),
 OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`),
-Yosys with `read_slang`, Verilator 5, Python 3.11 with pytest, and, outside
-CI, Rumur for the protocol models.
+Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout with its
+Python module for the GDS, Python 3.11 with pytest, and, outside CI, Rumur
+for the protocol models.
 
 ## Use
 
@@ -78,20 +90,23 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model tests, checks that the committed cases equal the
 generator's output, runs `signoff run signoff/elnath_tmu.toml --only
-lock,design,bench,mutants`, takes the flow through global placement, runs
-`signoff run --early` on the placed database, holds the placed design to
-the floorplan and scan targets (and shows that check failing on its bad
-input), and runs the four-state netlist simulation. It took 25 minutes on
-8 cores. Other targets:
+lock,design,bench,coverage,mutants`, takes the flow through global
+placement, runs `signoff run --early` on the placed database, holds the
+placed design to the floorplan and scan targets, shows the floorplan and
+layout checks failing on their bad inputs, checks that every reset is
+asserted through its synchronizer, and runs the four-state netlist
+simulation. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis in OpenROAD-flow-scripts |
-| `make floorplan`, `make pdn`, `make place` | the project's own OpenROAD stages, each saving a database |
+| `make floorplan`, `pdn`, `place`, `scan`, `cts`, `groute`, `route`, `final` | the project's own OpenROAD stages, each saving a database; `final` also writes the GDS |
+| `make signoff` | the flow from a clean checkout to GDS, then `signoff run` with every check and the project's own checks (layout, scan shift, resets, four-state) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the Murphi models of the miss protocol (about six minutes) |
 | `make bench` | the twelve bench runs under `signoff` |
-| `make fourstate` | four-state Icarus simulation of the synthesized netlist |
+| `make scan-shift` | shift simulation through every scan chain of the stitched netlist |
+| `make eco-issue-rule`, `eco-issue-rule-equiv` | the trial respin ECO on the routed database and its equivalence check |
 
 ## Layout of the repository
 
