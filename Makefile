@@ -63,10 +63,12 @@ check-floorplan: $(PNR_DIR)/3_3_place_detail.odb
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --floorplan $(PNR_DIR)/2_1_floorplan.def --placed $(PNR_DIR)/3_3_place_detail.def
 
-# The check script must fail on its deliberately bad input
+# The check script must fail on each deliberately bad input
 check-floorplan-bad: $(PNR_DIR)/2_1_floorplan.odb
 	! $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --floorplan $(PNR_DIR)/2_1_floorplan.def --placed tests/cases/floorplan_bad/placed.def
+	! $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --floorplan $(PNR_DIR)/2_1_floorplan.def --placed tests/cases/floorplan_soft/placed.def
 
 # Keep-out wiring, SLVT share and spares on the routed design, with the
 # floorplan, pin and macro checks on the same DEF

@@ -767,15 +767,39 @@ grid with a 2 um halo.
    ==================== ============================================================
    Data banks B0 to B7  one row on the south core edge: B0 to B4 west of the
                         keep-out and B5 to B7 east of it, facing in pairs across
-                        10 um channels, with 12 um corridors beside the keep-out;
+                        14 um channels, with 12 um corridors beside the keep-out;
                         all flipped (MX or R180) so that ``rd_out`` is at the top
    Tag ways             two columns of four in the north centre, pins facing a
                         10 um channel between the columns
-   FIFO register files  side by side above the bank row, centred on the keep-out
+   FIFO register files  side by side on the keep-out's axis, as high as the
+                        tag columns allow, the first two facing across a
+                        10 um channel
    ==================== ============================================================
 
-The corridors take the pins of B4 and B5, and the crossbar wiring from the
-east banks crosses the keep-out on M5 to M7.
+Over a macro only M5 to M7 are free for signals, so M6 is the one
+horizontal layer across the bank row. The bank nets must therefore leave the
+row upwards and turn towards the crossbar above it. Soft placement
+blockages cover the bank channels, both corridors and the space below the
+keep-out, which keeps the crossbar and the fill logic out of them during
+global placement. Repair and clock buffers can still be legalized there.
+
+A facing pair of banks brings 534 nets into its channel (each bank has 128
+``rd_out``, 128 ``wd_in``, eight address pins, ``ce_in``, ``we_in`` and the
+clock). With the global-routing adjustments, M3, M5 and M7 give about 51
+vertical tracks per micron after the power straps (22, 17 and 12), so
+10.5 um would just hold them. The channels are 14 um wide, which leaves a
+quarter of the tracks for buffers placed there.
+
+The FIFO register files leave a band at full layer count between the bank
+row and themselves (25.4 um for the present netlist), in which the crossbar
+collects the 1,024 ``rd_out`` nets. M2, M4 and M6 give about 48 horizontal
+tracks per micron there after the adjustments, the rails and the straps
+(18, 18 and 12), so those nets alone need 21 um. The floorplan script stops
+when the band is below 22 um. Placed directly on the bank row, the files
+left a gap of 5.6 um and the band overflowed in global routing. Placed under
+the north edge, they lengthened the enables of the FIFO head and tag pass
+clock gates so far that setup after the tree was -221 ps (run record *Run
+floorplan-01: congestion at the bank row*).
 
 14.3 Pins
 ---------

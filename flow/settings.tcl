@@ -14,9 +14,11 @@ set keepout_size         24.0
 set keepout_x_fraction   0.60
 set keepout_y_fraction   0.35
 set macro_halo           2.0
-set bank_channel         10.0
+set bank_channel         14.0
 set keepout_corridor     12.0
 set tag_channel          10.0
+set fifo_channel         10.0
+set crossbar_band_min    22.0
 set tap_distance         25.0
 
 # ---------------------------------------------------------------------------

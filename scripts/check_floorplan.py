@@ -124,7 +124,8 @@ def parse_def(text):
         match = re.search(r"- (PLACEMENT|LAYER (\S+)).*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
         if match:
             rect = [float(value) / units for value in match.groups()[2:]]
-            blockages.append({"layer": match.group(2) or "PLACEMENT", "rect": rect})
+            blockages.append({"layer": match.group(2) or "PLACEMENT", "rect": rect,
+                              "soft": "+ SOFT" in entry})
     return {"units": units, "die": die, "components": components, "pins": pins, "blockages": blockages}
 
 
@@ -193,7 +194,8 @@ def check_keepout(context):
         return all(abs(a - b) <= 0.01 for a, b in zip(rect, target))
 
     faults = []
-    if not any(b["layer"] == "PLACEMENT" and matches(b["rect"]) for b in placed["blockages"]):
+    if not any(b["layer"] == "PLACEMENT" and not b["soft"] and matches(b["rect"])
+               for b in placed["blockages"]):
         faults.append("no placement blockage")
     for layer in KEEPOUT_LAYERS:
         if not any(b["layer"] == layer and matches(b["rect"]) for b in placed["blockages"]):
@@ -268,7 +270,9 @@ def check_macros(context):
 
     # Pin edges face a channel: nothing within MIN_CHANNEL on that side
     x0, y0, x1, y1 = placed["die"]
-    keepouts = [b["rect"] for b in placed["blockages"] if b["layer"] == "PLACEMENT"]
+    # Soft blockages keep global placement out of the channels and face the
+    # pins on purpose, so only hard ones count here
+    keepouts = [b["rect"] for b in placed["blockages"] if b["layer"] == "PLACEMENT" and not b["soft"]]
     for macro in macros:
         box = outline(macro, masters)
         edge = pin_edge(macro, masters[macro["master"]])

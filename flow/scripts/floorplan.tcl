@@ -156,6 +156,21 @@ place_by_name [lmap bank $banks {lindex $bank 1}] [list \
   [list $x4 $bank_y R180] [list $x5 $bank_y MX] \
   [list $x6 $bank_y R180] [list $x7 $bank_y MX]]
 
+# Soft blockages keep global placement out of the facing channels, the
+# corridors and the space below the keep-out. Crossbar and fill logic placed
+# there sent its nets across the banks on M6, the only horizontal layer over
+# them. Detailed placement ignores soft blockages, so repair and clock
+# buffers can still be legalized there.
+set bank_top [expr {$bank_y + 84.0}]
+foreach {west east} [list \
+  [expr {$x0 + 16.72}] $x1 [expr {$x2 + 16.72}] $x3 \
+  [expr {$x4 + 16.72}] $x5 [expr {$x6 + 16.72}] $x7] {
+  set channel [odb::dbBlockage_create $block \
+    [expr {round($west * $dbu)}] [expr {round($core_ly * $dbu)}] \
+    [expr {round($east * $dbu)}] [expr {round($bank_top * $dbu)}]]
+  $channel setSoft
+}
+
 # Tag ways, two columns of four under the north edge, pins into the channel
 set tags [lsort [lmap cell [get_cells -filter "ref_name == fakeram7_64x28" *] {
   [sta::sta_to_db_inst $cell] getName
@@ -177,7 +192,9 @@ foreach column [list [list $tag_west MY] [list $tag_east R0]] {
 puts "Tag ways"
 place_by_name $tags $positions
 
-# FIFO register files above the bank row, centred on the keep-out
+# FIFO register files centred on the keep-out, as high as the tag columns
+# allow. Directly on the bank row they blocked M2 to M4 where the crossbar
+# collects the bank outputs, and that band overflowed in global routing.
 set fifos [lsort [lmap cell [get_cells -filter "ref_name == fakeregfile_128x64" *] {
   [sta::sta_to_db_inst $cell] getName
 }]]
@@ -185,15 +202,16 @@ if {[llength $fifos] != 3} {
   error "Expected 3 FIFO register files, found [llength $fifos]"
 }
 set fifo_pitch [snap_up 8.36 $site_width]
-set fifo_y [snap_up [expr {$bank_y + 84.0 + 2 * $macro_halo}] $macro_grid]
-set fifo_x0 [snap_down [expr {($keepout_left + $keepout_right) / 2 - (3 * 8.36 + $bank_channel) / 2}] $site_width]
-set fifo_x1 [snap_up [expr {$fifo_x0 + 8.36 + $bank_channel}] $site_width]
-set fifo_x2 [expr {$fifo_x1 + $fifo_pitch}]
 set tag_bottom [expr {$tag_top - 3 * $tag_pitch}]
-if {$fifo_y + 33.6 + 2 * $macro_halo > $tag_bottom && $fifo_x2 + 8.36 > $tag_west && $fifo_x0 < $tag_east + 14.63} {
-  error "The FIFO register files reach the tag columns"
+set fifo_y [snap_down [expr {$tag_bottom - 2 * $macro_halo - 33.6}] $macro_grid]
+set fifo_x0 [snap_down [expr {($keepout_left + $keepout_right) / 2 - (3 * 8.36 + $fifo_channel) / 2}] $site_width]
+set fifo_x1 [snap_up [expr {$fifo_x0 + 8.36 + $fifo_channel}] $site_width]
+set fifo_x2 [expr {$fifo_x1 + $fifo_pitch}]
+set crossbar_band [expr {$fifo_y - $bank_y - 84.0 - 2 * $macro_halo}]
+if {$crossbar_band < $crossbar_band_min} {
+  error [format "The band between the bank row and the FIFO files is %.1f um" $crossbar_band]
 }
-puts "FIFO register files"
+puts [format "FIFO register files, %.1f um above the bank row" $crossbar_band]
 place_by_name $fifos [list \
   [list $fifo_x0 $fifo_y MY] [list $fifo_x1 $fifo_y R0] [list $fifo_x2 $fifo_y MY]]
 

@@ -27,10 +27,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} {M2 0.25 M3 0.20 M4 0.15 M5 0.15 M6 0.10 M7 0.10} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# The bank row and the FIFO files leave M6 as the only horizontal layer over
-# a third of the die, and the router had not cleared the overflow there
-# after 30 rounds. The route is kept with its overflow and reported, so
-# that detailed routing and sign-off show where it remains.
+# The bank row leaves M6 as the only horizontal layer over a third of the
+# die. Since the floorplan of run floorplan-01 the clock-tree database routes
+# without overflow in 20 rounds. Any overflow that repair brings back is
+# kept and reported, so that detailed routing and sign-off show where it is.
 global_route -congestion_iterations 20 -allow_congestion \
   -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 
