@@ -40,6 +40,9 @@ that the stage does not give.
                                                                                    with macros
    respin-trial b96fe1f  ECO at global  -979.2    -24.2      3.3    0        --    19 spare gates in 8 groups
                          route
+   fp01-base    bda235b  clock tree     -54.2     -0.23      3.4    >0       --    29,702 um2, 62% of core
+   fp01-t2      --       clock tree     -221.2    -75.04     3.5    0        --    29,992 um2, 63% of core
+   fp01-t3      8fe38a1  clock tree     -21.2     -0.18      6.1    0        --    29,947 um2, 63% of core
    ============ ======== ============== ========= ========== ====== ======== ===== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -52,3 +55,9 @@ Respin-trial rewires spares on the clock-tree database of ``85967a8``
 (``4_1_cts.odb``) and reads timing with propagated clocks on
 a global route of infinite capacity, so its figures are not comparable with
 the rows above. Its record is *Run respin-trial: issue-rule ECO on spares*.
+The fp01 rows are trials of one floorplan run on the netlist of ``bda235b``,
+with propagated clocks after the tree. Their overflow is that of a global
+route of the tree database with the flow's layers, adjustments and 20
+rounds, without repair (fp01-base had not cleared it after those rounds and
+was stopped). Fp01-t2 was a working version of the floorplan.
+Their record is *Run floorplan-01: congestion at the bank row*.
