@@ -52,6 +52,9 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
                          placement
    cts-04       74a2601  clock tree     -54.2     -0.23      3.4    --       --    29,702 um2, 62% of core
    grt-01       aa0e124  global route   -374.6    -57.0      -322.0 745      --    29,788 um2, 62% of core
+   fp01-base    bda235b  clock tree     -54.2     -0.23      3.4    >0       --    29,702 um2, 62% of core
+   fp01-t2      --       clock tree     -221.2    -75.04     3.5    0        --    29,992 um2, 63% of core
+   fp01-t3      8fe38a1  clock tree     -21.2     -0.18      6.1    0        --    29,947 um2, 63% of core
    ============ ======== ============== ========= ========== ====== ======== ===== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -72,3 +75,10 @@ Synth-03, place-10 and cts-04 are the frozen RTL (``934faa1``) with the
 same flow, and the scan_en buffer tree of ``bff5ff7`` added at placement.
 Grt-01 routes the cts-04 database; its record is *Runs cts-04 and grt-01:
 frozen RTL, first route*.
+
+The fp01 rows are trials of one floorplan run on the netlist of ``bda235b``,
+with propagated clocks after the tree. Their overflow is that of a global
+route of the tree database with the flow's layers, adjustments and 20
+rounds, without repair (fp01-base had not cleared it after those rounds and
+was stopped). Fp01-t2 was a working version of the floorplan.
+Their record is *Run floorplan-01: congestion at the bank row*.
