@@ -17,10 +17,10 @@ in `runs/`. The RTL is frozen at `934faa1` (specification section 15.1).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.9375 ns | after the clock tree WNS -54.2 ps, TNS -0.23 ns (not met) | cts-04, `74a2601` |
+| Core clock at SS, 0.63 V, 100 C | 0.9375 ns | after the clock tree WNS -54.2 ps, TNS -0.23 ns (not met); -21.2 ps with the new floorplan | cts-04 `74a2601`, fp01-t3 `8fe38a1` |
 | Placement gate (5% of the period) | WNS >= -47 ps | -2.5 ps (met) | place-10, `bff5ff7` |
 | Hold at FF and SS | >= 0 | +3.4 ps after the clock tree; -322 ps at global route (not met) | cts-04, grt-01 |
-| Global route | no overflow | 745 overflowing edges after 10 rounds (not met) | grt-01, `aa0e124` |
+| Global route | no overflow | 745 overflowing edges after 10 rounds (not met); 0 with the floorplan of fp01-t3 in a probe route without repair | grt-01 `aa0e124`, fp01-t3 `8fe38a1` |
 | Hit throughput, bilinear | >= 1,900 samples / 1,000 cycles | 1,999 | bench `workload`, `6fc4d7d` |
 | Hit latency, bilinear | <= 22 cycles | 21 | bench `workload`, `6fc4d7d` |
 | Cells including spares | about 52,000 | 89,011 synthesized, 2,248 spare cells | synth-03, place-10 |
@@ -49,12 +49,14 @@ global placement with the function group, coverage included.
 
 Open, and so not signed off:
 
-- Global routing does not clear its overflow. The bank row along the south
-  edge and the FIFO files above it leave M6 as the only horizontal layer over
-  a third of the die, and the bank read data crowds the channels and the band
-  above the banks. The flow keeps the route with its overflow and goes on, so
-  detailed routing, the GDS and sign-off show what remains. A floorplan
-  change is the next work.
+- Global routing of the first floorplan did not clear its overflow (745
+  edges left, run grt-01): the bank row leaves M6 as the only horizontal
+  layer over a third of the die, and the placer had put crossbar and fill
+  logic into the bank channels. The committed floorplan (run floorplan-01)
+  keeps logic out of the channels with soft blockages, widens them and
+  raises the FIFO files, and its clock-tree database routes globally with no
+  overflow. It has not been taken through detailed routing yet. Run
+  route-01, the detailed route, uses the first floorplan.
 - After the clock tree the enables of a few clock gates miss setup by up to
   54 ps, because a gate's clock pin arrives ahead of the registers that drive
   its enable.
