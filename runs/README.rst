@@ -52,6 +52,7 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
                          placement
    cts-04       74a2601  clock tree     -54.2     -0.23      3.4    --       --    29,702 um2, 62% of core
    grt-01       aa0e124  global route   -374.6    -57.0      -322.0 745      --    29,788 um2, 62% of core
+   route-01     8cdc647  detailed route --        --         --     745      49,349 first pass only; stopped
    fp01-base    bda235b  clock tree     -54.2     -0.23      3.4    >0       --    29,702 um2, 62% of core
    fp01-t2      --       clock tree     -221.2    -75.04     3.5    0        --    29,992 um2, 63% of core
    fp01-t3      8fe38a1  clock tree     -21.2     -0.18      6.1    0        --    29,947 um2, 63% of core

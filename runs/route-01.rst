@@ -79,3 +79,21 @@ detours point to the floorplan: the bank row leaves M6 as the only
 horizontal layer over a third of the die, and the per-set clock gates of
 the tag banks crowd one tile. The repair of setup and hold on the routed
 database is the next stage of the flow and has not run yet.
+
+5 Detailed route
+================
+
+Detailed routing of the grt-01 database (run route-01) ran on 8 threads.
+The first pass took 26 minutes and ended with 49,349 violations, most of
+them on M2 and M3 (end-of-line keep-out, shorts and spacing)::
+
+   [INFO DRT-0199]   Number of violations = 49349.
+   Viol/Layer          M1     M2     V2     M3     V3     M4 ...
+   Short                0   4586    180   1450     36   1157 ...
+   eolKeepOut           0  15024      0   2792      0   2394 ...
+
+The second pass had reached 20% after 8 minutes when the run was stopped.
+At that rate the 30 passes would not have ended within the day's runs, and
+the floorplan of run floorplan-01 had by then removed the overflow behind
+the violations. No routed database, GDS or sign-off run exists for this
+floorplan. The flow was started again from the floorplan with the new one.
