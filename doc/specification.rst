@@ -849,11 +849,17 @@ SRAM views and is an estimate.
    Setup WNS at placement, SS    -2.5 ps               place-10
    Setup WNS after the tree, SS  -54.2 ps              cts-04
    Hold WNS after the tree       +3.4 ps               cts-04
+   Setup WNS after the tree,     -21.2 ps              fp01-t3
+   SS, floorplan of 14.2
+   Global-route overflow,        0 edges               fp01-t3
+   floorplan of 14.2
    Spare cells                   2,248 (2.36%)         place-10
    ============================= ===================== =========================
 
 The placement gate of -47 ps is met. After the clock tree the enables of
-some clock gates miss by up to 54 ps.
+some clock gates missed by up to 54 ps on the first floorplan (cts-04), and
+the worst path misses by 21 ps on the floorplan of section 14.2. The block
+has not been routed in detail on that floorplan.
 
 15.1 RTL freeze
 ---------------
