@@ -53,6 +53,8 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
    cts-04       74a2601  clock tree     -54.2     -0.23      3.4    --       --    29,702 um2, 62% of core
    grt-01       aa0e124  global route   -374.6    -57.0      -322.0 745      --    29,788 um2, 62% of core
    route-01     8cdc647  detailed route --        --         --     745      49,349 first pass only; stopped
+   place-11     a505dfd  detailed       -5.8      -0.02      --     --       --    27,240 um2, 57% of core,
+                         placement                                                 2.16% spares
    fp01-base    bda235b  clock tree     -54.2     -0.23      3.4    >0       --    29,702 um2, 62% of core
    fp01-t2      --       clock tree     -221.2    -75.04     3.5    0        --    29,992 um2, 63% of core
    fp01-t3      8fe38a1  clock tree     -21.2     -0.18      6.1    0        --    29,947 um2, 63% of core
@@ -83,3 +85,6 @@ route of the tree database with the flow's layers, adjustments and 20
 rounds, without repair (fp01-base had not cleared it after those rounds and
 was stopped). Fp01-t2 was a working version of the floorplan.
 Their record is *Run floorplan-01: congestion at the bank row*.
+
+Place-11 is the frozen RTL placed on the floorplan of run floorplan-01 by
+the flow of ``a505dfd``.

@@ -33,8 +33,11 @@ in `runs/`. The RTL is frozen at `934faa1` (specification section 15.1).
 | Coverage | 90% lines and branches | 99.4% lines, 99.0% branches | sign-off `coverage`, `8d74736` |
 | Static IR drop | <= 2% per rail | 4.9% estimated in OpenROAD at placement (not met, not signed off) | place-01 |
 
-The placed layout in the picture is run place-01 (cells blue, spare groups
-red, macros orange; the empty square among the banks is the keep-out).
+The picture is the placed layout of run place-11 (frozen RTL, floorplan of
+`a505dfd`): cells blue, spare groups red, macros orange. The bank row runs
+along the south edge, with its channels kept free of logic, and the empty
+square in the corridor between banks 4 and 5 is the keep-out. Made by
+`scripts/layout_png.py` from the placed DEF.
 
 ## Status
 
