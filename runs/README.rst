@@ -55,6 +55,7 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
    route-01     8cdc647  detailed route --        --         --     745      49,349 first pass only; stopped
    place-11     a505dfd  detailed       -5.8      -0.02      --     --       --    27,240 um2, 57% of core,
                          placement                                                 2.16% spares
+   cts-05       a505dfd  clock tree     -21.2     -0.18      6.1    --       --    29,947 um2, 63% of core
    fp01-base    bda235b  clock tree     -54.2     -0.23      3.4    >0       --    29,702 um2, 62% of core
    fp01-t2      --       clock tree     -221.2    -75.04     3.5    0        --    29,992 um2, 63% of core
    fp01-t3      8fe38a1  clock tree     -21.2     -0.18      6.1    0        --    29,947 um2, 63% of core
@@ -86,5 +87,5 @@ rounds, without repair (fp01-base had not cleared it after those rounds and
 was stopped). Fp01-t2 was a working version of the floorplan.
 Their record is *Run floorplan-01: congestion at the bank row*.
 
-Place-11 is the frozen RTL placed on the floorplan of run floorplan-01 by
-the flow of ``a505dfd``.
+Place-11 and cts-05 are the frozen RTL on the floorplan of run
+floorplan-01, with the flow of ``a505dfd``.
