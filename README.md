@@ -17,10 +17,10 @@ in `runs/`. The RTL is frozen at `934faa1` (specification section 15.1).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.9375 ns | after the clock tree WNS -54.2 ps, TNS -0.23 ns (not met); -21.2 ps with the new floorplan | cts-04 `74a2601`, fp01-t3 `8fe38a1` |
+| Core clock at SS, 0.63 V, 100 C | 0.9375 ns | after the clock tree WNS -21.2 ps, TNS -0.18 ns; at global route -183.4 ps, TNS -39.0 ns (not met) | cts-05, grt-02, `a505dfd` |
 | Placement gate (5% of the period) | WNS >= -47 ps | -2.5 ps (met) | place-10, `bff5ff7` |
-| Hold at FF and SS | >= 0 | +3.4 ps after the clock tree; -322 ps at global route (not met) | cts-04, grt-01 |
-| Global route | no overflow | 745 overflowing edges after 10 rounds (not met); 0 with the floorplan of fp01-t3 in a probe route without repair | grt-01 `aa0e124`, fp01-t3 `8fe38a1` |
+| Hold at FF and SS | >= 0 | +6.1 ps after the clock tree; -73.6 ps at global route (not met) | cts-05, grt-02, `a505dfd` |
+| Global route | no overflow | 0 overflowing edges after 14 rounds (met); the first floorplan left 745 | grt-02 `a505dfd`; grt-01 |
 | Hit throughput, bilinear | >= 1,900 samples / 1,000 cycles | 1,999 | bench `workload`, `6fc4d7d` |
 | Hit latency, bilinear | <= 22 cycles | 21 | bench `workload`, `6fc4d7d` |
 | Cells including spares | about 52,000 | 89,011 synthesized, 2,248 spare cells | synth-03, place-10 |
@@ -52,17 +52,18 @@ global placement with the function group, coverage included.
 
 Open, and so not signed off:
 
-- Global routing of the first floorplan did not clear its overflow (745
-  edges left, run grt-01): the bank row leaves M6 as the only horizontal
-  layer over a third of the die, and the placer had put crossbar and fill
-  logic into the bank channels. The committed floorplan (run floorplan-01)
-  keeps logic out of the channels with soft blockages, widens them and
-  raises the FIFO files, and its clock-tree database routes globally with no
-  overflow. It has not been taken through detailed routing yet. Run
-  route-01, the detailed route, uses the first floorplan.
-- After the clock tree the enables of a few clock gates miss setup by up to
-  54 ps, because a gate's clock pin arrives ahead of the registers that drive
-  its enable.
+- Not routed in detail yet. The first floorplan's global route kept 745
+  overflowing edges (grt-01) and its detailed route was stopped after a
+  first pass with 49,349 violations (route-01). The committed floorplan
+  (run floorplan-01) keeps logic out of the bank channels, widens them and
+  raises the FIFO files, and its global route has no overflow (grt-02).
+  No routed database, GDS or full sign-off run exists yet.
+- At global route setup misses by 183 ps (the tag stage's skid-gate enable,
+  which reaches 64 gate copies) and hold by 74 ps (scan SI paths). The
+  repair of setup and hold on the routed database is not written yet.
+- After the clock tree the worst setup path misses by 21 ps (cts-05), and
+  clock-gate enables are the worst paths: a gate's clock pin arrives ahead
+  of the registers that drive its enable.
 - One mutant survives in control logic (the FIFO's empty flag after a core
   reset), which the bench cannot reach because the flag only matters when
   the FIFO alone is busy.
