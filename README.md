@@ -18,16 +18,16 @@ in `runs/`. The RTL is frozen at `934faa1` (specification section 15.1).
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 0.9375 ns | after the clock tree WNS -21.2 ps, TNS -0.18 ns; at global route -183.4 ps, TNS -39.0 ns (not met) | cts-05, grt-02, `a505dfd` |
-| Placement gate (5% of the period) | WNS >= -47 ps | -2.5 ps (met) | place-10, `bff5ff7` |
+| Placement gate (5% of the period) | WNS >= -47 ps | -5.8 ps (met) | place-11, `a505dfd` |
 | Hold at FF and SS | >= 0 | +6.1 ps after the clock tree; -73.6 ps at global route (not met) | cts-05, grt-02, `a505dfd` |
 | Global route | no overflow | 0 overflowing edges after 14 rounds (met); the first floorplan left 745 | grt-02 `a505dfd`; grt-01 |
 | Hit throughput, bilinear | >= 1,900 samples / 1,000 cycles | 1,999 | bench `workload`, `6fc4d7d` |
 | Hit latency, bilinear | <= 22 cycles | 21 | bench `workload`, `6fc4d7d` |
-| Cells including spares | about 52,000 | 89,011 synthesized, 2,248 spare cells | synth-03, place-10 |
+| Cells including spares | about 52,000 | 89,011 synthesized, 2,072 spare cells | synth-03, place-11 |
 | `LANES` | 1 or 2 | 2 (the sizing rule gives 1; see synth-01) | synth-01, `fceb9d5` |
-| SLVT share | <= 35% of cells | 13.1% placed | place-10, `check_layout.py` |
-| Spares | >= 2% of instances, every cell within 25 um | 2.36%, 14.4 um at most (placed) | place-10, `check_layout.py` |
-| Keep-out, pins, macros, utilization | floorplan targets | 7 of 7 checks pass on the placed design | place-10 |
+| SLVT share | <= 35% of cells | 13.1% placed | place-11, `check_layout.py` |
+| Spares | >= 2% of instances, every cell within 25 um | 2.16%, 17.1 um at most (placed) | place-11, `check_layout.py` |
+| Keep-out, pins, macros, utilization | floorplan targets | 7 of 7 checks pass on the placed design | place-11, `check_floorplan.py` |
 | Bench runs | 12 pass | 12 pass | sign-off `bench`, `6fc4d7d` |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control | sign-off `mutants`, `8d74736` |
 | Coverage | 90% lines and branches | 99.4% lines, 99.0% branches | sign-off `coverage`, `8d74736` |
