@@ -59,12 +59,6 @@ modes  = ["func"]
 reason = "each reset pin is sampled as data by a two-flop synchronizer in its own domain for assertion and release alike, and only the synchronizer output resets the domain's registers"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_ring_n"]
-modes  = ["shift"]
-reason = "the tester holds both resets inactive while the chains shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring.request$*", "u_regs.ack$*", "u_regs.core_active$*"]
 reason = "in the four-phase register handshake the request enters clk_core, and the acknowledge and the core-active flag enter clk_ring, through two-flop synchronizers"
