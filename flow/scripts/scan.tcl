@@ -216,13 +216,21 @@ puts "SI ties removed: $removed of [dict size $tie_nets] nets"
 # Synchronizers
 # ---------------------------------------------------------------------------
 # A first stage is a scan flop whose D comes, through buffers and inverters
-# only, from a flop on the other clock. Its second stage follows it in the
-# chain, so no chain ends on a first stage and a first stage feeds nothing
-# but its second stage.
+# only, from a flop on the other clock or from a reset pin, which is
+# asynchronous. Its second stage follows it in the chain, so no chain ends on
+# a first stage and a first stage feeds nothing but its second stage.
+set asynchronous_ports {rst_core_n rst_ring_n}
+
 proc source_flop {net} {
   while {$net ne "NULL"} {
     set driver [net_driver $net]
-    if {$driver eq "NULL" || ![is_iterm $driver]} {
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    if {![is_iterm $driver]} {
+      if {[$driver getName] in $::asynchronous_ports} {
+        return $driver
+      }
       return NULL
     }
     set inst [$driver getInst]
@@ -264,8 +272,10 @@ foreach flop $flops {
     continue
   }
   set flop_clock $domain([$flop getName])
-  if {[lindex [clock_source [[clock_pin $source] getNet]] 0] eq $flop_clock} {
-    continue
+  if {[string match *dbInst* $source]} {
+    if {[lindex [clock_source [[clock_pin $source] getNet]] 0] eq $flop_clock} {
+      continue
+    }
   }
   set seconds [lmap load [load_flops [[$flop findITerm QN] getNet]] {
     if {![info exists domain([$load getName])] || $domain([$load getName]) ne $flop_clock} {
