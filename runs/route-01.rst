@@ -97,3 +97,23 @@ At that rate the 30 passes would not have ended within the day's runs, and
 the floorplan of run floorplan-01 had by then removed the overflow behind
 the violations. No routed database, GDS or sign-off run exists for this
 floorplan. The flow was started again from the floorplan with the new one.
+
+6 Detailed route of the new floorplan
+=====================================
+
+Run route-02 routes grt-02, the frozen RTL on the floorplan of run
+floorplan-01, whose global route had no overflow. Its first pass took 25
+minutes and ended with 47,569 violations, against 49,349 in route-01::
+
+   [INFO DRT-0199]   Number of violations = 47569.
+   Viol/Layer          M1     M2     V2     M3     V3     M4 ...
+   Short                0   4688    183   1291     37   1043 ...
+   eolKeepOut           0  15192      0   2368      0   2013 ...
+
+The shorts on M6 fell from 693 to 237, but the count on M2 and M3 is the
+same as before, so those violations do not come from the global-route
+overflow. Most are end-of-line keep-out and shorts on M2 at cell pins. The
+later passes had not run when this record was written, so whether they
+clear them is open. The global-route stage no longer runs ``pin_access``,
+which the router's own pin access replaces, and the cell density after the
+tree is 63% of the core; both are candidates for the cause.
