@@ -74,7 +74,7 @@ Respin-trial rewires spares on the clock-tree database of ``85967a8``
 a global route of infinite capacity, so its figures are not comparable with
 the rows above. Its record is *Run respin-trial: issue-rule ECO on spares*.
 
-Place-09 and cts-01 to cts-03 ran the flow of this session on the RTL of
+Place-09 and cts-01 to cts-03 ran the flow of ``85967a8`` on the RTL of
 ``cb8f4c7``, cts-01 and cts-02 with working versions of the clock-tree
 stage; their record is *Runs place-09 and cts-01 to cts-03: first trees*.
 Synth-03, place-10 and cts-04 are the frozen RTL (``934faa1``) with the
