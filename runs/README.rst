@@ -57,7 +57,8 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
                          placement                                                 2.16% spares
    cts-05       a505dfd  clock tree     -21.2     -0.18      6.1    --       --    29,947 um2, 63% of core
    grt-02       a505dfd  global route   -183.4    -39.0      -73.6  0        --    29,979 um2, 63% of core
-   route-02     a505dfd  detailed route --        --         --     0        47,569 first pass only
+   route-02     a505dfd  detailed route --        --         --     0        14,590 after two passes
+                                                                   (47,569 after one)
    fp01-base    bda235b  clock tree     -54.2     -0.23      3.4    >0       --    29,702 um2, 62% of core
    fp01-t2      --       clock tree     -221.2    -75.04     3.5    0        --    29,992 um2, 63% of core
    fp01-t3      8fe38a1  clock tree     -21.2     -0.18      6.1    0        --    29,947 um2, 63% of core
@@ -93,6 +94,6 @@ Place-11, cts-05 and grt-02 are the frozen RTL on the floorplan of run
 floorplan-01, with the flow of ``a505dfd``. Grt-02 routed with no overflow
 after 14 rounds. Its worst setup paths are the enable of the tag stage's
 skid gate, which now reaches 64 gate copies, and its worst hold paths are
-scan SI paths. Route-02, its detailed route, had finished only its first
-pass when the table was last written (record *Runs cts-04 and grt-01:
+scan SI paths. Route-02, its detailed route, had finished two passes when
+the table was last written (record *Runs cts-04 and grt-01:
 frozen RTL, first route*, section 6).

@@ -113,7 +113,11 @@ minutes and ended with 47,569 violations, against 49,349 in route-01::
 The shorts on M6 fell from 693 to 237, but the count on M2 and M3 is the
 same as before, so those violations do not come from the global-route
 overflow. Most are end-of-line keep-out and shorts on M2 at cell pins. The
-later passes had not run when this record was written, so whether they
-clear them is open. The global-route stage no longer runs ``pin_access``,
-which the router's own pin access replaces, and the cell density after the
-tree is 63% of the core; both are candidates for the cause.
+second pass took 28 minutes and brought the count down to 14,590, a third
+of the first, as a route that converges does::
+
+   [INFO DRT-0199]   Number of violations = 14590.
+   eolKeepOut           0   4275      0   1117      0   1422 ...
+
+The run was still in its third pass when this record was last written, so
+its end count, the GDS and sign-off are open.

@@ -57,10 +57,9 @@ Open, and so not signed off:
   first pass with 49,349 violations (route-01). The committed floorplan
   (run floorplan-01) keeps logic out of the bank channels, widens them and
   raises the FIFO files, and its global route has no overflow (grt-02).
-  Its detailed route (route-02) still had 47,569 violations after the
-  first pass, mostly on M2 at cell pins, so the violations do not come from
-  the global-route overflow. No routed database, GDS or full sign-off run
-  exists yet.
+  Its detailed route (route-02) had 47,569 violations after the first pass
+  and 14,590 after the second, mostly on M2 at cell pins, and had not
+  finished. No routed database, GDS or full sign-off run exists yet.
 - At global route setup misses by 183 ps (the tag stage's skid-gate enable,
   which reaches 64 gate copies) and hold by 74 ps (scan SI paths). The
   repair of setup and hold on the routed database is not written yet.
