@@ -126,9 +126,11 @@ fourstate: $(SYNTH_RESULTS)/base/1_synth.v
 # ---------------------------------------------------------------------------
 # From a clean checkout to GDS, then the command and the project's own
 # checks. Every part runs, and the target fails if any of them failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the figures.
 signoff: $(PNR_DIR)/6_final.gds
 	status=0; \
-	signoff run $(CONFIG) --out build/signoff/full || status=1; \
+	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-layout check-layout-bad || status=1; \
 	bash scripts/scan_shift.sh --out build/scan_shift_final \
 	  $(PNR_DIR)/6_final.odb $(PNR_DIR)/3_3_scan_chains.json || status=1; \

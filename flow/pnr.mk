@@ -24,10 +24,13 @@ GDS_CELLS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22
 PNR_LOGS      := $(PNR_DIR)/logs
 PNR_SDC       := $(FUNC_SDC) constraints/elnath_tmu_common.sdc
 PNR_COMMON    := flow/settings.tcl $(PNR_SCRIPTS)/libraries.tcl
-PNR_ENV       := PNR_DIR=$(abspath $(PNR_DIR)) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
+# The final stage reads the database of the timing repair after routing.
+# FINAL_FROM=5_2_route takes the detailed route as it stands instead.
+FINAL_FROM    ?= 5_3_eco
+PNR_ENV       := FINAL_FROM=$(FINAL_FROM) PNR_DIR=$(abspath $(PNR_DIR)) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
                  SDC_FILE=$(FUNC_SDC)
 
-.PHONY: floorplan pdn place scan cts groute route final ci-place pnr-force
+.PHONY: floorplan pdn place scan cts groute route route-eco final ci-place pnr-force
 
 floorplan: $(PNR_DIR)/2_1_floorplan.odb
 pdn: $(PNR_DIR)/2_2_pdn.odb
@@ -36,6 +39,7 @@ scan: $(PNR_DIR)/3_3_scan.odb
 cts: $(PNR_DIR)/4_1_cts.odb
 groute: $(PNR_DIR)/5_1_grt.odb
 route: $(PNR_DIR)/5_2_route.odb
+route-eco: $(PNR_DIR)/5_3_eco.odb
 final: $(PNR_DIR)/6_final.gds
 
 # ---------------------------------------------------------------------------
@@ -83,7 +87,11 @@ $(PNR_DIR)/route.sha256: $(PNR_DIR)/5_1_grt.odb $(PNR_COMMON) \
                          $(PNR_SCRIPTS)/detail_route.tcl pnr-force
 	$(pnr_stamp)
 
-$(PNR_DIR)/final.sha256: $(PNR_DIR)/5_2_route.odb $(PNR_SDC) $(PNR_COMMON) \
+$(PNR_DIR)/eco.sha256: $(PNR_DIR)/5_2_route.odb $(PNR_SDC) $(PNR_COMMON) \
+                       $(PNR_SCRIPTS)/route_eco.tcl pnr-force
+	$(pnr_stamp)
+
+$(PNR_DIR)/final.sha256: $(PNR_DIR)/$(FINAL_FROM).odb $(PNR_SDC) $(PNR_COMMON) \
                          $(PNR_SCRIPTS)/final.tcl pnr-force
 	$(pnr_stamp)
 
@@ -131,6 +139,10 @@ $(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/grt.sha256
 
 $(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/route.sha256
 	$(call pnr_stage,detail_route,5_2_route,ss)
+
+$(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/eco.sha256
+	$(call pnr_stage,route_eco,5_3_eco,ss ff)
+	@sed -n '/^worst slack/,/^tns/p' $(PNR_DIR)/reports/5_3_eco.rpt
 
 $(PNR_DIR)/6_final.gds: $(PNR_DIR)/final.sha256
 	$(call pnr_stage,final,6_final,ss ff)

@@ -67,3 +67,34 @@ reason = "in the four-phase register handshake the request enters clk_core, and 
 scheme = "qualified"
 from   = ["u_ring.addr*", "u_ring.write_data*", "u_ring.write$*", "u_regs.read_data*"]
 reason = "address, write data and write flag are held from the request until the acknowledge, and read data from the acknowledge until the next request, so each is sampled only after its synchronized qualifier"
+
+# ---------------------------------------------------------------------------
+# Registers that synthesis replaced by constants
+# ---------------------------------------------------------------------------
+# Yosys's opt_dff finds the next state of each of these RTL registers to be a
+# constant and ties their loads to it: the two low bits of each carry-save
+# word of the vertical filter sums (constant rows), bit 0 of the record
+# numbers that the miss queue and the tag banks keep (records come in pairs
+# that start on an even number, so a pair's last record and the record
+# before a pair are odd), unused fields of the lookup word and its skid copy,
+# and bits 15 to 19 of the coordinate unit's last-level mask (bit k is set
+# when k is at least the last level, a four-bit number). Listed in
+# runs/rtl-check.rst.
+[[retimed]]
+registers = [
+  "u_readout.g_lane[*].u_lane.g_channel[*].v_sum[0]",
+  "u_readout.g_lane[*].u_lane.g_channel[*].v_sum[1]",
+  "u_cache.alloc_older[0]",
+  "u_cache.alloc_older[8]",
+  "u_cache.u_missq.g_entry[*].last_q[0]",
+  "u_cache.u_missq.g_entry[*].older_q[0]",
+  "u_cache.u_tag.skid[206]",
+  "u_footprint.decoded[126]",
+  "lookup[206]",
+  "u_coord.last_mask[15]",
+  "u_coord.last_mask[16]",
+  "u_coord.last_mask[17]",
+  "u_coord.last_mask[18]",
+  "u_coord.last_mask[19]",
+]
+reason = "synthesis replaces registers whose next state is a constant by that constant (Yosys opt_dff, listed in runs/rtl-check.rst); their loads see the same constant in the RTL after the first clock, which the random runs cover"

@@ -8,7 +8,14 @@ set pnr_dir $::env(PNR_DIR)
 set report_dir $pnr_dir/reports
 file mkdir $report_dir
 
-read_db $pnr_dir/5_2_route.odb
+# The timing repair's database, or the detailed route where FINAL_FROM
+# names it
+set final_from 5_3_eco
+if {[info exists ::env(FINAL_FROM)]} {
+  set final_from $::env(FINAL_FROM)
+}
+read_db $pnr_dir/$final_from.odb
+puts "Final stage from $final_from.odb"
 suppress_message ODB 383
 
 # ---------------------------------------------------------------------------
@@ -35,10 +42,18 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $pnr_dir/6_final.spef
-read_spef $pnr_dir/6_final.spef
+# One reading for each corner: read once, the FF corner's hold was off.
+foreach corner $analysis_corners {
+  if {[llength $analysis_corners] > 1} {
+    read_spef -corner $corner $pnr_dir/6_final.spef
+  } else {
+    read_spef $pnr_dir/6_final.spef
+  }
+}
 
 set report $report_dir/6_final.rpt
 file delete $report
+tee -file $report -append {puts "from $final_from"}
 tee -file $report -append {report_worst_slack -max -digits 1}
 tee -file $report -append {report_worst_slack -min -digits 1}
 tee -file $report -append {report_tns -digits 1}
