@@ -10,12 +10,13 @@ RTL     := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("des
 
 .PHONY: help lint cases check-cases model-test model bench function early \
         check-floorplan check-floorplan-bad check-layout check-layout-bad \
+        check-clocks check-clocks-bad \
         scan-shift scan-shift-bad check-resets fourstate ci signoff
 
 help:
 	@echo "targets: lint cases check-cases model-test model bench function"
 	@echo "         synth synth-units floorplan pdn place ci-place early"
-	@echo "         check-floorplan check-resets ci"
+	@echo "         check-floorplan check-clocks check-resets ci"
 
 include flow/synth.mk
 include flow/pnr.mk
@@ -99,6 +100,35 @@ check-layout-bad:
 	$(call layout_bad,spare_reach,spare reach)
 	$(call layout_bad,missing,read layout)
 
+# Clock tree limits of the specification on the routed design, at SS with
+# its extracted parasitics
+check-clocks: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.spef
+	@mkdir -p build/clocks
+	ANALYSIS_CORNERS=ss SDC_FILE=$(FUNC_SDC) CLOCK_DB=$< CLOCK_SPEF=$(word 2,$^) CLOCK_CSV=build/clocks/6_final.csv \
+	  $(OPENROAD) $(PNR_SCRIPTS)/clock_report.tcl > build/clocks/6_final.log 2>&1 \
+	  || { tail -20 build/clocks/6_final.log; exit 1; }
+	$(PYTHON) scripts/check_clocks.py build/clocks/6_final.csv
+
+# Each bad report must fail its own item, and the clean one must pass
+define clocks_bad
+	@mkdir -p build/clocks_bad
+	$(PYTHON) scripts/check_clocks.py tests/cases/clocks/$(1).csv > build/clocks_bad/$(1).log; \
+	  status=$$?; cat build/clocks_bad/$(1).log; \
+	  test $$status -ne 0 && grep -q '^FAIL  $(2)' build/clocks_bad/$(1).log
+endef
+
+check-clocks-bad:
+	$(PYTHON) scripts/check_clocks.py tests/cases/clocks/good.csv
+	$(call clocks_bad,root,root)
+	$(call clocks_bad,skew_core,skew clk_core)
+	$(call clocks_bad,skew_ring,skew clk_ring)
+	$(call clocks_bad,sram_late,sram clocks)
+	$(call clocks_bad,sram_setup,sram setup)
+	$(call clocks_bad,hold_buffers,hold buffers)
+	$(call clocks_bad,missing,read)
+	$(call clocks_bad,unreadable,read)
+	$(call clocks_bad,empty,read)
+
 # Shift through every chain of the stitched netlist. The faults break chains
 # 3 and 6, and the bad run must fail on exactly those.
 scan-shift: $(PNR_DIR)/3_3_scan.odb $(PNR_DIR)/3_3_scan_chains.json
@@ -142,4 +172,4 @@ signoff: $(PNR_DIR)/6_final.gds
 # ---------------------------------------------------------------------------
 
 ci: model-test check-cases function ci-place early check-floorplan-bad check-layout-bad \
-    check-resets fourstate
+    check-clocks-bad check-resets fourstate

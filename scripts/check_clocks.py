@@ -22,7 +22,7 @@ SRAM_HOLD_BUFFERS = 200
 
 COLUMNS = ["clock", "pin", "master", "kind", "x_um", "y_um", "arrival_ps", "value"]
 SINK_KINDS = ("register", "sram", "gate")
-SINGLE_KINDS = ("die", "sram_setup", "sram_hold_buffers")
+REQUIRED_KINDS = ("die", "root", "register", "sram", "sram_setup", "sram_hold_buffers")
 
 
 # ---------------------------------------------------------------------------
@@ -160,7 +160,7 @@ def main():
         rows, errors = read_report(arguments.report)
     except (OSError, UnicodeDecodeError, csv.Error) as error:
         rows, errors = [], [f"{type(error).__name__} {error}"]
-    missing = [kind for kind in SINGLE_KINDS if not any(row["kind"] == kind for row in rows)]
+    missing = [kind for kind in REQUIRED_KINDS if not any(row["kind"] == kind for row in rows)]
     if missing:
         errors.append(f"no {', '.join(missing)} rows")
     print(f"{'FAIL' if errors else 'PASS'}  {'read':<14} {len(rows)} rows from {arguments.report}")
