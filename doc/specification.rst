@@ -829,6 +829,43 @@ corridors and beside the miss queue and the status register. The first
 placement has 247 groups (2.2% of the instances) and no cell farther than
 16.9 um from a group.
 
+14.6 Clock tree
+---------------
+
+Each clock has its own tree, built after placement. ``clk_core`` enters on
+the west edge and reaches its tree through repair buffers, each with one
+load. The root is the buffer at the end of that chain, where the tree first
+branches. One branch carries the SRAM clock pins and the clock gates and is
+clocked ahead of the registers, so that the 50 ps input hold of the SRAMs
+is met by skew and not by hold buffers.
+
+The trees must meet the limits below at SS with propagated clocks. Skew is
+the latest minus the earliest late rising arrival over the register clock
+pins of one clock. Hold buffers are counted in the fan-in of the SRAM data,
+address and enable pins, back to the first register, macro or port.
+``make check-clocks`` measures them on the final database with its
+extracted parasitics.
+
+.. table:: Clock tree limits
+
+   ============================= ====================== ===========================
+   Item                          Limit                  Reason
+   ============================= ====================== ===========================
+   ``clk_core`` root position    within 20% of the die  no branch spans the die
+                                 width and height of
+                                 its centre
+   Register skew, ``clk_core``   at most 100 ps         about a tenth of the
+                                                        937.5 ps period
+   Register skew, ``clk_ring``   at most 100 ps         the core's limit, although
+                                                        the period leaves room
+   SRAM clock arrival            before the mean        any lead adds to the SRAM
+                                 ``clk_core`` register  input hold
+                                 arrival
+   SRAM input setup slack        at least 50 ps         the early SRAM clocks take
+                                                        the input hold from setup
+   Hold buffers, SRAM inputs     at most 200            that hold is met by skew
+   ============================= ====================== ===========================
+
 15 Measured results
 ===================
 
