@@ -161,7 +161,7 @@ fourstate: $(SYNTH_RESULTS)/base/1_synth.v
 signoff: $(PNR_DIR)/6_final.gds
 	status=0; \
 	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory check-layout check-layout-bad || status=1; \
+	$(MAKE) --no-print-directory check-layout check-layout-bad check-clocks check-clocks-bad || status=1; \
 	bash scripts/scan_shift.sh --out build/scan_shift_final \
 	  $(PNR_DIR)/6_final.odb $(PNR_DIR)/3_3_scan_chains.json || status=1; \
 	$(MAKE) --no-print-directory scan-shift-bad check-floorplan-bad check-resets fourstate || status=1; \

@@ -62,6 +62,7 @@ tee -file $report -append {report_tns -digits 1}
 # Repair
 # ---------------------------------------------------------------------------
 global_route -start_incremental
+repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 detailed_placement -max_displacement {1000 200}
