@@ -62,7 +62,13 @@ tee -file $report -append {report_tns -digits 1}
 # Repair
 # ---------------------------------------------------------------------------
 global_route -start_incremental
+
+# The clock-gate copies of the tree stage share their original's scan_en
+# net, which case analysis holds constant, so repair skips it. The case is
+# lifted for the slew, load and fan-out repair.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 detailed_placement -max_displacement {1000 200}
@@ -83,7 +89,7 @@ foreach net [$block getNets] {
   }
 }
 puts "Nets to route again: $touched"
-tee -file $report -append {puts "nets routed again $touched"}
+tee -file $report -append [list puts "nets routed again $touched"]
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $report_dir/5_3_congestion.rpt
 
