@@ -49,6 +49,20 @@ stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched on the placed database, and the RTL ties scan_out low"
 
 # ---------------------------------------------------------------------------
+# Scan ports in functional mode
+# ---------------------------------------------------------------------------
+# The specification's port budgets name the scan ports only in shift mode.
+# In functional mode scan_en is held low, so scan_in reaches only unselected
+# scan inputs and scan_out carries no function, but the SDC still times
+# them, with the core interface budget (the ring's for bit 8), so that
+# nothing is unconstrained.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+# ---------------------------------------------------------------------------
 # Clock-domain crossings
 # ---------------------------------------------------------------------------
 
