@@ -91,6 +91,10 @@ $(PNR_DIR)/eco.sha256: $(PNR_DIR)/5_2_route.odb $(PNR_SDC) $(PNR_COMMON) \
                        $(PNR_SCRIPTS)/route_eco.tcl pnr-force
 	$(pnr_stamp)
 
+$(PNR_DIR)/eco_detail.sha256: $(PNR_DIR)/5_3_eco_repair.odb $(PNR_COMMON) \
+                              $(PNR_SCRIPTS)/route_eco_detail.tcl pnr-force
+	$(pnr_stamp)
+
 $(PNR_DIR)/final.sha256: $(PNR_DIR)/$(FINAL_FROM).odb $(PNR_SDC) $(PNR_COMMON) \
                          $(PNR_SCRIPTS)/final.tcl pnr-force
 	$(pnr_stamp)
@@ -140,9 +144,12 @@ $(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/grt.sha256
 $(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/route.sha256
 	$(call pnr_stage,detail_route,5_2_route,ss)
 
-$(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/eco.sha256
-	$(call pnr_stage,route_eco,5_3_eco,ss ff)
+$(PNR_DIR)/5_3_eco_repair.odb: $(PNR_DIR)/eco.sha256
+	$(call pnr_stage,route_eco,5_3_eco_repair,ss ff)
 	@sed -n '/^worst slack/,/^tns/p' $(PNR_DIR)/reports/5_3_eco.rpt
+
+$(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/eco_detail.sha256
+	$(call pnr_stage,route_eco_detail,5_3_eco,ss)
 
 $(PNR_DIR)/6_final.gds: $(PNR_DIR)/final.sha256
 	$(call pnr_stage,final,6_final,ss ff)

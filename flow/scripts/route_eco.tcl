@@ -3,8 +3,10 @@
 # ===========================================================================
 # Setup and hold are repaired on the parasitics extracted from the detailed
 # route, at SS and FF. Cells that the repair adds, resizes or moves are
-# legalized, the nets whose pins changed or moved lose their wires, and the
-# detailed router routes them again on the rest of the routed design.
+# legalized, and the nets whose pins changed or moved lose their wires and
+# get new guides. route_eco_detail.tcl routes them in a session of its own:
+# with the parasitics of two corners still loaded, the router of the first
+# trials grew past the machine's 48 GB and was stopped.
 
 source [file join [file dirname [info script]] libraries.tcl]
 
@@ -74,6 +76,12 @@ repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 detailed_placement -max_displacement {1000 200}
 check_placement -verbose
 
+# Wires of the changed nets still count at their old parasitics here
+puts "After the repair, before routing"
+tee -file $report -append {report_worst_slack -max -digits 1}
+tee -file $report -append {report_worst_slack -min -digits 1}
+tee -file $report -append {report_tns -digits 1}
+
 # Nets whose pins changed or moved lose their wires and are routed again
 set touched 0
 foreach net [$block getNets] {
@@ -93,26 +101,4 @@ tee -file $report -append [list puts "nets routed again $touched"]
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $report_dir/5_3_congestion.rpt
 
-set_thread_count $route_threads
-detailed_route \
-  -output_drc $report_dir/5_3_eco_drc.rpt \
-  -droute_end_iter 30 \
-  -verbose 1
-global_connect
-write_db $pnr_dir/5_3_eco.odb
-
-# ---------------------------------------------------------------------------
-# Reports on the repaired route
-# ---------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $pnr_dir/5_3_eco.spef
-foreach corner $analysis_corners {
-  read_spef -corner $corner $pnr_dir/5_3_eco.spef
-}
-puts "After the repair"
-tee -file $report -append {report_worst_slack -max -digits 1}
-tee -file $report -append {report_worst_slack -min -digits 1}
-tee -file $report -append {report_tns -digits 1}
-tee -file $report -append {report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format summary}
-tee -file $report -append {report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format summary}
-tee -file $report -append {report_design_area}
+write_db $pnr_dir/5_3_eco_repair.odb
