@@ -62,6 +62,15 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
    fp01-base    bda235b  clock tree     -54.2     -0.23      3.4    >0       --    29,702 um2, 62% of core
    fp01-t2      --       clock tree     -221.2    -75.04     3.5    0        --    29,992 um2, 63% of core
    fp01-t3      8fe38a1  clock tree     -21.2     -0.18      6.1    0        --    29,947 um2, 63% of core
+   cts-06       88ac58b  clock tree     -21.2     -0.18      6.1    --       --    29,946 um2, 63% of core
+   grt-03       88ac58b  global route   -161.8    -27.9      -27.1  0        --    29,976 um2, 63% of core
+   route-03     88ac58b  detailed route --        --         --     0        0     14 passes, 1 h 33 min
+   final-01     5dff031  fill, GDS      -237.9    -42.8      -34.1  --       0     extracted; route-03 without
+                                                                                   timing repair
+   signoff-01   5dff031  sign-off       -237.9    -42.8      -34.1  --       0     23 checks pass; slack,
+                (config)                                                           electrical, clocks, sdc, ir fail
+   eco-01       fb5ca91  route ECO      --        --         --     --       --    stopped by the kernel for
+                                                                                   memory, twice
    ============ ======== ============== ========= ========== ====== ======== ===== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -95,5 +104,12 @@ floorplan-01, with the flow of ``a505dfd``. Grt-02 routed with no overflow
 after 14 rounds. Its worst setup paths are the enable of the tag stage's
 skid gate, which now reaches 64 gate copies, and its worst hold paths are
 scan SI paths. Route-02, its detailed route, had finished two passes when
-the table was last written (record *Runs cts-04 and grt-01:
-frozen RTL, first route*, section 6).
+it was stopped (record *Runs cts-04 and grt-01: frozen RTL, first route*,
+section 6).
+
+Cts-06 to route-03 ran the flow of ``88ac58b`` again from the scan stage,
+and final-01 fills route-03 without timing repair and writes the GDS.
+Signoff-01 is the full sign-off run on final-01; its DRC column counts the
+routing check's markers. Eco-01, the repair on the routed database, was
+stopped by the kernel for memory twice before it routed. Their record is
+*Runs cts-06 to final-01: first routed database and GDS*.

@@ -12,7 +12,7 @@ Runs cts-06 to final-01: first routed database and GDS
 The flow of ``88ac58b`` (floorplan of run floorplan-01, frozen RTL) ran
 again from the scan stage, whose chain ordering had changed, on 4 threads
 up to global route and 8 threads in detailed route. The final stage of
-``fb5ca91`` then filled the detailed route without timing repair
+``5dff031`` then filled the detailed route without timing repair
 (``FINAL_FROM=5_2_route``) and wrote the GDS (run final-01), and the full
 ``signoff run`` judged it (run signoff-01, a configuration that differs
 from ``signoff/elnath_tmu.toml`` only in the database and GDS paths).

@@ -8,78 +8,91 @@ sample, per clock on hits. Tag lookups run up to 128 records ahead of the
 data banks, so L2 latency is hidden behind a pending-fragment FIFO. The block
 is `elnath_tmu`, implemented flat on ASAP7 at 1,066.7 MHz with 19 SRAM macros.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
 ## Targets and results
 
 Every figure names the run and commit that produced it. The run records are
 in `runs/`. The RTL is frozen at `934faa1` (specification section 15.1).
+The design is flat, so its sign-off timing is the flat timing. Sign-off
+figures come from run signoff-02, the full `signoff run` of `make signoff`
+on the final database of route-03 without timing repair (final-01).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.9375 ns | after the clock tree WNS -21.2 ps, TNS -0.18 ns; at global route -183.4 ps, TNS -39.0 ns (not met) | cts-05, grt-02, `a505dfd` |
-| Placement gate (5% of the period) | WNS >= -47 ps | -5.8 ps (met) | place-11, `a505dfd` |
-| Hold at FF and SS | >= 0 | +6.1 ps after the clock tree; -73.6 ps at global route (not met) | cts-05, grt-02, `a505dfd` |
-| Global route | no overflow | 0 overflowing edges after 14 rounds (met); the first floorplan left 745 | grt-02 `a505dfd`; grt-01 |
-| Hit throughput, bilinear | >= 1,900 samples / 1,000 cycles | 1,999 | bench `workload`, `6fc4d7d` |
-| Hit latency, bilinear | <= 22 cycles | 21 | bench `workload`, `6fc4d7d` |
-| Cells including spares | about 52,000 | 89,011 synthesized, 2,072 spare cells | synth-03, place-11 |
+| Core clock at SS, 0.63 V, 100 C | 0.9375 ns | setup WNS -237.9 ps, 929 of 31,225 endpoints, TNS -42.8 ns (not met) | final-01, signoff-02, `5dff031` |
+| Hold at SS, TT and FF | >= 0 | -34.1 ps at FF on 220 scan SI endpoints (not met) | final-01, signoff-02 |
+| Port skew at port registers | within 46.9 ps of the mean | 45.6 ps at SS (met) | signoff-02 |
+| Clock slew | 60 ps at TT | 114 ps on 19 register clock pins of one gated leaf (not met) | signoff-02 |
+| Slew and load | Liberty and SDC limits | 834 pins over at SS, the scan_en pins of clock-gate copies (not met) | signoff-02 |
+| Detailed route | no violation, M1 to M7 | 0 violations after 14 passes; sign-off routing passes | route-03, `88ac58b` |
+| Global route | no overflow | 0 overflowing edges | grt-03, `88ac58b` |
+| DRC and LVS | no class of error beyond a stock block's | both pass | signoff-02 |
+| Logic equivalence, RTL match, crossings, structure | pass | all pass | signoff-02 |
+| Static IR drop | <= 2% per rail | 2.64% on VDD, 2.47% on VSS, at the north tag ways (not met) | signoff-02 |
+| Power at the workload | -- | 136.9 mW | signoff-02 |
+| Hit throughput, bilinear | >= 1,900 samples / 1,000 cycles | 1,999 | bench `workload`, signoff-02 |
+| Hit latency, bilinear | <= 22 cycles | 21 | bench `workload`, signoff-02 |
+| Cells including spares | about 52,000 | 89,011 synthesized | synth-03 |
 | `LANES` | 1 or 2 | 2 (the sizing rule gives 1; see synth-01) | synth-01, `fceb9d5` |
-| SLVT share | <= 35% of cells | 13.1% placed | place-11, `check_layout.py` |
-| Spares | >= 2% of instances, every cell within 25 um | 2.16%, 17.1 um at most (placed) | place-11, `check_layout.py` |
-| Keep-out, pins, macros, utilization | floorplan targets | 7 of 7 checks pass on the placed design | place-11, `check_floorplan.py` |
-| Bench runs | 12 pass | 12 pass | sign-off `bench`, `6fc4d7d` |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control | sign-off `mutants`, `8d74736` |
+| SLVT share | <= 35% of cells | 11.7% routed | final-01, `check_layout.py` |
+| Spares | >= 2% of routed instances, every cell within 25 um | 1.85% (not met), 16.3 um at most | final-01, `check_layout.py` |
+| Spare flops | on free-running leaves with other registers | 87 of 518 on leaves of their own (not met) | final-01, `check_layout.py` |
+| Clock tree (specification 14.6) | root near the centre, register skew <= 100 ps, SRAM setup >= 50 ps, <= 200 hold buffers at SRAM inputs | root passes; skew 195.8 ps, SRAM setup -226.2 ps, 869 hold buffers (not met) | final-01, `check_clocks.py` |
+| Keep-out, pins, macros, utilization | floorplan targets | 7 of 7 checks pass, no M1 to M4 wire over the keep-out | final-01, `check_floorplan.py`, `check_layout.py` |
+| Scan | 9 chains shift through | all 9 pass on the routed netlist | final-01, `scan_shift.sh` |
+| Bench, gate-level runs | pass | 16 of 16 on RTL, 24 of 24 on netlists | signoff-02 |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control | signoff-02 |
 | Coverage | 90% lines and branches | 99.4% lines, 99.0% branches | sign-off `coverage`, `8d74736` |
-| Static IR drop | <= 2% per rail | 4.9% estimated in OpenROAD at placement (not met, not signed off) | place-01 |
 
-The picture is the placed layout of run place-11 (frozen RTL, floorplan of
-`a505dfd`): cells blue, spare groups red, macros orange. The bank row runs
-along the south edge, with its channels kept free of logic, and the empty
-square in the corridor between banks 4 and 5 is the keep-out. Made by
-`scripts/layout_png.py` from the placed DEF.
+The picture is the routed layout of final-01: cells and fill blue, spare
+groups red, macros orange. The bank row runs along the south edge with its
+channels, and the empty square between banks 4 and 5 is the keep-out. Made
+by `scripts/layout_png.py` from the final DEF.
 
 ## Status
 
 Closed: the specification with the cases of both design reviews, the model
 check of the miss protocol, the reference model, the full RTL at size
-(frozen), the self-checking bench with its twelve runs, coverage and the
-mutant draw, the constraints of both modes, synthesis with the `LANES`
-choice, a designed floorplan, placement with setup repair (the 5% gate is
-met), nine scan chains stitched by placement and shifted through in
-simulation, clock trees with timing repair at SS and FF, and CI through
-global placement with the function group, coverage included.
+(frozen), the self-checking bench with its runs, coverage and the mutant
+draw, the constraints of both modes, synthesis with the `LANES` choice, a
+designed floorplan, placement with setup repair, nine scan chains stitched
+by placement and shifted through on the routed netlist, clock trees with
+timing repair at SS and FF, global and detailed routing with no overflow and
+no violation, fill, GDS, and a full `signoff run` in both modes at SS, TT and
+FF. DRC, LVS, routing, equivalence, RTL match, crossings, structure,
+gate-level runs, power, placement, grid and macros pass.
 
-Open, and so not signed off:
+Open, and so not signed off (`signoff/pending` lists each miss with its
+figure):
 
-- Not routed in detail yet. The first floorplan's global route kept 745
-  overflowing edges (grt-01) and its detailed route was stopped after a
-  first pass with 49,349 violations (route-01). The committed floorplan
-  (run floorplan-01) keeps logic out of the bank channels, widens them and
-  raises the FIFO files, and its global route has no overflow (grt-02).
-  Its detailed route (route-02) had 47,569 violations after the first pass
-  and 14,590 after the second, mostly on M2 at cell pins, and had not
-  finished. No routed database, GDS or full sign-off run exists yet.
-- At global route setup misses by 183 ps (the tag stage's skid-gate enable,
-  which reaches 64 gate copies) and hold by 74 ps (scan SI paths). The
-  repair of setup and hold on the routed database is not written yet.
-- After the clock tree the worst setup path misses by 21 ps (cts-05), and
-  clock-gate enables are the worst paths: a gate's clock pin arrives ahead
-  of the registers that drive its enable.
+- Setup misses by 238 ps and hold by 34 ps on the routed database. The
+  repair stage on the routed database (`make route-eco`) was stopped by the
+  kernel for memory twice, with the parasitics of two corners loaded beside
+  the router; it now runs in two sessions and has not finished a run yet.
+  Before it was stopped, its repair reached -71.7 ps setup and no hold miss
+  before routing.
+- The scan_en nets of the clock-gate copies break the slew limit (834 pins);
+  the route ECO repairs them, not run to the end yet.
+- 19 register clock pins of one gated leaf exceed the 60 ps clock slew at TT.
+- Static IR drop is 2.64% against 2%, at the tag ways under the north edge.
+- The spare share fell to 1.85% of the routed instances once the tree stage
+  added 9,851 hold buffers, and the tree builder gave 87 spare flops leaves
+  of their own. Both need the spare and tree stages again.
+- The own clock-tree check misses on skew (195.8 ps), setup into the SRAMs
+  (-226.2 ps) and hold buffers at the SRAM inputs (869).
+- The issue-rule respin trial is proved equivalent on an earlier database,
+  and has not been run on the routed database yet.
 - One mutant survives in control logic (the FIFO's empty flag after a core
   reset), which the bench cannot reach because the flag only matters when
   the FIFO alone is busy.
-- The issue-rule respin, tried on spare gates (run respin-trial), is proved
-  equivalent to its patched RTL but misses setup by about 145 ps at
-  placement, because the spares are weak and far from the 16 gates they
-  drive.
 - The cell count is 71% over the estimate of 52,000; the sizing rule for
   `LANES` gives 1, and 2 is kept for the throughput goal.
-- The estimated static IR drop is 4.9%, against 2%.
-- `signoff/pending` lists every sign-off check that does not pass yet, with
-  its figure and reason.
 - Icarus 13 cannot elaborate the RTL, so the four-state check runs on the
   synthesized netlist.
+- `make signoff` has run on the cached stages of one checkout (content
+  stamps reran scan to route); it has not yet run from a clean checkout to
+  GDS, which takes synthesis and the whole flow again (about four hours).
 
 ## Tools
 
@@ -100,16 +113,16 @@ It runs the model tests, checks that the committed cases equal the
 generator's output, runs `signoff run signoff/elnath_tmu.toml --only
 lock,design,bench,coverage,mutants`, takes the flow through global
 placement, runs `signoff run --early` on the placed database, holds the
-placed design to the floorplan and scan targets, shows the floorplan and
-layout checks failing on their bad inputs, checks that every reset is
+placed design to the floorplan and scan targets, shows the floorplan,
+layout and clock-tree checks failing on their bad inputs, checks that every reset is
 asserted through its synchronizer, and runs the four-state netlist
 simulation. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis in OpenROAD-flow-scripts |
-| `make floorplan`, `pdn`, `place`, `scan`, `cts`, `groute`, `route`, `final` | the project's own OpenROAD stages, each saving a database; `final` also writes the GDS |
-| `make signoff` | the flow from a clean checkout to GDS, then `signoff run` with every check and the project's own checks (layout, scan shift, resets, four-state) |
+| `make floorplan`, `pdn`, `place`, `scan`, `cts`, `groute`, `route`, `route-eco`, `final` | the project's own OpenROAD stages, each saving a database; `route-eco` repairs timing on the routed database, and `final` (from it, or from the route with `FINAL_FROM=5_2_route`) also writes the GDS |
+| `make signoff` | the flow from a clean checkout to GDS, then `signoff run` with every check and the project's own checks (layout, clock tree, scan shift, resets, four-state); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the Murphi models of the miss protocol (about six minutes) |
 | `make bench` | the twelve bench runs under `signoff` |
