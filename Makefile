@@ -155,16 +155,17 @@ fourstate: $(SYNTH_RESULTS)/base/1_synth.v
 # Sign-off
 # ---------------------------------------------------------------------------
 # From a clean checkout to GDS, then the command and the project's own
-# checks. Every part runs, and the target fails if any of them failed.
+# checks. Every part runs (-k keeps a failing check from stopping the
+# rest), and the target fails if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the figures.
 signoff: $(PNR_DIR)/6_final.gds
 	status=0; \
 	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory check-layout check-layout-bad check-clocks check-clocks-bad || status=1; \
+	$(MAKE) --no-print-directory -k check-layout check-layout-bad check-clocks check-clocks-bad || status=1; \
 	bash scripts/scan_shift.sh --out build/scan_shift_final \
 	  $(PNR_DIR)/6_final.odb $(PNR_DIR)/3_3_scan_chains.json || status=1; \
-	$(MAKE) --no-print-directory scan-shift-bad check-floorplan-bad check-resets fourstate || status=1; \
+	$(MAKE) --no-print-directory -k scan-shift-bad check-floorplan-bad check-resets fourstate || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------

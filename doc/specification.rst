@@ -827,7 +827,9 @@ an AOI22, an XOR2 and two scan flops on ``clk_core``. They are placed after
 global placement on a 13.2 um grid, with extra groups in the keep-out
 corridors and beside the miss queue and the status register. The first
 placement has 247 groups (2.2% of the instances) and no cell farther than
-16.9 um from a group.
+16.9 um from a group. The groups must make up at least 2% of the routed
+instances, counted without fill, tap and decap cells, and each spare flop
+must share its clock leaf with functional registers.
 
 14.6 Clock tree
 ---------------
@@ -870,9 +872,11 @@ extracted parasitics.
 ===================
 
 The table gives the figures measured so far, with the run that produced
-each (runs/README.rst). Timing is at SS with placement parasitics, after the
-clock tree where the run says so. Every SRAM path rests on the typical-only
-SRAM views and is an estimate.
+each (runs/README.rst). Timing is at SS for setup and at the worst corner
+for hold, with propagated clocks and, from final-01 on, parasitics
+extracted from the routed layout. The design is flat, so the sign-off
+timing is the flat timing. Every SRAM path rests on the typical-only SRAM
+views and is an estimate.
 
 .. table:: Measured results
 
@@ -883,20 +887,26 @@ SRAM views and is an estimate.
                                  1,000 cycles
    Hit latency, bilinear         21 cycles             bench ``workload``
    Cells, synthesized            89,011                synth-03
-   Setup WNS at placement, SS    -2.5 ps               place-10
-   Setup WNS after the tree, SS  -54.2 ps              cts-04
-   Hold WNS after the tree       +3.4 ps               cts-04
-   Setup WNS after the tree,     -21.2 ps              fp01-t3
-   SS, floorplan of 14.2
-   Global-route overflow,        0 edges               fp01-t3
-   floorplan of 14.2
-   Spare cells                   2,248 (2.36%)         place-10
+   Setup WNS at placement        -5.8 ps               place-11
+   Setup WNS after the tree      -21.2 ps              cts-06
+   Hold WNS after the tree       +6.1 ps               cts-06
+   Global-route overflow         0 edges               grt-03
+   Detailed-route violations     0                     route-03
+   Setup WNS, routed             -237.9 ps             final-01, signoff-02
+   Hold WNS, routed              -34.1 ps (FF)         final-01, signoff-02
+   Port skew, ``clk_core``       45.6 ps at SS         signoff-02
+   Static IR drop                2.64% (VDD)           signoff-02
+   Power at the workload         136.9 mW              signoff-02
+   Spare cells, routed           2,072 (1.85%)         final-01
    ============================= ===================== =========================
 
-The placement gate of -47 ps is met. After the clock tree the enables of
-some clock gates missed by up to 54 ps on the first floorplan (cts-04), and
-the worst path misses by 21 ps on the floorplan of section 14.2. The block
-has not been routed in detail on that floorplan.
+The placement gate of -47 ps is met. The routed database has not had its
+timing repaired: the worst setup paths run from the bank-select registers
+to the crossbar slot registers and from the FIFO head to the bank
+addresses, and the hold misses are scan SI paths. The IR drop misses the
+budget of section 14.4. The spare share was 2.2% at placement and falls to
+1.85% of the routed instances, because the clock-tree stage adds 9,851 hold
+buffers, so it misses the 2% that section 14.5 needs of the routed design.
 
 15.1 RTL freeze
 ---------------

@@ -8,7 +8,7 @@ ECO_BASE_ODB ?= $(PNR_DIR)/6_final.odb
 ECO_SOURCE   ?= .
 
 .PHONY: eco-issue-rule-rtl eco-issue-rule-bench eco-issue-rule-synth eco-issue-rule \
-        eco-issue-rule-equiv
+        eco-issue-rule-equiv eco-issue-rule-rewired
 
 # ---------------------------------------------------------------------------
 # Patched RTL and bench
@@ -70,4 +70,16 @@ eco-issue-rule-equiv: $(ECO_DIR)/6_final.odb $(ECO_DIR)/synth/1_synth.v $(SYNTH_
 	signoff run $(ECO_CONFIG) --only equiv --out build/signoff/issue_rule_equiv
 	bash scripts/eco_equiv.sh --out $(ECO_DIR)/equiv $(ECO_DIR)/6_final.odb $(ECO_DIR)/synth/1_synth.v
 	bash scripts/eco_equiv.sh --differ --out $(ECO_DIR)/equiv_base $(ECO_DIR)/6_final.odb \
+	  $(SYNTH_RESULTS)/base/1_synth.v
+
+# The rewired database before its detailed route, and its equivalence
+eco-issue-rule-rewired: $(ECO_BASE_ODB) $(ECO_DIR)/synth/1_synth.v $(SYNTH_RESULTS)/base/1_synth.v
+	@mkdir -p $(ECO_DIR)/logs
+	$(PNR_ENV) ECO_REWIRE_ONLY=1 ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) ECO_DIR=$(abspath $(ECO_DIR)) \
+	  $(OPENROAD) $(PNR_SCRIPTS)/eco_issue_rule.tcl > $(ECO_DIR)/logs/eco_rewired.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/eco_rewired.log; exit 1; }
+	@grep '^ECO' $(ECO_DIR)/logs/eco_rewired.log
+	signoff run $(ECO_CONFIG) -D stage=6_rewired --only equiv --out build/signoff/issue_rule_rewired_equiv
+	bash scripts/eco_equiv.sh --out $(ECO_DIR)/equiv_rewired $(ECO_DIR)/6_rewired.odb $(ECO_DIR)/synth/1_synth.v
+	bash scripts/eco_equiv.sh --differ --out $(ECO_DIR)/equiv_rewired_base $(ECO_DIR)/6_rewired.odb \
 	  $(SYNTH_RESULTS)/base/1_synth.v

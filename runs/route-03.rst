@@ -108,3 +108,33 @@ tree stage raised the instance count to 111,839, so the same 2,072 spare
 cells fall below 2%. The clock-tree builder put 87 of the 518 spare flops
 in clusters of their own, so their leaf nets clock no functional register.
 Both need the flow to run again from the spare stage and the tree stage.
+
+5 Timing repair on the routed database
+======================================
+
+Run eco-01 is the stage ``make route-eco`` on route-03. Its first two tries
+(``5dff031`` and ``fb5ca91``, one session each) repaired the database and
+were then stopped by the kernel for memory while routing the changed nets:
+34 GB beside a sign-off run, and 49 GB with nothing else running. The
+router ran with the extracted parasitics of both corners still loaded. The
+stage of ``5bb8907`` repairs and writes the new guides in one session
+(``5_3_eco_repair.odb``) and routes in another.
+
+Its repair session, with the route's extracted parasitics read once for
+each corner, gave::
+
+   Before the repair
+   worst slack max -237.9
+   worst slack min -34.1
+   tns max -42759.1
+   After the repair, before routing
+   worst slack max -71.7
+   worst slack min 10.0
+   tns max -1630.7
+   nets routed again 10229
+
+repair_design lifted the case analysis on scan_en and inserted 130 buffers
+in 96 nets, repair_timing resized 1,176 cells, cloned 18 and inserted 1,405
+hold buffers. The figures after the repair keep the old parasitics of the
+changed nets, so they are an estimate until the nets are routed again. The
+incremental global route ended with congestion that it did not quantify.

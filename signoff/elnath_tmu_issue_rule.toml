@@ -6,9 +6,13 @@ include = "signoff/elnath_tmu.limits.toml"
 name    = "elnath_tmu-issue_rule"
 design  = "eco/issue_rule.json"
 
+# stage = "6_rewired" judges the rewired database ahead of its routing
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/eco/issue_rule/synth/1_synth.v"
-odb   = "build/eco/issue_rule/6_final.odb"
+odb   = "build/eco/issue_rule/$stage.odb"
 gds   = "build/eco/issue_rule/6_final.gds"
 
 # ---------------------------------------------------------------------------

@@ -333,6 +333,14 @@ dict for {name net} $touched {
 puts "ECO nets touched: [dict size $touched], wires removed: $destroyed"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
+# The rewired netlist, for the equivalence check ahead of routing
+write_db $eco_dir/6_rewired.odb
+if {[info exists ::env(ECO_REWIRE_ONLY)]} {
+  exit
+}
+
+# On the routed base of route-03 the router stopped with DRT-1231 (a pin
+# without access point) on a net that the ECO did not touch.
 detailed_route \
   -output_drc $report_dir/eco_route_drc.rpt \
   -droute_end_iter 64 \
