@@ -68,9 +68,15 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
    final-01     5dff031  fill, GDS      -237.9    -42.8      -34.1  --       0     extracted; route-03 without
                                                                                    timing repair
    signoff-01   5dff031  sign-off       -237.9    -42.8      -34.1  --       0     23 checks pass; slack,
-                (config)                                                           electrical, clocks, sdc, ir fail
+                                                                                   electrical, clocks, sdc, ir fail
    eco-01       fb5ca91  route ECO      --        --         --     --       --    stopped by the kernel for
                                                                                    memory, twice
+   signoff-02   2f636ab  sign-off       -237.9    -42.8      -34.1  --       0     make signoff on final-01:
+                                                                                   24 pass; slack, electrical,
+                                                                                   clocks, ir open
+   respin-      80e8572  ECO on routed  --        --         --     --       --    19 spare gates in 10 groups;
+   trial-2                                                                         equivalent; routing stopped
+                                                                                   (DRT-1231)
    ============ ======== ============== ========= ========== ====== ======== ===== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -111,5 +117,7 @@ Cts-06 to route-03 ran the flow of ``88ac58b`` again from the scan stage,
 and final-01 fills route-03 without timing repair and writes the GDS.
 Signoff-01 is the full sign-off run on final-01; its DRC column counts the
 routing check's markers. Eco-01, the repair on the routed database, was
-stopped by the kernel for memory twice before it routed. Their record is
-*Runs cts-06 to final-01: first routed database and GDS*.
+stopped by the kernel for memory twice before it routed. Signoff-02 is
+``make signoff`` on final-01. Their record is *Runs cts-06 to final-01:
+first routed database and GDS*. Respin-trial-2 is the issue-rule ECO on
+final-01 (record *Run respin-trial: issue-rule ECO on spares*, section 8).

@@ -236,3 +236,29 @@ both estimates, and only the placement figures come from the flow's own
 data. The bench has no check of the rule with one or two credits beyond
 the ``reset_core`` count, because the entry that the head record waits on
 is not visible at the ports.
+
+8 Routed base
+=============
+
+Run respin-trial-2 applied ``eco_issue_rule.tcl`` of ``80e8572`` to
+final-01, the routed and filled database of route-03, with the patched RTL
+synthesized by ``make eco-issue-rule-synth``. It used 19 spare gates in 10
+groups (173, 174, 191 to 195 and 213 to 215): the few-credit decode (AO22,
+NOR2 and inverter) in group 213, and 16 masks 3.3 um to 24.2 um from the
+gates they feed. It touched 57 nets and removed the wires of 38.
+
+``make eco-issue-rule-rewired`` writes the rewired database ahead of
+detailed routing and checks it::
+
+   PASS  equiv        6 of 6 items passed, 64 s        (signoff, against the patched RTL)
+   cones equivalent: 6 registers                       (eco_equiv.sh, patched RTL)
+   cones differ: 6 registers                           (eco_equiv.sh, base RTL)
+
+The detailed route of the rewired nets (``make eco-issue-rule``) stopped
+after 7 minutes with DRT-1231 on a pin that the ECO did not touch::
+
+   [ERROR DRT-1231] Pin u_readout.u_banks.slot_select\[138\]$_DFF_P_/SE does not have access point
+
+The router had grown to 30 GB by then. The respin is therefore proved
+equivalent on the routed base but not routed, and its timing, DRC and the
+[frozen] checks have not run on it.

@@ -138,3 +138,24 @@ in 96 nets, repair_timing resized 1,176 cells, cloned 18 and inserted 1,405
 hold buffers. The figures after the repair keep the old parasitics of the
 changed nets, so they are an estimate until the nets are routed again. The
 incremental global route ended with congestion that it did not quantify.
+
+6 make signoff
+==============
+
+Run signoff-02 is ``make signoff FINAL_FROM=5_2_route SIGNOFF_ARGS="--record
+-j 6"`` in the checkout of ``2f636ab``, whose stamps found every stage up
+to the detailed route unchanged, so it rebuilt only the final stage
+(final-01 again) and the GDS. The sign-off run took 40 minutes::
+
+   SIGNOFF OPEN elnath_tmu (not signed off): 24 passed; open: ir, slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The sdc check passes with the functional budgets of the scan ports, and
+the run wrote ``runs/signoff.csv``. The figures equal those of signoff-01.
+Of the own checks, check-layout failed as on final-01 and stopped make
+before check-layout-bad and the clock checks; they ran afterwards with the
+same inputs (check-layout-bad passes, check-clocks fails as in section 4,
+check-clocks-bad passes), and ``make signoff`` now runs them with ``-k``.
+The scan shift simulation of the final netlist, scan-shift-bad,
+check-floorplan-bad, check-resets and the four-state runs pass. No
+``make signoff`` has run from a clean checkout yet.

@@ -43,6 +43,7 @@ on the final database of route-03 without timing repair (final-01).
 | Scan | 9 chains shift through | all 9 pass on the routed netlist | final-01, `scan_shift.sh` |
 | Bench, gate-level runs | pass | 16 of 16 on RTL, 24 of 24 on netlists | signoff-02 |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control | signoff-02 |
+| Issue-rule respin trial | spares only, equivalent to the patched RTL | 19 spare gates in 10 groups, equivalent; not routed (DRT-1231) | respin-trial-2, `80e8572` |
 | Coverage | 90% lines and branches | 99.4% lines, 99.0% branches | sign-off `coverage`, `8d74736` |
 
 The picture is the routed layout of final-01: cells and fill blue, spare
@@ -81,8 +82,10 @@ figure):
   of their own. Both need the spare and tree stages again.
 - The own clock-tree check misses on skew (195.8 ps), setup into the SRAMs
   (-226.2 ps) and hold buffers at the SRAM inputs (869).
-- The issue-rule respin trial is proved equivalent on an earlier database,
-  and has not been run on the routed database yet.
+- The issue-rule respin trial on the routed database uses 19 spare gates in
+  10 groups and is proved equivalent to its patched RTL, but its detailed
+  route stopped with DRT-1231 on a pin it did not touch, so it is not
+  routed and its timing is not measured (respin-trial-2).
 - One mutant survives in control logic (the FIFO's empty flag after a core
   reset), which the bench cannot reach because the flag only matters when
   the FIFO alone is busy.
@@ -109,6 +112,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
+It passed in a fresh clone of `2f636ab` with an empty HOME in 17.5 minutes.
 It runs the model tests, checks that the committed cases equal the
 generator's output, runs `signoff run signoff/elnath_tmu.toml --only
 lock,design,bench,coverage,mutants`, takes the flow through global
@@ -127,7 +131,8 @@ simulation. Other targets:
 | `make model` | the Murphi models of the miss protocol (about six minutes) |
 | `make bench` | the twelve bench runs under `signoff` |
 | `make scan-shift` | shift simulation through every scan chain of the stitched netlist |
-| `make eco-issue-rule`, `eco-issue-rule-equiv` | the trial respin ECO on the routed database and its equivalence check |
+| `make eco-issue-rule`, `eco-issue-rule-equiv` | the trial respin ECO on the routed database, routed, and its equivalence check |
+| `make eco-issue-rule-rewired` | the same ECO ahead of its detailed route, with the equivalence checks |
 
 ## Layout of the repository
 
