@@ -24,9 +24,10 @@ GDS_CELLS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22
 PNR_LOGS      := $(PNR_DIR)/logs
 PNR_SDC       := $(FUNC_SDC) constraints/elnath_tmu_common.sdc
 PNR_COMMON    := flow/settings.tcl $(PNR_SCRIPTS)/libraries.tcl
-# The final stage reads the database of the timing repair after routing.
-# FINAL_FROM=5_2_route takes the detailed route as it stands instead.
-FINAL_FROM    ?= 5_3_eco
+# The final stage reads the detailed route as it stands. FINAL_FROM=5_3_eco
+# takes the timing repair after routing instead, whose detailed route has
+# not completed on this design yet.
+FINAL_FROM    ?= 5_2_route
 PNR_ENV       := FINAL_FROM=$(FINAL_FROM) PNR_DIR=$(abspath $(PNR_DIR)) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
                  SDC_FILE=$(FUNC_SDC)
 

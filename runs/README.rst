@@ -69,8 +69,8 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
                                                                                    timing repair
    signoff-01   5dff031  sign-off       -237.9    -42.8      -34.1  --       0     23 checks pass; slack,
                                                                                    electrical, clocks, sdc, ir fail
-   eco-01       fb5ca91  route ECO      --        --         --     --       --    stopped by the kernel for
-                                                                                   memory, twice
+   eco-01       5bb8907  route ECO      -71.7     -1.6       +10.0  --       1.9 M  repair estimate; route
+                                                                                   stopped at 30% of pass 1
    signoff-02   2f636ab  sign-off       -237.9    -42.8      -34.1  --       0     make signoff on final-01:
                                                                                    24 pass; slack, electrical,
                                                                                    clocks, ir open
@@ -117,7 +117,9 @@ Cts-06 to route-03 ran the flow of ``88ac58b`` again from the scan stage,
 and final-01 fills route-03 without timing repair and writes the GDS.
 Signoff-01 is the full sign-off run on final-01; its DRC column counts the
 routing check's markers. Eco-01, the repair on the routed database, was
-stopped by the kernel for memory twice before it routed. Signoff-02 is
+stopped by the kernel for memory twice in one session; in two sessions its
+repair reached the figures shown before routing, and its detailed route
+was stopped at 1.9 million violations. Signoff-02 is
 ``make signoff`` on final-01. Their record is *Runs cts-06 to final-01:
 first routed database and GDS*. Respin-trial-2 is the issue-rule ECO on
 final-01 (record *Run respin-trial: issue-rule ECO on spares*, section 8).

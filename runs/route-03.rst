@@ -139,6 +139,16 @@ hold buffers. The figures after the repair keep the old parasitics of the
 changed nets, so they are an estimate until the nets are routed again. The
 incremental global route ended with congestion that it did not quantify.
 
+The routing session (``route_eco_detail.tcl`` on 8 threads) spent 15
+minutes on pin access, then reported no violation at 10% and 20% of its
+first pass and 1,918,973 violations at 30%, at 44 GB of the machine's 47.
+It was stopped. The markers are on M2 and M3 at pins of nets that the
+repair did not change (``u_readout.g_lane[0].u_lane.h_lod_frac[2]``, for
+one), and their cause has not been found. The one-session form ran out of
+memory at the same point of its first pass, so it may have met the same
+fault. The final stage therefore reads the detailed route itself by
+default, and the timing repair after routing stays open.
+
 6 make signoff
 ==============
 

@@ -8,9 +8,9 @@ set pnr_dir $::env(PNR_DIR)
 set report_dir $pnr_dir/reports
 file mkdir $report_dir
 
-# The timing repair's database, or the detailed route where FINAL_FROM
+# The detailed route, or the timing repair's database where FINAL_FROM
 # names it
-set final_from 5_3_eco
+set final_from 5_2_route
 if {[info exists ::env(FINAL_FROM)]} {
   set final_from $::env(FINAL_FROM)
 }

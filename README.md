@@ -68,13 +68,13 @@ Open, and so not signed off (`signoff/pending` lists each miss with its
 figure):
 
 - Setup misses by 238 ps and hold by 34 ps on the routed database. The
-  repair stage on the routed database (`make route-eco`) was stopped by the
-  kernel for memory twice, with the parasitics of two corners loaded beside
-  the router; it now runs in two sessions and has not finished a run yet.
-  Before it was stopped, its repair reached -71.7 ps setup and no hold miss
-  before routing.
+  repair stage on the routed database (`make route-eco`) reaches -71.7 ps
+  setup and no hold miss before routing, but its detailed route of the
+  10,229 changed nets reported 1.9 million violations at 30% of the first
+  pass and was stopped (eco-01, cause not found), so `make final` reads the
+  detailed route without repair.
 - The scan_en nets of the clock-gate copies break the slew limit (834 pins);
-  the route ECO repairs them, not run to the end yet.
+  the route ECO buffers them, but does not complete.
 - 19 register clock pins of one gated leaf exceed the 60 ps clock slew at TT.
 - Static IR drop is 2.64% against 2%, at the tag ways under the north edge.
 - The spare share fell to 1.85% of the routed instances once the tree stage
@@ -125,7 +125,7 @@ simulation. Other targets:
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis in OpenROAD-flow-scripts |
-| `make floorplan`, `pdn`, `place`, `scan`, `cts`, `groute`, `route`, `route-eco`, `final` | the project's own OpenROAD stages, each saving a database; `route-eco` repairs timing on the routed database, and `final` (from it, or from the route with `FINAL_FROM=5_2_route`) also writes the GDS |
+| `make floorplan`, `pdn`, `place`, `scan`, `cts`, `groute`, `route`, `route-eco`, `final` | the project's own OpenROAD stages, each saving a database; `final` fills the detailed route and writes the GDS; `route-eco` repairs timing on the routed database (its route does not complete yet), and `FINAL_FROM=5_3_eco` makes `final` read it |
 | `make signoff` | the flow from a clean checkout to GDS, then `signoff run` with every check and the project's own checks (layout, clock tree, scan shift, resets, four-state); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the Murphi models of the miss protocol (about six minutes) |
