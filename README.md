@@ -112,7 +112,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It passed in a fresh clone of `2f636ab` with an empty HOME in 17.5 minutes.
+It passed in a fresh clone of `3a68c05` with an empty HOME in 15.5 minutes.
 It runs the model tests, checks that the committed cases equal the
 generator's output, runs `signoff run signoff/elnath_tmu.toml --only
 lock,design,bench,coverage,mutants`, takes the flow through global
