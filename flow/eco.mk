@@ -45,7 +45,7 @@ eco-issue-rule-synth: $(ECO_DIR)/synth/1_synth.v
 # The final stage writes its database together with the GDS
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.gds ;
 
-$(ECO_DIR)/6_final.odb: $(ECO_BASE_ODB) $(PNR_SCRIPTS)/eco_issue_rule.tcl $(PNR_COMMON)
+$(ECO_DIR)/6_final.odb: $(ECO_BASE_ODB) $(PNR_SCRIPTS)/eco_issue_rule.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_COMMON)
 	@mkdir -p $(ECO_DIR)/logs
 	$(PNR_ENV) ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) ECO_DIR=$(abspath $(ECO_DIR)) \
 	  $(OPENROAD) $(PNR_SCRIPTS)/eco_issue_rule.tcl > $(ECO_DIR)/logs/eco.log 2>&1 \

@@ -259,6 +259,17 @@ after 7 minutes with DRT-1231 on a pin that the ECO did not touch::
 
    [ERROR DRT-1231] Pin u_readout.u_banks.slot_select\[138\]$_DFF_P_/SE does not have access point
 
-The router had grown to 30 GB by then. The respin is therefore proved
-equivalent on the routed base but not routed, and its timing, DRC and the
-[frozen] checks have not run on it.
+The router had grown to 30 GB by then. ``flow/scripts/eco_route.tcl`` then
+wrapped the route: on DRT-1231 it reads the pin from the router's log,
+removes the wires of that pin's net (here the scan_en buffer net
+``net4033``) and routes again, at most three times. With it the second
+attempt passed that pin. Its first pass took 41 minutes at 38 GB and ended
+with 204 violations, most of them shorts on M2 and M3::
+
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing        2      0      9      0      2      0      1      0      0      0      0
+   Short               26      2     32      1      9      1      7      0     12      0      4
+
+The second pass was still running when the session's runs stopped. The
+respin is therefore proved equivalent on the routed base but not routed,
+and its timing, DRC and the [frozen] checks have not run on it.

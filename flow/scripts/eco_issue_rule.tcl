@@ -339,12 +339,8 @@ if {[info exists ::env(ECO_REWIRE_ONLY)]} {
   exit
 }
 
-# On the routed base of route-03 the router stopped with DRT-1231 (a pin
-# without access point) on a net that the ECO did not touch.
-detailed_route \
-  -output_drc $report_dir/eco_route_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+source [file join [file dirname [info script]] eco_route.tcl]
+route_changed_nets $report_dir/eco_route_drc.rpt 64 $report_dir/eco_route.log
 global_connect
 
 write_db $eco_dir/6_final.odb

@@ -83,9 +83,10 @@ figure):
 - The own clock-tree check misses on skew (195.8 ps), setup into the SRAMs
   (-226.2 ps) and hold buffers at the SRAM inputs (869).
 - The issue-rule respin trial on the routed database uses 19 spare gates in
-  10 groups and is proved equivalent to its patched RTL, but its detailed
-  route stopped with DRT-1231 on a pin it did not touch, so it is not
-  routed and its timing is not measured (respin-trial-2).
+  10 groups and is proved equivalent to its patched RTL. Its detailed route
+  stopped with DRT-1231 on a pin it did not touch; routed again with that
+  pin's net, its first pass left 204 violations and it did not finish, so
+  its timing is not measured (respin-trial-2).
 - One mutant survives in control logic (the FIFO's empty flag after a core
   reset), which the bench cannot reach because the flag only matters when
   the FIFO alone is busy.
