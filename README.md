@@ -16,7 +16,8 @@ Every figure names the run and commit that produced it. The run records are
 in `runs/`. The RTL is frozen at `934faa1` (specification section 15.1).
 The design is flat, so its sign-off timing is the flat timing. Sign-off
 figures come from run signoff-02, the full `signoff run` of `make signoff`
-on the final database of route-03 without timing repair (final-01).
+in the checkout of `2f636ab`, on the final database of route-03 without
+timing repair (final-01).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -43,7 +44,7 @@ on the final database of route-03 without timing repair (final-01).
 | Scan | 9 chains shift through | all 9 pass on the routed netlist | final-01, `scan_shift.sh` |
 | Bench, gate-level runs | pass | 16 of 16 on RTL, 24 of 24 on netlists | signoff-02 |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control | signoff-02 |
-| Issue-rule respin trial | spares only, equivalent to the patched RTL | 19 spare gates in 10 groups, equivalent; not routed (DRT-1231) | respin-trial-2, `80e8572` |
+| Issue-rule respin trial | spares only, equivalent to the patched RTL | 19 spare gates in 10 groups, equivalent; not routed (204 violations after its first pass) | respin-trial-2, `597cd68` |
 | Coverage | 90% lines and branches | 99.4% lines, 99.0% branches | sign-off `coverage`, `8d74736` |
 
 The picture is the routed layout of final-01: cells and fill blue, spare
