@@ -14,70 +14,70 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
 
 .. table:: Runs
 
-   ============ ======== ============== ========= ========== ====== ======== ===== ==========================
-   Run          Commit   Stage reached  WNS (ps)  TNS (ns)   Hold   Overflow DRC   Area
-   ============ ======== ============== ========= ========== ====== ======== ===== ==========================
-   synth-01     fceb9d5  synthesis      --        --         --     --       --    83,358 cells, 23,754 um2
-                                                                                   with macros
-   place-01     fceb9d5  detailed       -361.4    -220.7     --     --       --    26,013 um2, 56% of core
+   ============ ======== ============== ========= ========== ====== ======== ====== ==========================
+   Run          Commit   Stage reached  WNS (ps)  TNS (ns)   Hold   Overflow DRC    Area
+   ============ ======== ============== ========= ========== ====== ======== ====== ==========================
+   synth-01     fceb9d5  synthesis      --        --         --     --       --     83,358 cells, 23,754 um2
+                                                                                    with macros
+   place-01     fceb9d5  detailed       -361.4    -220.7     --     --       --     26,013 um2, 56% of core
                          placement
-   place-02     --       detailed       -311.8    -91.4      --     --       --    84,420 cells
+   place-02     --       detailed       -311.8    -91.4      --     --       --     84,420 cells
                          placement
-   place-03     --       detailed       -321.3    -109.8     --     --       --    84,321 cells
+   place-03     --       detailed       -321.3    -109.8     --     --       --     84,321 cells
                          placement
-   place-04     --       detailed       -351.9    -148.0     --     --       --    85,748 cells
+   place-04     --       detailed       -351.9    -148.0     --     --       --     85,748 cells
                          placement
-   place-05     --       detailed       -354.0    -94.7      --     --       --    86,159 cells
+   place-05     --       detailed       -354.0    -94.7      --     --       --     86,159 cells
                          placement
-   place-06     --       detailed       -375.3    -48.8      --     --       --    85,761 cells
+   place-06     --       detailed       -375.3    -48.8      --     --       --     85,761 cells
                          placement
-   place-07     a4bf1b9  detailed       -366.2    -51.5      --     --       --    85,827 cells
+   place-07     a4bf1b9  detailed       -366.2    -51.5      --     --       --     85,827 cells
                          placement
-   place-08     a4bf1b9  detailed       -491.3    -62.1      --     --       --    85,825 cells
+   place-08     a4bf1b9  detailed       -491.3    -62.1      --     --       --     85,825 cells
                          placement
-   scan-01      cd0da59  detailed       -499.9    -66.5      --     --       --    26,267 um2, 56% of core
+   scan-01      cd0da59  detailed       -499.9    -66.5      --     --       --     26,267 um2, 56% of core
                          placement
-   synth-02     da00f5f  synthesis      --        --         --     --       --    89,337 cells, 24,452 um2
-                                                                                   with macros
-   respin-trial b96fe1f  ECO at global  -979.2    -24.2      3.3    0        --    19 spare gates in 8 groups
+   synth-02     da00f5f  synthesis      --        --         --     --       --     89,337 cells, 24,452 um2
+                                                                                    with macros
+   respin-trial b96fe1f  ECO at global  -979.2    -24.2      3.3    0        --     19 spare gates in 8 groups
                          route
-   place-09     85967a8  detailed       -8.5      -0.03      --     --       --    26,273 um2, 56% of core
+   place-09     85967a8  detailed       -8.5      -0.03      --     --       --     26,273 um2, 56% of core
                          placement
-   cts-01       --       clock tree     -112.9    --         --     --       --    legalization failed
-   cts-02       --       clock tree     -40.5     -12.4      --     --       --    legalization failed
-   cts-03       85967a8  clock tree     -65.4     -3.4       3.7    --       --    28,742 um2, 61% of core
-   synth-03     bff5ff7  synthesis      --        --         --     --       --    89,011 cells, 24,449 um2
-                                                                                   with macros
-   place-10     bff5ff7  detailed       -2.5      -0.006     --     --       --    27,103 um2, 57% of core
+   cts-01       --       clock tree     -112.9    --         --     --       --     legalization failed
+   cts-02       --       clock tree     -40.5     -12.4      --     --       --     legalization failed
+   cts-03       85967a8  clock tree     -65.4     -3.4       3.7    --       --     28,742 um2, 61% of core
+   synth-03     bff5ff7  synthesis      --        --         --     --       --     89,011 cells, 24,449 um2
+                                                                                    with macros
+   place-10     bff5ff7  detailed       -2.5      -0.006     --     --       --     27,103 um2, 57% of core
                          placement
-   cts-04       74a2601  clock tree     -54.2     -0.23      3.4    --       --    29,702 um2, 62% of core
-   grt-01       aa0e124  global route   -374.6    -57.0      -322.0 745      --    29,788 um2, 62% of core
-   route-01     8cdc647  detailed route --        --         --     745      49,349 first pass only; stopped
-   place-11     a505dfd  detailed       -5.8      -0.02      --     --       --    27,240 um2, 57% of core,
-                         placement                                                 2.16% spares
-   cts-05       a505dfd  clock tree     -21.2     -0.18      6.1    --       --    29,947 um2, 63% of core
-   grt-02       a505dfd  global route   -183.4    -39.0      -73.6  0        --    29,979 um2, 63% of core
-   route-02     a505dfd  detailed route --        --         --     0        14,590 after two passes
-                                                                   (47,569 after one)
-   fp01-base    bda235b  clock tree     -54.2     -0.23      3.4    >0       --    29,702 um2, 62% of core
-   fp01-t2      --       clock tree     -221.2    -75.04     3.5    0        --    29,992 um2, 63% of core
-   fp01-t3      8fe38a1  clock tree     -21.2     -0.18      6.1    0        --    29,947 um2, 63% of core
-   cts-06       88ac58b  clock tree     -21.2     -0.18      6.1    --       --    29,946 um2, 63% of core
-   grt-03       88ac58b  global route   -161.8    -27.9      -27.1  0        --    29,976 um2, 63% of core
-   route-03     88ac58b  detailed route --        --         --     0        0     14 passes, 1 h 33 min
-   final-01     5dff031  fill, GDS      -237.9    -42.8      -34.1  --       0     extracted; route-03 without
-                                                                                   timing repair
-   signoff-01   5dff031  sign-off       -237.9    -42.8      -34.1  --       0     23 checks pass; slack,
-                                                                                   electrical, clocks, sdc, ir fail
-   eco-01       5bb8907  route ECO      -71.7     -1.6       +10.0  --       1.9 M  repair estimate; route
-                                                                                   stopped at 30% of pass 1
-   signoff-02   2f636ab  sign-off       -237.9    -42.8      -34.1  --       0     make signoff on final-01:
-                                                                                   24 pass; slack, electrical,
-                                                                                   clocks, ir open
-   respin-      597cd68  ECO on routed  --        --         --     --       204   19 spare gates in 10 groups;
-   trial-2                                                                         equivalent; route unfinished
-                                                                                   after one pass
-   ============ ======== ============== ========= ========== ====== ======== ===== ==========================
+   cts-04       74a2601  clock tree     -54.2     -0.23      3.4    --       --     29,702 um2, 62% of core
+   grt-01       aa0e124  global route   -374.6    -57.0      -322.0 745      --     29,788 um2, 62% of core
+   route-01     8cdc647  detailed route --        --         --     745      49,349  first pass only; stopped
+   place-11     a505dfd  detailed       -5.8      -0.02      --     --       --     27,240 um2, 57% of core,
+                         placement                                                  2.16% spares
+   cts-05       a505dfd  clock tree     -21.2     -0.18      6.1    --       --     29,947 um2, 63% of core
+   grt-02       a505dfd  global route   -183.4    -39.0      -73.6  0        --     29,979 um2, 63% of core
+   route-02     a505dfd  detailed route --        --         --     0        14,590  after two passes
+                                                                                    (47,569 after one)
+   fp01-base    bda235b  clock tree     -54.2     -0.23      3.4    >0       --     29,702 um2, 62% of core
+   fp01-t2      --       clock tree     -221.2    -75.04     3.5    0        --     29,992 um2, 63% of core
+   fp01-t3      8fe38a1  clock tree     -21.2     -0.18      6.1    0        --     29,947 um2, 63% of core
+   cts-06       88ac58b  clock tree     -21.2     -0.18      6.1    --       --     29,946 um2, 63% of core
+   grt-03       88ac58b  global route   -161.8    -27.9      -27.1  0        --     29,976 um2, 63% of core
+   route-03     88ac58b  detailed route --        --         --     0        0      14 passes, 1 h 33 min
+   final-01     5dff031  fill, GDS      -237.9    -42.8      -34.1  --       0      extracted; route-03 without
+                                                                                    timing repair
+   signoff-01   5dff031  sign-off       -237.9    -42.8      -34.1  --       0      23 checks pass; slack,
+                                                                                    electrical, clocks, sdc, ir fail
+   eco-01       5bb8907  route ECO      -71.7     -1.6       +10.0  --       1.9 M   repair estimate; route
+                                                                                    stopped at 30% of pass 1
+   signoff-02   2f636ab  sign-off       -237.9    -42.8      -34.1  --       0      make signoff on final-01:
+                                                                                    24 pass; slack, electrical,
+                                                                                    clocks, ir open
+   respin-      597cd68  ECO on routed  --        --         --     --       204    19 spare gates in 10 groups;
+   trial-2                                                                          equivalent; route unfinished
+                                                                                    after one pass
+   ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
 ``fceb9d5`` and ``a4bf1b9``; their record is *Runs place-02 to place-07: RTL
