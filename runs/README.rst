@@ -74,9 +74,9 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
    signoff-02   2f636ab  sign-off       -237.9    -42.8      -34.1  --       0      make signoff on final-01:
                                                                                     24 pass; slack, electrical,
                                                                                     clocks, ir open
-   respin-      597cd68  ECO on routed  --        --         --     --       204    19 spare gates in 10 groups;
-   trial-2                                                                          equivalent; route unfinished
-                                                                                    after one pass
+   respin-      597cd68  ECO on routed  -261.7    --         -72.5  --       0      19 spare gates in 10 groups;
+   trial-2                                                                          equivalent; routed in two
+                                                                                    passes
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits

@@ -270,6 +270,16 @@ with 204 violations, most of them shorts on M2 and M3::
    Metal Spacing        2      0      9      0      2      0      1      0      0      0      0
    Short               26      2     32      1      9      1      7      0     12      0      4
 
-The second pass was still running when the session's runs stopped. The
-respin is therefore proved equivalent on the routed base but not routed,
-and its timing, DRC and the [frozen] checks have not run on it.
+The second pass ended with no violation, 34 minutes after the first. The
+ECO database then reads, with extracted parasitics at SS::
+
+   worst slack max -261.7
+   worst slack min -72.5
+   u_cache.u_missq.issue_valid$_SDFF_PN0_/QN  u_cache.u_missq.event_held$_SDFF_PN0_/D      -261.7
+   u_cache.u_missq.issue_valid$_SDFF_PN0_/QN  u_cache.u_missq.issue_index[0]$_SDFF_PN0_/D  -141.8
+
+The worst path of the routed respin is the changed issue logic, 24 ps worse
+than the base's worst path and short of the 150 ps of margin that the plan
+keeps on these paths. The hold figure is read with one reading of the SPEF
+and is not comparable with the final stage's. The ECO's GDS, sign-off run,
+DRC and [frozen] checks have not run.

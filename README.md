@@ -44,7 +44,7 @@ timing repair (final-01).
 | Scan | 9 chains shift through | all 9 pass on the routed netlist | final-01, `scan_shift.sh` |
 | Bench, gate-level runs | pass | 16 of 16 on RTL, 24 of 24 on netlists | signoff-02 |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control | signoff-02 |
-| Issue-rule respin trial | spares only, equivalent to the patched RTL | 19 spare gates in 10 groups, equivalent; not routed (204 violations after its first pass) | respin-trial-2, `597cd68` |
+| Issue-rule respin trial | spares only, equivalent to the patched RTL | 19 spare gates in 10 groups, equivalent, routed with no violation; setup -261.7 ps on the changed logic (not met) | respin-trial-2, `597cd68` |
 | Coverage | 90% lines and branches | 99.4% lines, 99.0% branches | sign-off `coverage`, `8d74736` |
 
 The picture is the routed layout of final-01: cells and fill blue, spare
@@ -84,10 +84,10 @@ figure):
 - The own clock-tree check misses on skew (195.8 ps), setup into the SRAMs
   (-226.2 ps) and hold buffers at the SRAM inputs (869).
 - The issue-rule respin trial on the routed database uses 19 spare gates in
-  10 groups and is proved equivalent to its patched RTL. Its detailed route
-  stopped with DRT-1231 on a pin it did not touch; routed again with that
-  pin's net, its first pass left 204 violations and it did not finish, so
-  its timing is not measured (respin-trial-2).
+  10 groups, is proved equivalent to its patched RTL and routes with no
+  violation (after a retry past DRT-1231), but its changed issue logic
+  misses setup by 261.7 ps at SS (respin-trial-2); its GDS and sign-off
+  have not run.
 - One mutant survives in control logic (the FIFO's empty flag after a core
   reset), which the bench cannot reach because the flag only matters when
   the FIFO alone is busy.
