@@ -57,7 +57,7 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
                          placement                                                  2.16% spares
    cts-05       a505dfd  clock tree     -21.2     -0.18      6.1    --       --     29,947 um2, 63% of core
    grt-02       a505dfd  global route   -183.4    -39.0      -73.6  0        --     29,979 um2, 63% of core
-   route-02     a505dfd  detailed route --        --         --     0        14,590  after two passes
+   route-02     a505dfd  detailed route --        --         --     0        14,590 after two passes
                                                                                     (47,569 after one)
    fp01-base    bda235b  clock tree     -54.2     -0.23      3.4    >0       --     29,702 um2, 62% of core
    fp01-t2      --       clock tree     -221.2    -75.04     3.5    0        --     29,992 um2, 63% of core
@@ -69,7 +69,7 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
                                                                                     timing repair
    signoff-01   5dff031  sign-off       -237.9    -42.8      -34.1  --       0      23 checks pass; slack,
                                                                                     electrical, clocks, sdc, ir fail
-   eco-01       5bb8907  route ECO      -71.7     -1.6       +10.0  --       1.9 M   repair estimate; route
+   eco-01       5bb8907  route ECO      -71.7     -1.6       +10.0  --       1.9 M  repair estimate; route
                                                                                     stopped at 30% of pass 1
    signoff-02   2f636ab  sign-off       -237.9    -42.8      -34.1  --       0      make signoff on final-01:
                                                                                     24 pass; slack, electrical,
@@ -77,6 +77,9 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
    respin-      597cd68  ECO on routed  -261.7    --         -72.5  --       0      19 spare gates in 10 groups;
    trial-2                                                                          equivalent; routed in two
                                                                                     passes
+   clean-01     0d59bde  sign-off from  -237.9    -42.8      -34.1  0        0      make signoff in a fresh
+                         a clean                                                    clone: bit-identical to
+                         checkout                                                   final-01, 2 h 52 min
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -123,3 +126,9 @@ was stopped at 1.9 million violations. Signoff-02 is
 ``make signoff`` on final-01. Their record is *Runs cts-06 to final-01:
 first routed database and GDS*. Respin-trial-2 is the issue-rule ECO on
 final-01 (record *Run respin-trial: issue-rule ECO on spares*, section 8).
+
+Clean-01 is ``make signoff SIGNOFF_ARGS="--record -j 6"`` in a fresh clone
+of ``0d59bde`` with an empty build folder: synthesis, the whole flow to GDS,
+the full sign-off run and the own checks. Its routed database, DEF and
+netlist equal those of route-03 and final-01, so its sign-off figures equal
+signoff-02's (record *Run clean-01: make signoff from a clean checkout*).

@@ -2,9 +2,9 @@
 .. route-01.rst - frozen RTL through the clock tree and global route
 .. ===========================================================================
 
-==============================================
+===============================================
 Runs cts-04 and grt-01: frozen RTL, first route
-==============================================
+===============================================
 
 1 Runs
 ======

@@ -17,7 +17,9 @@ in `runs/`. The RTL is frozen at `934faa1` (specification section 15.1).
 The design is flat, so its sign-off timing is the flat timing. Sign-off
 figures come from run signoff-02, the full `signoff run` of `make signoff`
 in the checkout of `2f636ab`, on the final database of route-03 without
-timing repair (final-01).
+timing repair (final-01). Run clean-01, `make signoff` in a fresh clone of
+`0d59bde` with an empty build folder, rebuilt the same routed database and
+final netlist bit for bit and gave the same sign-off figures.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -63,7 +65,9 @@ by placement and shifted through on the routed netlist, clock trees with
 timing repair at SS and FF, global and detailed routing with no overflow and
 no violation, fill, GDS, and a full `signoff run` in both modes at SS, TT and
 FF. DRC, LVS, routing, equivalence, RTL match, crossings, structure,
-gate-level runs, power, placement, grid and macros pass.
+gate-level runs, power, placement, grid and macros pass. `make signoff`
+runs from a clean checkout to GDS, the full sign-off run and the own checks
+in 2 h 52 min on this machine (clean-01).
 
 Open, and so not signed off (`signoff/pending` lists each miss with its
 figure):
@@ -95,9 +99,6 @@ figure):
   `LANES` gives 1, and 2 is kept for the throughput goal.
 - Icarus 13 cannot elaborate the RTL, so the four-state check runs on the
   synthesized netlist.
-- `make signoff` has run on the cached stages of one checkout (content
-  stamps reran scan to route); it has not yet run from a clean checkout to
-  GDS, which takes synthesis and the whole flow again (about four hours).
 
 ## Tools
 
