@@ -88,12 +88,16 @@ $(PNR_DIR)/route.sha256: $(PNR_DIR)/5_1_grt.odb $(PNR_COMMON) \
                          $(PNR_SCRIPTS)/detail_route.tcl pnr-force
 	$(pnr_stamp)
 
-$(PNR_DIR)/eco.sha256: $(PNR_DIR)/5_2_route.odb $(PNR_SDC) $(PNR_COMMON) \
+$(PNR_DIR)/extract.sha256: $(PNR_DIR)/5_2_route.odb $(PNR_COMMON) \
+                           $(PNR_SCRIPTS)/extract_route.tcl pnr-force
+	$(pnr_stamp)
+
+$(PNR_DIR)/eco.sha256: $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/5_2_route.spef $(PNR_SDC) $(PNR_COMMON) \
                        $(PNR_SCRIPTS)/route_eco.tcl pnr-force
 	$(pnr_stamp)
 
 $(PNR_DIR)/eco_detail.sha256: $(PNR_DIR)/5_3_eco_repair.odb $(PNR_COMMON) \
-                              $(PNR_SCRIPTS)/route_eco_detail.tcl pnr-force
+                              $(PNR_SCRIPTS)/route_eco_detail.tcl $(PNR_SCRIPTS)/eco_route.tcl pnr-force
 	$(pnr_stamp)
 
 $(PNR_DIR)/final.sha256: $(PNR_DIR)/$(FINAL_FROM).odb $(PNR_SDC) $(PNR_COMMON) \
@@ -144,6 +148,9 @@ $(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/grt.sha256
 
 $(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/route.sha256
 	$(call pnr_stage,detail_route,5_2_route,ss)
+
+$(PNR_DIR)/5_2_route.spef: $(PNR_DIR)/extract.sha256
+	$(call pnr_stage,extract_route,5_2_extract,ss)
 
 $(PNR_DIR)/5_3_eco_repair.odb: $(PNR_DIR)/eco.sha256
 	$(call pnr_stage,route_eco,5_3_eco_repair,ss ff)

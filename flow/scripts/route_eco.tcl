@@ -2,9 +2,12 @@
 # route_eco.tcl - timing repair on the routed database
 # ===========================================================================
 # Setup and hold are repaired on the parasitics extracted from the detailed
-# route, at SS and FF. Cells that the repair adds, resizes or moves are
-# legalized, and the nets whose pins changed or moved lose their wires and
-# get new guides. route_eco_detail.tcl routes them in a session of its own:
+# route, at SS and FF. Only cells that the repair adds or resizes are
+# legalized: every other cell is LOCKED while detailed_placement runs, since
+# an unlocked legalization of the first trial moved thousands of routed
+# cells under other nets' wires. The nets whose pins changed (a new or
+# resized cell, whose pin shapes differ) or moved lose their wires and get
+# new guides. route_eco_detail.tcl routes them in a session of its own:
 # with the parasitics of two corners still loaded, the router of the first
 # trials grew past the machine's 48 GB and was stopped.
 
@@ -25,14 +28,18 @@ suppress_message ODB 383
 
 set block [ord::get_db_block]
 
-# Pins and places of every signal net before the repair
+# Pins, masters and places of every signal net before the repair
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
   }
   return [lsort $pins]
+}
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 set before [dict create]
 foreach net [$block getNets] {
@@ -44,11 +51,10 @@ foreach net [$block getNets] {
 # ---------------------------------------------------------------------------
 # Parasitics of the detailed route, one SPEF for each corner
 # ---------------------------------------------------------------------------
-# With two corners loaded, one reading of the SPEF left the FF corner's hold
-# off, so it is read once for each corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $pnr_dir/5_2_route.spef
+# The SPEF comes from extract_route.tcl, a session of its own, since
+# extraction in this session would drop the router's patches from the
+# database that this stage writes. With two corners loaded, one reading of
+# the SPEF left the FF corner's hold off, so it is read once for each.
 foreach corner $analysis_corners {
   read_spef -corner $corner $pnr_dir/5_2_route.spef
 }
@@ -65,6 +71,56 @@ tee -file $report -append {report_tns -digits 1}
 # ---------------------------------------------------------------------------
 global_route -start_incremental
 
+# Clock leaves whose register clock pins see a slower edge than the
+# specification's clock slew limit (60 ps, judged at TT) get a repeater at
+# the centre of their sinks. The SS slew is the larger, so it is compared.
+# The tree stage left long leaves, such as one gate copy's driver 96 um from
+# its nine registers (114 ps at TT, signoff-02).
+set clock_slew_limit 60.0
+set leaf_repeaters 0
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set worst 0.0
+  set sinks {}
+  set xs 0
+  set ys 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    lappend sinks $pin
+    set box [$inst getBBox]
+    set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2}]
+    set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2}]
+    if {[get_property $pin is_register_clock]} {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  if {$worst > $clock_slew_limit} {
+    lappend leaf_nets [list [$net getName] $worst $sinks \
+      [expr {$xs / [llength $sinks] / 1000.0}] [expr {$ys / [llength $sinks] / 1000.0}]]
+  }
+}
+foreach leaf $leaf_nets {
+  lassign $leaf name worst sinks x y
+  set buffer eco_clkbuf_$leaf_repeaters
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets $name] \
+    -load_pins $sinks -location [list $x $y] \
+    -buffer_name $buffer -net_name eco_clknet_$leaf_repeaters
+  puts [format "Clock leaf %s: %.1f ps at SS, repeater %s at (%.1f, %.1f) for %d sinks" \
+    $name $worst $buffer $x $y [llength $sinks]]
+  incr leaf_repeaters
+}
+tee -file $report -append [list puts "clock leaf repeaters $leaf_repeaters"]
+
 # The clock-gate copies of the tree stage share their original's scan_en
 # net, which case analysis holds constant, so repair skips it. The case is
 # lifted for the slew, load and fan-out repair.
@@ -73,7 +129,28 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+# Unchanged cells stay where they are routed
+set locked {}
+set free 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set status [$inst getPlacementStatus]
+  if {[dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    if {$status eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr free
+  }
+}
+puts "Cells free to move: $free, locked: [llength $locked]"
+tee -file $report -append [list puts "cells legalized $free"]
 detailed_placement -max_displacement {1000 200}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Wires of the changed nets still count at their old parasitics here
