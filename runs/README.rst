@@ -80,6 +80,9 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
    clean-01     0d59bde  sign-off from  -237.9    -42.8      -34.1  0        0      make signoff in a fresh
                          a clean                                                    clone: bit-identical to
                          checkout                                                   final-01, 2 h 52 min
+   eco-02       1e19027  route ECO      -73.9     -1.7       +10.0  --       2,985  repair estimate; route
+                                                                                    stopped by DRT-1231 three
+                                                                                    times
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -132,3 +135,9 @@ of ``0d59bde`` with an empty build folder: synthesis, the whole flow to GDS,
 the full sign-off run and the own checks. Its routed database, DEF and
 netlist equal those of route-03 and final-01, so its sign-off figures equal
 signoff-02's (record *Run clean-01: make signoff from a clean checkout*).
+
+Eco-02 is the route ECO stage of ``1e19027`` on route-03: parasitics from a session of their own, unchanged cells
+locked in legalization, repeaters on slow clock leaves. Its WNS, TNS and
+hold are the repair's estimate before routing; its DRC column is the
+router's count after the second pass of its third attempt (record *Run
+eco-02: timing repair on the routed database*).

@@ -147,7 +147,9 @@ repair did not change (``u_readout.g_lane[0].u_lane.h_lod_frac[2]``, for
 one), and their cause has not been found. The one-session form ran out of
 memory at the same point of its first pass, so it may have met the same
 fault. The final stage therefore reads the detailed route itself by
-default, and the timing repair after routing stays open.
+default, and the timing repair after routing stays open. Run eco-02 found
+the likely cause in the stage itself (record *Run eco-02: timing repair on
+the routed database*).
 
 6 make signoff
 ==============

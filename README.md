@@ -73,14 +73,20 @@ Open, and so not signed off (`signoff/pending` lists each miss with its
 figure):
 
 - Setup misses by 238 ps and hold by 34 ps on the routed database. The
-  repair stage on the routed database (`make route-eco`) reaches -71.7 ps
-  setup and no hold miss before routing, but its detailed route of the
-  10,229 changed nets reported 1.9 million violations at 30% of the first
-  pass and was stopped (eco-01, cause not found), so `make final` reads the
-  detailed route without repair.
+  repair stage on the routed database (`make route-eco`, run eco-02) reaches
+  -73.9 ps setup and no hold miss before routing, with repeaters on the 23
+  clock leaves over 60 ps at SS; its detailed route of the 5,620 changed
+  nets converges (17,317 violations after the first pass, 1,578 or 2,985
+  after the second), but stops on DRT-1231 at pins of untouched nets beside
+  the new cells, and restarts have not yet completed it. Eco-01's 1.9
+  million violations are put down to extracting parasitics in the session
+  that wrote the database (extraction drops the router's patches) and to
+  legalizing with every cell free; eco-02 fixes both. `make final` reads
+  the detailed route without repair by default.
 - The scan_en nets of the clock-gate copies break the slew limit (834 pins);
-  the route ECO buffers them, but does not complete.
-- 19 register clock pins of one gated leaf exceed the 60 ps clock slew at TT.
+  the route ECO buffers them, but has not completed.
+- 19 register clock pins of one gated leaf exceed the 60 ps clock slew at TT;
+  the route ECO's leaf repeaters address them, but it has not completed.
 - Static IR drop is 2.64% against 2%, at the tag ways under the north edge.
 - The spare share fell to 1.85% of the routed instances once the tree stage
   added 9,851 hold buffers, and the tree builder gave 87 spare flops leaves
