@@ -81,8 +81,8 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
                          a clean                                                    clone: bit-identical to
                          checkout                                                   final-01, 2 h 52 min
    eco-02       1e19027  route ECO      -73.9     -1.7       +10.0  --       2,985  repair estimate; route
-                                                                                    stopped by DRT-1231 three
-                                                                                    times
+                                                                                    stopped by DRT-1231 four
+                                                                                    times, stage failed
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -139,5 +139,5 @@ signoff-02's (record *Run clean-01: make signoff from a clean checkout*).
 Eco-02 is the route ECO stage of ``1e19027`` on route-03: parasitics from a session of their own, unchanged cells
 locked in legalization, repeaters on slow clock leaves. Its WNS, TNS and
 hold are the repair's estimate before routing; its DRC column is the
-router's count after the second pass of its third attempt (record *Run
+router's fewest after a second pass (third of four attempts) (record *Run
 eco-02: timing repair on the routed database*).

@@ -79,11 +79,12 @@ The session took 14 min at 5.1 GB.
 ====================================
 
 ``route_eco_detail.tcl`` ran on 8 threads, alone on the machine (peak
-39.5 GB, as the full route). Pin access took about 7 minutes. The first
-pass no longer meets eco-01's fault: it ended with 17,317 violations, fewer
-than half of the full route's first pass (37,354), and the second with
-1,578. The route then stopped three times on DRT-1231, each time on a pin
-of a net that the ECO had not changed, beside cells that it had placed:
+39.5 GB, as the full route). Pin access took about 7 minutes. The route
+no longer meets eco-01's fault: the second attempt ended its first pass
+with 17,317 violations, fewer than half of the full route's first pass
+(37,354), and its second pass with 1,578. Each of the four attempts
+stopped on DRT-1231, on a pin of a net that the ECO had not changed,
+beside cells that it had placed:
 
 .. table:: Route attempts
 
@@ -94,8 +95,23 @@ of a net that the ECO had not changed, beside cells that it had placed:
    2       ``u_cache.u_missq.g_entry[8].line_q[32]`` SI            two (17,317, then 1,578)
    3       ``u_coord.spread[34]`` SI, and                          two (18,726, then 2,985)
            ``u_cache.u_missq.g_entry[11].older_q[5]`` D
+   4       ``u_cache.u_missq.g_entry[11].older_q[5]`` D            two (19,843, then 4,092)
    ======= ======================================================= =================================
 
 Each restart destroys the wires of the first pin's net named in the log and
-routes from the first pass again, so attempt 3's second pin stays for
-attempt 4, the last that the script allows.
+routes from the first pass again, so attempt 3's second pin stopped attempt
+4, the last that the script allows, and the stage failed (``Error:
+route_eco_detail.tcl, 17 DRT-1231``) after about 2 h 20 min. No
+``5_3_eco.odb`` was written, so the final stage, GDS and sign-off of the
+repaired database have not run.
+
+5 Next
+======
+
+Each stop costs a restart from the first pass (15 to 25 minutes on 8
+threads). The pins that lose their access points are those of untouched
+cells beside the cells that the repair placed. Finding them before
+routing (the router's pin access, then the instances' access points in the
+database) and giving their nets to the router with the changed ones, or at
+least destroying every net that a DRT-1231 run names in one restart, would
+let one attempt run to the end. Neither has been written or run yet.

@@ -76,9 +76,10 @@ figure):
   repair stage on the routed database (`make route-eco`, run eco-02) reaches
   -73.9 ps setup and no hold miss before routing, with repeaters on the 23
   clock leaves over 60 ps at SS; its detailed route of the 5,620 changed
-  nets converges (17,317 violations after the first pass, 1,578 or 2,985
-  after the second), but stops on DRT-1231 at pins of untouched nets beside
-  the new cells, and restarts have not yet completed it. Eco-01's 1.9
+  nets converges (17,317 to 19,843 violations after the first pass, 1,578
+  to 4,092 after the second), but stopped on DRT-1231 at pins of untouched
+  nets beside the new cells in each of its four attempts, so the stage
+  failed and its result has no GDS or sign-off. Eco-01's 1.9
   million violations are put down to extracting parasitics in the session
   that wrote the database (extraction drops the router's patches) and to
   legalizing with every cell free; eco-02 fixes both. `make final` reads
