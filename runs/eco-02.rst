@@ -109,9 +109,14 @@ repaired database have not run.
 ======
 
 Each stop costs a restart from the first pass (15 to 25 minutes on 8
-threads). The pins that lose their access points are those of untouched
-cells beside the cells that the repair placed. Finding them before
-routing (the router's pin access, then the instances' access points in the
-database) and giving their nets to the router with the changed ones, or at
-least destroying every net that a DRT-1231 run names in one restart, would
-let one attempt run to the end. Neither has been written or run yet.
+threads). A probe session ran the router's ``pin_access`` alone on
+``5_3_eco_repair.odb`` (6.5 minutes on 8 threads, 1.9 GB) and then read
+the access points that it stored: every signal pin of the design has at
+least one preferred access point, and each of the four pins named by
+DRT-1231 has exactly one. So the router loses these pins' single access
+point during routing, and a check for pins without access points before
+routing would not find them. Untried ways on: giving the router every net
+with a pin of only one access point beside a cell that the repair placed,
+destroying every net that a DRT-1231 run names in one restart, or keeping
+new cells a site away from untouched cells in legalization. None has been
+written or run yet.
