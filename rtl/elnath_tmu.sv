@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module elnath_tmu #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   // Shader core, west
   input  logic         clk_core,

@@ -76,8 +76,14 @@ load_ff = 4.0
 
 [[goal]]
 figure = "bench_samples_per_kcycle"
-min = 1900
+min = 950                      # one filter lane: one bilinear sample per clock
 
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 22
+
+# Outline at the frozen RTL
+
+[[goal]]
+figure = "die_area_um2"
+max = 47000                    # one-lane netlist at 52% starting utilization
