@@ -171,22 +171,30 @@ foreach {west east} [list \
   $channel setSoft
 }
 
-# Tag ways, two columns of four under the north edge, pins into the channel
+# Tag ways, one pair of columns a bank under the north edge, each pair's
+# pins facing its own channel. Two rows a column keep the stack short, which
+# leaves the crossbar band its width on the smaller one-lane die.
 set tags [lsort [lmap cell [get_cells -filter "ref_name == fakeram7_64x28" *] {
   [sta::sta_to_db_inst $cell] getName
 }]]
 if {[llength $tags] != 8} {
   error "Expected 8 tag macros, found [llength $tags]"
 }
+set tag_width 14.63
 set tag_pitch [snap_up 6.0 $macro_grid]
 set tag_top [snap_down [expr {$core_uy - 6.0}] $macro_grid]
+set pair_width [expr {2 * $tag_width + $tag_channel}]
+set pair_gap [expr {2 * $macro_halo}]
 set centre_x [expr {$die_width / 2}]
-set tag_west [snap_down [expr {$centre_x - $tag_channel / 2 - 14.63}] $site_width]
-set tag_east [snap_up [expr {$tag_west + 14.63 + $tag_channel}] $site_width]
+set pair_x0 [snap_down [expr {$centre_x - $pair_width - $pair_gap / 2}] $site_width]
+set pair_x1 [snap_up [expr {$pair_x0 + $pair_width + $pair_gap}] $site_width]
 set positions {}
-foreach column [list [list $tag_west MY] [list $tag_east R0]] {
-  for {set row 0} {$row < 4} {incr row} {
-    lappend positions [list [lindex $column 0] [expr {$tag_top - $row * $tag_pitch}] [lindex $column 1]]
+foreach pair_x [list $pair_x0 $pair_x1] {
+  set column_east [snap_up [expr {$pair_x + $tag_width + $tag_channel}] $site_width]
+  foreach column [list [list $pair_x MY] [list $column_east R0]] {
+    for {set row 0} {$row < $tag_rows} {incr row} {
+      lappend positions [list [lindex $column 0] [expr {$tag_top - $row * $tag_pitch}] [lindex $column 1]]
+    }
   }
 }
 puts "Tag ways"
@@ -202,7 +210,7 @@ if {[llength $fifos] != 3} {
   error "Expected 3 FIFO register files, found [llength $fifos]"
 }
 set fifo_pitch [snap_up 8.36 $site_width]
-set tag_bottom [expr {$tag_top - 3 * $tag_pitch}]
+set tag_bottom [expr {$tag_top - ($tag_rows - 1) * $tag_pitch}]
 set fifo_y [snap_down [expr {$tag_bottom - 2 * $macro_halo - 33.6}] $macro_grid]
 set fifo_x0 [snap_down [expr {($keepout_left + $keepout_right) / 2 - (3 * 8.36 + $fifo_channel) / 2}] $site_width]
 set fifo_x1 [snap_up [expr {$fifo_x0 + 8.36 + $fifo_channel}] $site_width]
