@@ -17,6 +17,7 @@ set macro_halo           2.0
 set bank_channel         14.0
 set keepout_corridor     12.0
 set tag_channel          10.0
+set tag_rows             2
 set fifo_channel         10.0
 set crossbar_band_min    22.0
 set tap_distance         25.0
@@ -36,7 +37,7 @@ set pins_east            {ring_* clk_ring rst_ring_n scan_*}
 set place_density        0.62
 set dont_use_cells       {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set spare_fraction       0.02
-set spare_growth         1.15
+set spare_growth         1.30
 set spare_reach          25.0
 set scan_tie_fanout      16
 
@@ -44,7 +45,16 @@ set scan_tie_fanout      16
 # Clock tree and repair
 # ---------------------------------------------------------------------------
 set gate_max_sinks       16
-set sram_clock_skip      2
+set gate_max_span        24
+set gate_sizes           {6 ICGx1_ASAP7_75t_R 12 ICGx2_ASAP7_75t_R 16 ICGx3_ASAP7_75t_R}
+set cts_cluster_size     10
+set cts_cluster_diameter 25
+set clock_split_slew     60
+set clock_split_span     30
+set clock_split_loads    8
+set clock_split_buffer   BUFx12f_ASAP7_75t_R
+set sram_clock_levels    4
+set sram_hold_allowance  30
 set hold_margin          10
 
 # ---------------------------------------------------------------------------
@@ -54,3 +64,4 @@ set signal_layers        M2-M7
 set clock_layers         M4-M7
 set routing_adjustment   0.25
 set route_threads        8
+set grt_repair_passes    10

@@ -5,25 +5,26 @@
 # A gate with a wide fan-out gets a deep tree of its own. Its clock pin then
 # arrives several buffer levels ahead of the registers that drive its enable,
 # and the gating check loses that time. Each gate with more than
-# gate_max_sinks sinks is therefore copied, the sinks are split into compact
-# groups by recursive bisection, and each copy is placed at the centre of its
-# group. The copies share the clock, enable and scan-enable nets, so the
+# gate_max_sinks sinks, or with sinks spread over more than gate_max_span um,
+# is therefore copied, the sinks are split into compact groups by recursive
+# bisection, and each copy is placed at the centre of its group. The copies
+# drive their registers directly, as leaves of the tree. The copies share the clock, enable and scan-enable nets, so the
 # logic is unchanged.
 
-proc split_by_location {points limit} {
-  if {[llength $points] <= $limit} {
-    return [list $points]
-  }
+proc split_by_location {points limit span} {
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
   set x_spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set y_spread [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] == 1 || ([llength $points] <= $limit && max($x_spread, $y_spread) <= $span)} {
+    return [list $points]
+  }
   set axis [expr {$x_spread >= $y_spread ? 1 : 2}]
   set sorted [lsort -integer -index $axis $points]
   set half [expr {[llength $sorted] / 2}]
   return [concat \
-    [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_by_location [lrange $sorted $half end] $limit]]
+    [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_by_location [lrange $sorted $half end] $limit $span]]
 }
 
 proc group_centre {group} {
@@ -49,12 +50,13 @@ foreach gate [$gate_block getInsts] {
       lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
-  if {[llength $sinks] <= $gate_max_sinks} {
+  set span [expr {round($gate_max_span * [$gate_block getDbUnitsPerMicron])}]
+  set groups [split_by_location $sinks $gate_max_sinks $span]
+  if {[llength $groups] == 1} {
     continue
   }
   incr gates_split
 
-  set groups [split_by_location $sinks $gate_max_sinks]
   lassign [group_centre [lindex $groups 0]] x y
   $gate setLocation $x $y
   set copy_index 0
@@ -79,3 +81,18 @@ foreach gate [$gate_block getInsts] {
   }
 }
 puts "Clock gates split: $gates_split, copies added: $gate_copies"
+
+# Each gate drives its registers directly, so it is sized for their number
+set db [ord::get_db]
+foreach gate [$gate_block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set loads [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}]
+  foreach {most master_name} $gate_sizes {
+    if {$loads <= $most} {
+      break
+    }
+  }
+  $gate swapMaster [$db findMaster $master_name]
+}

@@ -25,61 +25,87 @@ set_wire_rc -clock -layer M5
 source $flow_dir/scripts/clock_gates.tcl
 detailed_placement -max_displacement {1000 200}
 
-# ---------------------------------------------------------------------------
-# Trees
-# ---------------------------------------------------------------------------
-# The SRAMs and clock gates share a tree of their own, which the builder
-# clocks ahead of the registers. That favours the SRAM read paths and the
-# hold of SRAM inputs.
-repair_clock_inverters
-clock_tree_synthesis \
-  -root_buf BUFx24_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -sink_clustering_enable \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 40 \
-  -repair_clock_nets
+# The copies share their original's scan_en net, which case analysis holds
+# constant, so repair skips it unless the case is lifted.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement -max_displacement {1000 200}
 
 # ---------------------------------------------------------------------------
-# SRAM clock pins ahead of the registers
+# SRAM clock pins off the tree
 # ---------------------------------------------------------------------------
-# The builder balances each SRAM to the registers with a chain of delay
-# buffers. Each SRAM pin is moved up that chain by sram_clock_skip buffers,
-# so the SRAM is clocked about 30 ps a buffer earlier. The SRAM inputs need
-# 50 ps of hold and have setup to spare, and the tag read paths gain the same
-# amount. Buffers left without a load are removed.
+# The builder puts the SRAMs and the clock gates on a macro tree of their
+# own, balanced to the registers with long chains of delay buffers. The SRAM
+# pins are taken off before the tree is built and attached to it afterwards.
 set block [ord::get_db_block]
+set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    for {set step 0} {$step < $sram_clock_skip} {incr step} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match delaybuf* [[$driver getInst] getName]]} {
-        break
-      }
-      set buffer [$driver getInst]
-      set upstream [[$buffer findITerm A] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend sram_clocks [list $iterm $net]
       $iterm disconnect
-      $iterm connect $upstream
-      if {[llength [$net getITerms]] == 1} {
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-      }
-      set net $upstream
     }
-    puts [format "%-56s %-5s %d delay buffers skipped" [$inst getName] [[$iterm getMTerm] getName] $step]
   }
 }
 
 # ---------------------------------------------------------------------------
-# Timing repair with the tree
+# Trees
 # ---------------------------------------------------------------------------
+# Placement repair buffered the long nets from the clock pins. Those buffers
+# go, so that each tree starts at its pin.
+proc tree_net {port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      return $net
+    }
+    set buffer [[lindex $loads 0] getInst]
+    set output_net [[$buffer findITerm Y] getNet]
+    set moved {}
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend moved $iterm
+      }
+    }
+    odb::dbInst_destroy $buffer
+    foreach iterm $moved {
+      $iterm connect $net
+    }
+    odb::dbNet_destroy $output_net
+  }
+}
+set tree_nets [lmap port {clk_core clk_ring} {[tree_net $port] getName}]
+
+# Only the nets from the clock pins get a tree. Each clock-gate copy drives
+# its registers directly, as a leaf, so it is balanced with the leaf buffers
+# and needs no tree or delay buffers of its own.
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf BUFx24_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -clk_nets $tree_nets \
+  -sink_clustering_enable \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $flow_dir/scripts/clock_balance.tcl
+
 # Port budgets count from the mean arrival at the registers, so the
 # constraints are read again once the tree exists.
 set ::clock_tree_built 1
@@ -87,6 +113,157 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ---------------------------------------------------------------------------
+# SRAM clock pins by slack
+# ---------------------------------------------------------------------------
+# Each SRAM clock pin goes on the input net of the leaf buffer nearest to it
+# or on a net up to sram_clock_levels buffers above that. Each step up clocks
+# the SRAM one buffer earlier, which the read path and the input hold gain
+# and the input setup loses. The net with the best worst slack of the three
+# is taken, with the hold slack counted sram_hold_allowance ps higher,
+# because hold repair can buy that much and setup repair cannot.
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    lappend leaf_buffers $inst
+  }
+}
+
+proc worst_pin_slack {pins property} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+foreach pair $sram_clocks {
+  lassign $pair iterm old_net
+  set sram [$iterm getInst]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set nearest_distance 1e18
+  foreach leaf $leaf_buffers {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest_distance $distance
+      set nearest $leaf
+    }
+  }
+
+  set candidates {}
+  set buffer $nearest
+  for {set level 1} {$level <= $sram_clock_levels} {incr level} {
+    set net [[$buffer findITerm A] getNet]
+    lappend candidates $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set buffer [$driver getInst]
+    if {[$buffer findITerm A] eq "NULL"} {
+      break
+    }
+  }
+
+  # A register file's write clock times its write pins and its read clock
+  # the read pins and the data out
+  set pin_name [[$iterm getMTerm] getName]
+  set prefix [expr {$pin_name eq "wclk" ? "w" : ($pin_name eq "rclk" ? "r" : "")}]
+  set sram_name [$sram getName]
+  set inputs [get_pins -quiet $sram_name/${prefix}*_in*]
+  set outputs [get_pins -quiet $sram_name/${prefix}*_out*]
+  set best_net ""
+  set best_score -1e9
+  foreach net $candidates {
+    $iterm connect $net
+    set input_setup [worst_pin_slack $inputs slack_max]
+    set input_hold [worst_pin_slack $inputs slack_min]
+    set read [worst_pin_slack $outputs slack_max]
+    set score [expr {min($input_setup, $read, $input_hold + $sram_hold_allowance)}]
+    puts [format "%-56s %-4s %-40s setup %7.1f hold %7.1f read %7.1f" [$sram getName] \
+      [[$iterm getMTerm] getName] [$net getName] $input_setup $input_hold $read]
+    if {$score > $best_score} {
+      set best_score $score
+      set best_net $net
+    }
+    $iterm disconnect
+  }
+  $iterm connect $best_net
+  puts [format "%-56s %-4s on %s" [$sram getName] [[$iterm getMTerm] getName] [$best_net getName]]
+  if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+    odb::dbNet_destroy $old_net
+  }
+}
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Spare flops on functional leaves
+# ---------------------------------------------------------------------------
+# A spare group far from other registers can get a leaf of its own, and a
+# spare flop must share its leaf with functional registers. Such a flop is
+# moved to the nearest leaf net that clocks functional registers.
+proc functional_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && ![string match spare_* [[$iterm getInst] getName]] \
+        && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set leaf_nets {}
+foreach leaf $leaf_buffers {
+  set net [[$leaf findITerm Y] getNet]
+  if {[functional_leaf $net]} {
+    lappend leaf_nets [list $net {*}[$leaf getLocation]]
+  }
+}
+set spare_flops_moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_[0-9]+_flop[0-9]$} [$inst getName]]} {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  if {[functional_leaf [$clock_iterm getNet]]} {
+    continue
+  }
+  lassign [$inst getLocation] flop_x flop_y
+  set nearest ""
+  set nearest_distance 1e18
+  foreach leaf $leaf_nets {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $flop_x) + abs($leaf_y - $flop_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest_distance $distance
+      set nearest $net
+    }
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $nearest
+  incr spare_flops_moved
+}
+
+# Leaf buffers left without a load go
+foreach leaf $leaf_buffers {
+  set net [[$leaf findITerm Y] getNet]
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $net
+  }
+}
+puts "Spare flops moved to functional leaves: $spare_flops_moved"
+
+# ---------------------------------------------------------------------------
+# Timing repair with the tree
+# ---------------------------------------------------------------------------
 detailed_placement -max_displacement {1000 200}
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100

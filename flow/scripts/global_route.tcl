@@ -48,12 +48,18 @@ global_route -congestion_iterations 20 -allow_congestion \
 # ---------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ---------------------------------------------------------------------------
-# Setup and hold are repaired after the clock tree and after routing. Here
-# repair_timing on global-route parasitics made no move in 17 minutes on
-# 1,192 endpoints, so only slew, load and fan-out are repaired.
+# The clock-gate copies share their original's scan_en net, which case
+# analysis holds constant, so the case is lifted for the slew, load and
+# fan-out repair. Setup and hold are then repaired on the router's
+# parasitics, in a bounded number of passes, since the misses left by the
+# tree stage should be few.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100 -max_passes $grt_repair_passes
+repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 
 global_route -start_incremental
 detailed_placement -max_displacement {1000 200}
