@@ -41,6 +41,16 @@ set spare_reach          25.0
 set scan_tie_fanout      16
 
 # ---------------------------------------------------------------------------
+# Wire estimates of placement and the clock tree
+# ---------------------------------------------------------------------------
+# Signal wires in kohm/um and fF/um. The capacitance is 1.64 times the
+# platform's, so that the Steiner estimate meets the worst slack of the
+# extracted route (run record *Run corr-01: estimates against the extracted
+# route*). The resistance is the platform's.
+set signal_wire_resistance   0.0323151
+set signal_wire_capacitance  0.285
+
+# ---------------------------------------------------------------------------
 # Clock tree and repair
 # ---------------------------------------------------------------------------
 set gate_max_sinks       16

@@ -10,7 +10,7 @@ file mkdir $report_dir
 
 read_db $pnr_dir/3_3_place_detail.odb
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+set_wire_estimates
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 suppress_message ODB 383

@@ -37,3 +37,13 @@ foreach corner $analysis_corners {
     read_liberty {*}$corner_option $platform_dir/lib/NLDM/$macro.lib
   }
 }
+
+# ---------------------------------------------------------------------------
+# Wire estimates
+# ---------------------------------------------------------------------------
+# The platform's layer values stay in force for global routing. Placement
+# and the tree stage replace its signal wire values with the settings'.
+proc set_wire_estimates {} {
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -signal -resistance $::signal_wire_resistance -capacitance $::signal_wire_capacitance
+}

@@ -8,7 +8,7 @@ set pnr_dir $::env(PNR_DIR)
 
 read_db $pnr_dir/2_2_pdn.odb
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+set_wire_estimates
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set_dont_use $dont_use_cells
