@@ -83,6 +83,8 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
    eco-02       1e19027  route ECO      -73.9     -1.7       +10.0  --       2,985  repair estimate; route
                                                                                     stopped by DRT-1231 four
                                                                                     times, stage failed
+   corr-01      1a6f44f  re-timing of   -265.9    -195.4     --     --       --     tree estimate at 0.285 fF/um;
+                         clean-01                                                   placed -212.9, routed -237.9
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -141,3 +143,9 @@ locked in legalization, repeaters on slow clock leaves. Its WNS, TNS and
 hold are the repair's estimate before routing; its DRC column is the
 router's fewest after a second pass (third of four attempts) (record *Run
 eco-02: timing repair on the routed database*).
+
+Corr-01 times the placed, tree, global-route and final databases of
+clean-01 again, compares their estimates with the extracted route and sets
+the signal wire estimate of placement and the tree. Its WNS and TNS are
+those of the tree database with the new estimate (record *Run corr-01:
+estimates against the extracted route*).
