@@ -14,6 +14,20 @@ file mkdir $report_dir
 set endpoint_file $report_dir/correlate_endpoints.txt
 set endpoint_count 50
 
+if {$stage ni {3_3_place_detail 4_1_cts 5_1_grt 6_final}} {
+  error "CORRELATE_STAGE $stage is not a placement, tree, global-route or final database"
+}
+
+# CORRELATE_WIRE=platform times a placement or tree database on the
+# platform's signal values instead of the settings'.
+set wires settings
+if {[info exists ::env(CORRELATE_WIRE)]} {
+  set wires $::env(CORRELATE_WIRE)
+}
+if {$wires ni {settings platform}} {
+  error "CORRELATE_WIRE $wires is neither settings nor platform"
+}
+
 read_db $pnr_dir/$stage.odb
 suppress_message ODB 383
 
@@ -25,13 +39,6 @@ if {$stage ne "3_3_place_detail"} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC_FILE)
-
-# CORRELATE_WIRE=platform times a placement or tree database on the
-# platform's signal values instead of the settings'.
-set wires settings
-if {[info exists ::env(CORRELATE_WIRE)]} {
-  set wires $::env(CORRELATE_WIRE)
-}
 
 switch $stage {
   6_final {
@@ -46,8 +53,7 @@ switch $stage {
     set_propagated_clock [all_clocks]
     estimate_parasitics -global_routing
   }
-  3_3_place_detail -
-  4_1_cts {
+  default {
     if {$wires eq "platform"} {
       source $platform_dir/setRC.tcl
     } else {
@@ -59,9 +65,6 @@ switch $stage {
       set_propagated_clock [all_clocks]
     }
     estimate_parasitics -placement
-  }
-  default {
-    error "CORRELATE_STAGE $stage is not a placement, tree, global-route or final database"
   }
 }
 
