@@ -68,6 +68,11 @@ set sram_hold_allowance  30
 set hold_margin          10
 
 # ---------------------------------------------------------------------------
+# Respin registers
+# ---------------------------------------------------------------------------
+set respin_hooks         {u_cache.u_missq.credits* u_cache.u_missq.issue_valid* u_cache.u_missq.issue_index* u_cache.u_missq.head_wait_entry* u_cache.u_missq.event_held* u_cache.u_fill.event_fill_error* u_regs.write_status*}
+
+# ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 set signal_layers        M2-M7

@@ -61,3 +61,4 @@ tee -file $report -append {report_clock_skew}
 tee -file $report -append {report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format summary}
 tee -file $report -append {report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format summary}
 tee -file $report -append {report_design_area}
+report_respin_paths $report

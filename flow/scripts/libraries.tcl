@@ -47,3 +47,36 @@ proc set_wire_estimates {} {
   source $::platform_dir/setRC.tcl
   set_wire_rc -signal -resistance $::signal_wire_resistance -capacitance $::signal_wire_capacitance
 }
+
+# ---------------------------------------------------------------------------
+# Respin paths
+# ---------------------------------------------------------------------------
+# The registers that the two respin changes rewire must keep setup slack at
+# SS for the spare gates. Each stage reports the worst slack into and out of
+# each of them.
+proc worst_slack_of {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc report_respin_paths {report} {
+  set file [open $report a]
+  puts $file "Respin paths, worst setup slack (ps) into and out of each register"
+  foreach pattern $::respin_hooks {
+    set flops [get_cells -quiet $pattern]
+    if {[llength $flops] == 0} {
+      close $file
+      error "Respin register $pattern is not in the netlist"
+    }
+    set into [worst_slack_of [get_pins -of_objects $flops -filter "direction == input"]]
+    set out_of [worst_slack_of [get_pins -of_objects $flops -filter "direction == output"]]
+    puts $file [format "  %-44s into %8.1f  out of %8.1f" $pattern $into $out_of]
+  }
+  close $file
+}

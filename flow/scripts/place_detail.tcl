@@ -52,6 +52,7 @@ tee -file $report -append {report_wns -digits 1}
 tee -file $report -append {report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format summary}
 tee -file $report -append {report_checks -path_delay max -fields {slew cap fanout} -digits 1}
 tee -file $report -append {report_design_area}
+report_respin_paths $report
 
 # Spare count and reach after legalization
 set centres [dict create]
