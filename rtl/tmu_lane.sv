@@ -49,16 +49,12 @@ module tmu_lane
       h_valid     <= 1'b0;
       v_valid     <= 1'b0;
       t_valid     <= 1'b0;
-      out_valid   <= 1'b0;
-      out_beat    <= 1'b0;
       write_index <= '0;
       read_index  <= '0;
     end else begin
       h_valid   <= in_valid;
       v_valid   <= h_valid;
       t_valid   <= v_valid;
-      out_valid <= t_valid;
-      out_beat  <= t_valid && !first_pass;
       if (first_pass) begin
         write_index <= write_index + 1'b1;
       end
@@ -281,19 +277,12 @@ module tmu_lane
   end
 
   // ===========================================================================
-  // Output register
+  // Result
   // ===========================================================================
-  logic out_clk;
-
-  tmu_clock_gate u_output_gate (
-    .clk       (clk),
-    .enable    (t_valid && !first_pass),
-    .scan_en   (scan_en),
-    .gated_clk (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_sample <= result;
-  end
+  // The result is registered by the sample buffer and the port register, not
+  // here, which keeps the one-lane hit latency within 22 cycles.
+  assign out_valid  = t_valid;
+  assign out_beat   = !first_pass;
+  assign out_sample = result;
 
 endmodule
