@@ -7,38 +7,41 @@ module tmu_banks
 #(
   parameter int LANES = 2
 ) (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               scan_en,
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           scan_en,
 
   // Head record
-  input  logic               head_valid,
-  input  record_t            head_record,
-  output logic               head_take,
+  input  logic                           head_valid,
+  input  record_t                        head_record,
+  output logic                           head_take,
 
   // Fill write
-  input  logic               fill_write,
-  input  logic               fill_parity,
-  input  logic [7:0]         fill_addr,
-  input  logic [511:0]       fill_data,
+  input  logic                           fill_write,
+  input  logic                           fill_parity,
+  input  logic [7:0]                     fill_addr,
+  input  logic [511:0]                   fill_data,
 
   // Output buffer space
-  input  logic               room,
+  input  logic                           room,
 
   // Bank words, valid in the cycle after a read
-  output logic [7:0][127:0]  bank_data,
+  output logic [7:0][127:0]              bank_data,
 
   // Crossbar control for the words read in the last cycle
-  output logic [7:0]         slot_load,
-  output logic [7:0][31:0]   slot_select,
+  output logic [4*LANES-1:0]             slot_load,
+  output logic [4*LANES-1:0][31:0]       slot_select,
+
+  // Samples whose slots are complete after the words of the last read
+  output logic                           read_sample,
+  output logic [LANES-1:0][7:0]          read_fx,
+  output logic [LANES-1:0][7:0]          read_fy,
 
   // Record whose last read was made in the last cycle
-  output logic               read_done,
-  output logic [1:0]         read_kind,
-  output logic [9:0]         read_tag,
-  output logic [7:0]         read_lod_frac,
-  output logic [1:0][7:0]    read_fx,
-  output logic [1:0][7:0]    read_fy
+  output logic                           read_done,
+  output logic [1:0]                     read_kind,
+  output logic [9:0]                     read_tag,
+  output logic [7:0]                     read_lod_frac
 );
 
   // Record fields
@@ -80,25 +83,31 @@ module tmu_banks
     assign clash[b]        = sample0_read[b] && sample1_read[b] && (sample0_addr[b] != sample1_addr[b]);
   end
 
-  // The conflict of the two samples is found as the record is built, so
-  // head_take starts from the head register.
-  logic conflict;
-
-  assign conflict = head_record.conflict;
-
   // Read start
-  // With one lane a record takes two lane cycles, so hold blocks a read in
-  // the cycle after every take.
+  // A record is read in one or two cycles. With one lane every record takes
+  // two, sample 0's words and then sample 1's, which is the rate of the
+  // lane. With two lanes both samples are read together, and only a record
+  // whose samples need different words of one bank (conflict, found as the
+  // record is built) takes a second cycle for sample 1's clashing words.
   logic       second;
-  logic       hold;
-  logic [7:0] clash_held;
   logic       beat;
   logic       reading;
   logic       last;
+  logic [7:0] first_read;
+  logic [7:0] second_read;
+  logic [7:0] second_held;
+
+  if (LANES == 1) begin : g_one_read
+    assign first_read  = sample0_read;
+    assign second_read = sample1_read;
+  end else begin : g_two_reads
+    assign first_read  = sample0_read | sample1_read;
+    assign second_read = clash;
+  end
 
   assign beat      = head_record.kind != PASS_FIRST;
-  assign reading   = head_valid && !fill_write && !hold && (room || !beat);
-  assign last      = second || !conflict;
+  assign reading   = head_valid && !fill_write && (room || !beat);
+  assign last      = second || ((LANES == 2) && !head_record.conflict);
   assign head_take = reading && last;
 
   // Bank ports
@@ -108,7 +117,7 @@ module tmu_banks
   for (genvar b = 0; b < 8; b++) begin : g_bank
     logic fill_bank;
 
-    assign read_bank[b] = second ? clash_held[b] : sample0_read[b] || sample1_read[b];
+    assign read_bank[b] = second ? second_held[b] : first_read[b];
     assign read_addr[b] = (second || !sample0_read[b]) ? sample1_addr[b] : sample0_addr[b];
     assign fill_bank    = fill_write && (fill_parity == b[2]);
 
@@ -124,44 +133,55 @@ module tmu_banks
 
   // Texel of each slot in the bank words, one-hot over bank and position
   // The select is decoded here, so that every select flop of the crossbar
-  // drives only the 32 bits of one slot. Texel t = 4s + k takes x from
-  // sel[s][k % 2] and y from sel[s][2 + k / 2].
-  logic [7:0][31:0] select_next;
-  logic [7:0]       load_next;
+  // drives only the 32 bits of one slot and one bank. Texel t = 4s + k
+  // takes x from sel[s][k % 2] and y from sel[s][2 + k / 2]. With one lane
+  // the four slots take sample 0 and then sample 1.
+  logic [4*LANES-1:0][31:0] select_next;
+  logic [4*LANES-1:0]       load_next;
 
-  for (genvar t = 0; t < 8; t++) begin : g_slot
+  for (genvar t = 0; t < 4 * LANES; t++) begin : g_slot
+    logic [7:0] in_bank;
     logic [1:0] position;
 
-    assign position = {texel_sel[t / 4][2 + (t % 4) / 2], texel_sel[t / 4][t % 2]};
+    if (LANES == 1) begin : g_one
+      assign in_bank  = second ? texel_in_bank[t + 4] : texel_in_bank[t];
+      assign position = second ? {texel_sel[1][2 + t / 2], texel_sel[1][t % 2]}
+                               : {texel_sel[0][2 + t / 2], texel_sel[0][t % 2]};
+    end else begin : g_two
+      assign in_bank  = texel_in_bank[t];
+      assign position = {texel_sel[t / 4][2 + (t % 4) / 2], texel_sel[t / 4][t % 2]};
+    end
 
     for (genvar b = 0; b < 8; b++) begin : g_bank
       for (genvar k = 0; k < 4; k++) begin : g_position
-        assign select_next[t][4 * b + k] = texel_in_bank[t][b] && (position == 2'(k));
+        assign select_next[t][4 * b + k] = in_bank[b] && (position == 2'(k));
       end
     end
 
     // Slots loaded by this read
-    if (t < 4) begin : g_first
+    if (LANES == 1) begin : g_every
+      assign load_next[t] = reading;
+    end else if (t < 4) begin : g_first
       assign load_next[t] = reading && !second;
     end else begin : g_second
-      assign load_next[t] = reading && (second ? |(texel_in_bank[t] & clash_held) : !(|(texel_in_bank[t] & clash)));
+      assign load_next[t] = reading && (second ? |(in_bank & second_held) : !(|(in_bank & clash)));
     end
   end
 
   // Read state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      second    <= 1'b0;
-      hold      <= 1'b0;
-      slot_load <= '0;
-      read_done <= 1'b0;
+      second      <= 1'b0;
+      slot_load   <= '0;
+      read_sample <= 1'b0;
+      read_done   <= 1'b0;
     end else begin
       if (reading) begin
         second <= !last;
       end
-      hold      <= (LANES == 1) && head_take;
-      slot_load <= load_next;
-      read_done <= head_take;
+      slot_load   <= load_next;
+      read_sample <= (LANES == 1) ? reading : head_take;
+      read_done   <= head_take;
     end
   end
 
@@ -176,19 +196,29 @@ module tmu_banks
   );
 
   always_ff @(posedge read_clk) begin
-    clash_held    <= clash;
+    second_held   <= second_read;
     read_kind     <= head_record.kind;
     read_tag      <= head_record.tag;
     read_lod_frac <= head_record.lod_frac;
-    read_fx       <= head_record.fx;
-    read_fy       <= head_record.fy;
     slot_select   <= select_next;
+  end
+
+  if (LANES == 1) begin : g_one_sample
+    always_ff @(posedge read_clk) begin
+      read_fx[0] <= second ? head_record.fx[1] : head_record.fx[0];
+      read_fy[0] <= second ? head_record.fy[1] : head_record.fy[0];
+    end
+  end else begin : g_two_samples
+    always_ff @(posedge read_clk) begin
+      read_fx <= head_record.fx;
+      read_fy <= head_record.fy;
+    end
   end
 
   // Checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!head_valid || (conflict == (clash != '0)));
+      assert (!head_valid || (head_record.conflict == (clash != '0)));
     end
   end
 

@@ -34,16 +34,17 @@ module tmu_readout
   localparam int DEPTH = 8;
 
   // Bank reads
-  logic              room;
-  logic [7:0][127:0] bank_data;
-  logic [7:0]        slot_load;
-  logic [7:0][31:0]  slot_select;
-  logic              read_done;
-  logic [1:0]        read_kind;
-  logic [9:0]        read_tag;
-  logic [7:0]        read_lod_frac;
-  logic [1:0][7:0]   read_fx;
-  logic [1:0][7:0]   read_fy;
+  logic                     room;
+  logic [7:0][127:0]        bank_data;
+  logic [4*LANES-1:0]       slot_load;
+  logic [4*LANES-1:0][31:0] slot_select;
+  logic                     read_sample;
+  logic [LANES-1:0][7:0]    read_fx;
+  logic [LANES-1:0][7:0]    read_fy;
+  logic                     read_done;
+  logic [1:0]               read_kind;
+  logic [9:0]               read_tag;
+  logic [7:0]               read_lod_frac;
 
   tmu_banks #(
     .LANES (LANES)
@@ -62,21 +63,22 @@ module tmu_readout
     .bank_data     (bank_data),
     .slot_load     (slot_load),
     .slot_select   (slot_select),
+    .read_sample   (read_sample),
+    .read_fx       (read_fx),
+    .read_fy       (read_fy),
     .read_done     (read_done),
     .read_kind     (read_kind),
     .read_tag      (read_tag),
-    .read_lod_frac (read_lod_frac),
-    .read_fx       (read_fx),
-    .read_fy       (read_fy)
+    .read_lod_frac (read_lod_frac)
   );
 
   // Texel slots
-  logic [7:0][31:0]     texel;
-  logic                 sample_valid;
-  logic [1:0]           sample_kind;
-  logic [7:0]           sample_lod_frac;
-  logic [1:0][3:0][7:0] sample_fx;
-  logic [1:0][7:0]      sample_fy;
+  logic [4*LANES-1:0][31:0]   texel;
+  logic                       sample_valid;
+  logic [1:0]                 sample_kind;
+  logic [7:0]                 sample_lod_frac;
+  logic [LANES-1:0][3:0][7:0] sample_fx;
+  logic [LANES-1:0][7:0]      sample_fy;
 
   tmu_xbar #(
     .LANES (LANES)
@@ -87,7 +89,7 @@ module tmu_readout
     .bank_data       (bank_data),
     .slot_load       (slot_load),
     .slot_select     (slot_select),
-    .read_done       (read_done),
+    .read_sample     (read_sample),
     .read_kind       (read_kind),
     .read_lod_frac   (read_lod_frac),
     .read_fx         (read_fx),
