@@ -182,6 +182,8 @@ module elnath_tmu #(
   logic           head_valid;
   record_t        head_record;
   logic           head_take;
+  logic           head_load;
+  record_t        head_next;
   logic           fill_write;
   logic           fill_parity;
   logic [7:0]     fill_addr;
@@ -206,6 +208,8 @@ module elnath_tmu #(
     .head_valid       (head_valid),
     .head_record      (head_record),
     .head_take        (head_take),
+    .head_load        (head_load),
+    .head_next        (head_next),
     .fill_write       (fill_write),
     .fill_parity      (fill_parity),
     .fill_addr        (fill_addr),
@@ -230,6 +234,8 @@ module elnath_tmu #(
     .head_valid   (head_valid),
     .head_record  (head_record),
     .head_take    (head_take),
+    .head_load    (head_load),
+    .head_next    (head_next),
     .fill_write   (fill_write),
     .fill_parity  (fill_parity),
     .fill_addr    (fill_addr),

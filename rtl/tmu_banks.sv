@@ -11,10 +11,12 @@ module tmu_banks
   input  logic                           rst_n,
   input  logic                           scan_en,
 
-  // Head record
+  // Head record, and the record that the head register loads
   input  logic                           head_valid,
   input  record_t                        head_record,
   output logic                           head_take,
+  input  logic                           head_load,
+  input  record_t                        head_next,
 
   // Fill write
   input  logic                           fill_write,
@@ -44,88 +46,111 @@ module tmu_banks
   output logic [7:0]                     read_lod_frac
 );
 
-  // Record fields
-  logic [7:0][2:0] texel_bank;
-  logic [7:0][7:0] texel_addr;
-  logic [1:0][3:0] texel_sel;
+  // Bank plan of a record
+  // The words and bank addresses of both read cycles are decoded from the
+  // record that the FIFO loads into its head register, and registered with
+  // it. The bank ports then start from these registers, and the fan-out of
+  // the head record to the eight banks is taken in the cycle before.
+  typedef struct packed {
+    logic            beat;
+    logic [7:0]      first_read;
+    logic [7:0]      second_read;
+    logic [7:0][7:0] first_addr;
+    logic [7:0][7:0] second_addr;
+  } plan_t;
 
-  assign texel_bank = head_record.bank;
-  assign texel_addr = head_record.addr;
-  assign texel_sel  = head_record.sel;
+  // Banks read by one sample, and the word of each. The texels of one
+  // sample that share a bank share its word, so an OR of their addresses
+  // gives that word.
+  typedef struct packed {
+    logic [7:0]      read;
+    logic [7:0][7:0] addr;
+  } words_t;
 
-  // Texel to bank decode, and its transpose
-  logic [7:0][7:0] texel_in_bank;
-  logic [7:0][7:0] bank_texels;
-
-  for (genvar t = 0; t < 8; t++) begin : g_texel
-    for (genvar b = 0; b < 8; b++) begin : g_bank
-      assign texel_in_bank[t][b] = texel_bank[t] == 3'(b);
-      assign bank_texels[b][t]   = texel_in_bank[t][b];
+  function automatic words_t words_of(input logic [7:0][2:0] bank, input logic [7:0][7:0] addr, input int sample);
+    words_t words;
+    words = '0;
+    for (int b = 0; b < 8; b++) begin
+      for (int t = 4 * sample; t < 4 * sample + 4; t++) begin
+        words.read[b] = words.read[b] | (bank[t] == 3'(b));
+        words.addr[b] = words.addr[b] | ({8{bank[t] == 3'(b)}} & addr[t]);
+      end
     end
-  end
+    return words;
+  endfunction
 
-  // Words wanted by each sample
-  // The texels of one sample that share a bank share its word, so an OR of
-  // their addresses gives that word.
-  logic [7:0]      sample0_read;
-  logic [7:0]      sample1_read;
-  logic [7:0][7:0] sample0_addr;
-  logic [7:0][7:0] sample1_addr;
-  logic [7:0]      clash;
+  // Banks where the two samples need different words
+  function automatic logic [7:0] clash_of(input words_t words0, input words_t words1);
+    for (int b = 0; b < 8; b++) begin
+      clash_of[b] = words0.read[b] && words1.read[b] && (words0.addr[b] != words1.addr[b]);
+    end
+  endfunction
 
-  for (genvar b = 0; b < 8; b++) begin : g_word
-    assign sample0_read[b] = |bank_texels[b][3:0];
-    assign sample1_read[b] = |bank_texels[b][7:4];
-    assign sample0_addr[b] = ({8{bank_texels[b][0]}} & texel_addr[0]) | ({8{bank_texels[b][1]}} & texel_addr[1])
-                           | ({8{bank_texels[b][2]}} & texel_addr[2]) | ({8{bank_texels[b][3]}} & texel_addr[3]);
-    assign sample1_addr[b] = ({8{bank_texels[b][4]}} & texel_addr[4]) | ({8{bank_texels[b][5]}} & texel_addr[5])
-                           | ({8{bank_texels[b][6]}} & texel_addr[6]) | ({8{bank_texels[b][7]}} & texel_addr[7]);
-    assign clash[b]        = sample0_read[b] && sample1_read[b] && (sample0_addr[b] != sample1_addr[b]);
+  // With one lane every record is read in two cycles, sample 0's words and
+  // then sample 1's, which is the rate of the lane. With two lanes both
+  // samples are read together, and only a record whose samples need
+  // different words of one bank (conflict, found as the record is built)
+  // takes a second cycle for sample 1's clashing words.
+  function automatic plan_t plan_of(input record_t record);
+    words_t words0;
+    words_t words1;
+    plan_t  plan;
+    words0           = words_of(record.bank, record.addr, 0);
+    words1           = words_of(record.bank, record.addr, 1);
+    plan.beat        = record.kind != PASS_FIRST;
+    plan.second_addr = words1.addr;
+    if (LANES == 1) begin
+      plan.first_read  = words0.read;
+      plan.second_read = words1.read;
+      plan.first_addr  = words0.addr;
+    end else begin
+      plan.first_read  = words0.read | words1.read;
+      plan.second_read = clash_of(words0, words1);
+      for (int b = 0; b < 8; b++) begin
+        plan.first_addr[b] = words0.read[b] ? words0.addr[b] : words1.addr[b];
+      end
+    end
+    return plan;
+  endfunction
+
+  plan_t plan;
+  logic  plan_clk;
+
+  tmu_clock_gate u_plan_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .gated_clk (plan_clk)
+  );
+
+  always_ff @(posedge plan_clk) begin
+    plan <= plan_of(head_next);
   end
 
   // Read start
-  // A record is read in one or two cycles. With one lane every record takes
-  // two, sample 0's words and then sample 1's, which is the rate of the
-  // lane. With two lanes both samples are read together, and only a record
-  // whose samples need different words of one bank (conflict, found as the
-  // record is built) takes a second cycle for sample 1's clashing words.
-  logic       second;
-  logic       beat;
-  logic       reading;
-  logic       last;
-  logic [7:0] first_read;
-  logic [7:0] second_read;
-  logic [7:0] second_held;
+  logic second;
+  logic reading;
+  logic last;
 
-  if (LANES == 1) begin : g_one_read
-    assign first_read  = sample0_read;
-    assign second_read = sample1_read;
-  end else begin : g_two_reads
-    assign first_read  = sample0_read | sample1_read;
-    assign second_read = clash;
-  end
-
-  assign beat      = head_record.kind != PASS_FIRST;
-  assign reading   = head_valid && !fill_write && (room || !beat);
+  assign reading   = head_valid && !fill_write && (room || !plan.beat);
   assign last      = second || ((LANES == 2) && !head_record.conflict);
   assign head_take = reading && last;
 
   // Bank ports
-  logic [7:0]      read_bank;
-  logic [7:0][7:0] read_addr;
-
   for (genvar b = 0; b < 8; b++) begin : g_bank
-    logic fill_bank;
+    logic       fill_bank;
+    logic       read_bank;
+    logic [7:0] read_addr;
 
-    assign read_bank[b] = second ? second_held[b] : first_read[b];
-    assign read_addr[b] = (second || !sample0_read[b]) ? sample1_addr[b] : sample0_addr[b];
-    assign fill_bank    = fill_write && (fill_parity == b[2]);
+    assign fill_bank = fill_write && (fill_parity == b[2]);
+    assign read_bank = second ? plan.second_read[b] : plan.first_read[b];
+    assign read_addr = second ? plan.second_addr[b] : plan.first_addr[b];
 
     tmu_sram_data u_sram (
       .clk        (clk),
-      .enable     (fill_bank || (reading && read_bank[b])),
+      .enable     (fill_bank || (reading && read_bank)),
       .write      (fill_bank),
-      .addr       (fill_write ? fill_addr : read_addr[b]),
+      .addr       (fill_write ? fill_addr : read_addr),
       .write_data (fill_data[128 * (b % 4) +: 128]),
       .read_data  (bank_data[b])
     );
@@ -136,8 +161,15 @@ module tmu_banks
   // drives only the 32 bits of one slot and one bank. Texel t = 4s + k
   // takes x from sel[s][k % 2] and y from sel[s][2 + k / 2]. With one lane
   // the four slots take sample 0 and then sample 1.
+  logic [7:0][7:0]          texel_in_bank;
   logic [4*LANES-1:0][31:0] select_next;
   logic [4*LANES-1:0]       load_next;
+
+  for (genvar t = 0; t < 8; t++) begin : g_texel
+    for (genvar b = 0; b < 8; b++) begin : g_bank
+      assign texel_in_bank[t][b] = head_record.bank[t] == 3'(b);
+    end
+  end
 
   for (genvar t = 0; t < 4 * LANES; t++) begin : g_slot
     logic [7:0] in_bank;
@@ -145,11 +177,11 @@ module tmu_banks
 
     if (LANES == 1) begin : g_one
       assign in_bank  = second ? texel_in_bank[t + 4] : texel_in_bank[t];
-      assign position = second ? {texel_sel[1][2 + t / 2], texel_sel[1][t % 2]}
-                               : {texel_sel[0][2 + t / 2], texel_sel[0][t % 2]};
+      assign position = second ? {head_record.sel[1][2 + t / 2], head_record.sel[1][t % 2]}
+                               : {head_record.sel[0][2 + t / 2], head_record.sel[0][t % 2]};
     end else begin : g_two
       assign in_bank  = texel_in_bank[t];
-      assign position = {texel_sel[t / 4][2 + (t % 4) / 2], texel_sel[t / 4][t % 2]};
+      assign position = {head_record.sel[t / 4][2 + (t % 4) / 2], head_record.sel[t / 4][t % 2]};
     end
 
     for (genvar b = 0; b < 8; b++) begin : g_bank
@@ -164,7 +196,10 @@ module tmu_banks
     end else if (t < 4) begin : g_first
       assign load_next[t] = reading && !second;
     end else begin : g_second
-      assign load_next[t] = reading && (second ? |(in_bank & second_held) : !(|(in_bank & clash)));
+      logic late;
+
+      assign late         = |(in_bank & plan.second_read);
+      assign load_next[t] = reading && (second ? late : !late);
     end
   end
 
@@ -196,7 +231,6 @@ module tmu_banks
   );
 
   always_ff @(posedge read_clk) begin
-    second_held   <= second_read;
     read_kind     <= head_record.kind;
     read_tag      <= head_record.tag;
     read_lod_frac <= head_record.lod_frac;
@@ -216,9 +250,15 @@ module tmu_banks
   end
 
   // Checks
+  logic [7:0] head_clash;
+
+  assign head_clash = clash_of(words_of(head_record.bank, head_record.addr, 0),
+                               words_of(head_record.bank, head_record.addr, 1));
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!head_valid || (head_record.conflict == (clash != '0)));
+      assert (!head_valid || (plan == plan_of(head_record)));
+      assert (!head_valid || (head_record.conflict == (head_clash != '0)));
     end
   end
 

@@ -26,6 +26,8 @@ module tmu_cache
   output logic                 head_valid,
   output record_t              head_record,
   input  logic                 head_take,
+  output logic                 head_load,
+  output record_t              head_next,
 
   output logic                 fill_write,
   output logic                 fill_parity,
@@ -186,6 +188,8 @@ module tmu_cache
     .head_valid     (head_valid),
     .head_record    (head_record),
     .head_take      (head_take),
+    .head_load      (head_load),
+    .head_next      (head_next),
     .head_wait_mask (head_wait_mask),
     .read_pointer   (read_pointer),
     .empty          (fifo_empty)

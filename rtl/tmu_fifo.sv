@@ -18,6 +18,10 @@ module tmu_fifo
   output record_t             head_record,
   input  logic                head_take,
 
+  // Record that the head register loads at the end of this cycle
+  output logic                head_load,
+  output record_t             head_next,
+
   output logic [ENTRIES-1:0]  head_wait_mask,
   output logic [RECNUM_W-1:0] read_pointer,
   output logic                empty
@@ -73,9 +77,7 @@ module tmu_fifo
   logic [1:0]          buffer_count_next;
   logic                backlog;
   record_t             enter_record;
-  record_t             head_next;
   record_t             next_record;
-  logic                head_load;
   logic                next_load;
   logic                take;
 

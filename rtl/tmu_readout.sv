@@ -14,6 +14,8 @@ module tmu_readout
   input  logic          head_valid,
   input  record_t       head_record,
   output logic          head_take,
+  input  logic          head_load,
+  input  record_t       head_next,
 
   input  logic          fill_write,
   input  logic          fill_parity,
@@ -55,6 +57,8 @@ module tmu_readout
     .head_valid    (head_valid),
     .head_record   (head_record),
     .head_take     (head_take),
+    .head_load     (head_load),
+    .head_next     (head_next),
     .fill_write    (fill_write),
     .fill_parity   (fill_parity),
     .fill_addr     (fill_addr),
