@@ -60,7 +60,7 @@ module tmu_cache
   // Claims from the tag banks
   logic [1:0]                       claim;
   logic [1:0]                       claim_new;
-  logic [1:0]                       claim_merge;
+  logic [1:0][ENTRIES-1:0]          merge_mask;
   logic [1:0][ENTRY_W-1:0]          claim_entry;
   logic [RECNUM_W-1:0]              claim_last;
   logic [1:0][LINE_W-1:0]           alloc_line;
@@ -107,7 +107,7 @@ module tmu_cache
     .free_high     (free_high),
     .claim         (claim),
     .claim_new     (claim_new),
-    .claim_merge   (claim_merge),
+    .merge_mask    (merge_mask),
     .claim_entry   (claim_entry),
     .claim_last    (claim_last),
     .alloc_line    (alloc_line),
@@ -126,7 +126,7 @@ module tmu_cache
     .scan_en        (scan_en),
     .claim          (claim),
     .claim_new      (claim_new),
-    .claim_merge    (claim_merge),
+    .merge_mask     (merge_mask),
     .claim_entry    (claim_entry),
     .claim_last     (claim_last),
     .alloc_line     (alloc_line),

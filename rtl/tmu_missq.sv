@@ -12,7 +12,7 @@ module tmu_missq
   // One claim port per tag bank (merge or allocation)
   input  logic [1:0]                         claim,
   input  logic [1:0]                         claim_new,
-  input  logic [1:0]                         claim_merge,
+  input  logic [1:0][ENTRIES-1:0]            merge_mask,
   input  logic [1:0][ENTRY_W-1:0]            claim_entry,
   input  logic [RECNUM_W-1:0]                claim_last,
   input  logic [1:0][LINE_W-1:0]             alloc_line,
@@ -94,9 +94,7 @@ module tmu_missq
       from_second[e] = free_two && (free_high == ENTRY_W'(e));
       allocate[e]    = (claim[0] && claim_new[0] && (claim_entry[0] == ENTRY_W'(e)))
                     || (claim[1] && claim_new[1] && (claim_entry[1] == ENTRY_W'(e)));
-      relast[e]      = !valid[e]
-                    || (claim_merge[0] && (claim_entry[0] == ENTRY_W'(e)))
-                    || (claim_merge[1] && (claim_entry[1] == ENTRY_W'(e)));
+      relast[e]      = !valid[e] || merge_mask[0][e] || merge_mask[1][e];
       free_now[e]    = valid[e] && filled[e] && last_done[e];
       issue_now[e]   = issue_valid && (issue_index == ENTRY_W'(e));
       fill_now[e]    = fill_write && (fill_entry == ENTRY_W'(e));
@@ -355,10 +353,10 @@ module tmu_missq
       assert (credits <= 4'(CREDITS_MAX));
       assert (!(claim[0] && claim_new[0] && valid[claim_entry[0]]));
       assert (!(claim[1] && claim_new[1] && valid[claim_entry[1]]));
-      assert ((claim[0] && !claim_new[0]) == claim_merge[0]);
-      assert ((claim[1] && !claim_new[1]) == claim_merge[1]);
-      assert (!claim_merge[0] || valid[claim_entry[0]]);
-      assert (!claim_merge[1] || valid[claim_entry[1]]);
+      assert ((claim[0] && !claim_new[0]) == (merge_mask[0] != '0));
+      assert ((claim[1] && !claim_new[1]) == (merge_mask[1] != '0));
+      assert ((merge_mask[0] & ~valid) == '0);
+      assert ((merge_mask[1] & ~valid) == '0);
       assert (!(claim[0] && claim[1] && (claim_entry[0] == claim_entry[1])));
       assert (!(issue_valid && (!valid[issue_index] || issued[issue_index] || filled[issue_index])));
       for (int e = 0; e < ENTRIES; e++) begin

@@ -29,7 +29,7 @@ module tmu_tag
 
   output logic [1:0]                         claim,
   output logic [1:0]                         claim_new,
-  output logic [1:0]                         claim_merge,
+  output logic [1:0][ENTRIES-1:0]            merge_mask,
   output logic [1:0][ENTRY_W-1:0]            claim_entry,
   output logic [RECNUM_W-1:0]                claim_last,
   output logic [1:0][LINE_W-1:0]             alloc_line,
@@ -79,6 +79,8 @@ module tmu_tag
 
   logic                lookup_take;
   logic                room;
+  logic                pass_done;
+  logic                pass_free;
   logic                leave;
   logic                pass_load;
   logic                skid_load;
@@ -91,7 +93,7 @@ module tmu_tag
   assign in_flight   = alloc_pointer - read_pointer;
   assign room        = (in_flight <= RECNUM_W'(RECORDS - 2));
   assign lookup_take = lookup_valid && lookup_ready;
-  assign pass_load   = (!pass_valid || leave) && room && (skid_valid || lookup_take);
+  assign pass_load   = pass_free && room && (skid_valid || lookup_take);
   assign skid_load   = lookup_take && !pass_load;
 
   tmu_clock_gate u_skid_gate (
@@ -101,9 +103,12 @@ module tmu_tag
     .gated_clk (skid_clk)
   );
 
+  // The pass register loads in every cycle in which it is free, from a
+  // register, because the clock-gate copies of the flow reach 64 gates. A
+  // pass that is not taken leaves pass_valid low, so its fields are unused.
   tmu_clock_gate u_pass_gate (
     .clk       (clk),
-    .enable    (pass_load),
+    .enable    (pass_free),
     .scan_en   (scan_en),
     .gated_clk (pass_clk)
   );
@@ -193,8 +198,6 @@ module tmu_tag
   logic [1:0][SLOTS-1:0]        pick_texels;
   logic [1:0][SLOTS-1:0]        pick_same_set;
   logic [1:0][SLOTS-1:0]        behind;
-  logic [1:0]                   last_ready;
-  logic                         pick_pending;
   logic [1:0]                   accept;
   logic [1:0]                   take;
   logic [1:0]                   port_busy;
@@ -209,7 +212,6 @@ module tmu_tag
   logic [3:0][SLOTS-1:0][1:0]   texel_way;
 
   assign freeze       = hold[0] || hold[1];
-  assign pick_pending = (pick_onehot[0] != '0) || (pick_onehot[1] != '0);
 
   // The slot to look up next, its line and its number are picked a cycle
   // ahead and held in registers, so the line select and the CAM start from
@@ -224,7 +226,6 @@ module tmu_tag
       accept[b]           = (pick_onehot[b] != '0) && !port_busy[b] && !freeze;
       take[b]             = (pick_onehot[b] != '0) && !port_busy[b] && !hold[b];
       behind[b]           = pending[b] & ~pick_onehot[b];
-      last_ready[b]       = (behind[b] == '0) && ((pick_onehot[b] == '0) || !port_busy[b]);
     end
   end
 
@@ -345,7 +346,7 @@ module tmu_tag
       .done_texels       (done_texels[b]),
       .claim             (claim[b]),
       .claim_new         (claim_new[b]),
-      .claim_merge       (claim_merge[b]),
+      .merge_mask        (merge_mask[b]),
       .claim_entry       (claim_entry[b]),
       .claim_last        (bank_last[b]),
       .alloc_line        (alloc_line[b]),
@@ -405,10 +406,15 @@ module tmu_tag
                       || (compare_valid[1] && (compare_pass[1] == assembly_pass));
   assign assemble      = assembly_valid && !assembly_busy && !second_valid;
 
-  // The pass leaves once its last picks are accepted. Everything but the
-  // freeze is known from registers, so the freeze comes last.
-  assign leave         = pass_valid && last_ready[0] && last_ready[1]
-                      && (!waiting_valid || assemble) && (!freeze || !pick_pending);
+  // The pass leaves in the cycle after its last picks are accepted, when
+  // the waiting register is empty. Both are known a cycle ahead, so that
+  // pass_done and pass_free are registers.
+  logic               pass_valid_next;
+  logic               waiting_valid_next;
+  logic [SLOTS-1:0]   accepted_next;
+  logic               pass_done_next;
+
+  assign leave = pass_valid && pass_done && !waiting_valid;
 
   // An empty waiting register implies an empty or assembling assembly
   // register, so waiting_valid alone selects the source.
@@ -566,10 +572,19 @@ module tmu_tag
   // Control registers
   // ---------------------------------------------------------------------------
 
+  // Every pass has at least one lookup, so a pass just loaded is not done.
+  assign pass_valid_next    = pass_load || (pass_valid && !leave);
+  assign waiting_valid_next = waiting_load || (waiting_valid && !load_from_waiting);
+  assign accepted_next      = pass_load ? '0
+                            : accepted | (accept[0] ? pick_onehot[0] : '0) | (accept[1] ? pick_onehot[1] : '0);
+  assign pass_done_next     = pass_valid_next && !pass_load && (((candidate[0] | candidate[1]) & ~accepted_next) == '0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_valid        <= 1'b0;
       pass_valid        <= 1'b0;
+      pass_done         <= 1'b0;
+      pass_free         <= 1'b1;
       pass_first_record <= '0;
       pass_number       <= '0;
       accepted          <= '0;
@@ -582,9 +597,11 @@ module tmu_tag
       event_miss        <= '0;
     end else begin
       skid_valid     <= skid_valid ? !pass_load : skid_load;
-      pass_valid     <= pass_load || (pass_valid && !leave);
+      pass_valid     <= pass_valid_next;
+      pass_done      <= pass_done_next;
+      pass_free      <= !pass_valid_next || (pass_done_next && !waiting_valid_next);
       assembly_valid <= assembly_load || (assembly_valid && !assemble);
-      waiting_valid  <= waiting_load || (waiting_valid && !load_from_waiting);
+      waiting_valid  <= waiting_valid_next;
       second_valid   <= assemble;
       lookup_ready   <= !(skid_valid ? !pass_load : skid_load) && !(sweep && (sweep_count != 6'd63));
       event_miss     <= 2'(claim_new[0]) + 2'(claim_new[1]);
@@ -593,10 +610,8 @@ module tmu_tag
         pass_first_record <= alloc_pointer;
         pass_number       <= pass_number + 1'b1;
         alloc_pointer     <= alloc_pointer + RECNUM_W'(2);
-        accepted          <= '0;
-      end else begin
-        accepted <= accepted | (accept[0] ? pick_onehot[0] : '0) | (accept[1] ? pick_onehot[1] : '0);
       end
+      accepted <= accepted_next;
     end
   end
 
@@ -615,6 +630,8 @@ module tmu_tag
       assert (!(claim_new[0] && claim_new[1] && (claim_entry[0] == claim_entry[1])));
       assert (!(compare_valid[0] && compare_valid[1] && (bank_last[0] != bank_last[1])));
       assert (!(waiting_valid && !assembly_valid));
+      assert (pass_free == (!pass_valid || leave));
+      assert (!(pass_valid && pass_done && ((pick_onehot[0] | pick_onehot[1]) != '0)));
       assert (!(pass_load && ((behind[0] != '0) || (behind[1] != '0))));
       for (int b = 0; b < 2; b++) begin
         assert (!(done[b] && assembly_valid && !assembly_busy && !assemble

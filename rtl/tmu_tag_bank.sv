@@ -54,7 +54,7 @@ module tmu_tag_bank
   // Miss queue claim
   output logic                               claim,
   output logic                               claim_new,
-  output logic                               claim_merge,
+  output logic [ENTRIES-1:0]                 merge_mask,
   output logic [ENTRY_W-1:0]                 claim_entry,
   output logic [RECNUM_W-1:0]                claim_last,
   output logic [LINE_W-1:0]                  alloc_line,
@@ -326,6 +326,19 @@ module tmu_tag_bank
 
   assign merge_entry = merge_forward ? last_alloc_entry : match_entry;
 
+  // The merged entry, one-hot and from registers only, so that the clock
+  // gates of the entries' last fields see a short enable.
+  always_comb begin
+    merge_mask = '0;
+    if (first_try) begin
+      if (merge_forward) begin
+        merge_mask[last_alloc_entry] = 1'b1;
+      end else begin
+        merge_mask = match_live;
+      end
+    end
+  end
+
   // A hit on the way taken by the previous allocation in this set comes
   // from a tag before that write, so it counts as a miss.
   assign hit_vector = compare_way_hit & ~alloc_block;
@@ -409,7 +422,6 @@ module tmu_tag_bank
 
   assign claim        = merge || allocate;
   assign claim_new    = allocate;
-  assign claim_merge  = merge;
   assign claim_entry  = done_entry;
   assign claim_last   = second_record;
   assign alloc_line   = compare_line;
@@ -565,6 +577,7 @@ module tmu_tag_bank
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(take && (last_alloc || sweep_write)));
+      assert (merge_mask == (merge ? ENTRIES'(1) << merge_entry : '0));
       assert ((match_live & ~(entry_valid & ~entry_filled)) == '0);
       assert (match_any == (match_live != '0));
       assert (!accept || take);
