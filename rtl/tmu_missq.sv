@@ -62,9 +62,15 @@ module tmu_missq
   logic [ENTRIES-1:0]                older_done;
   logic [ENTRIES-1:0]                last_done;
 
-  logic                              issue_valid;
-  logic [ENTRY_W-1:0]                issue_index;
   logic                              credit_return;
+
+  // Registers that the metal-only issue rule reads
+  // They must reach the netlist binary-coded, so FSM extraction is turned
+  // off for them. Yosys recoded head_wait_entry one-hot without it.
+  logic                              issue_valid;
+  (* fsm_encoding = "none" *)
+  logic [ENTRY_W-1:0]                issue_index;
+  (* fsm_encoding = "none" *)
   logic [ENTRY_W-1:0]                head_wait_entry;
   logic                              head_wait_unissued;
 
