@@ -69,6 +69,11 @@ until the beat is taken. One sample beat is returned for each accepted
 fragment beat, in acceptance order, and carries the tag of that fragment
 beat.
 
+On sustained cache hits the block returns one sample beat every two cycles
+(one bilinear sample a cycle), and a trilinear beat every four cycles. A
+shader core that offers beats faster fills the pending-fragment FIFO, and
+``sc_frag_ready`` then falls until beats leave.
+
 1.2 L2 port
 -----------
 
@@ -99,10 +104,11 @@ address or resource.
    ================================ ==============================================
    Case                             Outcome
    ================================ ==============================================
-   Two samples of one beat need     One bank read serves both (merged). No extra
-   the same word                    cycle.
-   Two samples need different       The head record reads in two cycles, sample
-   words in one bank                0's words first. The results are unchanged.
+   Two samples of one beat need     Each sample's read cycle reads the word. No
+   the same word                    extra cycle.
+   Two samples need different       Read like any record, sample 0's words in the
+   words in one bank                first cycle and sample 1's in the second. No
+                                    extra cycle.
    Two lookups of one pass need     One slot is looked up. Both texels use its
    the same line                    way and, on a miss, wait on its one entry.
    A lookup of a line that has an   Merged into the entry; no second request. The

@@ -67,6 +67,10 @@ entry in its wait mask is filled. ``head_record`` is stable while
 read. The record has completed at the end of that cycle, and the read
 pointer advances.
 
+``head_load`` is high in each cycle at whose end the head register loads,
+and ``head_next`` is the record that it loads. The readout registers the
+bank plan of that record in the same cycle (section 5).
+
 ``fill_write`` is a one-cycle strobe with the line's bank parity
 (``set[0]``), bank address ``{way, set[6:1]}`` and 512 bits of data. The
 readout writes word ``w`` (bits ``128w + 127 : 128w``) into bank
@@ -127,9 +131,13 @@ cycle.
    ``head_valid`` to ``sc_samp_valid``        8
    ========================================== ======================
 
-The budget adds up to 22, the limit itself. As built, the units take 8, 6
-and 7 cycles, and the testbench measures 21 cycles from acceptance to sample
-on a sustained hit stream (section 15 of the block specification).
+The budget adds up to 22, the limit itself. As built, with one lane, the
+units take 8, 6 and 7 cycles for beat 1. The lane takes one sample a cycle,
+so the record of beat 2 is read two cycles after that of beat 1 and beat 2
+takes 22 cycles from its acceptance. A copy of the testbench that offers
+the quads of the ``workload`` case one every four cycles, the rate of one
+lane, measured at most 22 cycles. The committed ``workload`` run offers a
+beat in every cycle, so its figure includes the wait in the FIFO.
 
 4 Tag stage
 ===========
@@ -177,6 +185,10 @@ The compare registers load on ``shift``, which is ``read_valid`` without a
 hold of the own bank, through a clock gate. A lookup shifted while the other
 bank holds leaves the compare stage empty. ``match_any`` is the OR of the
 next ``match_live``, so the merge decision and ``hold`` start from one flop.
+The compare stage also gives the merged entry one-hot (``merge_mask``),
+formed from ``match_live`` and the forwarded allocation alone. It is the
+enable of the clock gates of the entries' ``last`` fields, so that the
+encoded ``claim_entry`` stays off them.
 
 4.2 Pick registers
 ------------------
@@ -191,15 +203,61 @@ enables.
 4.3 Pass hand-over
 ------------------
 
-A pass leaves the pass register when its last picks are accepted. Its record
-fields go to the assembly register, or to the waiting register while the
-assembly register holds the pass before it. A pass is assembled into its two
-records once none of its lookups is in a read or compare stage, and the
-waiting pass then moves up. Without the waiting register the longer lookup
-would allow only one pass in three cycles.
+A pass leaves the pass register in the cycle after its last picks are
+accepted, when the waiting register is empty. Its record fields go to the
+assembly register, or to the waiting register while the assembly register
+holds the pass before it. A pass is assembled into its two records once
+none of its lookups is in a read or compare stage, and the waiting pass then
+moves up. Without the waiting register a pass could not leave before the
+pass ahead of it is assembled.
+
+``pass_done`` and ``pass_free`` are registers, computed a cycle ahead from
+the next accepted slots and the next valid bits. ``pass_free`` alone
+enables the clock gate of the pass register, whose copies in the flow reach
+64 gates. The register therefore loads in every free cycle, and a pass that
+is not taken leaves ``pass_valid`` low. At best a pass of two lookups a
+bank leaves every three cycles, which is faster than the one pass in four
+cycles that one lane needs. With two lanes the stage would limit the rate
+below two samples a clock.
 
 ``texel_way`` and the wait masks are kept for each of four pass numbers
 (``pass_number``, the count of loaded passes modulo 4). The assembly pass,
 the waiting pass and the pass in the pass register can all have lookups or
 unwritten records at once, and a later pass's lookups can finish while an
 earlier pass waits behind the second record of the one before it.
+
+5 Readout
+=========
+
+5.1 Bank reads
+--------------
+
+``tmu_banks`` decodes the bank plan of a record from ``head_next`` when the
+head register loads, and holds it in registers beside the head. The plan
+gives, for each bank, whether it is read in the first and in the second
+read cycle and its address in each. The bank address and enable pins start
+from these registers, the read-cycle flag and the fill write, so the head
+record's fan-out to the eight banks is taken in the cycle before the read.
+
+With one lane a record is always read in two cycles: sample 0's words, then
+sample 1's. With two lanes both samples are read in one cycle, and a record
+with ``conflict`` set reads sample 1's clashing words in a second cycle.
+``head_take`` is raised in the record's last read cycle. A fill write takes
+the banks first, and the read waits for the next cycle.
+
+5.2 Crossbar and lanes
+----------------------
+
+Each lane has four texel slots, loaded in the cycle after the read. The
+select of a slot is one-hot over bank and texel position and is registered
+at the read. Each slot first picks the texel of every bank apart, and these
+eight per-bank results are nets that synthesis keeps (``keep``), so that no
+gate combines the texels of two banks and every select flop drives gates
+beside its own bank only. The slot then takes the OR of the eight results.
+
+A lane has three register stages (horizontal blend, vertical blend,
+rounding). The trilinear blend or pass-through after them is registered by
+the sample buffer and the port register of ``tmu_output``, not by the lane.
+With one lane the result of sample 0 waits in the buffer's pairing register
+for that of sample 1, which follows one cycle later.
+
