@@ -14,6 +14,8 @@ module tmu_readout
   input  logic          head_valid,
   input  record_t       head_record,
   output logic          head_take,
+  input  logic          head_load,
+  input  record_t       head_next,
 
   input  logic          fill_write,
   input  logic          fill_parity,
@@ -34,16 +36,17 @@ module tmu_readout
   localparam int DEPTH = 8;
 
   // Bank reads
-  logic              room;
-  logic [7:0][127:0] bank_data;
-  logic [7:0]        slot_load;
-  logic [7:0][31:0]  slot_select;
-  logic              read_done;
-  logic [1:0]        read_kind;
-  logic [9:0]        read_tag;
-  logic [7:0]        read_lod_frac;
-  logic [1:0][7:0]   read_fx;
-  logic [1:0][7:0]   read_fy;
+  logic                     room;
+  logic [7:0][127:0]        bank_data;
+  logic [4*LANES-1:0]       slot_load;
+  logic [4*LANES-1:0][31:0] slot_select;
+  logic                     read_sample;
+  logic [LANES-1:0][7:0]    read_fx;
+  logic [LANES-1:0][7:0]    read_fy;
+  logic                     read_done;
+  logic [1:0]               read_kind;
+  logic [9:0]               read_tag;
+  logic [7:0]               read_lod_frac;
 
   tmu_banks #(
     .LANES (LANES)
@@ -54,6 +57,8 @@ module tmu_readout
     .head_valid    (head_valid),
     .head_record   (head_record),
     .head_take     (head_take),
+    .head_load     (head_load),
+    .head_next     (head_next),
     .fill_write    (fill_write),
     .fill_parity   (fill_parity),
     .fill_addr     (fill_addr),
@@ -62,21 +67,22 @@ module tmu_readout
     .bank_data     (bank_data),
     .slot_load     (slot_load),
     .slot_select   (slot_select),
+    .read_sample   (read_sample),
+    .read_fx       (read_fx),
+    .read_fy       (read_fy),
     .read_done     (read_done),
     .read_kind     (read_kind),
     .read_tag      (read_tag),
-    .read_lod_frac (read_lod_frac),
-    .read_fx       (read_fx),
-    .read_fy       (read_fy)
+    .read_lod_frac (read_lod_frac)
   );
 
   // Texel slots
-  logic [7:0][31:0]     texel;
-  logic                 sample_valid;
-  logic [1:0]           sample_kind;
-  logic [7:0]           sample_lod_frac;
-  logic [1:0][3:0][7:0] sample_fx;
-  logic [1:0][7:0]      sample_fy;
+  logic [4*LANES-1:0][31:0]   texel;
+  logic                       sample_valid;
+  logic [1:0]                 sample_kind;
+  logic [7:0]                 sample_lod_frac;
+  logic [LANES-1:0][3:0][7:0] sample_fx;
+  logic [LANES-1:0][7:0]      sample_fy;
 
   tmu_xbar #(
     .LANES (LANES)
@@ -87,7 +93,7 @@ module tmu_readout
     .bank_data       (bank_data),
     .slot_load       (slot_load),
     .slot_select     (slot_select),
-    .read_done       (read_done),
+    .read_sample     (read_sample),
     .read_kind       (read_kind),
     .read_lod_frac   (read_lod_frac),
     .read_fx         (read_fx),
