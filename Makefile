@@ -125,6 +125,8 @@ check-clocks-bad:
 	$(call clocks_bad,sram_late,sram clocks)
 	$(call clocks_bad,sram_setup,sram setup)
 	$(call clocks_bad,hold_buffers,hold buffers)
+	$(call clocks_bad,insertion,insertion)
+	$(call clocks_bad,all_hold_buffers,all hold buffers)
 	$(call clocks_bad,missing,read)
 	$(call clocks_bad,unreadable,read)
 	$(call clocks_bad,empty,read)

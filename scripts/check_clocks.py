@@ -11,18 +11,23 @@ import sys
 # Clock tree limits
 # Offset of the clk_core root from the die centre, as a share of die width and height, so no branch spans the die
 ROOT_OFFSET = 0.20
-# Register skew in ps (latest minus earliest arrival), about a tenth of the core period, and the same on the ring
-SKEW_LIMITS = {"clk_core": 100.0, "clk_ring": 100.0}
+# Register skew in ps (latest minus earliest arrival), what the placement's 28 ps setup uncertainty and the
+# port-register skew budget leave of a designed tree, and the same on the ring
+SKEW_LIMITS = {"clk_core": 60.0, "clk_ring": 60.0}
+# Mean clk_core register insertion in ps, a root near the centre and a balanced trunk over the die
+INSERTION_MEAN = 350.0
 # Lead in ps of each SRAM clock pin over the mean clk_core register arrival, since any lead adds to SRAM input hold
 SRAM_CLOCK_LEAD = 0.0
 # Setup slack in ps at SRAM inputs, as large as their input hold, because the early SRAM clocks take it from setup
 SRAM_SETUP_SLACK = 50.0
 # Hold buffers in the fan-in of SRAM inputs, few because the early SRAM clocks meet that hold
 SRAM_HOLD_BUFFERS = 200
+# Hold buffers in the whole block, few because the skew is small
+ALL_HOLD_BUFFERS = 2000
 
 COLUMNS = ["clock", "pin", "master", "kind", "x_um", "y_um", "arrival_ps", "value"]
 SINK_KINDS = ("register", "sram", "gate")
-REQUIRED_KINDS = ("die", "root", "register", "sram", "sram_setup", "sram_hold_buffers")
+REQUIRED_KINDS = ("die", "root", "register", "sram", "sram_setup", "sram_hold_buffers", "all_hold_buffers")
 
 
 # ---------------------------------------------------------------------------
@@ -62,7 +67,7 @@ def read_report(path):
                     raise ValueError("die size not positive")
             elif kind == "sram_setup":
                 row["value"] = number(row["value"], "value")
-            elif kind == "sram_hold_buffers":
+            elif kind in ("sram_hold_buffers", "all_hold_buffers"):
                 if not row["value"].isdigit():
                     raise ValueError(f"value {row['value']!r} is not a count")
                 row["value"] = int(row["value"])
@@ -114,6 +119,12 @@ def check_skew(clock):
     return check
 
 
+def check_insertion(rows):
+    values = arrivals(rows, "register", "clk_core")
+    mean = statistics.mean(values)
+    return mean <= INSERTION_MEAN, f"mean {mean:.1f} ps over {len(values)} registers (limit {INSERTION_MEAN:.0f})"
+
+
 def check_sram_clocks(rows):
     mean = statistics.mean(arrivals(rows, "register", "clk_core"))
     sram = [row for row in rows if row["kind"] == "sram"]
@@ -140,13 +151,20 @@ def check_hold_buffers(rows):
         f"{row['value']} in the fan-in of SRAM inputs (limit {SRAM_HOLD_BUFFERS})")
 
 
+def check_all_hold_buffers(rows):
+    row = single(rows, "all_hold_buffers")
+    return row["value"] <= ALL_HOLD_BUFFERS, f"{row['value']} in the block (limit {ALL_HOLD_BUFFERS})"
+
+
 CHECKS = (
     ("root", check_root),
+    ("insertion", check_insertion),
     ("skew clk_core", check_skew("clk_core")),
     ("skew clk_ring", check_skew("clk_ring")),
     ("sram clocks", check_sram_clocks),
     ("sram setup", check_sram_setup),
     ("hold buffers", check_hold_buffers),
+    ("all hold buffers", check_all_hold_buffers),
 )
 
 

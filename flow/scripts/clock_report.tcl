@@ -250,4 +250,14 @@ write_row clk_core "" "" sram_hold_buffers "" "" "" $hold_buffers
 puts "SRAM inputs: worst setup slack $worst_slack ps at [get_full_name $worst_pin],\
  $hold_buffers hold buffers in [dict size $visited] cells of fan-in"
 
+# Hold buffers in the whole block, by the repair's instance names
+set all_hold_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    incr all_hold_buffers
+  }
+}
+write_row clk_core "" "" all_hold_buffers "" "" "" $all_hold_buffers
+puts "Hold buffers in the block: $all_hold_buffers"
+
 close $csv
