@@ -768,9 +768,10 @@ came out over its own.
 
 The core holds the synthesized cell area and the macros at 52% utilization,
 with a die of 1.5 : 1, wider than tall. The floorplan script derives the
-size from the netlist it reads. For the first full netlist (11,319 um2 of
-cells and 12,781 um2 of macros) the die is 266.38 x 177.66 um and the core
-264.22 x 175.50 um, rounded to the 0.054 um site and the 0.27 um row.
+size from the netlist it reads. For the one-lane netlist (10,065 um2 of
+cells and 12,781 um2 of macros) the die is 259.42 x 173.07 um (44,897 um2,
+against a limit of 47,000 um2) and the core 257.26 x 170.91 um, rounded to
+the 0.054 um site and the 0.27 um row.
 
 The keep-out for the thermal sensor and process monitor is 24 x 24 um,
 centred at 60% of the die width from the west edge and 35% of its height
@@ -792,8 +793,9 @@ grid with a 2 um halo.
                         keep-out and B5 to B7 east of it, facing in pairs across
                         14 um channels, with 12 um corridors beside the keep-out;
                         all flipped (MX or R180) so that ``rd_out`` is at the top
-   Tag ways             two columns of four in the north centre, pins facing a
-                        10 um channel between the columns
+   Tag ways             two pairs of columns, two ways high, in the north
+                        centre, one pair a tag bank, each pair's pins facing
+                        a 10 um channel between its columns
    FIFO register files  side by side on the keep-out's axis, as high as the
                         tag columns allow, the first two facing across a
                         10 um channel
@@ -814,11 +816,13 @@ vertical tracks per micron after the power straps (22, 17 and 12), so
 quarter of the tracks for buffers placed there.
 
 The FIFO register files leave a band at full layer count between the bank
-row and themselves (25.4 um for the present netlist), in which the crossbar
+row and themselves (29.7 um for the one-lane netlist), in which the crossbar
 collects the 1,024 ``rd_out`` nets. M2, M4 and M6 give about 48 horizontal
 tracks per micron there after the adjustments, the rails and the straps
 (18, 18 and 12), so those nets alone need 21 um. The floorplan script stops
-when the band is below 22 um. Placed directly on the bank row, the files
+when the band is below 22 um. With the tag ways four high, as for the
+two-lane die, the one-lane die left 18.9 um, so the ways stand two high.
+Placed directly on the bank row, the files
 left a gap of 5.6 um and the band overflowed in global routing. Placed under
 the north edge, they lengthened the enables of the FIFO head and tag pass
 clock gates so far that setup after the tree was -221 ps (run record *Run
@@ -857,17 +861,40 @@ must share its clock leaf with functional registers.
 14.6 Clock tree
 ---------------
 
-Each clock has its own tree, built after placement. ``clk_core`` enters on
-the west edge and reaches its tree through repair buffers, each with one
-load. The root is the buffer at the end of that chain, where the tree first
-branches. One branch carries the SRAM clock pins and the clock gates and is
-clocked ahead of the registers, so that the 50 ps input hold of the SRAMs
-is met by skew and not by hold buffers.
+Each clock has its own tree, built after placement on the net of its pin
+and on no other net. The clock-gate copies and the leaf buffers are the
+leaves of the tree. Each copy drives its registers directly, so a gated
+register is one gate delay after its gate's clock pin, as an ungated one is
+one buffer delay after its leaf buffer's input, and the builder balances
+the two kinds without delay buffers.
+
+The sizes follow from the die (259 x 173 um for the one-lane netlist) and
+the cells. A leaf holds at most 10 sinks within 25 um, which a BUFx8 drives
+with an edge of about 30 ps at SS. A gate with more than 16 registers, or
+with registers more than 24 um apart, is copied, and each copy is placed at
+the centre of its group. A copy is an ICGx1 for up to 6 registers, an ICGx2
+for up to 12 and an ICGx3 above that. The trunk uses BUFx24 at the root and
+BUFx12f below it on M4 to M7, and its wires are estimated on M5. A net of
+the tree whose loads see an edge slower than 60 ps at SS is split into
+groups of at most 8 loads within 30 um, each behind a BUFx12f at its
+centre. The first one-lane tree had such nets at the third level, with up
+to 16 leaf buffers on one net and edges of 400 to 490 ps.
+
+The SRAM clock pins are taken off the net before the tree is built, so that
+the builder does not give the SRAMs a tree of their own. Each pin is then
+placed on the input net of its nearest leaf buffer or on one of the three
+nets above it, whichever gives the best of the worst input setup slack, the
+worst read-path slack and the worst input hold slack plus 30 ps. A step up
+clocks the SRAM one buffer earlier, which the read path and the input hold
+gain and the input setup loses. A spare flop whose leaf holds no functional
+register is moved to the nearest leaf that does. ``clk_core`` and
+``clk_ring`` are driven by a BUFx24 in the constraints, since the SoC's
+clock tree drives them.
 
 The trees must meet the limits below at SS with propagated clocks. Skew is
 the latest minus the earliest late rising arrival over the register clock
-pins of one clock. Hold buffers are counted in the fan-in of the SRAM data,
-address and enable pins, back to the first register, macro or port.
+pins of one clock. SRAM hold buffers are counted in the fan-in of the SRAM
+data, address and enable pins, back to the first register, macro or port.
 ``make check-clocks`` measures them on the final database with its
 extracted parasitics.
 
@@ -879,16 +906,19 @@ extracted parasitics.
    ``clk_core`` root position    within 20% of the die  no branch spans the die
                                  width and height of
                                  its centre
-   Register skew, ``clk_core``   at most 100 ps         about a tenth of the
-                                                        937.5 ps period
-   Register skew, ``clk_ring``   at most 100 ps         the core's limit, although
-                                                        the period leaves room
+   Mean register insertion,      at most 350 ps         a root near the centre and
+   ``clk_core``                                         a balanced trunk
+   Register skew, ``clk_core``   at most 60 ps          what the setup uncertainty
+                                                        and the port-register skew
+                                                        budget leave
+   Register skew, ``clk_ring``   at most 60 ps          the core's limit
    SRAM clock arrival            before the mean        any lead adds to the SRAM
                                  ``clk_core`` register  input hold
                                  arrival
    SRAM input setup slack        at least 50 ps         the early SRAM clocks take
                                                         the input hold from setup
    Hold buffers, SRAM inputs     at most 200            that hold is met by skew
+   Hold buffers, whole block     at most 2,000          that hold is met by skew
    ============================= ====================== ===========================
 
 15 Measured results
