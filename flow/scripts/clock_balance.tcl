@@ -6,8 +6,9 @@
 # buffers on one long net (159 fF and a 226 ps edge at SS in the first
 # one-lane tree), which makes those leaves 200 ps late. Every clock net whose
 # loads see an edge slower than clock_split_slew is split into groups no
-# wider than clock_split_span, each behind a repeater at its centre. The
-# clock gates' own nets are left alone, since the gates are sized for them.
+# wider than clock_split_span, each behind a repeater at its centre. A clock
+# gate whose own net is that slow is made larger instead, up to the largest
+# gate, since a repeater behind it would delay its registers alone.
 
 proc clock_loads {net} {
   set loads {}
@@ -78,3 +79,21 @@ foreach entry $split_nets {
 }
 estimate_parasitics -placement
 puts "Clock nets split: [llength $split_nets], repeaters $repeaters"
+
+set gate_masters [lmap name $gate_upsizes {[ord::get_db] findMaster $name}]
+set gates_upsized 0
+foreach inst [$split_block getInsts] {
+  set master [$inst getMaster]
+  set index [lsearch -exact [lmap gate_master $gate_masters {$gate_master getName}] [$master getName]]
+  if {$index < 0} {
+    continue
+  }
+  set loads [clock_loads [[$inst findITerm GCLK] getNet]]
+  while {[worst_load_slew $loads] > $clock_split_slew && $index < [llength $gate_masters] - 1} {
+    incr index
+    $inst swapMaster [lindex $gate_masters $index]
+    incr gates_upsized
+  }
+}
+puts "Clock gate size steps: $gates_upsized"
+estimate_parasitics -placement

@@ -121,10 +121,30 @@ estimate_parasitics -placement
 # the SRAM one buffer earlier, which the read path and the input hold gain
 # and the input setup loses. The net with the best worst slack of the three
 # is taken, with the hold slack counted sram_hold_allowance ps higher,
-# because hold repair can buy that much and setup repair cannot.
+# because hold repair can buy that much and setup repair cannot. Only nets
+# that reach the SRAM before the mean register arrival are candidates, since
+# any later SRAM clock adds to its input hold. Hold slack is the worst of
+# the stage's corners, FF among them.
+set register_arrivals {}
+foreach inst [$block getInsts] {
+  set clock_iterm [$inst findITerm CLK]
+  if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [get_pins -quiet [$inst getName]/CLK]
+  if {$pin ne "" && [get_property $pin is_register_clock]} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > 0 && $arrival < 5000} {
+      lappend register_arrivals $arrival
+    }
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+puts [format "Mean register arrival %.1f ps over %d clock pins" $register_mean [llength $register_arrivals]]
+# Leaf buffers of the core clock
 set leaf_buffers {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_* [$inst getName]]} {
+  if {[string match clkbuf_leaf_*clk_core* [$inst getName]]} {
     lappend leaf_buffers $inst
   }
 }
@@ -183,6 +203,11 @@ foreach pair $sram_clocks {
   set best_score -1e9
   foreach net $candidates {
     $iterm connect $net
+    set arrival [get_property [get_pins [$sram getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    if {$arrival >= $register_mean && $net ne [lindex $candidates end]} {
+      $iterm disconnect
+      continue
+    }
     set input_setup [worst_pin_slack $inputs slack_max]
     set input_hold [worst_pin_slack $inputs slack_min]
     set read [worst_pin_slack $outputs slack_max]
