@@ -8,38 +8,19 @@ set pnr_dir $::env(PNR_DIR)
 read_db $pnr_dir/2_1_floorplan.odb
 
 # ---------------------------------------------------------------------------
-# Static IR drop budget
+# Static IR drop
 # ---------------------------------------------------------------------------
-# The limit is 2% of 0.63 V, 12.6 mV on each rail. Half of it is kept for the
-# grid above the block, because the drops add, so the block aims at 6.3 mV.
+# The limit is 2% of the supply on each rail, 14 mV at the typical 0.7 V
+# where the workload's power is taken, counted from the M9 pins. Each SRAM
+# draws its Liberty power on the workload plus the limits' figure, so a tag
+# way takes 3.8 mW on 14.63 x 6.0 um, about 62 uA/um2. That is nine times a
+# data bank and fifty times the logic, so the tag columns set the drop.
 #
-# Load: 8 banks at 4.0 mW, 3 FIFO files at 1.5 mW and 8 tag ways at 0.8 mW
-# give 42.9 mW. The logic is taken as 55 mW (about 0.6 uW a cell) until a
-# workload measures it, 98 mW in all, or 155 mA per rail. A bank draws
-# 4.0 mW over 16.72 x 84 um, 4.5 uA/um2, and is the densest load. The logic
-# draws about 2.7 uA/um2.
-#
-# Sheet resistances are the kit's wire figures times their minimum width:
-# M1 1.27, M2 0.83, M4 0.49, M5 0.46, M6 0.38, M7 0.40 ohm/sq. M8 and M9 have
-# none in the kit and are taken as M7. A cut is 17.2 ohm on V1 to V3, 11.8 on
-# V4 and V5, 8.2 on V6 and V7 and 6.3 on V8. The M9 straps are the block's
-# pins, so the drop is counted from them.
-#
-# A strap of r ohm/um that carries i A/um between feeds L um apart drops
-# i r L^2 / 8 at its middle. Over a bank, adding each layer's worst case:
-#
-#   M8, 1.6 um, net pitch 10.8 um     4.9e-5 A/um x 0.25 x 14.6    0.18 mV
-#   M7, 0.544 um, net pitch 10.8 um   4.9e-5 A/um x 0.74 x 14.6    0.52 mV
-#   M6, 0.288 um, net pitch 5.4 um    2.4e-5 A/um x 1.32 x 14.6    0.47 mV
-#   M5, 0.12 um, net pitch 2.16 um    9.8e-6 A/um x 3.86 x 3.6     0.14 mV
-#   V8 to V4 and the bank's M4 pins                                0.39 mV
-#   Total                                                          1.7 mV
-#
-# The logic path (M8, M7, M6, M5 straps, the M2 to M5 stacks and the M1 and
-# M2 rails) also comes to about 1.8 mV. Both are near 0.3% of the supply, so
-# the logic power can be three times the estimate within the block's share.
-# A net pitch of 21.6 um on M7 to M9 would give about 6 mV, since the strap
-# drop grows with the cube of the pitch.
+# Over a tag way the core grid alone leaves one M6 strap of each net, one M7
+# strap of each net per column and an M8 strap up to 5.4 um away, which
+# dropped 18.5 mV. The tag grid therefore has its own M5 and M7 straps, and
+# M8 runs at half the M7 and M9 pitch, so that every way lies under a whole
+# M8 strap of each net. M8 carries no signals, so that costs no tracks.
 
 # ---------------------------------------------------------------------------
 # Supply nets
@@ -61,7 +42,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # M6 and M8 both run across, so M7 straps join them
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+set m8_pitch 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$m8_pitch / 2 - 1.6}] -pitch $m8_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -94,9 +76,20 @@ add_pdn_connect -grid macros -layers {M5 M6}
 define_pdn_grid -name tags -macro -cells fakeram7_64x28 \
   -voltage_domains CORE -grid_over_boundary \
   -halo [list $macro_halo 0 $macro_halo 0]
-add_pdn_stripe -grid tags -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid tags -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid tags -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid tags -layers {M4 M5}
 add_pdn_connect -grid tags -layers {M5 M6}
+add_pdn_connect -grid tags -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tags -layers {M7 M8} -cut_pitch 0.078
+
+# The tag grid replaces the core M7 over each way, so a way that misses a
+# whole M8 strap of either net is fed only sideways through M6.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set tag_height [expr {[[[ord::get_db] findMaster fakeram7_64x28] getHeight] / double($dbu)}]
+if {$m8_pitch > $tag_height} {
+  error [format "M8 pitch %.2f um exceeds the tag way height of %.2f um" $m8_pitch $tag_height]
+}
 
 pdngen
 
