@@ -811,12 +811,84 @@ and scan on the east edge. The south edge has none.
 14.4 Power grid
 ---------------
 
-Rails are on M1 and M2, straps on M5 and M6 at a 5.4 um pitch and on M7,
-and a mesh on M8 and M9 at a 10.8 um pitch carries the supply pins on M9.
-Every macro's M4 supply pins are strapped on M5. The M6 to M7 and M7 to M8
-vias use a 0.078 um cut pitch and the M8 to M9 vias 0.114 um. The static
-drop budget is 2% of 0.63 V (12.6 mV) on each rail, counting 4.0 mW for each
-data bank, 1.5 mW for each FIFO file and 0.8 mW for each tag way.
+The grid runs from the M1 and M2 rails to a mesh on M8 and M9, whose M9
+straps are the block's supply pins. Each net has its own strap on every
+layer, and the pitch below is that of one net. The core grid is given in
+the table below.
+
+.. table:: Core grid
+
+   ===== ========== ========== ========== ======================================
+   Layer Direction  Width (um) Pitch (um) Vias to the layer above
+   ===== ========== ========== ========== ======================================
+   M1    across     0.018      row        M2, at every rail
+   M2    across     0.018      row        stacked up to M5, at every M5 strap
+   M5    up         0.12       5.4        M6
+   M6    across     0.288      5.4        M7, 0.078 um cut pitch
+   M7    up         0.544      10.8       M8, 0.078 um cut pitch
+   M8    across     1.6        5.4        M9, 0.114 um cut pitch
+   M9    up         1.6        10.8       supply pins
+   ===== ========== ========== ========== ======================================
+
+Every macro's supply pins are M4 stripes across its width, which M5 straps
+over the macro pick up. Over the data banks and the FIFO files these are
+0.12 um wide at a 2.16 um pitch and join the core M6. Over each tag way they
+are 0.216 um wide at a 1.08 um pitch, and M7 straps of 0.544 um at a 2.7 um
+pitch join the core M6 below them to the core M8 above. These grids take
+the place of the core straps on their layers over the macro and its 2 um
+halo. The tag grids have no halo above and below, since the ways are
+stacked 0.48 um apart.
+
+The static drop is at most 2% of the supply on each rail. Sign-off takes the
+workload's power at TT and counts the drop from the M9 pins against 0.7 V,
+so the limit is 14.0 mV. Each SRAM counts with its Liberty power on the
+workload plus 4.0 mW for a data bank, 1.5 mW for a FIFO file and 0.8 mW for
+a tag way. The loads of run clean-01 (136.9 mW with two filter lanes) are
+given below. They rest on the SRAMs' typical Liberty views, so they and the
+drops that follow are estimates.
+
+.. table:: Load densities at TT
+
+   ============= ========== ============ ==================
+   Load          Power (mW) Area (um2)   Current (uA/um2)
+   ============= ========== ============ ==================
+   Tag way       3.8        87.8         62
+   FIFO file     7.4        280.9        37
+   Data bank     7.0        1,404        7.2
+   Logic         28.1       34,900       1.2
+   ============= ========== ============ ==================
+
+The tag ways therefore set the grid in the north. A way is 6.0 um tall, so
+the core M6 crosses it once for each net, and with the core grid alone the
+ways dropped 18.5 mV. The tag grid brings each way's 5.4 mA to that M6
+crossing over 13 or 14 M5 straps of each net, and its M7 straps carry it to
+M8 within the height of the way. Every way must therefore lie under a whole
+M8 strap of each net. With 1.6 um straps this holds wherever a way is
+placed as long as the M8 pitch is at most the way's height (5.4 against
+6.0 um), and the grid script stops otherwise. M8 carries no signals, so its
+finer pitch costs no tracks.
+
+The table below gives sign-off's static drop on the routed database of run
+clean-01, first with the grid it was routed with and then with the present
+grid put in its place (run record *Run ir-01: static drop over the tag
+ways*). No route has yet been made on the present grid.
+
+.. table:: Static drop
+
+   ===================== =========== =========== ===========================
+   Grid                  VDD         VSS         Worst point
+   ===================== =========== =========== ===========================
+   clean-01 grid         18.5 mV     17.3 mV     tag ways
+                         (2.64%)     (2.47%)
+   present grid          12.0 mV     12.7 mV     row ends beside macro
+                         (1.71%)     (1.82%)     halos
+   ===================== =========== =========== ===========================
+
+With the present grid the tag ways drop 5.6 mV, the FIFO files 7.2 mV and
+the banks 1.7 mV. The peak is now at a row end beside a macro halo, where
+the last M5 strap can stand up to 5.4 um short of the end. A cell there is
+fed along the M1 and M2 rails (about 28 ohm/um together) from one side
+only, and for a clock buffer of 50 to 60 uW the rails add 8 to 10 mV.
 
 14.5 Spares
 -----------
