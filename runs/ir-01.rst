@@ -147,9 +147,9 @@ It is not in the committed grid.
 7 Not checked
 =============
 
-- Sign-off's own ir check on a database with the new grid: see section 8.
-  The figure after a new route, on the one-lane netlist and the smaller
-  die, is still open.
+- The static drop after a route on the new grid. The one-lane netlist on
+  the smaller die will place cells, and so the rail stubs of section 6,
+  elsewhere, and its logic power will differ.
 - DRC of the new straps and vias. The tag vias use the core's cut pitch
   of 0.078 um on V6 and V7, and M8 keeps 1.1 um between 1.6 um straps
   against the 1.0 um that the technology LEF asks of wide M8. The deck has
@@ -164,4 +164,22 @@ It is not in the committed grid.
 8 Sign-off's check on the new grid
 ==================================
 
-Pending.
+Sign-off's own ir check then ran on the stand-in's database with the
+committed grid. Its configuration was ``signoff/elnath_tmu.toml`` with
+``[files]`` pointing at that database and at clean-01's netlist, run with
+``--only ir -j 4`` and an ``--out`` folder of its own. It ran the workload on
+the final netlist (``BENCH PASS``, 15,168.3 ns as in clean-01), extracted
+the parasitics, took the power (137 mW) and solved both nets in 716 s::
+
+   drop/VDD   pass  1.7119 % (at most 2), 12 mV at clkbuf_leaf_277_clk_core (183.654, 1.35)
+   drop/VSS   pass  1.8161 % (at most 2), 12.7 mV at delaybuf_77_clk_core (132.948, 172.8)
+   pending/*  fail  nothing fails under the pending row elnath_tmu:ir: remove the row
+
+These equal the stand-in's figures. The signal wires of that database were
+routed around the old grid, and some of them now overlap the new straps.
+The drop solve reads only the supply nets, and the power equals
+clean-01's to the three figures that the solve prints.
+
+The row ``elnath_tmu:ir`` in ``signoff/pending`` stays, since the routed
+database of the flow still has the old grid. It goes once a route on the
+new grid passes the check.
