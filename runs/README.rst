@@ -153,6 +153,7 @@ clean-01 again, compares their estimates with the extracted route and sets
 the signal wire estimate of placement and the tree. Its WNS and TNS are
 those of the tree database with the new estimate (record *Run corr-01:
 estimates against the extracted route*).
+
 Ir-01 puts the power grid of ``3328ad1`` into clean-01's routed database in
 place of its own and runs sign-off's ir check on it alone. The figures are
 each rail's worst drop (record *Run ir-01: static drop over the tag ways*).
