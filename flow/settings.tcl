@@ -65,7 +65,9 @@ set clock_split_loads    8
 set clock_split_buffer   BUFx12f_ASAP7_75t_R
 set gate_upsizes         {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
 set sram_clock_levels    4
+set sram_clock_buffer    BUFx12f_ASAP7_75t_R
 set sram_hold_allowance  30
+set spare_flops_per_leaf 2
 set hold_margin          10
 
 # ---------------------------------------------------------------------------

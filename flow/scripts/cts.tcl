@@ -116,15 +116,17 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------------------
 # SRAM clock pins by slack
 # ---------------------------------------------------------------------------
-# Each SRAM clock pin goes on the input net of the leaf buffer nearest to it
-# or on a net up to sram_clock_levels buffers above that. Each step up clocks
-# the SRAM one buffer earlier, which the read path and the input hold gain
-# and the input setup loses. The net with the best worst slack of the three
-# is taken, with the hold slack counted sram_hold_allowance ps higher,
-# because hold repair can buy that much and setup repair cannot. Only nets
-# that reach the SRAM before the mean register arrival are candidates, since
-# any later SRAM clock adds to its input hold. Hold slack is the worst of
-# the stage's corners, FF among them.
+# Each SRAM clock pin gets a BUFx12f of its own beside the pin, so that the
+# macro's pin and wire load no net of the tree. The buffer's input goes on
+# the input net of the leaf buffer nearest to the SRAM or on a net up to
+# sram_clock_levels buffers above that. Each step up clocks the SRAM one
+# buffer earlier, which the read path and the input hold gain and the input
+# setup loses. The net with the best worst slack of the three is taken, with
+# the hold slack counted sram_hold_allowance ps higher, because hold repair
+# can buy that much and setup repair cannot. Only nets that reach the SRAM
+# before the mean register arrival are candidates, since any later SRAM
+# clock adds to its input hold. Hold slack is the worst of the stage's
+# corners, FF among them, and each candidate is timed with its wires.
 set register_arrivals {}
 foreach inst [$block getInsts] {
   set clock_iterm [$inst findITerm CLK]
@@ -141,6 +143,7 @@ foreach inst [$block getInsts] {
 }
 set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
 puts [format "Mean register arrival %.1f ps over %d clock pins" $register_mean [llength $register_arrivals]]
+
 # Leaf buffers of the core clock
 set leaf_buffers {}
 foreach inst [$block getInsts] {
@@ -160,6 +163,8 @@ proc worst_pin_slack {pins property} {
   return $worst
 }
 
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_index 0
 foreach pair $sram_clocks {
   lassign $pair iterm old_net
   set sram [$iterm getInst]
@@ -192,6 +197,24 @@ foreach pair $sram_clocks {
     }
   }
 
+  # The buffer stands outside the macro's halo on the side of its clock pin
+  incr sram_index
+  set sram_buffer [odb::dbInst_create $block $sram_buffer_master sram_clkbuf_$sram_index]
+  set sram_net [odb::dbNet_create $block sram_clknet_$sram_index]
+  $sram_net setSigType CLOCK
+  [$sram_buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  set macro_box [$sram getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set buffer_x [expr {[$macro_box xMin] - round(($macro_halo + 1.0) * $dbu)}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + round($macro_halo * $dbu)}]
+  }
+  $sram_buffer setLocation $buffer_x $pin_y
+  $sram_buffer setPlacementStatus PLACED
+  set buffer_input [$sram_buffer findITerm A]
+
   # A register file's write clock times its write pins and its read clock
   # the read pins and the data out
   set pin_name [[$iterm getMTerm] getName]
@@ -199,29 +222,31 @@ foreach pair $sram_clocks {
   set sram_name [$sram getName]
   set inputs [get_pins -quiet $sram_name/${prefix}*_in*]
   set outputs [get_pins -quiet $sram_name/${prefix}*_out*]
+  set clock_pin [get_pins $sram_name/$pin_name]
   set best_net ""
   set best_score -1e9
   foreach net $candidates {
-    $iterm connect $net
-    set arrival [get_property [get_pins [$sram getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    $buffer_input connect $net
+    estimate_parasitics -placement
+    set arrival [get_property $clock_pin arrival_max_rise]
     if {$arrival >= $register_mean && $net ne [lindex $candidates end]} {
-      $iterm disconnect
+      $buffer_input disconnect
       continue
     }
     set input_setup [worst_pin_slack $inputs slack_max]
     set input_hold [worst_pin_slack $inputs slack_min]
     set read [worst_pin_slack $outputs slack_max]
     set score [expr {min($input_setup, $read, $input_hold + $sram_hold_allowance)}]
-    puts [format "%-56s %-4s %-40s setup %7.1f hold %7.1f read %7.1f" [$sram getName] \
-      [[$iterm getMTerm] getName] [$net getName] $input_setup $input_hold $read]
+    puts [format "%-56s %-4s %-40s arrival %6.1f setup %7.1f hold %7.1f read %7.1f" $sram_name \
+      $pin_name [$net getName] $arrival $input_setup $input_hold $read]
     if {$score > $best_score} {
       set best_score $score
       set best_net $net
     }
-    $iterm disconnect
+    $buffer_input disconnect
   }
-  $iterm connect $best_net
-  puts [format "%-56s %-4s on %s" [$sram getName] [[$iterm getMTerm] getName] [$best_net getName]]
+  $buffer_input connect $best_net
+  puts [format "%-56s %-4s on %s" $sram_name $pin_name [$best_net getName]]
   if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
     odb::dbNet_destroy $old_net
   }
@@ -233,7 +258,9 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------------------
 # A spare group far from other registers can get a leaf of its own, and a
 # spare flop must share its leaf with functional registers. Such a flop is
-# moved to the nearest leaf net that clocks functional registers.
+# moved to the nearest leaf net that clocks functional registers, within
+# spare_reach and at most spare_flops_per_leaf to a leaf, so that no leaf
+# grows far beyond its cluster.
 proc functional_leaf {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "INPUT" && ![string match spare_* [[$iterm getInst] getName]] \
@@ -252,6 +279,9 @@ foreach leaf $leaf_buffers {
   }
 }
 set spare_flops_moved 0
+set spare_flops_alone 0
+set added [dict create]
+set reach [expr {round($spare_reach * [$block getDbUnitsPerMicron])}]
 foreach inst [$block getInsts] {
   if {![regexp {^spare_[0-9]+_flop[0-9]$} [$inst getName]]} {
     continue
@@ -265,14 +295,24 @@ foreach inst [$block getInsts] {
   set nearest_distance 1e18
   foreach leaf $leaf_nets {
     lassign $leaf net leaf_x leaf_y
+    if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $spare_flops_per_leaf} {
+      continue
+    }
     set distance [expr {abs($leaf_x - $flop_x) + abs($leaf_y - $flop_y)}]
     if {$distance < $nearest_distance} {
       set nearest_distance $distance
       set nearest $net
     }
   }
+  # A flop with no free leaf within reach keeps its own leaf, which the
+  # layout check reports
+  if {$nearest eq "" || $nearest_distance > $reach} {
+    incr spare_flops_alone
+    continue
+  }
   $clock_iterm disconnect
   $clock_iterm connect $nearest
+  dict incr added [$nearest getName]
   incr spare_flops_moved
 }
 
@@ -284,7 +324,7 @@ foreach leaf $leaf_buffers {
     odb::dbNet_destroy $net
   }
 }
-puts "Spare flops moved to functional leaves: $spare_flops_moved"
+puts "Spare flops moved to functional leaves: $spare_flops_moved, left on their own leaves: $spare_flops_alone"
 
 # ---------------------------------------------------------------------------
 # Timing repair with the tree
