@@ -55,6 +55,7 @@ module tmu_cache
   logic                             free_two;
   logic [ENTRY_W-1:0]               free_low;
   logic [ENTRY_W-1:0]               free_high;
+  logic                             second_owns_high;
   logic [ENTRIES-1:0]               filled_next;
 
   // Claims from the tag banks
@@ -105,6 +106,7 @@ module tmu_cache
     .free_two      (free_two),
     .free_low      (free_low),
     .free_high     (free_high),
+    .second_owns_high (second_owns_high),
     .claim         (claim),
     .claim_new     (claim_new),
     .merge_mask    (merge_mask),
@@ -147,6 +149,7 @@ module tmu_cache
     .free_two       (free_two),
     .free_low       (free_low),
     .free_high      (free_high),
+    .second_owns_high (second_owns_high),
     .l2_req_valid   (l2_req_valid),
     .l2_req_addr    (l2_req_addr),
     .l2_req_id      (l2_req_id),

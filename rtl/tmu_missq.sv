@@ -19,6 +19,7 @@ module tmu_missq
   input  logic [1:0][1:0]                    alloc_way,
   input  logic [1:0][RECNUM_W-1:0]           alloc_older,
   input  logic [1:0]                         alloc_older_done,
+  input  logic                               second_owns_high,
 
   input  logic                               fill_write,
   input  logic [ENTRY_W-1:0]                 fill_entry,
@@ -97,7 +98,7 @@ module tmu_missq
   // compare. A valid entry is claimed again only by a merge.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      from_second[e] = free_two && (free_high == ENTRY_W'(e));
+      from_second[e] = second_owns_high && (free_high == ENTRY_W'(e));
       allocate[e]    = (claim[0] && claim_new[0] && (claim_entry[0] == ENTRY_W'(e)))
                     || (claim[1] && claim_new[1] && (claim_entry[1] == ENTRY_W'(e)));
       relast[e]      = !valid[e] || merge_mask[0][e] || merge_mask[1][e];

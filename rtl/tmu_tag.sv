@@ -26,6 +26,7 @@ module tmu_tag
   input  logic                               free_two,
   input  logic [ENTRY_W-1:0]                 free_low,
   input  logic [ENTRY_W-1:0]                 free_high,
+  output logic                               second_owns_high,
 
   output logic [1:0]                         claim,
   output logic [1:0]                         claim_new,
@@ -289,12 +290,16 @@ module tmu_tag
     assign pick_slot[b] = slot_q;
   end
 
-  // Bank 0 takes the lowest free entry and bank 1 the highest. Bank 1 waits
-  // while only one entry is free, so the entry data select never depends on
-  // the outcome of bank 0.
+  // Bank 0 takes the lowest free entry and bank 1 the highest. While only
+  // one entry is free, bank 1 takes it only when the compare stage of bank 0
+  // is empty, so the entry data select never depends on the outcome of
+  // bank 0. Waiting for a second free entry instead deadlocks a pass whose
+  // own merges are the last readers of every other entry.
+  assign second_owns_high = free_two || !compare_valid[0];
+
   assign bank_free_valid[0] = free_valid;
   assign bank_free_entry[0] = free_low;
-  assign bank_free_valid[1] = free_two;
+  assign bank_free_valid[1] = free_valid && second_owns_high;
   assign bank_free_entry[1] = free_high;
 
   // ---------------------------------------------------------------------------
