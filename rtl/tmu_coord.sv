@@ -217,6 +217,7 @@ module tmu_coord
   // that descriptors change only while the unit is idle allows.
   logic [7:0][1:0] copy_wrap_u;
   logic [7:0][1:0] copy_wrap_v;
+  logic [7:0]      copy_trilinear;
   logic [1:0]      in_wrap_u;
   logic [1:0]      in_wrap_v;
 
@@ -224,6 +225,7 @@ module tmu_coord
     for (int n = 0; n < 8; n++) begin
       copy_wrap_u[n] <= desc[n].wrap_u;
       copy_wrap_v[n] <= desc[n].wrap_v;
+      copy_trilinear[n] <= desc[n].trilinear;
     end
   end
 
@@ -579,6 +581,44 @@ module tmu_coord
   assign pass_out.tag = pass_tag;
 
   // ===========================================================================
+  // Lane pacing
+  // ===========================================================================
+
+  // owed counts the lane cycles booked beyond the hit schedule of a quad
+  // whose second beat is accepted now. It falls by one every cycle rather
+  // than on bank reads, so that records waiting on a miss do not stop the
+  // input and lookups still run ahead. A first beat is taken only while it
+  // is at most 1, which keeps a hit within 22 cycles of its acceptance.
+  logic       port_second;
+  logic       quad_trilinear;
+  logic       quad_close;
+  logic [3:0] owed;
+  logic [3:0] owed_next;
+  logic       owed_low_next;
+
+  assign port_second = second_q ^ in_valid;
+  assign quad_close = accept && port_second;
+
+  // Bilinear quad 4 lane cycles, trilinear 8 plus the fraction cycle
+  always_comb begin
+    if (quad_close) begin
+      owed_next = owed + (quad_trilinear ? 4'd8 : 4'd3);
+    end else if (owed != 4'd0) begin
+      owed_next = owed - 4'd1;
+    end else begin
+      owed_next = 4'd0;
+    end
+  end
+
+  assign owed_low_next = (owed_next <= 4'd1);
+
+  always_ff @(posedge clk) begin
+    if (accept && !port_second) begin
+      quad_trilinear <= copy_trilinear[frag_desc];
+    end
+  end
+
+  // ===========================================================================
   // Control
   // ===========================================================================
 
@@ -620,11 +660,13 @@ module tmu_coord
       spread_valid <= 1'b0;
       fraction_valid <= 1'b0;
       pass_valid_q <= 1'b0;
+      owed <= 4'd0;
       level_q <= 4'd0;
       kind_q <= PASS_BILINEAR;
       busy <= 1'b0;
     end else begin
-      ready_q <= (!in_valid_next || in_take_next) && !(halt && !quad_open_next);
+      ready_q <= (!in_valid_next || in_take_next) && !(halt && !quad_open_next)
+                 && (quad_open_next || owed_low_next);
       in_valid <= in_valid_next;
       second_q <= second_q_next;
       first_valid <= first_valid_next;
@@ -632,6 +674,7 @@ module tmu_coord
       spread_valid <= spread_valid_next;
       fraction_valid <= fraction_valid_next;
       pass_valid_q <= pass_valid_next;
+      owed <= owed_next;
       if (pass_load) begin
         level_q <= level_next;
         kind_q <= spread_format.trilinear ? PASS_FIRST : PASS_BILINEAR;
