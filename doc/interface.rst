@@ -69,10 +69,23 @@ until the beat is taken. One sample beat is returned for each accepted
 fragment beat, in acceptance order, and carries the tag of that fragment
 beat.
 
-On sustained cache hits the block returns one sample beat every two cycles
-(one bilinear sample a cycle), and a trilinear beat every four cycles. A
-shader core that offers beats faster fills the pending-fragment FIFO, and
-``sc_frag_ready`` then falls until beats leave.
+The block paces the first beat of each quad to the rate of its filter
+lane. A count ``B`` of booked lane cycles is 0 after a core reset. In a cycle
+in which the second beat of a quad is accepted, ``B`` grows by 3 for a
+bilinear quad and by 8 for a trilinear quad, and in every other cycle it
+falls by one, down to 0. ``sc_frag_ready`` is low for the first beat of a
+quad in every cycle that begins with ``B`` above 1. The second beat is not
+held by the count. Other reasons for a low ``sc_frag_ready`` are a halt, an
+invalidation, the tag sweep after a reset and a full pipeline.
+
+On sustained cache hits the block therefore accepts one bilinear quad every
+four cycles (one bilinear sample a cycle) and one trilinear quad every nine.
+On hits without bank conflicts, with at most two lookups in each tag bank
+and the sample port ready, the sample of a beat accepted in cycle ``a`` is
+valid from cycle ``a + 22`` at the latest, at any offered rate. For the
+first beat of a quad this assumes that the second beat is accepted in the
+next cycle, and each cycle of delay of the second beat adds one cycle
+(block specification, section 9.3).
 
 1.2 L2 port
 -----------

@@ -47,6 +47,14 @@ s8.20 coordinates of samples 0 to 3. ``level`` is the pass's level, and
 from the next quad boundary. ``halt`` is the OR of ``CONTROL.HALT``, the tag
 sweep, and an invalidation that waits for the block to drain.
 
+The input register also paces first beats to the lane. ``owed`` is the count
+``B`` of booked lane cycles of the block specification, section 9.3, kept in
+four bits beside ``ready_q``. ``quad_trilinear`` is loaded with the
+``trilinear`` bit of the first beat's descriptor, from a copy of the eight
+bits beside the input register, and sets the step of ``owed`` when the
+second beat is accepted. ``ready_q`` is computed a cycle ahead from
+``owed_next``, so ``sc_frag_ready`` stays a register output.
+
 2.2 Footprint unit to cache
 ---------------------------
 
@@ -134,10 +142,10 @@ cycle.
 The budget adds up to 22, the limit itself. As built, with one lane, the
 units take 8, 6 and 7 cycles for beat 1. The lane takes one sample a cycle,
 so the record of beat 2 is read two cycles after that of beat 1 and beat 2
-takes 22 cycles from its acceptance. A copy of the testbench that offers
-the quads of the ``workload`` case one every four cycles, the rate of one
-lane, measured at most 22 cycles. The committed ``workload`` run offers a
-beat in every cycle, so its figure includes the wait in the FIFO.
+takes 22 cycles from its acceptance. The input pacing keeps a beat offered
+early from waiting in the FIFO. With it, the ``workload`` case measured at
+most 22 cycles both with beats offered back to back and with one quad every
+four cycles, at 1,000 samples per 1,000 cycles.
 
 4 Tag stage
 ===========
@@ -166,6 +174,13 @@ lists the registers that hold a lookup in each stage.
              ``match_any``, ``alloc_block``,        claims, set update
              ``done_block``
    ========= ====================================== ====================================
+
+Bank 0 allocates the lowest free entry and bank 1 the highest. While only one
+entry is free, bank 1 may take it only when the compare stage of bank 0 is
+empty (``second_owns_high``), and the miss queue then loads the entry from
+bank 1. The select therefore comes from registers. Bank 1 must not wait for a
+second free entry instead, because a pass whose merges have made it the last
+reader of the other 15 entries would then wait for ever.
 
 A lookup moves from pick to read when it is accepted (``accept``), and from
 read to compare when neither bank holds (``advance``). Both moves stop on

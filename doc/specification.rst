@@ -13,7 +13,7 @@ Elnath-TMU is the texture mapping unit of one shader core of a phone GPU.
 It accepts quads of fragment coordinates from the shader core, looks them up
 in a 32 KB texture cache that is refilled from the L2, and returns filtered
 RGBA8 samples in fragment order. On cache hits it delivers one bilinear
-sample per clock, or one trilinear sample every two clocks.
+sample per clock, or one trilinear quad every nine clocks.
 
 The cache is decoupled in the manner of the access/execute texture cache
 described in *High Performance, Ultra-Low Power Streaming Systems*, section
@@ -543,8 +543,9 @@ its fill, at most six requests are in flight, against eight in the base.
 A bilinear quad is one pass of two records. A trilinear quad is two passes,
 at levels ``d`` and ``d2``, and four records, written to the FIFO in the
 order beat 1 level ``d``, beat 2 level ``d``, beat 1 level ``d2``, beat 2
-level ``d2``. Lane ``i`` keeps its level-``d`` results for both beats and
-blends them on the second pass.
+level ``d2``. With one lane, the lane holds the four level-``d`` results
+(samples 0 and 1 of both beats) until the ``d2`` pass blends them. With two
+lanes, lane ``i`` holds the level-``d`` results of sample ``i`` of both beats.
 
 The texels of a pass are numbered ``4s + k`` for sample ``s`` (0 to 3, beat
 1 samples 0 and 1, then beat 2) and footprint texel ``k``. Each texel's line
@@ -556,9 +557,9 @@ line.
 
 The table gives the cycle in which each step's register is loaded, counted
 from the acceptance of the first beat of a bilinear quad in cycle 0 with its
-second beat in cycle 1, for hits with one lane and at most two lookups in
-each tag bank. The sample of a beat must be valid at ``sc_samp_data`` no
-later than 22 cycles after the beat was accepted.
+second beat in cycle 1, for hits with one lane and two lookups in each tag
+bank. A beat accepted in cycle ``a`` must have its sample valid at
+``sc_samp_data`` from cycle ``a + 22`` at the latest.
 
 .. table:: Cycles with one lane
 
@@ -576,18 +577,53 @@ later than 22 cycles after the beat was accepted.
    13, 14 records of beats 1 and 2 written to the FIFO
    13     head record of beat 1 and its bank plan
    14, 15 bank reads of beat 1, sample 0 and then sample 1
-   15, 16 texel slots of beat 1
+   15, 16 texel slots of beat 1, sample 0 and then sample 1
    16, 17 bank reads of beat 2
    16-18  horizontal blend, vertical blend and round, sample 0 of beat 1
-   19     trilinear blend or pass-through, sample 0 of beat 1
-   20     output register, beat 1 (valid from cycle 21)
+   17-19  horizontal blend, vertical blend and round, sample 1 of beat 1
+   19     trilinear blend or pass-through of sample 0, pairing register
+   20     output register, beat 1, with sample 1 from its blend (valid
+          from cycle 21)
    22     output register, beat 2 (valid from cycle 23)
    ====== ===============================================================
 
-Sample 1 of a beat runs one cycle behind sample 0 through the slots and the
-lane, and the result of sample 0 waits for it in the sample buffer. Beat 2
-is read two cycles after beat 1, so it takes 22 cycles from its acceptance,
-the limit, and beat 1 takes 21.
+Sample 1 of a beat is read one cycle after sample 0 and follows it through
+the slots and the three lane registers. The blend of sample 0 waits in the
+pairing register of the sample buffer, and the output register takes both
+samples in the cycle after sample 1 loads its round register. Beat 2 is read
+two cycles after beat 1, so beat 1 takes 21 cycles and beat 2 takes 22, the
+limit. A pass with at most one lookup in each tag bank writes its records
+one cycle earlier, so its beats take 20 and 21 cycles when the lane is free.
+
+The lane reads one record in two cycles, which is one bilinear quad in four
+cycles, so the coordinate unit paces the input to the lane. It keeps a count
+``B`` of booked lane cycles, 0 after a core reset. In the cycle in which the
+second beat of a quad is accepted, ``B`` grows by 3 for a bilinear quad and
+by 8 for a trilinear quad, which is the quad's lane cycles less the cycle
+that passes. The trilinear figure holds one cycle for the fraction. In every
+other cycle ``B`` falls by one, down to 0. A first beat is accepted only in a
+cycle that begins with ``B`` at most 1, and the second beat is never held by
+the count. The lane is then free for the quad's first read by cycle 14, as in
+the table, whatever rate the shader core offers. Back-to-back bilinear quads
+are accepted one every four cycles and trilinear quads one every nine. The
+count is set for one lane, so a build with two lanes is paced at the same
+rate.
+
+``B`` falls in every cycle, not with the bank reads, because records that
+wait for a fill must not stop the input, which would keep lookups from
+running ahead of the data banks. A miss, a bank conflict, a pass of more
+than two lookups in a tag bank and a held sample port leave the lane behind
+the count, and the beats behind them can take longer than 22 cycles. The
+limit of the first beat also assumes that the second beat is accepted in the
+next cycle. Each cycle by which the second beat is later adds one cycle to
+the first beat.
+
+Lookups of consecutive passes can meet on one line. When pass ``k``
+allocates line ``L`` in its compare and a lookup of pass ``k + 1`` reads the
+CAM for ``L`` in the same cycle, the CAM does not yet hold the entry. The
+lookup merges in its own compare one cycle later, through the comparison
+with the allocation of the cycle before (rule 5 of section 6.2), and no cycle
+is added.
 
 A pass whose distinct lines need more than two lookups in one tag bank takes
 one more cycle for each. With one lane every record is read in two cycles,
