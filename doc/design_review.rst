@@ -147,3 +147,70 @@ design, where rows S3 and S4 above hold the two that needed a change.
    T6   serious  Software cannot invalidate the    Fixed, row S4.                    ``errors`` run.
                  cache without a core reset.
    ==== ======== ================================= ================================= ==================================
+
+4 Review of the one-lane readout and the clock tree
+===================================================
+
+The change to one filter lane and the new clock tree were reviewed in the
+same way, by a reviewer given only the requirements and the changed
+sections of the specification (1, 9, 13, 14.1, 14.2 and 14.6). The table
+gives each case with the fix or the reason for none. Rows marked *open*
+have no covering run yet.
+
+.. table:: Findings on the one-lane readout and the clock tree
+
+   ==== ======== ================================= ================================= ==================================
+   Item Severity Failing case                      Fix or reason for none            Covered by
+   ==== ======== ================================= ================================= ==================================
+   U1   serious  Back-to-back bilinear quads. The  Fixed. ``sc_frag_ready`` admits   ``workload`` run: back-to-back
+                 block accepted a beat a cycle     a quad's first beat only while    quads at most 22 cycles, one quad
+                 but reads one record in two, so   at most one booked lane cycle     every four cycles 22, 1,000
+                 quad n's second beat took 22 + 2n cycles remain (interface 1.1,     samples per 1,000 cycles.
+                 cycles and, with the FIFO full,   specification 9.3). Pacing first
+                 about 280.                        exposed a deadlock of tag bank 1
+                                                   on the last free miss entry,
+                                                   fixed in the same change.
+   U2   serious  One lane: sample 1 seemed to load Reason for none. Sample 1 loads   Simulation trace of a pass with
+                 the trilinear register in the     its last lane register in cycle   two lookups in each tag bank;
+                 cycle that beat 1's output        19; the table now shows both      ``workload`` latency figure.
+                 register is loaded, giving 23     samples (specification 9.3).
+                 cycles for beat 2.
+   U3   serious  A clock-gate copy drives up to 16 Fixed. A gate whose registers see ``make check-clocks`` (register
+                 registers with no edge limit, so  an edge slower than 60 ps at SS   skew); sign-off's ``clocks``
+                 gated registers can see slow      is made larger, up to ICGx8DC     check (clock slew at TT). *Open*
+                 edges and lag ungated ones.       (specification 14.6).             until a routed run.
+   U4   serious  With 350 ps of insertion the L2   Reason for none. The port budgets Sign-off's ``slack`` check in
+                 outputs would keep 89.5 ps of     count from the mean register      both modes.
+                 their 937.5 ps after the 470 ps   arrival (constraints, ``at_mean_
+                 output delay.                     arrival``), so insertion does not
+                                                   come out of them.
+   U5   minor    A fixed 1,500 spares is 1.987%    Reason for none. The spare count  ``make check-layout`` (spare
+                 of the one-lane instances.        is derived from the placed count  share of the routed instances).
+                                                   with a growth factor (1.30), not
+                                                   fixed, and placement reached
+                                                   2.39%.
+   U6   minor    One lane must hold four level-d   Text fixed (specification 9.2).   ``trilinear`` run.
+                 results for trilinear, not two.   The RTL already holds four.
+   U7   minor    An SRAM clock placed by slack can Fixed. Only nets that reach the   ``make check-clocks`` (SRAM clock
+                 arrive after the mean register    SRAM before the mean register     arrival, SRAM setup). *Open*
+                 arrival, and the macro's pin load arrival are candidates, each SRAM until a routed run.
+                 slows the tree net it joins.      clock pin has a BUFx12f of its
+                                                   own, and each candidate is timed
+                                                   with its wires.
+   U8   minor    Moving a spare flop to the        Fixed. Only ungated leaf buffers  ``make check-layout`` (spare flops
+                 nearest functional leaf can       of ``clk_core`` are targets, at   on functional leaves). *Open*
+                 overfill that leaf or put the     most two spare flops a leaf and   until a routed run.
+                 flop behind a clock gate.         within 25 um.
+   U9   minor    The 22 um stop of the crossbar    Reason for none on this die. The  Floorplan script stop; global
+                 band counts only the ``rd_out``   one-lane band is 29.7 um, above   route overflow.
+                 nets; with ``wd_in`` and the      the 25.8 um that every net needs.
+                 address nets it needs 25.8 um.
+   U10  minor    Consecutive passes missing one    Reason for none. Rule 5 of        ``directed`` and ``corner`` runs.
+                 line could allocate it twice      specification 6.2 compares each
+                 without a bypass.                 lookup with the previous cycle's
+                                                   allocation; 9.3 now says so.
+   U11  minor    A 128-bit write mask would bring  Reason for none. The data bank    Floorplan check of macro pins.
+                 790 nets into a bank channel of   has no write mask (``addr_in``,
+                 14 um.                            ``ce_in``, ``clk``, ``rd_out``,
+                                                   ``wd_in``, ``we_in``).
+   ==== ======== ================================= ================================= ==================================
