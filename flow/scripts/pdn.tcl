@@ -70,12 +70,13 @@ add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -off
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
-# The tag ways are stacked 0.48 um apart. With a halo above and below, each
-# grid is clipped by its neighbours and can miss the M6 straps, so these
-# halos are on the pin and back edges only.
+# The tag ways are stacked 0.48 um apart, two rows across both pairs of
+# columns. Without a halo above and below, the 0.34 um gap between the rows
+# is a channel that the core grid cannot fill on M7 (PDN-0179), so the halos
+# of neighbouring rows overlap across it.
 define_pdn_grid -name tags -macro -cells fakeram7_64x28 \
   -voltage_domains CORE -grid_over_boundary \
-  -halo [list $macro_halo 0 $macro_halo 0]
+  -halo [list $macro_halo 0.5 $macro_halo 0.5]
 add_pdn_stripe -grid tags -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3
 add_pdn_stripe -grid tags -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid tags -layers {M4 M5}
