@@ -76,7 +76,10 @@ add_pdn_connect -grid macros -layers {M5 M6}
 define_pdn_grid -name tags -macro -cells fakeram7_64x28 \
   -voltage_domains CORE -grid_over_boundary \
   -halo [list $macro_halo 0 $macro_halo 0]
-add_pdn_stripe -grid tags -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3
+
+# Wider M5 straps get a generated V4 via whose 0.096 um M4 pad breaks M4.W.3,
+# so these stay 0.12 um wide and come closer instead.
+add_pdn_stripe -grid tags -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
 add_pdn_stripe -grid tags -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid tags -layers {M4 M5}
 add_pdn_connect -grid tags -layers {M5 M6}
