@@ -67,7 +67,8 @@ set gate_upsizes         {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R 
 set sram_clock_levels    4
 set sram_clock_buffer    BUFx12f_ASAP7_75t_R
 set sram_hold_allowance  30
-set spare_flops_per_leaf 2
+set spare_flops_per_leaf 3
+set spare_flop_reach    40.0
 set hold_margin          10
 
 # ---------------------------------------------------------------------------

@@ -104,6 +104,87 @@ clock_tree_synthesis \
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Spare flops on functional leaves
+# ---------------------------------------------------------------------------
+# A spare group far from other registers can get a leaf of its own, and a
+# spare flop must share its leaf with functional registers. Such a flop is
+# moved to the nearest leaf net that clocks functional registers, within
+# spare_flop_reach and at most spare_flops_per_leaf to a leaf, ahead of the
+# split of slow nets, which then covers the leaves that grew.
+proc functional_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && ![string match spare_* [[$iterm getInst] getName]] \
+        && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set leaf_nets {}
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_*clk_core* [$inst getName]]} {
+    lappend leaf_buffers $inst
+  }
+}
+foreach leaf $leaf_buffers {
+  set net [[$leaf findITerm Y] getNet]
+  if {[functional_leaf $net]} {
+    lappend leaf_nets [list $net {*}[$leaf getLocation]]
+  }
+}
+set spare_flops_moved 0
+set spare_flops_alone 0
+set added [dict create]
+set reach [expr {round($spare_flop_reach * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_[0-9]+_flop[0-9]$} [$inst getName]]} {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  if {[functional_leaf [$clock_iterm getNet]]} {
+    continue
+  }
+  lassign [$inst getLocation] flop_x flop_y
+  set nearest ""
+  set nearest_distance 1e18
+  foreach leaf $leaf_nets {
+    lassign $leaf net leaf_x leaf_y
+    if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $spare_flops_per_leaf} {
+      continue
+    }
+    set distance [expr {abs($leaf_x - $flop_x) + abs($leaf_y - $flop_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest_distance $distance
+      set nearest $net
+    }
+  }
+  # A flop with no free leaf within reach keeps its own leaf, which the
+  # layout check reports
+  if {$nearest eq "" || $nearest_distance > $reach} {
+    incr spare_flops_alone
+    continue
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $nearest
+  dict incr added [$nearest getName]
+  incr spare_flops_moved
+}
+
+# Leaf buffers left without a load go
+foreach leaf $leaf_buffers {
+  set net [[$leaf findITerm Y] getNet]
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $net
+  }
+}
+puts "Spare flops moved to functional leaves: $spare_flops_moved, left on their own leaves: $spare_flops_alone"
+
+estimate_parasitics -placement
 source $flow_dir/scripts/clock_balance.tcl
 
 # Port budgets count from the mean arrival at the registers, so the
@@ -126,7 +207,8 @@ estimate_parasitics -placement
 # can buy that much and setup repair cannot. Only nets that reach the SRAM
 # before the mean register arrival are candidates, since any later SRAM
 # clock adds to its input hold. Hold slack is the worst of the stage's
-# corners, FF among them, and each candidate is timed with its wires.
+# corners, FF among them. Only the candidate net is estimated again for
+# each, since estimating every net took 40 s.
 set register_arrivals {}
 foreach inst [$block getInsts] {
   set clock_iterm [$inst findITerm CLK]
@@ -214,6 +296,7 @@ foreach pair $sram_clocks {
   $sram_buffer setLocation $buffer_x $pin_y
   $sram_buffer setPlacementStatus PLACED
   set buffer_input [$sram_buffer findITerm A]
+  est::estimate_parasitic_net [get_nets [$sram_net getName]]
 
   # A register file's write clock times its write pins and its read clock
   # the read pins and the data out
@@ -227,10 +310,11 @@ foreach pair $sram_clocks {
   set best_score -1e9
   foreach net $candidates {
     $buffer_input connect $net
-    estimate_parasitics -placement
+    est::estimate_parasitic_net [get_nets [$net getName]]
     set arrival [get_property $clock_pin arrival_max_rise]
     if {$arrival >= $register_mean && $net ne [lindex $candidates end]} {
       $buffer_input disconnect
+      est::estimate_parasitic_net [get_nets [$net getName]]
       continue
     }
     set input_setup [worst_pin_slack $inputs slack_max]
@@ -244,87 +328,16 @@ foreach pair $sram_clocks {
       set best_net $net
     }
     $buffer_input disconnect
+    est::estimate_parasitic_net [get_nets [$net getName]]
   }
   $buffer_input connect $best_net
+  est::estimate_parasitic_net [get_nets [$best_net getName]]
   puts [format "%-56s %-4s on %s" $sram_name $pin_name [$best_net getName]]
   if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
     odb::dbNet_destroy $old_net
   }
 }
 estimate_parasitics -placement
-
-# ---------------------------------------------------------------------------
-# Spare flops on functional leaves
-# ---------------------------------------------------------------------------
-# A spare group far from other registers can get a leaf of its own, and a
-# spare flop must share its leaf with functional registers. Such a flop is
-# moved to the nearest leaf net that clocks functional registers, within
-# spare_reach and at most spare_flops_per_leaf to a leaf, so that no leaf
-# grows far beyond its cluster.
-proc functional_leaf {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && ![string match spare_* [[$iterm getInst] getName]] \
-        && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set leaf_nets {}
-foreach leaf $leaf_buffers {
-  set net [[$leaf findITerm Y] getNet]
-  if {[functional_leaf $net]} {
-    lappend leaf_nets [list $net {*}[$leaf getLocation]]
-  }
-}
-set spare_flops_moved 0
-set spare_flops_alone 0
-set added [dict create]
-set reach [expr {round($spare_reach * [$block getDbUnitsPerMicron])}]
-foreach inst [$block getInsts] {
-  if {![regexp {^spare_[0-9]+_flop[0-9]$} [$inst getName]]} {
-    continue
-  }
-  set clock_iterm [$inst findITerm CLK]
-  if {[functional_leaf [$clock_iterm getNet]]} {
-    continue
-  }
-  lassign [$inst getLocation] flop_x flop_y
-  set nearest ""
-  set nearest_distance 1e18
-  foreach leaf $leaf_nets {
-    lassign $leaf net leaf_x leaf_y
-    if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $spare_flops_per_leaf} {
-      continue
-    }
-    set distance [expr {abs($leaf_x - $flop_x) + abs($leaf_y - $flop_y)}]
-    if {$distance < $nearest_distance} {
-      set nearest_distance $distance
-      set nearest $net
-    }
-  }
-  # A flop with no free leaf within reach keeps its own leaf, which the
-  # layout check reports
-  if {$nearest eq "" || $nearest_distance > $reach} {
-    incr spare_flops_alone
-    continue
-  }
-  $clock_iterm disconnect
-  $clock_iterm connect $nearest
-  dict incr added [$nearest getName]
-  incr spare_flops_moved
-}
-
-# Leaf buffers left without a load go
-foreach leaf $leaf_buffers {
-  set net [[$leaf findITerm Y] getNet]
-  if {[llength [$net getITerms]] == 1} {
-    odb::dbInst_destroy $leaf
-    odb::dbNet_destroy $net
-  }
-}
-puts "Spare flops moved to functional leaves: $spare_flops_moved, left on their own leaves: $spare_flops_alone"
 
 # ---------------------------------------------------------------------------
 # Timing repair with the tree
