@@ -1881,6 +1881,7 @@ module elnath_tmu_tb;
     run_stream();
     reset_credits();
     reset_stale_fills();
+    reset_held_records();
   endtask
 
   // Eight requests whose credits the L2 keeps, then a core reset, after which the block must hold
@@ -1996,6 +1997,64 @@ module elnath_tmu_tb;
     queue_line(set_tile_line(25, 3));
     direct_phase("reset_core: misses after a fill cut by the core reset");
     check_idle_registers("after the fill cut by the core reset");
+  endtask
+
+  // A core reset while 40 quads of hits wait behind the held sample port, with no miss in flight.
+  // Every beat beyond the sample buffer waits as a record in the FIFO. A probe quad is offered from
+  // the reset on, and the sample port must return its beats alone, with nothing of the records
+  // from before the reset.
+  task automatic reset_held_records();
+    logic [33:0] line;
+    int probe;
+
+    u_l2.latency_min = 20;
+    u_l2.latency_max = 20;
+    line = set_tile_line(26, 0);
+    queue_line(line);
+    direct_phase("reset_core: a line for the held records");
+
+    hold_samples = 1'b1;
+    for (int q = 0; q < 40; q++) begin
+      queue_line(line);
+    end
+    u_l2.clear_phase();
+    u_l2.forbid_requests = 1'b1;
+    offer_queued();
+    wait_core(40);
+    if (check_next != plan_length - 80) begin
+      fail($sformatf("%0d of the held beats were delivered", check_next - (plan_length - 80)));
+    end
+    expect_register(REG_STATUS, status_word(1'b0, 1'b0, 8, expected_dropped()), "records held at the sample port");
+
+    // Reset with the records held, and the probe quad at the first sc_frag_ready
+    assert_core_reset();
+    u_l2.forbid_requests = 1'b0;
+    check_next = plan_length;
+    hold_samples = 1'b0;
+    probe = plan_length;
+    append_probe(3'd7, 10'h2E1, 10'h11E);
+    drive_end = plan_length;
+    drive_abort = 1'b0;
+    wait_ring(6);
+    release_core();
+    stream(plan_length);
+    if (accept_cycle[probe] != ready_rise_cycle) begin
+      fail("the probe after the reset with held records was not accepted with the first sc_frag_ready");
+    end
+    wait_quiet();
+    if (u_l2.requests != 1 || u_l2.last_line != 34'd0) begin
+      fail($sformatf("the probe after the held records made %0d requests, last line %h, expected one for line 0",
+                     u_l2.requests, u_l2.last_line));
+    end
+    check_idle_registers("after the reset with held records");
+
+    // The directed line again, from the empty cache
+    program_direct();
+    model_reset();
+    queue_line(line);
+    queue_line(line);
+    direct_phase("reset_core: the line of the held records after the reset");
+    check_idle_registers("after the reset with held records and new traffic");
   endtask
 
   task automatic run_reset_ring();
