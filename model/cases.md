@@ -42,7 +42,7 @@ Eight trilinear descriptors cover sizes from 1x1 to 4096x256, last levels from 4
 
 Descriptor 0 is a 64x64 bilinear texture with repeat wrap and all seven levels, 352 lines in one contiguous chain. No set holds more than three of these lines, so tree pseudo-LRU always finds an invalid way for a new one and never evicts a line of the chain. The warm-up (beats 0 to 639) places one quad in every tile of levels 0 and 1. The window then holds 1,024 quads at 1:1 texel spacing over all of level 0 (beats 640 to 2,687), followed by 1,024 quads at 1.5:1 spacing, which select level 1 (beats 2,688 to 4,735). The generator checks that every line read in the window was read during the warm-up, that no pass needs more than two lookups in one tag bank, and that no beat has a bank conflict.
 
-The bench keeps `sc_samp_ready` high and sends the window beats whenever `sc_frag_ready` allows. It measures samples per 1,000 cycles from the delivery of the sample of beat 640 to the last sample, and for each half, so the warm-up misses are not counted. Each figure must be at least 950 for each filter lane. The window is then offered again at one quad each four cycles for each lane, the rate of the lanes, and the hit latency is taken from that pass. The run also provides the switching activity for power analysis.
+The bench keeps `sc_samp_ready` high and sends the window beats whenever `sc_frag_ready` allows. It measures samples per 1,000 cycles from the delivery of the sample of beat 640 to the last sample, and for each half, so the warm-up misses are not counted. Each figure must be at least 950 for each filter lane. The window is then offered again at one quad each 4 / `LANES` cycles (four cycles at one lane), the rate at which the lanes filter, and the hit latency is taken from that pass. The run also provides the switching activity for power analysis.
 
 ### 1.5 missstream
 
