@@ -320,10 +320,9 @@ module elnath_tmu_tb;
       if (check_next >= drive_next) begin
         fail($sformatf("sample beat with tag %h and no fragment outstanding", sc_samp_tag));
       end
-      // The port is read one edge after the edge that raised sc_samp_valid, which is the edge counted
       if (!presented) begin
         presented = 1'b1;
-        valid_cycle[check_next] = cycle - 1;
+        valid_cycle[check_next] = cycle;
       end
       if (stalled && rst_core_n && (sc_samp_data != stalled_data || sc_samp_tag != stalled_tag)) begin
         fail($sformatf("beat %0d changed while sc_samp_ready was low", check_next));
