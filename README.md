@@ -99,11 +99,12 @@ figure):
   violation (after a retry past DRT-1231), but its changed issue logic
   misses setup by 261.7 ps at SS (respin-trial-2); its GDS and sign-off
   have not run.
-- One mutant survives in control logic: the FIFO's empty flag held at 1.
-  No port can observe it, because the flag reaches the ports only through
-  the block's idle term, where the tag, miss-queue, fill and sample-path
-  flags already cover every cycle in which the FIFO alone holds records
-  (*Elnath-TMU top-level testbench*, section 12.1).
+- Three mutants survive, and no port can observe them (*Elnath-TMU
+  top-level testbench*, section 12.1). Two change only a record's
+  `conflict` field, which only a two-lane build reads. The third holds the
+  FIFO's empty flag at 1, which reaches the ports only through the block's
+  idle term, where the tag, miss-queue, fill and sample-path flags already
+  cover every cycle in which the FIFO alone holds records.
 - The cell count is 71% over the estimate of 52,000; the sizing rule for
   `LANES` gives 1, and 2 is kept for the throughput goal.
 - Icarus 13 cannot elaborate the RTL, so the four-state check runs on the
