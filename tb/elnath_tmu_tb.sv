@@ -1052,6 +1052,12 @@ module elnath_tmu_tb;
     if (worst > 22) begin
       fail($sformatf("hit latency of %0d cycles, above 22", worst));
     end
+
+    // A rate above the peak of LANES lanes means a build with more lanes than the bench assumes
+    if (rate > 1000 * LANES) begin
+      fail($sformatf("%0d samples per 1000 cycles from %0d lanes, so LANES of the bench is out of date", rate,
+                     LANES));
+    end
     if (u_l2.requests != requests) begin
       fail($sformatf("%0d L2 requests in the window, where every line is resident", u_l2.requests - requests));
     end
