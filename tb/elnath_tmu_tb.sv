@@ -204,6 +204,11 @@ module elnath_tmu_tb;
   logic [9:0]  stalled_tag;
   int          samples_counted = 0;
 
+  // Lane cycles booked by accepted quads, counted as for bilinear quads. A trilinear quad books
+  // more, so this count never exceeds the block's.
+  int booked          = 0;
+  bit second_expected = 1'b0;
+
   bit watching            = 1'b0;
   bit check_reset_outputs = 1'b0;
   bit check_ready_low     = 1'b0;
@@ -304,6 +309,19 @@ module elnath_tmu_tb;
       stop_requests = u_l2.requests;
     end
     ready_seen = sc_frag_ready;
+
+    // Lane pacing of first beats
+    if (watching && sc_frag_ready && !second_expected && booked > 1) begin
+      fail($sformatf("sc_frag_ready high for a first beat with %0d lane cycles booked", booked));
+    end
+    if (sc_frag_valid && sc_frag_ready && second_expected) begin
+      booked = booked + 3;
+    end else if (booked > 0) begin
+      booked--;
+    end
+    if (sc_frag_valid && sc_frag_ready) begin
+      second_expected = !second_expected;
+    end
 
     // Fragment accepted
     if (sc_frag_valid && sc_frag_ready) begin
@@ -924,6 +942,8 @@ module elnath_tmu_tb;
     wait_core(3);
     #(period_ns * 0.1);
     check_reset_outputs = 1'b1;
+    booked = 0;
+    second_expected = 1'b0;
     samples_counted = 0;
     u_l2.clear_statistics();
     dropped_base = u_l2.stale_beats;
@@ -947,6 +967,8 @@ module elnath_tmu_tb;
     #(period_ns * 0.1);
     watching = 1'b1;
     check_reset_outputs = 1'b1;
+    booked = 0;
+    second_expected = 1'b0;
     wait_ring(3);
     #0.1;
     check_ring_reset = 1'b1;
