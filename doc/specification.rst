@@ -833,8 +833,9 @@ the table below.
 Every macro's supply pins are M4 stripes across its width, which M5 straps
 over the macro pick up. Over the data banks and the FIFO files these are
 0.12 um wide at a 2.16 um pitch and join the core M6. Over each tag way they
-are 0.216 um wide at a 1.08 um pitch, and M7 straps of 0.544 um at a 2.7 um
-pitch join the core M6 below them to the core M8 above. These grids take
+are 0.12 um wide at a 1.08 um pitch, and M7 straps of 0.544 um at a 2.7 um
+pitch join the core M6 below them to the core M8 above. Wider M5 straps
+there would get V4 vias whose M4 pads break rule M4.W.3. These grids take
 the place of the core straps on their layers over the macro and its 2 um
 halo. The tag grids have no halo above and below, since the ways are
 stacked 0.48 um apart.
@@ -884,7 +885,7 @@ ways*). No route has yet been made on the present grid.
                          (1.71%)     (1.82%)     halos
    ===================== =========== =========== ===========================
 
-With the present grid the tag ways drop 5.6 mV, the FIFO files 7.2 mV and
+With the present grid the tag ways drop 6.9 mV, the FIFO files 7.2 mV and
 the banks 1.7 mV. The peak is now at a row end beside a macro halo, where
 the last M5 strap can stand up to 5.4 um short of the end. A cell there is
 fed along the M1 and M2 rails (about 28 ohm/um together) from one side
