@@ -83,7 +83,7 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
    eco-02       1e19027  route ECO      -73.9     -1.7       +10.0  --       2,985  repair estimate; route
                                                                                     stopped by DRT-1231 four
                                                                                     times, stage failed
-   ir-01        3328ad1  power grid on  --        --         --     --       --     static drop 1.71% VDD,
+   ir-01        1be1ddb  power grid on  --        --         --     --       --     static drop 1.71% VDD,
                          clean-01's                                                 1.82% VSS (2.64% and
                          routed                                                     2.47% before)
                          database
@@ -146,6 +146,6 @@ hold are the repair's estimate before routing; its DRC column is the
 router's fewest after a second pass (third of four attempts) (record *Run
 eco-02: timing repair on the routed database*).
 
-Ir-01 puts the power grid of ``3328ad1`` into clean-01's routed database in
+Ir-01 puts the power grid of ``1be1ddb`` into clean-01's routed database in
 place of its own and runs sign-off's ir check on it alone. The figures are
 each rail's worst drop (record *Run ir-01: static drop over the tag ways*).

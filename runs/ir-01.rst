@@ -77,10 +77,13 @@ layer as the stand-in's grid.
 4 Fix
 =====
 
-The committed grid (``3328ad1``) changes three rules in ``pdn.tcl``:
+The committed grid (``1be1ddb``) changes three rules in ``pdn.tcl``:
 
-- The tag grid's M5 straps are 0.216 um wide at a 1.08 um pitch (were
-  0.12 um at 2.16 um), 13 or 14 of each net over a way.
+- The tag grid's M5 straps keep their 0.12 um width at a 1.08 um pitch
+  (was 2.16 um), 13 or 14 of each net over a way. The first commit
+  (``3328ad1``) had them 0.216 um wide, for which pdngen generates a V4 via
+  with a 0.216 x 0.096 um M4 pad, and the DRC deck flags that pad under
+  M4.W.3 (section 7).
 - The tag grid has M7 straps of 0.544 um at a 2.7 um pitch, joined to the
   core M6 below and the core M8 above. They take the place of the core M7
   over the ways.
@@ -110,14 +113,17 @@ worst drop at a tag way's pin on each net.
    clean-01, stand-in                           2.64%     2.47%     18.5 / 17.3
    tag M6 at 1.5 um                             3.02%     1.80%     --
    tag M6 and M7, M8 at 10.8 um                 way 0 cut off       --
-   tag M5 at 1.08 um                            2.19%     --        --
+   tag M5 0.216 um at 1.08 um                   2.19%     --        --
    M8 and M9 at 5.4 um                          2.01%     --        14.1 / --
-   M8 and M9 at 5.4 um, tag M5 at 1.08 um       1.72%     2.05%     10.8 / 10.1
+   M8 and M9 at 5.4 um, tag M5 0.216 um         1.72%     2.05%     10.8 / 10.1
    as above, tag M7 at 2.7 um                   1.72%     1.80%     4.7 / 5.1
-   tag M7 at 2.7 um, M8 at 10.8 um              10.17%    5.59%     --
-   committed: M8 at 5.4 um, tag M5 and M7       1.71%     1.82%     5.4 / 5.6
-   committed, with the old tag M5               1.71%     1.83%     9.4 / 8.9
-   committed with M9 at 5.4 um, core M5 at 2.7  1.06%     0.79%     4.7 / 5.1
+   as above, M8 and M9 at 10.8 um               10.17%    5.59%     --
+   M8 at 5.4 um, tag M7, tag M5 0.216 um        1.71%     1.82%     5.4 / 5.6
+   M8 at 5.4 um, tag M7, tag M5 0.12 um         1.71%     1.82%     6.9 / 6.8
+   (committed)
+   M8 at 5.4 um, tag M7, old tag M5             1.71%     1.83%     9.4 / 8.9
+   M8 and M9 at 5.4 um, tag M7, tag M5          1.06%     0.79%     4.7 / 5.1
+   0.216 um, core M5 at 2.7 um
    ============================================ ========= ========= ============
 
 Tag M6 straps take the core M6 off the tag columns and their halos, which
@@ -127,11 +133,11 @@ an M8 strap of each net over every way they leave it fed through M6 alone.
 6 Peaks that remain
 ===================
 
-With the committed grid the tag ways drop 5.6 mV at most, and the worst
+With the committed grid the tag ways drop 6.9 mV at most, and the worst
 points are two rail stubs beside macro halos::
 
    VDD  clkbuf_leaf_277_clk_core  (183.654, 1.35)   0.688017 V  12.0 mV
-   VSS  delaybuf_77_clk_core      (132.948, 172.80) 0.012713 V  12.7 mV
+   VSS  delaybuf_77_clk_core      (132.948, 172.80) 0.012748 V  12.7 mV
 
 Rows end 2 um from a macro, and the last core M5 strap can stand up to
 5.4 um before the row end. The M1 and M2 rails (about 28 ohm/um together)
@@ -144,41 +150,73 @@ doubles the M5 straps and their M2 to M5 via stacks, which block M3 and M4,
 also in the bank channels whose vertical tracks the floorplan counts on.
 It is not in the committed grid.
 
-7 Not checked
+7 DRC on the tag columns
+========================
+
+The grid of ``make pdn`` on clean-01's netlist (placed macros and taps,
+no other cells and no signal wires) was written as DEF, streamed to GDS
+as the flow does, clipped to the window from (105, 140) to (170, 180.09) um
+around both tag columns, flattened, and checked with the kit's deck
+(``asap7.lydrc``, 4 threads, about 4 minutes). The same was done with
+clean-01's ``2_2_pdn.odb``. Markers by rule:
+
+.. table:: DRC markers in the tag window
+
+   ================ ========= ============ ============ =========================
+   Rule             clean-01  tag M5 0.216 tag M5 0.12  Note
+   ================ ========= ============ ============ =========================
+   M4.W.3           0         2            0            V4 pad of 0.096 um
+   V7.W.1           0         --           42           cuts cut by the window's
+                                                        edge at y = 140.0
+   V4.M5.AUX.2      3,820     --           5,484        broken by stock blocks
+   V5.M6.AUX.2      514       --           722          broken by stock blocks
+   V6.M7.AUX.2      2,352     --           4,032        broken by stock blocks
+   V7.M8.AUX.2      6,174     --           23,730       broken by stock blocks
+   other rules      1,165     --           1,165        unchanged
+   ================ ========= ============ ============ =========================
+
+The 0.216 um run was hierarchical and not flattened, so only its two
+M4.W.3 markers are comparable. Sign-off does not judge the AUX.2 rules,
+which stock blocks break too (clean-01's run listed them among its 17 such
+rules). No spacing marker appeared on M7, M8 or their vias, where the tag
+vias use the core's 0.078 um cut pitch and M8 keeps 1.1 um between 1.6 um
+straps against the 1.0 um that the technology LEF asks of wide M8.
+
+8 Not checked
 =============
 
 - The static drop after a route on the new grid. The one-lane netlist on
   the smaller die will place cells, and so the rail stubs of section 6,
   elsewhere, and its logic power will differ.
-- DRC of the new straps and vias. The tag vias use the core's cut pitch
-  of 0.078 um on V6 and V7, and M8 keeps 1.1 um between 1.6 um straps
-  against the 1.0 um that the technology LEF asks of wide M8. The deck has
-  not run on them.
-- Routing over the tag columns. The M5 and M7 straps now cover about 40% of
-  the width of those layers over the ways. In clean-01 only 140 um of M5 and 67 um of M7
+- DRC over the whole die. The kit's deck ran on one window around the tag
+  columns only (section 7).
+- Routing over the tag columns. Over the ways the M5 straps now cover 22%
+  of the width and the M7 straps 40%. In clean-01 only 140 um of M5 and 67 um of M7
   signal wire crossed the ways (4,470 um of M6), but no route has run on
   the new grid.
 - The share of the limit for the grid above the block. The old comment kept
   half of the 2% for it. The block alone now reaches 1.82%.
 
-8 Sign-off's check on the new grid
+9 Sign-off's check on the new grid
 ==================================
 
-Sign-off's own ir check then ran on the stand-in's database with the
+Sign-off's own ir check then ran on the stand-in's database with each
 committed grid. Its configuration was ``signoff/elnath_tmu.toml`` with
 ``[files]`` pointing at that database and at clean-01's netlist, run with
-``--only ir -j 4`` and an ``--out`` folder of its own. It ran the workload on
-the final netlist (``BENCH PASS``, 15,168.3 ns as in clean-01), extracted
-the parasitics, took the power (137 mW) and solved both nets in 716 s::
+``--only ir -j 4`` and an ``--out`` folder of its own each time. It ran the
+workload on the final netlist (``BENCH PASS``, 15,168.3 ns as in clean-01),
+extracted the parasitics, took the power (137 mW) and solved both nets in
+about 13 minutes. On the grid of ``1be1ddb``::
 
    drop/VDD   pass  1.7119 % (at most 2), 12 mV at clkbuf_leaf_277_clk_core (183.654, 1.35)
-   drop/VSS   pass  1.8161 % (at most 2), 12.7 mV at delaybuf_77_clk_core (132.948, 172.8)
+   drop/VSS   pass  1.8211 % (at most 2), 12.7 mV at delaybuf_77_clk_core (132.948, 172.8)
    pending/*  fail  nothing fails under the pending row elnath_tmu:ir: remove the row
 
+On the grid of ``3328ad1`` it gave 1.7119% and 1.8161% at the same points.
 These equal the stand-in's figures. The signal wires of that database were
 routed around the old grid, and some of them now overlap the new straps.
-The drop solve reads only the supply nets, and the power equals
-clean-01's to the three figures that the solve prints.
+The drop solve reads only the supply nets, and the power equals clean-01's
+to the three figures that the solve prints.
 
 The row ``elnath_tmu:ir`` in ``signoff/pending`` stays, since the routed
 database of the flow still has the old grid. It goes once a route on the
