@@ -85,7 +85,7 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
                                                                                     times, stage failed
    corr-01      1a6f44f  re-timing of   -265.9    -195.4     --     --       --     tree estimate at 0.285 fF/um;
                          clean-01                                                   placed -212.9, routed -237.9
-   ir-01        3328ad1  power grid on  --        --         --     --       --     static drop 1.71% VDD,
+   ir-01        1be1ddb  power grid on  --        --         --     --       --     static drop 1.71% VDD,
                          clean-01's                                                 1.82% VSS (2.64% and
                          routed                                                     2.47% before)
                          database
@@ -154,6 +154,6 @@ the signal wire estimate of placement and the tree. Its WNS and TNS are
 those of the tree database with the new estimate (record *Run corr-01:
 estimates against the extracted route*).
 
-Ir-01 puts the power grid of ``3328ad1`` into clean-01's routed database in
+Ir-01 puts the power grid of ``1be1ddb`` into clean-01's routed database in
 place of its own and runs sign-off's ir check on it alone. The figures are
 each rail's worst drop (record *Run ir-01: static drop over the tag ways*).
