@@ -17,10 +17,12 @@ help:
 	@echo "targets: lint cases check-cases model-test model bench function"
 	@echo "         synth synth-units floorplan pdn place ci-place early"
 	@echo "         check-floorplan check-clocks check-resets ci"
+	@echo "         handoff gds-compare gds-compare-bad spare-map"
 
 include flow/synth.mk
 include flow/pnr.mk
 include flow/eco.mk
+include flow/handoff.mk
 
 # ---------------------------------------------------------------------------
 # RTL and model
