@@ -64,7 +64,9 @@ proc handoff_sdc::source_file {reader path} {
 }
 
 # Port delays that count from the mean arrival get it added (inputs) or
-# taken off (outputs). Without arrivals they are left out.
+# taken off (outputs). A -max delay takes the mean late arrival and a -min
+# delay the mean early one, as the timer does with the reference pin of the
+# constraints. Without arrivals these delays are left out.
 proc handoff_sdc::record {command args} {
   variable lines
   variable texts
@@ -81,10 +83,16 @@ proc handoff_sdc::record {command args} {
       if {![dict exists $arrivals $clock]} {
         error "handoff_sdc: no mean arrival for $clock"
       }
+      if {"-max" in $args && "-min" ni $args} {
+        set arrival [dict get $arrivals $clock late]
+      } elseif {"-min" in $args && "-max" ni $args} {
+        set arrival [dict get $arrivals $clock early]
+      } else {
+        error "handoff_sdc: $command from the mean arrival needs -max or -min"
+      }
       set position [delay_position $args]
       set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
-      set delay [expr {[lindex $args $position] + $sign * [dict get $arrivals $clock]}]
-      lset args $position [format %.1f $delay]
+      lset args $position [format %.1f [expr {[lindex $args $position] + $sign * $arrival}]]
     }
   }
 
@@ -118,8 +126,9 @@ proc handoff_sdc::delay_position {words} {
 # Flattening
 # ---------------------------------------------------------------------------
 
-# Returns the commands of sdc_file as text, one a line. means is a dict of
-# clock and mean register arrival in the session's time unit.
+# Returns the commands of sdc_file as text, one a line. means holds the
+# early and late mean register arrival of each clock
+# ({clock {early E late L}}), in the session's time unit.
 proc handoff_sdc::flatten {sdc_file means} {
   variable queries
   variable commands
