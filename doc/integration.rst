@@ -15,18 +15,114 @@ the west edge, an L2 port on the north edge, and the register ring and scan
 on the east edge. The south edge has no signal pins. The ports and their
 rules are in the interface specification.
 
-2 Clocks
+Figures marked *clean-01* in this document were measured on run clean-01,
+the routed base with two filter lanes (die 270.162 x 180.090 um). The block
+is being implemented again with one lane, and those figures will be
+measured again on that run.
+
+2 Pins
+======
+
+Signal pins are on M4 on the west and east edges and on M5 on the north
+edge. The table gives each edge's pins and the span that they occupied on
+clean-01, measured from the die's lower left corner.
+
+.. table:: Pins by edge (spans from clean-01)
+
+   ====== ===== ========================================== ===== ==================
+   Edge   Layer Ports                                      Pins  Span (um)
+   ====== ===== ========================================== ===== ==================
+   West   M4    ``clk_core``, ``rst_core_n``, ``sc_*``     221   y 125.8 to 178.6
+   North  M5    ``l2_*``                                   304   x 54.1 to 216.1
+   East   M4    ``clk_ring``, ``rst_ring_n``, ``ring_*``,  55    y 87.1 to 178.4
+                ``scan_en``, ``scan_in``, ``scan_out``
+   South  none  none                                       0     none
+   ====== ===== ========================================== ===== ==================
+
+The L2 pins lie between 20% and 80% of the width. The supply pins ``VDD``
+and ``VSS`` are the M9 straps of the block's mesh, 1.6 um wide at a
+10.8 um pitch.
+
+3 Clocks
 ========
 
 ``clk_core`` is the LPDDR5X-8533 rate divided by eight (0.9375 ns) and must
 be the same clock that runs the L2 and fill path of the core, because the L2
 port is synchronous. ``clk_ring`` is the 100 MHz ring clock and has no phase
-relation to ``clk_core``. The block contains its own clock trees. Port
-timing is specified from the mean clock arrival at the block's registers,
-so the integrator balances the core clock to the block's clock pin with the
-insertion delay reported in the hand-off timing views.
+relation to ``clk_core``. In scan shift mode both run at 100 MHz. The block
+contains its own clock trees, which start at the clock pins, so the
+integrator drives each pin from a leaf of the core's tree and balances that
+leaf against the block's insertion delay.
 
-3 Resets
+The insertion delay is the mean arrival of the rising edge at the block's
+registers, SRAM macros aside. It is given below with the mean early and
+late arrivals, which carry the 5% derates, for each corner (clean-01).
+
+.. table:: Mean register arrival from the clock pin, functional mode (clean-01)
+
+   ============ ====== ========= ========== ========= ==========
+   Clock        Corner Mean (ps) Early (ps) Late (ps) Registers
+   ============ ====== ========= ========== ========= ==========
+   ``clk_core`` SS     657.3     610.5      704.0     14,370
+   ``clk_core`` TT     486.3     452.4      520.3     14,370
+   ``clk_core`` FF     387.6     360.9      414.3     14,370
+   ``clk_ring`` SS     81.1      73.1       89.1      150
+   ``clk_ring`` TT     60.7      54.8       66.6      150
+   ``clk_ring`` FF     49.3      44.8       53.8      150
+   ============ ====== ========= ========== ========= ==========
+
+In shift mode ``scan_en`` opens every clock gate, and the timer propagates
+no rising edge through a gate whose enable is held at 1. The registers
+behind the gates are therefore left out of the mean in that mode, which
+counts 1,995 ``clk_core`` registers and gives 650.2 ps at SS on clean-01.
+The shift-mode figures of each corner are in its hand-off SDC. The SRAM clock pins are clocked ahead of the registers on
+purpose (block specification, section 14.6), and the Liberty view's
+clock-tree paths include them, so its earliest arrival lies below the early
+mean above.
+
+4 Port budgets
+==============
+
+Every port budget counts from the mean register arrival of the port's clock
+(section 3), so a budget is the time that the logic outside the block may
+take between that arrival and the port. The table gives the budgets of both
+modes. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs carry 4 fF.
+
+.. table:: Port budgets
+
+   ==================================== ============ ===== ============= =============
+   Ports                                Clock        Mode  Input delay   Output delay
+                                                           min / max     min / max
+                                                           (ps)          (ps)
+   ==================================== ============ ===== ============= =============
+   ``sc_*``                             ``clk_core`` func  0 / 375       0 / 375
+   ``l2_*``                             ``clk_core`` func  0 / 470       0 / 470
+   ``scan_in[7:0]``, ``scan_out[7:0]``  ``clk_core`` func  0 / 375       0 / 375
+   ``ring_*``                           ``clk_ring`` func  0 / 4,000     0 / 4,000
+   ``scan_in[8]``, ``scan_out[8]``      ``clk_ring`` func  0 / 4,000     0 / 4,000
+   every signal port                    its clock    shift 0 / 4,000     0 / 4,000
+   ==================================== ============ ===== ============= =============
+
+``scan_en`` is held at 0 in functional mode and at 1 in shift mode, and has
+no budget. ``rst_core_n`` and ``rst_ring_n`` are asynchronous. Each reaches
+only the first flop of its synchronizer, over a path bounded to 937.5 ps.
+
+The hand-off SDC states these budgets against the clock pin. A ``-max``
+delay there is the budget plus the mean late arrival for inputs, or the
+budget less it for outputs, and a ``-min`` delay does the same with the mean
+early arrival. The timer applies the reference register of the sign-off
+constraints in the same way. At SS on clean-01, for example, the ``sc_*``
+inputs take a ``-max`` delay of 1,079.0 ps (375 ps after the late mean of
+704.0 ps) and a ``-min`` delay of 610.5 ps.
+
+The worst port slacks of clean-01 were compared with both SDCs, in
+functional mode at SS and FF and in shift mode at SS. They agree within
+2.4 ps on the ``clk_core`` ports and within 6.4 ps on the ring ports, the
+hand-off SDC being the more optimistic on inputs. The difference is the
+distance between the sign-off reference register and the mean. The worst
+setup and hold slacks of the block are the same with either.
+
+5 Resets
 ========
 
 ``rst_core_n`` and ``rst_ring_n`` may be driven asynchronously. Inside the
@@ -43,7 +139,7 @@ the three cycles before the reset takes effect, because the block restores
 its 8 credits and frees its miss queue on reset. After ``rst_core_n`` rises,
 ``sc_frag_ready`` stays low for the 64-cycle tag sweep.
 
-4 Scan
+6 Scan
 ======
 
 The block has nine scan chains, stitched by placement after global
@@ -56,42 +152,42 @@ In shift mode ``scan_en`` is 1, both clocks run at 100 MHz and both resets
 are held inactive. Every clock gate is open while ``scan_en`` is 1, so each
 chain moves one bit on every rising edge of its own clock. A bit applied at
 ``scan_in`` appears at ``scan_out`` after as many rising edges as the chain
-has flops, and a full load of the longest chain takes 17.24 us.
+has flops.
 
 The ASAP7 scan flops have only an inverted output, and each flop takes its
 scan input from the inverted output of the flop before it, so every flop in
 a chain inverts the data once. A chain of odd length therefore returns its
 input inverted at ``scan_out``, and one of even length returns it unchanged.
 The flop at position k, counted from ``scan_in`` starting at 0, holds the
-bit applied k edges earlier, inverted when k is odd. The order of the flops
-in each chain is written by the scan stage of the flow with the placed
-database.
+bit applied k edges earlier, inverted when k is odd.
 
-The lengths in the table below are from run scan-01, made on the placement
-of run place-08.
+The order of the flops in each chain, from ``scan_in`` to ``scan_out``, is
+written by the scan stage of the flow and delivered with the hand-off views
+(``elnath_tmu_scan_chains.json``). The chains of clean-01 are listed below.
+With the longest chain, a full load takes 17.97 us.
 
-.. table:: Scan chains
+.. table:: Scan chains (clean-01)
 
    ===== ============ ================ ================= ======= ================
    Chain Clock        Input            Output            Flops   Output polarity
    ===== ============ ================ ================= ======= ================
-   0     ``clk_core`` ``scan_in[0]``   ``scan_out[0]``   1,724   as applied
-   1     ``clk_core`` ``scan_in[1]``   ``scan_out[1]``   1,724   as applied
-   2     ``clk_core`` ``scan_in[2]``   ``scan_out[2]``   1,724   as applied
-   3     ``clk_core`` ``scan_in[3]``   ``scan_out[3]``   1,724   as applied
-   4     ``clk_core`` ``scan_in[4]``   ``scan_out[4]``   1,723   inverted
-   5     ``clk_core`` ``scan_in[5]``   ``scan_out[5]``   1,724   as applied
-   6     ``clk_core`` ``scan_in[6]``   ``scan_out[6]``   1,724   as applied
-   7     ``clk_core`` ``scan_in[7]``   ``scan_out[7]``   1,724   as applied
-   8     ``clk_ring`` ``scan_in[8]``   ``scan_out[8]``   148     as applied
+   0     ``clk_core`` ``scan_in[0]``   ``scan_out[0]``   1,796   as applied
+   1     ``clk_core`` ``scan_in[1]``   ``scan_out[1]``   1,797   inverted
+   2     ``clk_core`` ``scan_in[2]``   ``scan_out[2]``   1,796   as applied
+   3     ``clk_core`` ``scan_in[3]``   ``scan_out[3]``   1,796   as applied
+   4     ``clk_core`` ``scan_in[4]``   ``scan_out[4]``   1,796   as applied
+   5     ``clk_core`` ``scan_in[5]``   ``scan_out[5]``   1,797   inverted
+   6     ``clk_core`` ``scan_in[6]``   ``scan_out[6]``   1,796   as applied
+   7     ``clk_core`` ``scan_in[7]``   ``scan_out[7]``   1,796   as applied
+   8     ``clk_ring`` ``scan_in[8]``   ``scan_out[8]``   150     as applied
    ===== ============ ================ ================= ======= ================
 
 No chain ends on the first stage of a synchronizer. Each of the three
 two-flop synchronizers, one on ``clk_core`` and two on ``clk_ring``, is
 stitched with its first stage directly ahead of its second, so the first
-stage drives nothing else.
+stage drives nothing else. A metal-only respin keeps the chains of the base.
 
-5 Software
+7 Software
 ==========
 
 Descriptors are written over the ring after each core reset, because a core
@@ -104,24 +200,95 @@ to memory that a draw has already read, it writes 1 to
 ``CONTROL.INVALIDATE`` and waits until ``STATUS.INVALIDATING`` reads 0
 before the next draw starts. The ring write is performed in the core domain
 some cycles after its frame, and the read of ``STATUS`` makes sure that the
-draw's fragments cannot overtake it. A line that the L2 returned with an error response stays
-in the cache until such an invalidation or a core reset; ``COUNT_ERRORS``
-counts such lines.
+draw's fragments cannot overtake it. A line that the L2 returned with an
+error response stays in the cache until such an invalidation or a core
+reset; ``COUNT_ERRORS`` counts such lines.
 
-6 Physical
+8 Physical
 ==========
 
 The keep-out for the GPU's thermal sensor and process monitor is 24 x 24 um,
 centred at 60% of the block width from the west edge and 35% of its height
-from the south edge. It holds no cells and no M1 to M4 metal; M5 to M7 may
-cross it. Signals use M1 to M7. The supply pins are on M9, on the M8 and M9 mesh.
+from the south edge. On clean-01 it spans x 150.097 to 174.097 um and
+y 51.031 to 75.031 um. It holds no cells and no M1 to M4 metal, and M5 to M7
+may cross it. Signals use M1 to M7, and M8 and M9 carry only the supply
+mesh.
 
-7 Sign-off views
-================
+The block takes 2% of the 0.63 V supply (12.6 mV) of static drop on each
+rail, from its M9 supply pins to the cells, with each data bank counted at
+4.0 mW, each FIFO register file at 1.5 mW and each tag way at 0.8 mW. The
+drops of the shader core's grid and of the levels above it add to this
+share and must fit in what remains of the chip's budget. On clean-01 the
+block's own drop was 2.64% on ``VDD`` and 2.47% on ``VSS``, at the tag ways
+under the north edge, so the share is not met yet.
+
+9 Respin
+========
+
+Two changes are delivered as a metal-only respin of the routed base (block
+specification, section 8): the miss-issue rule, and the sticky error bit
+in ``STATUS``. Each uses at most 30 gates, all of them spare cells of the
+base, and no cell is added, moved or resized. The respin must therefore be
+identical to the base below V1, which ``make gds-compare`` checks on the two
+GDS files: every layer from M1 down, and the position and orientation of
+every placed cell. The spare groups, and the cells that each change uses,
+are in the spare map, which ``make spare-map`` writes from the routed base
+and the respin databases under ``build/eco``.
+
+A new V1 via on a spare cell's M1 pin can bring an M1 enclosure that
+reaches past the pin, which the comparison counts as a change of M1. It
+was seen on a trial route of the ORFS ``gcd`` example (run record *Run
+respin-trial: issue-rule ECO on spares*). On the routed base of run
+final-01 the issue rule was built from 19 spare gates in 10 groups and
+routed with no violation, but it missed setup by 261.7 ps at SS, and its
+GDS has not been compared. It has not been built on clean-01, and the
+sticky error bit has not been built yet.
+
+10 Hand-off views
+=================
+
+``make handoff`` writes the views of one revision into
+``build/handoff/REVISION``. ``REVISION=base`` (the default) reads the routed
+base in ``build/pnr``, and a respin reads the folder that its ECO writes,
+such as ``REVISION=issue_rule`` for ``build/eco/issue_rule``. The target
+reads the folder as it stands and does not rebuild it. The views are listed
+below.
+
+.. table:: Hand-off views
+
+   ================================ ================ =======================================
+   File                             View             Source
+   ================================ ================ =======================================
+   ``elnath_tmu.gds``               layout           the final GDS, copied
+   ``elnath_tmu.lef``               abstract         ``write_abstract_lef``, every used layer
+                                                     blocked over the whole block
+   ``elnath_tmu.v``                 netlist          ``write_verilog``, without fill and tap
+                                                     cells
+   ``elnath_tmu_CORNER.lib``        timing model     ``write_timing_model``, functional
+                                                     mode, one session for each corner
+   ``elnath_tmu_CORNER.spef``       parasitics       the final stage's extraction
+   ``elnath_tmu_MODE_CORNER.sdc``   constraints      the mode's constraints, flattened
+   ``elnath_tmu_scan_chains.json``  scan order       the scan stage of the base
+   ================================ ================ =======================================
+
+CORNER is ``ss``, ``tt`` or ``ff``, and MODE is ``func`` or ``shift``.
+
+Each Liberty view is written in an OpenROAD session with only its corner
+loaded, because with several corners loaded every view gets the slow
+corner's clock-to-output. The SDC it is written from has no driving cell on
+the clock pins, since ``write_timing_model`` would add the driver's delay to
+every arc. The model holds the functional mode, with
+``scan_en`` held at 0, so ``scan_en`` has no arcs in it. Shift-mode timing
+at the core is taken from the netlist, the SPEF and the shift SDC.
+
+ASAP7 ships one set of extraction rules, so the three SPEF files are the
+same extraction, made by the final stage (or the ECO) with the platform's
+``rcx_patterns.rules``. The corners differ only in their Liberty files.
 
 The block is implemented flat, with no hardened partition inside it, so
-its sign-off timing is the flat timing of the whole layout with extracted
-parasitics. No separate flat analysis across levels is needed within the
-block. The shader core that instantiates it times the block from its
-timing views, and the static IR drop limit of 2% per rail applies to the
-block's own grid. The drop of the levels above adds to it.
+its sign-off timing is the flat timing of the whole layout.
+
+Each SDC stands alone. It sources no file and uses no variable. It is the
+mode's constraints with the port delays written against the clock pin as
+section 4 describes, so the numbers differ by corner, and with no driving
+cell on the clock pins, because the core's tree drives them.
