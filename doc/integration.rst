@@ -120,7 +120,8 @@ functional mode at SS and FF and in shift mode at SS. They agree within
 2.4 ps on the ``clk_core`` ports and within 6.4 ps on the ring ports, the
 hand-off SDC being the more optimistic on inputs. The difference is the
 distance between the sign-off reference register and the mean. The worst
-setup and hold slacks of the block are the same with either.
+setup and hold slacks of the block are the same with either in functional
+mode, and 1.6 ps apart in shift mode.
 
 5 Resets
 ========
