@@ -260,6 +260,7 @@ below.
    ================================ ================ =======================================
    File                             View             Source
    ================================ ================ =======================================
+   ``elnath_tmu.odb``               database         the final OpenROAD database, copied
    ``elnath_tmu.gds``               layout           the final GDS, copied
    ``elnath_tmu.lef``               abstract         ``write_abstract_lef``, every used layer
                                                      blocked over the whole block

@@ -12,7 +12,7 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
 HANDOFF_ENV     := HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR)
 
-HANDOFF_VIEWS   := elnath_tmu.gds elnath_tmu.lef elnath_tmu.v elnath_tmu_scan_chains.json \
+HANDOFF_VIEWS   := elnath_tmu.odb elnath_tmu.gds elnath_tmu.lef elnath_tmu.v elnath_tmu_scan_chains.json \
                    $(foreach corner,$(HANDOFF_CORNERS),elnath_tmu_$(corner).lib elnath_tmu_$(corner).spef) \
                    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),elnath_tmu_$(mode)_$(corner).sdc))
 
@@ -38,6 +38,9 @@ $(HANDOFF_DIR)/revision.sha256: handoff-force
 # ---------------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/elnath_tmu.odb: $(HANDOFF_DIR)/revision.sha256
+	cp $(HANDOFF_FROM)/6_final.odb $@
 
 $(HANDOFF_DIR)/elnath_tmu.gds: $(HANDOFF_DIR)/revision.sha256
 	cp $(HANDOFF_FROM)/6_final.gds $@
