@@ -102,12 +102,15 @@ define gds_case
 	  test $$status -eq $(3) && grep -q '^$(4)' $(COMPARE_DIR)/$(1).txt
 endef
 
-# The base against itself must pass, and against each bad copy fail
+# The base against itself and against a copy with one M2 shape moved must
+# pass, and against each bad copy fail
 gds-compare-bad:
 	@mkdir -p $(COMPARE_DIR)
 	$(PYTHON_EXE) scripts/gds_fault.py move $(GDS_BASE) $(COMPARE_DIR)/bad_move.gds
 	$(PYTHON_EXE) scripts/gds_fault.py m1 $(GDS_BASE) $(COMPARE_DIR)/bad_m1.gds
+	$(PYTHON_EXE) scripts/gds_fault.py m2 $(GDS_BASE) $(COMPARE_DIR)/good_m2.gds
 	$(call gds_case,same,$(GDS_BASE),0,PASS  below V1)
+	$(call gds_case,good_m2,$(COMPARE_DIR)/good_m2.gds,0,PASS  below V1 .* 1 layers from V1 up differ)
 	$(call gds_case,bad_move,$(COMPARE_DIR)/bad_move.gds,1,FAIL  placement)
 	$(call gds_case,bad_m1,$(COMPARE_DIR)/bad_m1.gds,1,FAIL  below V1   M1 19/0)
 	! grep -q '^FAIL  placement' $(COMPARE_DIR)/bad_m1.txt

@@ -70,6 +70,8 @@ base, base_top = read_layout(args.base)
 respin, respin_top = read_layout(args.respin)
 if base_top.name != respin_top.name:
     fail_to_run(f"top cells differ: {base_top.name} and {respin_top.name}")
+if base.dbu != respin.dbu:
+    fail_to_run(f"database units differ: {base.dbu} and {respin.dbu} um")
 
 
 # ---------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# gds_fault.py - bad GDS copies for the layer comparison
+# gds_fault.py - altered GDS copies for the layer comparison
 # ===========================================================================
 
 import argparse
@@ -9,12 +9,12 @@ import sys
 import klayout.db as db
 
 parser = argparse.ArgumentParser()
-parser.add_argument("fault", choices=("move", "m1"))
+parser.add_argument("fault", choices=("move", "m1", "m2"))
 parser.add_argument("gds_in")
 parser.add_argument("gds_out")
 args = parser.parse_args()
 
-M1 = (19, 0)
+METALS = {"m1": (19, 0), "m2": (20, 0)}
 ACTIVE = (1, 0)
 SITE = 0.054
 
@@ -36,15 +36,16 @@ if args.fault == "move":
     victim.transform(db.DTrans(db.DVector(SITE, 0)))
     print(f"gds_fault: moved {victim.cell.name} from ({before.left:.3f}, {before.bottom:.3f}) by {SITE} um")
 
-# M1: the lowest-left M1 shape of the top cell goes one site east
+# Metal: the lowest-left shape of the top cell on M1 (a bad copy) or on M2
+# (a change that a metal-only respin may make) goes one site east
 else:
-    m1 = layout.find_layer(*M1)
-    shapes = [shape for shape in top.shapes(m1).each()] if m1 is not None else []
+    metal = layout.find_layer(*METALS[args.fault])
+    shapes = [shape for shape in top.shapes(metal).each()] if metal is not None else []
     if not shapes:
-        sys.exit("gds_fault: no M1 shape in the top cell")
+        sys.exit(f"gds_fault: no {args.fault.upper()} shape in the top cell")
     victim = min(shapes, key=lambda shape: (shape.bbox().bottom, shape.bbox().left))
     box = victim.dbbox()
     victim.transform(db.DTrans(db.DVector(SITE, 0)))
-    print(f"gds_fault: moved M1 shape at ({box.left:.3f}, {box.bottom:.3f}) by {SITE} um")
+    print(f"gds_fault: moved {args.fault.upper()} shape at ({box.left:.3f}, {box.bottom:.3f}) by {SITE} um")
 
 layout.write(args.gds_out)
