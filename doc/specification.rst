@@ -12,8 +12,8 @@ Elnath-TMU texture mapping unit
 Elnath-TMU is the texture mapping unit of one shader core of a phone GPU.
 It accepts quads of fragment coordinates from the shader core, looks them up
 in a 32 KB texture cache that is refilled from the L2, and returns filtered
-RGBA8 samples in fragment order. On cache hits it delivers two bilinear
-samples, or one trilinear sample, per clock.
+RGBA8 samples in fragment order. On cache hits it delivers one bilinear
+sample per clock, or one trilinear sample every two clocks.
 
 The cache is decoupled in the manner of the access/execute texture cache
 described in *High Performance, Ultra-Low Power Streaming Systems*, section
@@ -25,7 +25,7 @@ for Mobile Terminals*, section "RAMP architectures".
 
 The block is one level, ``elnath_tmu``, implemented flat on ASAP7 with 19
 SRAM macros. Its sizing parameter is ``LANES``, the number of filter lanes
-(1 or 2).
+(1 or 2). The block is built with one lane (section 13).
 
 1.1 Performance figures
 -----------------------
@@ -41,8 +41,8 @@ values and the runs that produced them.
    Core clock ``clk_core``    SS, 0.63 V, 100 C              1,066.7 MHz
                                                              (0.9375 ns)
    Ring clock ``clk_ring``    asynchronous to the core       100 MHz
-   Hit throughput             bilinear, sustained hits       2 samples a cycle
-                                                             (at least 1,900
+   Hit throughput             bilinear, sustained hits       1 sample a cycle
+                                                             (at least 950
                                                              per 1,000 cycles)
    Hit latency                bilinear, no bank conflict     at most 22 cycles
    Hold                       FF corner                      met
@@ -530,8 +530,8 @@ its fill, at most six requests are in flight, against eight in the base.
    ``tmu_fifo``               128 records in three 128x64 register files,
                               head readiness
    ``tmu_banks``              eight data banks, fill and read arbitration,
-                              bank conflicts
-   ``tmu_xbar``               bank words to eight texel slots
+                              bank plan of the head record, bank conflicts
+   ``tmu_xbar``               bank words to four texel slots for each lane
    ``tmu_lane``               bilinear blend and trilinear blend
    ``tmu_output``             sample buffer and the sample port
    ``tmu_ring``, ``tmu_regs`` ring node, handshake, registers and counters
@@ -556,11 +556,11 @@ line.
 
 The table gives the cycle in which each step's register is loaded, counted
 from the acceptance of the first beat of a bilinear quad in cycle 0 with its
-second beat in cycle 1, for hits without bank conflicts. The sample of a
-beat must be valid at ``sc_samp_data`` no later than 22 cycles after the
-beat was accepted.
+second beat in cycle 1, for hits with one lane and at most two lookups in
+each tag bank. The sample of a beat must be valid at ``sc_samp_data`` no
+later than 22 cycles after the beat was accepted.
 
-.. table:: Planned cycles
+.. table:: Cycles with one lane
 
    ====== ===============================================================
    Cycle  Step
@@ -568,22 +568,32 @@ beat was accepted.
    0, 1   input register, beats 1 and 2
    1, 2   FP32 to fixed point
    3, 4   derivatives, leading one, level and passes
-   5, 6   level scaling, wrap, footprints, line addresses, distinct lines
-   7, 8   tag reads, one line a bank a cycle
-   8, 9   way match bits and CAM (read stage)
-   9, 10  hit, merge or allocate, pseudo-LRU (compare)
-   11, 12 records of beats 1 and 2 written to the FIFO
-   13     head record and readiness
-   14     bank read
-   15     crossbar, texel slot registers
-   16-18  horizontal blend, vertical blend, round
-   19     trilinear blend or pass-through
-   20     output register, sample valid
+   5-7    level scaling, wrap, footprints, line addresses, distinct lines
+   8      pass register of the tag stage
+   9, 10  tag reads, one line a bank a cycle
+   10, 11 way match bits and CAM (read stage)
+   11, 12 hit, merge or allocate, pseudo-LRU (compare)
+   13, 14 records of beats 1 and 2 written to the FIFO
+   13     head record of beat 1 and its bank plan
+   14, 15 bank reads of beat 1, sample 0 and then sample 1
+   15, 16 texel slots of beat 1
+   16, 17 bank reads of beat 2
+   16-18  horizontal blend, vertical blend and round, sample 0 of beat 1
+   19     trilinear blend or pass-through, sample 0 of beat 1
+   20     output register, beat 1 (valid from cycle 21)
+   22     output register, beat 2 (valid from cycle 23)
    ====== ===============================================================
 
+Sample 1 of a beat runs one cycle behind sample 0 through the slots and the
+lane, and the result of sample 0 waits for it in the sample buffer. Beat 2
+is read two cycles after beat 1, so it takes 22 cycles from its acceptance,
+the limit, and beat 1 takes 21.
+
 A pass whose distinct lines need more than two lookups in one tag bank takes
-one more cycle for each. A beat whose two samples need different words of
-one bank takes a second bank-read cycle.
+one more cycle for each. With one lane every record is read in two cycles,
+one for each sample, so two samples that need different words of one bank
+cost no extra cycle. With two lanes both samples are read in one cycle, and
+such a beat takes a second bank-read cycle.
 
 10 Registers and ring
 =====================
@@ -732,10 +742,23 @@ record *Run synth-01: first synthesis, LANES*).
    2              83,358         about 84,900
    ============== ============== ================
 
-The rule would give ``LANES`` = 1. ``LANES`` is 2, because one lane gives
-one bilinear sample per clock and the throughput goal of section 1.1 needs
-two. Both counts are far from the estimate, so the rule does not decide
-between them.
+The rule gives ``LANES`` = 1, and the block is built with one lane. The
+throughput goal of section 1.1 is set for one bilinear sample per clock
+accordingly. The one-lane RTL of commit ``9d4d359`` synthesizes to the
+counts below, so the planned size is now about 75,500 cells with the 1,500
+spare cells. It stays well above the first estimate because every unit
+came out over its own.
+
+.. table:: One-lane synthesis
+
+   ======================== ==============
+   Item                     Count (flat)
+   ======================== ==============
+   Cells, with 19 macros    73,993
+   Flip-flops               12,952
+   Clock gates              240
+   With spares              about 75,500
+   ======================== ==============
 
 14 Floorplan and power
 ======================
@@ -745,9 +768,10 @@ between them.
 
 The core holds the synthesized cell area and the macros at 52% utilization,
 with a die of 1.5 : 1, wider than tall. The floorplan script derives the
-size from the netlist it reads. For the first full netlist (11,319 um2 of
-cells and 12,781 um2 of macros) the die is 266.38 x 177.66 um and the core
-264.22 x 175.50 um, rounded to the 0.054 um site and the 0.27 um row.
+size from the netlist it reads. For the one-lane netlist (10,065 um2 of
+cells and 12,781 um2 of macros) the die is 259.42 x 173.07 um (44,897 um2,
+against a limit of 47,000 um2) and the core 257.26 x 170.91 um, rounded to
+the 0.054 um site and the 0.27 um row.
 
 The keep-out for the thermal sensor and process monitor is 24 x 24 um,
 centred at 60% of the die width from the west edge and 35% of its height
@@ -769,8 +793,9 @@ grid with a 2 um halo.
                         keep-out and B5 to B7 east of it, facing in pairs across
                         14 um channels, with 12 um corridors beside the keep-out;
                         all flipped (MX or R180) so that ``rd_out`` is at the top
-   Tag ways             two columns of four in the north centre, pins facing a
-                        10 um channel between the columns
+   Tag ways             two pairs of columns, two ways high, in the north
+                        centre, one pair a tag bank, each pair's pins facing
+                        a 10 um channel between its columns
    FIFO register files  side by side on the keep-out's axis, as high as the
                         tag columns allow, the first two facing across a
                         10 um channel
@@ -791,11 +816,13 @@ vertical tracks per micron after the power straps (22, 17 and 12), so
 quarter of the tracks for buffers placed there.
 
 The FIFO register files leave a band at full layer count between the bank
-row and themselves (25.4 um for the present netlist), in which the crossbar
+row and themselves (29.7 um for the one-lane netlist), in which the crossbar
 collects the 1,024 ``rd_out`` nets. M2, M4 and M6 give about 48 horizontal
 tracks per micron there after the adjustments, the rails and the straps
 (18, 18 and 12), so those nets alone need 21 um. The floorplan script stops
-when the band is below 22 um. Placed directly on the bank row, the files
+when the band is below 22 um. With the tag ways four high, as for the
+two-lane die, the one-lane die left 18.9 um, so the ways stand two high.
+Placed directly on the bank row, the files
 left a gap of 5.6 um and the band overflowed in global routing. Placed under
 the north edge, they lengthened the enables of the FIFO head and tag pass
 clock gates so far that setup after the tree was -221 ps (run record *Run
@@ -811,12 +838,84 @@ and scan on the east edge. The south edge has none.
 14.4 Power grid
 ---------------
 
-Rails are on M1 and M2, straps on M5 and M6 at a 5.4 um pitch and on M7,
-and a mesh on M8 and M9 at a 10.8 um pitch carries the supply pins on M9.
-Every macro's M4 supply pins are strapped on M5. The M6 to M7 and M7 to M8
-vias use a 0.078 um cut pitch and the M8 to M9 vias 0.114 um. The static
-drop budget is 2% of 0.63 V (12.6 mV) on each rail, counting 4.0 mW for each
-data bank, 1.5 mW for each FIFO file and 0.8 mW for each tag way.
+The grid runs from the M1 and M2 rails to a mesh on M8 and M9, whose M9
+straps are the block's supply pins. Each net has its own strap on every
+layer, and the pitch below is that of one net. The core grid is given in
+the table below.
+
+.. table:: Core grid
+
+   ===== ========== ========== ========== ======================================
+   Layer Direction  Width (um) Pitch (um) Vias to the layer above
+   ===== ========== ========== ========== ======================================
+   M1    across     0.018      row        M2, at every rail
+   M2    across     0.018      row        stacked up to M5, at every M5 strap
+   M5    up         0.12       5.4        M6
+   M6    across     0.288      5.4        M7, 0.078 um cut pitch
+   M7    up         0.544      10.8       M8, 0.078 um cut pitch
+   M8    across     1.6        5.4        M9, 0.114 um cut pitch
+   M9    up         1.6        10.8       supply pins
+   ===== ========== ========== ========== ======================================
+
+Every macro's supply pins are M4 stripes across its width, which M5 straps
+over the macro pick up. Over the data banks and the FIFO files these are
+0.12 um wide at a 2.16 um pitch and join the core M6. Over each tag way they
+are 0.216 um wide at a 1.08 um pitch, and M7 straps of 0.544 um at a 2.7 um
+pitch join the core M6 below them to the core M8 above. These grids take
+the place of the core straps on their layers over the macro and its 2 um
+halo. The tag grids have no halo above and below, since the ways are
+stacked 0.48 um apart.
+
+The static drop is at most 2% of the supply on each rail. Sign-off takes the
+workload's power at TT and counts the drop from the M9 pins against 0.7 V,
+so the limit is 14.0 mV. Each SRAM counts with its Liberty power on the
+workload plus 4.0 mW for a data bank, 1.5 mW for a FIFO file and 0.8 mW for
+a tag way. The loads of run clean-01 (136.9 mW with two filter lanes) are
+given below. They rest on the SRAMs' typical Liberty views, so they and the
+drops that follow are estimates.
+
+.. table:: Load densities at TT
+
+   ============= ========== ============ ==================
+   Load          Power (mW) Area (um2)   Current (uA/um2)
+   ============= ========== ============ ==================
+   Tag way       3.8        87.8         62
+   FIFO file     7.4        280.9        37
+   Data bank     7.0        1,404        7.2
+   Logic         28.1       34,900       1.2
+   ============= ========== ============ ==================
+
+The tag ways therefore set the grid in the north. A way is 6.0 um tall, so
+the core M6 crosses it once for each net, and with the core grid alone the
+ways dropped 18.5 mV. The tag grid brings each way's 5.4 mA to that M6
+crossing over 13 or 14 M5 straps of each net, and its M7 straps carry it to
+M8 within the height of the way. Every way must therefore lie under a whole
+M8 strap of each net. With 1.6 um straps this holds wherever a way is
+placed as long as the M8 pitch is at most the way's height (5.4 against
+6.0 um), and the grid script stops otherwise. M8 carries no signals, so its
+finer pitch costs no tracks.
+
+The table below gives sign-off's static drop on the routed database of run
+clean-01, first with the grid it was routed with and then with the present
+grid put in its place (run record *Run ir-01: static drop over the tag
+ways*). No route has yet been made on the present grid.
+
+.. table:: Static drop
+
+   ===================== =========== =========== ===========================
+   Grid                  VDD         VSS         Worst point
+   ===================== =========== =========== ===========================
+   clean-01 grid         18.5 mV     17.3 mV     tag ways
+                         (2.64%)     (2.47%)
+   present grid          12.0 mV     12.7 mV     row ends beside macro
+                         (1.71%)     (1.82%)     halos
+   ===================== =========== =========== ===========================
+
+With the present grid the tag ways drop 5.6 mV, the FIFO files 7.2 mV and
+the banks 1.7 mV. The peak is now at a row end beside a macro halo, where
+the last M5 strap can stand up to 5.4 um short of the end. A cell there is
+fed along the M1 and M2 rails (about 28 ohm/um together) from one side
+only, and for a clock buffer of 50 to 60 uW the rails add 8 to 10 mV.
 
 14.5 Spares
 -----------
@@ -834,17 +933,40 @@ must share its clock leaf with functional registers.
 14.6 Clock tree
 ---------------
 
-Each clock has its own tree, built after placement. ``clk_core`` enters on
-the west edge and reaches its tree through repair buffers, each with one
-load. The root is the buffer at the end of that chain, where the tree first
-branches. One branch carries the SRAM clock pins and the clock gates and is
-clocked ahead of the registers, so that the 50 ps input hold of the SRAMs
-is met by skew and not by hold buffers.
+Each clock has its own tree, built after placement on the net of its pin
+and on no other net. The clock-gate copies and the leaf buffers are the
+leaves of the tree. Each copy drives its registers directly, so a gated
+register is one gate delay after its gate's clock pin, as an ungated one is
+one buffer delay after its leaf buffer's input, and the builder balances
+the two kinds without delay buffers.
+
+The sizes follow from the die (259 x 173 um for the one-lane netlist) and
+the cells. A leaf holds at most 10 sinks within 25 um, which a BUFx8 drives
+with an edge of about 30 ps at SS. A gate with more than 16 registers, or
+with registers more than 24 um apart, is copied, and each copy is placed at
+the centre of its group. A copy is an ICGx1 for up to 6 registers, an ICGx2
+for up to 12 and an ICGx3 above that. The trunk uses BUFx24 at the root and
+BUFx12f below it on M4 to M7, and its wires are estimated on M5. A net of
+the tree whose loads see an edge slower than 60 ps at SS is split into
+groups of at most 8 loads within 30 um, each behind a BUFx12f at its
+centre. The first one-lane tree had such nets at the third level, with up
+to 16 leaf buffers on one net and edges of 400 to 490 ps.
+
+The SRAM clock pins are taken off the net before the tree is built, so that
+the builder does not give the SRAMs a tree of their own. Each pin is then
+placed on the input net of its nearest leaf buffer or on one of the three
+nets above it, whichever gives the best of the worst input setup slack, the
+worst read-path slack and the worst input hold slack plus 30 ps. A step up
+clocks the SRAM one buffer earlier, which the read path and the input hold
+gain and the input setup loses. A spare flop whose leaf holds no functional
+register is moved to the nearest leaf that does. ``clk_core`` and
+``clk_ring`` are driven by a BUFx24 in the constraints, since the SoC's
+clock tree drives them.
 
 The trees must meet the limits below at SS with propagated clocks. Skew is
 the latest minus the earliest late rising arrival over the register clock
-pins of one clock. Hold buffers are counted in the fan-in of the SRAM data,
-address and enable pins, back to the first register, macro or port.
+pins of one clock. SRAM hold buffers are counted in the fan-in of the SRAM
+data, address and enable pins, back to the first register, macro or port.
 ``make check-clocks`` measures them on the final database with its
 extracted parasitics.
 
@@ -856,16 +978,19 @@ extracted parasitics.
    ``clk_core`` root position    within 20% of the die  no branch spans the die
                                  width and height of
                                  its centre
-   Register skew, ``clk_core``   at most 100 ps         about a tenth of the
-                                                        937.5 ps period
-   Register skew, ``clk_ring``   at most 100 ps         the core's limit, although
-                                                        the period leaves room
+   Mean register insertion,      at most 350 ps         a root near the centre and
+   ``clk_core``                                         a balanced trunk
+   Register skew, ``clk_core``   at most 60 ps          what the setup uncertainty
+                                                        and the port-register skew
+                                                        budget leave
+   Register skew, ``clk_ring``   at most 60 ps          the core's limit
    SRAM clock arrival            before the mean        any lead adds to the SRAM
                                  ``clk_core`` register  input hold
                                  arrival
    SRAM input setup slack        at least 50 ps         the early SRAM clocks take
                                                         the input hold from setup
    Hold buffers, SRAM inputs     at most 200            that hold is met by skew
+   Hold buffers, whole block     at most 2,000          that hold is met by skew
    ============================= ====================== ===========================
 
 15 Measured results

@@ -11,7 +11,7 @@ file mkdir $report_dir
 
 read_db $pnr_dir/3_3_scan.odb
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+set_wire_estimates
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 suppress_message ODB 383
@@ -52,6 +52,7 @@ tee -file $report -append {report_wns -digits 1}
 tee -file $report -append {report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format summary}
 tee -file $report -append {report_checks -path_delay max -fields {slew cap fanout} -digits 1}
 tee -file $report -append {report_design_area}
+report_respin_paths $report
 
 # Spare count and reach after legalization
 set centres [dict create]
