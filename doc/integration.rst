@@ -215,13 +215,16 @@ y 51.031 to 75.031 um. It holds no cells and no M1 to M4 metal, and M5 to M7
 may cross it. Signals use M1 to M7, and M8 and M9 carry only the supply
 mesh.
 
-The block takes 2% of the 0.63 V supply (12.6 mV) of static drop on each
-rail, from its M9 supply pins to the cells, with each data bank counted at
-4.0 mW, each FIFO register file at 1.5 mW and each tag way at 0.8 mW. The
+The block takes 2% of the supply of static drop on each rail, from its M9
+supply pins to the cells. Sign-off counts it at TT on the workload's power,
+against 0.7 V (14.0 mV), with each SRAM at its Liberty power plus 4.0 mW for
+a data bank, 1.5 mW for a FIFO register file and 0.8 mW for a tag way. The
 drops of the shader core's grid and of the levels above it add to this
 share and must fit in what remains of the chip's budget. On clean-01 the
 block's own drop was 2.64% on ``VDD`` and 2.47% on ``VSS``, at the tag ways
-under the north edge, so the share is not met yet.
+under the north edge. With the present grid put in place on the same
+database it was 1.71% and 1.82% (block specification, section 14.4), and
+no route has been made on that grid yet.
 
 9 Respin
 ========
