@@ -55,8 +55,9 @@ integrator drives each pin from a leaf of the core's tree and balances that
 leaf against the block's insertion delay.
 
 The insertion delay is the mean arrival of the rising edge at the block's
-registers, SRAM macros aside. It is given below with the mean early and
-late arrivals, which carry the 5% derates, for each corner (clean-01).
+registers, SRAM macros aside, from an ideal edge at the clock pin. It is
+given below with the mean early and late arrivals, which carry the 5%
+derates, for each corner (clean-01).
 
 .. table:: Mean register arrival from the clock pin, functional mode (clean-01)
 
@@ -295,5 +296,7 @@ its sign-off timing is the flat timing of the whole layout.
 
 Each SDC stands alone. It sources no file and uses no variable. It is the
 mode's constraints with the port delays written against the clock pin as
-section 4 describes, so the numbers differ by corner, and with no driving
-cell on the clock pins, because the core's tree drives them.
+section 4 describes, so the numbers differ by corner. The sign-off
+constraints drive the clock pins with a ``BUFx24_ASAP7_75t_R``, and the
+hand-off SDC gives them no driving cell, because the core's tree drives
+them.

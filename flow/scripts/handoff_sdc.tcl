@@ -30,9 +30,27 @@ namespace eval handoff_sdc {
 
 proc handoff_sdc::query {name args} {
   variable texts
+  variable queried
   set handle "@query[dict size $texts]"
   dict set texts $handle "\[[words [list $name {*}$args]]\]"
+  dict set queried $handle [list $name $args]
   return $handle
+}
+
+# The port names of a get_ports query
+proc handoff_sdc::port_names {handle} {
+  variable queried
+  lassign [dict get $queried $handle] name arguments
+  if {$name ne "get_ports"} {
+    return {}
+  }
+  set names {}
+  foreach argument $arguments {
+    if {![string match -* $argument]} {
+      lappend names {*}$argument
+    }
+  }
+  return $names
 }
 
 proc handoff_sdc::words {words} {
@@ -71,6 +89,7 @@ proc handoff_sdc::record {command args} {
   variable lines
   variable texts
   variable arrivals
+  variable clock_ports
 
   if {$command in {set_input_delay set_output_delay}} {
     set index [lsearch -exact $args -mean_arrival_of]
@@ -96,13 +115,32 @@ proc handoff_sdc::record {command args} {
     }
   }
 
+  if {$command in {create_clock create_generated_clock}} {
+    foreach word $args {
+      if {[dict exists $texts $word]} {
+        lappend clock_ports {*}[port_names $word]
+      }
+    }
+  }
+
   # The top drives the clock pins from its own tree, and write_timing_model
-  # would add a clock driver's delay to every arc.
+  # would add a clock driver's delay to every arc, so the clock pins get no
+  # driving cell
   if {$command eq "set_driving_cell"} {
-    set args [lmap word $args {
-      expr {[dict exists $texts $word] && [dict get $texts $word] eq {[all_inputs]}
-            ? [query all_inputs -no_clocks] : $word}
-    }]
+    set kept {}
+    foreach word $args {
+      if {[dict exists $texts $word] && [dict get $texts $word] eq {[all_inputs]}} {
+        set word [query all_inputs -no_clocks]
+      } elseif {[dict exists $texts $word] && [llength [port_names $word]]} {
+        set others [lmap port [port_names $word] {expr {$port in $clock_ports ? [continue] : $port}}]
+        if {![llength $others]} {
+          return
+        }
+        set word [query get_ports $others]
+      }
+      lappend kept $word
+    }
+    set args $kept
   }
 
   lappend lines [list $command [words [list $command {*}$args]]]
@@ -134,6 +172,8 @@ proc handoff_sdc::flatten {sdc_file means} {
   variable commands
   variable lines {}
   variable texts [dict create]
+  variable queried [dict create]
+  variable clock_ports {}
   variable arrivals $means
 
   set reader [interp create]
