@@ -117,12 +117,11 @@ inputs take a ``-max`` delay of 1,079.0 ps (375 ps after the late mean of
 704.0 ps) and a ``-min`` delay of 610.5 ps.
 
 The worst port slacks of clean-01 were compared with both SDCs, in
-functional mode at SS and FF and in shift mode at SS. They agree within
-2.4 ps on the ``clk_core`` ports and within 6.4 ps on the ring ports, the
-hand-off SDC being the more optimistic on inputs. The difference is the
-distance between the sign-off reference register and the mean. The worst
-setup and hold slacks of the block are the same with either in functional
-mode, and 1.6 ps apart in shift mode.
+functional mode at SS and FF and in shift mode at SS, on the input and
+output groups of the shader-core, L2 and ring ports. They agree within
+0.9 ps, the difference between the sign-off reference register and the
+mean. The worst setup and hold slacks of the block are the same with
+either.
 
 5 Resets
 ========
