@@ -13,10 +13,7 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Drivers and loads
 # ---------------------------------------------------------------------------
 
-# The clock pins are driven by the SoC's clock tree, not by a small buffer.
-# A BUFx2 on clk_core put 62 ps of edge delay ahead of the tree.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx24_ASAP7_75t_R -pin Y [get_ports {clk_core clk_ring}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # ---------------------------------------------------------------------------

@@ -996,9 +996,10 @@ nets above it, whichever gives the best of the worst input setup slack, the
 worst read-path slack and the worst input hold slack plus 30 ps. A step up
 clocks the SRAM one buffer earlier, which the read path and the input hold
 gain and the input setup loses. A spare flop whose leaf holds no functional
-register is moved to the nearest leaf that does. ``clk_core`` and
-``clk_ring`` are driven by a BUFx24 in the constraints, since the SoC's
-clock tree drives them.
+register is moved to the nearest leaf that does, within 40 um and at most
+three to a leaf. The specification's driving cell of every input, the
+clock pins included, is a BUFx2, which puts about 60 ps of edge delay at
+``clk_core`` ahead of the tree.
 
 The trees must meet the limits below at SS with propagated clocks. Skew is
 the latest minus the earliest late rising arrival over the register clock

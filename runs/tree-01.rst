@@ -38,8 +38,8 @@ one with three registers::
 The builder puts the SRAMs and the clock gates on a tree of their own and
 balances it to the register tree with delay buffers. With the SRAM clock
 pins taken off, the tree builder still made the split, and each of the
-1,016 gate copies got three buffers of its own (probe A). A BUFx2 driving
-cell on ``clk_core`` in the constraints added 62 ps at the pin.
+1,016 gate copies got three buffers of its own (probe A). The BUFx2
+driving cell of the constraints adds 62 ps at the pin.
 
 3 Results
 =========
@@ -87,8 +87,10 @@ each SRAM has a buffer of its own.
 
 The tree stage now builds trees on the clock-pin nets only, splits slow
 nets, gives each SRAM clock a buffer, and sizes the gates by load
-(specification section 14.6). The clock pins are driven by a BUFx24 in the
-constraints.
+(specification section 14.6). A BUFx24 driving cell on the clock pins was
+tried and taken out again: sign-off's ``sdc`` check holds every input to
+the specification's BUFx2. It shifts every clock arrival by the same
+amount, so the probes' spread stands.
 
 5 Not met or not checked
 ========================
