@@ -98,6 +98,16 @@ fills may return in any order. The L2 port is reset with ``rst_core_n``:
 it returns no credit for a request issued before a core reset, and delivers
 no beat of such a request after the 64-cycle tag sweep that follows it.
 
+In the respin, a request for any entry other than the one that the head
+record waits on is sent only while at least three credits remain, so the
+last two credits are kept for the head record's entry. A request sent in
+cycle ``r`` reads the count below, from the release of the last core
+reset. The base needs a count of 1 for every request. Section 8.1 of the
+block specification gives the rule and its cases::
+
+   count(r) = 8 - (requests sent in cycles before r)
+                + (credits returned with l2_req_credit in cycles before r - 2)
+
 2 Registers
 ===========
 
@@ -105,6 +115,12 @@ The register map is in the block specification, section 10.4. Registers are
 reached over the ring (section 10.1 of the block specification). A write of
 1 to ``CONTROL.INVALIDATE`` invalidates the cache, and ``STATUS.INVALIDATING``
 reads 1 until it is done (section 6.5 of the block specification).
+
+In the respin, ``STATUS`` bit 0 is ``FILL_ERROR``. It is set by each line
+written with an error response and cleared by any write to ``STATUS``,
+whatever the data (section 8.2 of the block specification). The base reads
+the bit as 0. The bit is set at the same ``clk_core`` edge at which
+``COUNT_ERRORS`` counts the line.
 
 3 Requests that meet
 ====================
@@ -143,9 +159,31 @@ address or resource.
    A fill beat with an ID that is   Dropped; ``STATUS.DROPPED`` is incremented.
    not issued
    A fill with an error response    Data written as returned; the tag stays valid;
-                                    ``COUNT_ERRORS`` is incremented. Later hits
-                                    return the data with no further report, until
-                                    an invalidation or a core reset.
+                                    ``COUNT_ERRORS`` is incremented, and in the
+                                    respin ``STATUS.FILL_ERROR`` is set. Later
+                                    hits return the data with no further report,
+                                    until an invalidation or a core reset.
+   A fill with an error response    Respin: ``STATUS.FILL_ERROR`` is set and
+   and a ``STATUS`` write in one    stays 1. ``DROPPED`` is cleared as before.
+   cycle                            ``COUNT_ERRORS`` counts the line.
+   A dropped fill beat with an      ``FILL_ERROR`` is not set.
+   error response
+   ``FILL_ERROR`` set, then a core  It reads 0 after the reset, and stays 0 until
+   reset                            the next line with an error response.
+   ``FILL_ERROR`` set, then a ring  It keeps its value. A ``STATUS`` write whose
+   reset alone                      request reached the core domain clears it.
+   ``FILL_ERROR`` set, then an      It keeps its value.
+   invalidation
+   Two credits or fewer remain      Respin: only the head record's entry can be
+   (``count(r)`` of section 1.2)    sent. If it is already issued, or the head
+                                    record waits on no unissued entry, no
+                                    request is sent until the count is three.
+   A credit returned as a request   A request in cycle ``r`` and a credit in
+   takes the count to two           cycle ``r - 2`` both count from ``r + 1``. A
+                                    count of three stays three, and the request
+                                    in ``r + 1`` may be for any eligible entry.
+   A miss allocated while two       Respin: its request waits until the count is
+   credits or fewer remain          three or its record reaches the FIFO head.
    A ring write and a ring read of  Served in frame order. The read returns the
    one register                     written value.
    A ring write and a core update   ``COUNT_*`` and ``STATUS.DROPPED``: the write

@@ -384,7 +384,7 @@ For every lookup:
 8. An allocated entry is eligible for an L2 request when record ``older``
    has completed, or when the entry is the one the head record waits on
    (the lowest-numbered entry in the head record's wait mask that is not
-   filled).
+   filled). The respin narrows the first condition (section 8.1).
 9. A request takes a credit, and a cycle with ``l2_req_credit`` high
    returns one. The credit counter is 8 after a core reset. The base design
    issues the lowest-numbered eligible entry when a credit is available. A
@@ -460,8 +460,8 @@ runs in three steps.
    which ``STATUS.SWEEP`` reads 1. ``INVALIDATING`` falls together with
    ``SWEEP``.
 
-The descriptors, ``CONTROL.HALT``, the counters, ``STATUS.DROPPED``, the
-credit count, the pseudo-LRU bits and ``set_last`` are kept. When the sweep
+The descriptors, ``CONTROL.HALT``, the counters, ``STATUS.DROPPED``,
+``STATUS.FILL_ERROR``, the credit count, the pseudo-LRU bits and ``set_last`` are kept. When the sweep
 has ended, ``sc_frag_ready`` rises in the next cycle unless ``HALT`` is set,
 and every line that later beats read is requested from the L2 again. The
 drain needs the L2 to return every fill and the shader core to take every
@@ -490,24 +490,123 @@ the same ID (*Elnath-TMU miss protocol model checking*, sections 6.1 and 6.2).
 8 Respin
 ========
 
-Two changes are designed in and delivered as a metal-only respin of the
-routed base.
+The respin is a metal-only revision of the routed base that adds two
+changes. Both are built from the base's spare gates and spare flops, which
+are rewired in V1 and above, so the respin's layout differs from the base's
+only in those layers. Each change uses at most 30 spare cells, and no cell
+is added, moved or resized. The base keeps the registers below for the two
+changes, so that the new logic of each starts from flops.
 
-* Issue rule: when two or fewer credits remain, the miss queue issues only
-  the entry that the head record waits on. The base keeps as registers the
-  credit count, the issue index and its valid bit, the number of the entry
-  the head record waits on, and whether that entry is still unissued.
-* Sticky error: ``STATUS`` bit 0 is set by a fill with an error response
-  and cleared by a write to ``STATUS``. The base keeps a registered
-  fill-error strobe and a registered status-write strobe, and reads bit 0 as
-  0.
+.. table:: Base registers read by the respin
 
-Under the issue rule an entry is eligible through ``older`` (rule 8) only
-while more than two credits remain in the cycle of its request, that is
-after that cycle's request and returned credit are counted. The head
-record's entry stays eligible. For example, when sixteen cold lines of
-sixteen sets miss after a core reset and the L2 returns each credit after
-its fill, at most six requests are in flight, against eight in the base.
+   ======================== ============= ========================================
+   Register                 Module        Content
+   ======================== ============= ========================================
+   ``credits``              ``tmu_missq`` credit count, 0 to 8
+   ``issue_valid``,         ``tmu_missq`` the entry picked for a request in the
+   ``issue_index``                        cycle before
+   ``head_wait_entry``,     ``tmu_missq`` the entry that the head record waits
+   ``head_wait_unissued``                 on, and whether it is still unissued
+   ``event_fill_error``     ``tmu_fill``  one-cycle strobe: a line with an error
+                                          response was written
+   ``write_status``         ``tmu_regs``  one-cycle strobe: a write to
+                                          ``STATUS`` is performed, held high in a
+                                          core reset
+   ======================== ============= ========================================
+
+The respin's RTL is the base RTL with the issue rule applied first and the
+fill-error bit second, and the layout change of the fill-error bit starts
+from the routed database of the issue rule. Both revisions are delivered.
+
+8.1 Issue rule
+--------------
+
+Rule 8 changes in the respin. An allocated entry is eligible through
+``older`` only while more than two credits remain, and the entry that the
+head record waits on stays eligible whatever the count. Rule 9 is
+unchanged, so a request still needs one credit, and the lowest-numbered
+eligible entry is picked. With two credits or fewer, the head record's
+entry is therefore the only request that can be sent, and the last two
+credits are kept for it.
+
+The count that the rule reads is the one that the credit check of rule 9
+reads. It includes the request picked in the cycle before and the credit
+returned in the cycle before, and it does not include the pick that it
+decides. At the ports, a request that is sent with ``l2_req_valid`` high in
+cycle ``r`` reads the count::
+
+   count(r) = 8 - (requests sent in cycles before r)
+                + (credits returned with l2_req_credit in cycles before r - 2)
+
+Both sums start at the release of the last core reset. The base sends a
+request only when ``count(r)`` is at least 1. In the respin, a request for
+any entry other than the head record's needs a count of at least 3.
+
+The head record's entry is the one of rule 8. It is taken from a register,
+so a pick sees the head record and the fills of the cycle before it.
+
+The rule meets the other users of the credits and of the head record's
+entry as follows.
+
+* A credit returned in the cycle in which a request takes the count from
+  three to two is added in the same cycle. The count seen by the next pick
+  is then three, and any eligible entry can be picked. At the ports, a
+  request in cycle ``r`` and a credit in cycle ``r - 2`` both count from
+  ``count(r + 1)`` on.
+* When the head record's entry has already been picked or issued and two
+  credits or fewer remain, no entry is eligible. No request is sent until a
+  returned credit raises the count to three or the head record waits on an
+  entry that is not yet issued. Every request in flight returns its credit,
+  so the queue always resumes.
+* The entries that a record waits on are allocated by the compares of its
+  lookups, before the record is written to the FIFO, so the head record
+  never waits on an entry that is not yet allocated. When the FIFO is
+  empty, or the head record waits on no entry (every slot hit, or every
+  entry is filled), no entry is eligible through the head while two credits
+  or fewer remain. A miss allocated then waits until the count is three or
+  until its record reaches the head.
+* The head record's entry is picked at a count of 1 or 2 as in the base,
+  and at a count of 0 no request is sent.
+* A core reset sets the count to 8 and empties the queue, as in the base.
+
+For example, when sixteen lines of sixteen sets miss after a core reset and
+the L2 returns each credit after its fill, at most six requests are in
+flight, against eight in the base. The first request is the head record's
+entry, so the last two credits wait for an entry that is already issued.
+``STATUS.CREDITS`` and ``COUNT_HELD`` keep their meaning.
+
+8.2 Fill-error bit
+------------------
+
+``STATUS`` bit 0 is ``FILL_ERROR`` in the respin. It is set by every line
+that is written with an error response (section 7), which is the event
+that increments ``COUNT_ERRORS``, and it is cleared by every write to
+``STATUS``, whatever the data. The base reads the bit as 0. Its next state
+is::
+
+   FILL_ERROR' = event_fill_error | (FILL_ERROR & !write_status)
+
+The bit is set at the second rising edge of ``clk_core`` after the edge
+that samples the line's second beat, which is the edge at which
+``COUNT_ERRORS`` is incremented. A write clears it at the same edge as
+``DROPPED``. The bit meets the other events as follows.
+
+* An error line and a clearing write in the same cycle leave the bit set,
+  unlike ``DROPPED``, which the write clears. An error that arrives between
+  a read of ``STATUS`` and the write that clears it is therefore never
+  lost. ``COUNT_ERRORS`` counts the line in either case.
+* A beat that is dropped because its ID names no issued entry does not set
+  the bit, whatever its response.
+* An invalidation keeps the bit.
+* A core reset clears the bit, because the reset holds the status write
+  strobe high and the fill-error strobe low. The bit reads 0 from edge 4
+  after ``rst_core_n`` falls, and a ring read during the reset returns 0
+  for every register. After the release it stays 0 until a line with an
+  error response is written.
+* A ring reset alone keeps the bit, as it keeps every core-domain register.
+  A write to ``STATUS`` whose request reached the core domain before the
+  ring reset is performed and clears the bit. A write whose request did not
+  reach it is lost, and the bit keeps its value.
 
 9 Pipeline
 ==========
@@ -703,10 +802,12 @@ ignore writes.
                                        from the next quad boundary,
                                        1 ``INVALIDATE``: a write of 1 starts an
                                        invalidation (section 6.5), reads 0
-   0x11        ``STATUS``         RW   0 reserved (0), 1 ``SWEEP``, 2 ``IDLE``,
-                                       3 ``INVALIDATING``, 7:4 ``CREDITS``,
-                                       15:8 ``DROPPED`` (saturating); a write
-                                       clears ``DROPPED``
+   0x11        ``STATUS``         RW   0 ``FILL_ERROR`` (respin, section 8.2;
+                                       reserved and 0 in the base), 1 ``SWEEP``,
+                                       2 ``IDLE``, 3 ``INVALIDATING``,
+                                       7:4 ``CREDITS``, 15:8 ``DROPPED``
+                                       (saturating); a write clears ``DROPPED``
+                                       and ``FILL_ERROR``
    0x12        ``COUNT_SAMPLES``  RW   beats delivered; a write clears it
    0x13        ``COUNT_MISSES``   RW   entries allocated; a write clears it
    0x14        ``COUNT_ERRORS``   RW   lines filled with an error response;
