@@ -99,12 +99,16 @@ it returns no credit for a request issued before a core reset, and delivers
 no beat of such a request after the 64-cycle tag sweep that follows it.
 
 In the respin, a request for any entry other than the one that the head
-record waits on is sent only while at least three credits remain, so the
-last two credits are kept for the head record's entry. A request sent in
-cycle ``r`` reads the count below, from the release of the last core
-reset. The base needs a count of 1 for every request. Section 8.1 of the
-block specification gives the rule and its cases::
+record waits on is sent only while the credit counter (``STATUS.CREDITS``)
+holds at least three credits. The counter lags the credit check by one
+cycle. A request sent in cycle ``r`` reads the two counts below, from the
+release of the last core reset. Every request needs ``count(r)`` of at
+least 1, as in the base, and a request for another entry than the head
+record's also needs ``held(r)`` of at least 3. Section 8.1 of the block
+specification gives the rule and its cases::
 
+   held(r)  = 8 - (requests sent in cycles before r - 1)
+                + (credits returned with l2_req_credit in cycles before r - 3)
    count(r) = 8 - (requests sent in cycles before r)
                 + (credits returned with l2_req_credit in cycles before r - 2)
 
@@ -174,16 +178,19 @@ address or resource.
    reset alone                      request reached the core domain clears it.
    ``FILL_ERROR`` set, then an      It keeps its value.
    invalidation
-   Two credits or fewer remain      Respin: only the head record's entry can be
-   (``count(r)`` of section 1.2)    sent. If it is already issued, or the head
+   ``held(r)`` of 2 or less         Respin: only the head record's entry can be
+   (section 1.2)                    sent. If it is already issued, or the head
                                     record waits on no unissued entry, no
-                                    request is sent until the count is three.
-   A credit returned as a request   A request in cycle ``r`` and a credit in
-   takes the count to two           cycle ``r - 2`` both count from ``r + 1``. A
-                                    count of three stays three, and the request
-                                    in ``r + 1`` may be for any eligible entry.
-   A miss allocated while two       Respin: its request waits until the count is
-   credits or fewer remain          three or its record reaches the FIFO head.
+                                    request is sent until ``held`` is three.
+   A request in cycle ``r`` and a   Both count from ``held(r + 2)`` on, so a
+   credit in cycle ``r - 2``        count of three stays three and the next
+                                    request may be for any eligible entry.
+   Two requests for other entries   Both are allowed while ``held`` is 3, so
+   in consecutive cycles            such requests can hold seven credits. One
+                                    credit is always left for the head record's
+                                    entry.
+   A miss allocated while ``held``  Respin: its request waits until ``held`` is
+   is 2 or less                     three or its record reaches the FIFO head.
    A ring write and a ring read of  Served in frame order. The read returns the
    one register                     written value.
    A ring write and a core update   ``COUNT_*`` and ``STATUS.DROPPED``: the write

@@ -522,57 +522,60 @@ from the routed database of the issue rule. Both revisions are delivered.
 --------------
 
 Rule 8 changes in the respin. An allocated entry is eligible through
-``older`` only while more than two credits remain, and the entry that the
-head record waits on stays eligible whatever the count. Rule 9 is
-unchanged, so a request still needs one credit, and the lowest-numbered
-eligible entry is picked. With two credits or fewer, the head record's
-entry is therefore the only request that can be sent, and the last two
-credits are kept for it.
+``older`` only while the credit counter holds more than two credits, and
+the entry that the head record waits on stays eligible whatever the count.
+Rule 9 is unchanged, so a request still needs one credit after the request
+and the credit of the cycle before are counted, and the lowest-numbered
+eligible entry is picked.
 
-The count that the rule reads is the one that the credit check of rule 9
-reads. It includes the request picked in the cycle before and the credit
-returned in the cycle before, and it does not include the pick that it
-decides. At the ports, a request that is sent with ``l2_req_valid`` high in
-cycle ``r`` reads the count::
+The rule reads the counter as it stands in the cycle of the pick, which is
+the value that ``STATUS.CREDITS`` shows. It does not yet include the
+request picked in the cycle before or the credit returned in the cycle
+before, so it lags the credit check of rule 9 by one cycle. The rule's
+decode is registered together with the counter, so that the sixteen
+eligibility masks start from a flop. At the ports, a request that is sent
+with ``l2_req_valid`` high in cycle ``r`` is allowed by the two counts
+below, both taken from the release of the last core reset::
 
+   held(r)  = 8 - (requests sent in cycles before r - 1)
+                + (credits returned with l2_req_credit in cycles before r - 3)
    count(r) = 8 - (requests sent in cycles before r)
                 + (credits returned with l2_req_credit in cycles before r - 2)
 
-Both sums start at the release of the last core reset. The base sends a
-request only when ``count(r)`` is at least 1. In the respin, a request for
-any entry other than the head record's needs a count of at least 3.
+Every request needs ``count(r)`` of at least 1, as in the base. A request
+for any entry other than the head record's also needs ``held(r)`` of at
+least 3. The head record's entry is the one of rule 8. It is taken from a
+register, so a pick sees the head record and the fills of the cycle before
+it.
 
-The head record's entry is the one of rule 8. It is taken from a register,
-so a pick sees the head record and the fills of the cycle before it.
+Because the counter lags by one cycle, two requests for other entries can
+be sent in consecutive cycles while ``held`` is 3. Such requests can
+therefore hold up to seven credits, and up to six when no two of them are
+sent in consecutive cycles, so at least one credit is always left for the
+head record's entry. The rule meets the other users of the credits and of
+the head record's entry as follows.
 
-The rule meets the other users of the credits and of the head record's
-entry as follows.
-
-* A credit returned in the cycle in which a request takes the count from
-  three to two is added in the same cycle. The count seen by the next pick
-  is then three, and any eligible entry can be picked. At the ports, a
-  request in cycle ``r`` and a credit in cycle ``r - 2`` both count from
-  ``count(r + 1)`` on.
-* When the head record's entry has already been picked or issued and two
-  credits or fewer remain, no entry is eligible. No request is sent until a
-  returned credit raises the count to three or the head record waits on an
-  entry that is not yet issued. Every request in flight returns its credit,
-  so the queue always resumes.
+* A request and a credit returned in the same cycle of the counter are
+  added together. At the ports, a request in cycle ``r`` and a credit in
+  cycle ``r - 2`` both count from ``held(r + 2)`` on, so a count of three
+  stays three and any eligible entry can still be picked.
+* When the head record's entry has already been picked or issued and the
+  counter holds two credits or fewer, no entry is eligible. No request is
+  sent until a returned credit raises the counter to three or the head
+  record waits on an entry that is not yet issued. Every request in flight
+  returns its credit, so the queue always resumes.
 * The entries that a record waits on are allocated by the compares of its
   lookups, before the record is written to the FIFO, so the head record
   never waits on an entry that is not yet allocated. When the FIFO is
   empty, or the head record waits on no entry (every slot hit, or every
-  entry is filled), no entry is eligible through the head while two credits
-  or fewer remain. A miss allocated then waits until the count is three or
-  until its record reaches the head.
-* The head record's entry is picked at a count of 1 or 2 as in the base,
-  and at a count of 0 no request is sent.
-* A core reset sets the count to 8 and empties the queue, as in the base.
+  entry is filled), no entry is eligible through the head while the
+  counter holds two credits or fewer. A miss allocated then waits until
+  the counter holds three or until its record reaches the head.
+* The head record's entry is sent whenever ``count(r)`` is at least 1, as
+  in the base.
+* A core reset sets the counter to 8 and empties the queue, as in the base,
+  and the rule's register reads as for 8 credits.
 
-For example, when sixteen lines of sixteen sets miss after a core reset and
-the L2 returns each credit after its fill, at most six requests are in
-flight, against eight in the base. The first request is the head record's
-entry, so the last two credits wait for an entry that is already issued.
 ``STATUS.CREDITS`` and ``COUNT_HELD`` keep their meaning.
 
 8.2 Fill-error bit
