@@ -4,7 +4,7 @@
 
 --- a/rtl/tmu_missq.sv
 +++ b/rtl/tmu_missq.sv
-@@ -257,13 +257,19 @@ module tmu_missq
+@@ -257,13 +257,27 @@
    logic [ENTRIES-1:0] eligible;
    logic [3:0]         credits_next;
    logic               credit_ok;
@@ -12,9 +12,17 @@
    logic               issue_valid_next;
    logic [ENTRY_W-1:0] issue_index_next;
  
-+  // With two or fewer credits left at the request, only the entry that the
-+  // head record waits on may be picked, so the last credits stay free for it.
-+  assign few_credits = (credits_next <= 4'd2);
++  // With two or fewer credits on the counter, only the entry that the head
++  // record waits on may be picked. The flag is the counter's decode loaded
++  // with the counter, so it equals credits <= 2 and the sixteen eligibility
++  // masks start from a flop rather than from the credit adder.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      few_credits <= 1'b0;
++    end else begin
++      few_credits <= (credits_next <= 4'd2);
++    end
++  end
 +
    always_comb begin
      for (int e = 0; e < ENTRIES; e++) begin
@@ -27,14 +35,15 @@
  
 --- a/tb/elnath_tmu_tb.sv
 +++ b/tb/elnath_tmu_tb.sv
-@@ -1753,8 +1753,10 @@ module elnath_tmu_tb;
+@@ -1890,8 +1890,11 @@
      end
      direct_phase("reset_core: sixteen misses after the reset");
      $display("reset_core: at most %0d requests in flight after the reset", u_l2.max_in_flight);
 -    if (u_l2.max_in_flight != 8) begin
 -      fail($sformatf("at most %0d requests in flight after the reset, expected 8", u_l2.max_in_flight));
-+    // With the issue rule the last two credits wait for the head record's entry, which is already
-+    // in flight, so six of the eight credits are used
++    // With the issue rule a request for any entry but the head record's
++    // needs three credits on the counter, and the head record's entry was
++    // the first requested, so six of the eight credits are used
 +    if (u_l2.max_in_flight != 6) begin
 +      fail($sformatf("at most %0d requests in flight after the reset, expected 6", u_l2.max_in_flight));
      end

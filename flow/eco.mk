@@ -1,85 +1,109 @@
 # ===========================================================================
-# eco.mk - issue-rule respin on the routed base
+# eco.mk - two-change metal-only respin on the routed base
 # ===========================================================================
 
-ECO_DIR      := build/eco/issue_rule
-ECO_CONFIG   := signoff/elnath_tmu_issue_rule.toml
-ECO_BASE_ODB ?= $(PNR_DIR)/6_final.odb
-ECO_SOURCE   ?= .
+RESPIN_DIR     := build/eco/respin
+RESPIN_CONFIG  := signoff/elnath_tmu_respin.toml
+ECO_BASE_ODB   ?= $(PNR_DIR)/6_final.odb
+ECO_SOURCE     ?= .
 
-.PHONY: eco-issue-rule-rtl eco-issue-rule-bench eco-issue-rule-synth eco-issue-rule \
-        eco-issue-rule-equiv eco-issue-rule-rewired
+# The changes in the order they are applied, each with its patch and its
+# ECO script. A bench patch, when there is one, goes on last.
+RESPIN_STEPS   := issue_rule status_error
+RESPIN_PATCHES := $(foreach step,$(RESPIN_STEPS),eco/$(step).patch) $(wildcard eco/respin_tb.patch)
+RESPIN_FINAL   := $(RESPIN_DIR)/$(lastword $(RESPIN_STEPS))
+
+.PHONY: respin respin-rtl respin-bench respin-synth respin-eco respin-gds respin-equiv respin-rewired
+
+respin: respin-gds respin-equiv
 
 # ---------------------------------------------------------------------------
 # Patched RTL and bench
 # ---------------------------------------------------------------------------
 
-# The patch also holds the bench's expectations that the rule changes
-$(ECO_DIR)/rtl/tmu_missq.sv: $(wildcard $(ECO_SOURCE)/rtl/*.sv $(ECO_SOURCE)/tb/*.sv) eco/issue_rule.patch
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
-	mkdir -p $(ECO_DIR)
-	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_DIR)/
-	patch -p1 -d $(ECO_DIR) --no-backup-if-mismatch < eco/issue_rule.patch
+$(RESPIN_DIR)/patched.stamp: $(wildcard $(ECO_SOURCE)/rtl/*.sv $(ECO_SOURCE)/tb/*.sv $(ECO_SOURCE)/tb/*/*.v) \
+                             $(RESPIN_PATCHES) design.json
+	rm -rf $(RESPIN_DIR)/rtl $(RESPIN_DIR)/tb
+	mkdir -p $(RESPIN_DIR)
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(RESPIN_DIR)/
+	for patch in $(RESPIN_PATCHES); do \
+	  patch -p1 -d $(RESPIN_DIR) --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	sed -e 's#"rtl/#"$(RESPIN_DIR)/rtl/#; s#"tb/#"$(RESPIN_DIR)/tb/#' design.json > $(RESPIN_DIR)/design.json
+	touch $@
 
-eco-issue-rule-rtl: $(ECO_DIR)/rtl/tmu_missq.sv
+respin-rtl: $(RESPIN_DIR)/patched.stamp
 
-eco-issue-rule-bench: $(ECO_DIR)/rtl/tmu_missq.sv
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/issue_rule_bench
+respin-bench: $(RESPIN_DIR)/patched.stamp
+	signoff run $(RESPIN_CONFIG) --only lock,design,bench --out build/signoff/respin_bench
 
-# The reference netlist for the equivalence check. It is synthesized by the
-# same ORFS script as the base, so that registers keep the base's names and
-# state encodings.
-$(ECO_DIR)/synth/1_synth.v: $(ECO_DIR)/rtl/tmu_missq.sv flow/config.mk flow/synth.mk
-	$(ORFS) WORK_HOME=$(abspath $(ECO_DIR))/work FLOW_VARIANT=issue_rule \
-	  VERILOG_FILES="$(abspath $(ECO_DIR))/rtl/tmu_pkg.sv $(filter-out %/tmu_pkg.sv,$(sort $(wildcard $(abspath $(ECO_DIR))/rtl/*.sv)))" \
+# The reference netlist for the equivalence check, synthesized by the same
+# ORFS script as the base so that registers keep the base's names and state
+# encodings. LANES on the command line reaches this synthesis too.
+$(RESPIN_DIR)/synth/1_synth.v: $(RESPIN_DIR)/patched.stamp flow/config.mk flow/synth.mk
+	$(ORFS) WORK_HOME=$(abspath $(RESPIN_DIR))/work FLOW_VARIANT=respin \
+	  VERILOG_FILES="$(abspath $(RESPIN_DIR))/rtl/tmu_pkg.sv $(filter-out %/tmu_pkg.sv,$(sort $(wildcard $(abspath $(RESPIN_DIR))/rtl/*.sv)))" \
 	  synth
 	mkdir -p $(dir $@)
-	cp $(ECO_DIR)/work/results/asap7/elnath_tmu/issue_rule/1_2_yosys.v $@
+	cp $(RESPIN_DIR)/work/results/asap7/elnath_tmu/respin/1_2_yosys.v $@
 
-eco-issue-rule-synth: $(ECO_DIR)/synth/1_synth.v
+respin-synth: $(RESPIN_DIR)/synth/1_synth.v
 
 # ---------------------------------------------------------------------------
-# Spare-gate ECO and its equivalence
+# Spare-gate ECOs, one on the routed result of the other
 # ---------------------------------------------------------------------------
 
 # The final stage writes its database together with the GDS
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.gds ;
 
-$(ECO_DIR)/6_final.odb: $(ECO_BASE_ODB) $(PNR_SCRIPTS)/eco_issue_rule.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_COMMON)
-	@mkdir -p $(ECO_DIR)/logs
-	$(PNR_ENV) ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) ECO_DIR=$(abspath $(ECO_DIR)) \
-	  $(OPENROAD) $(PNR_SCRIPTS)/eco_issue_rule.tcl > $(ECO_DIR)/logs/eco.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/logs/eco.log; exit 1; }
-	@grep '^ECO' $(ECO_DIR)/logs/eco.log
-	@sed -n '/^worst slack/,/^tns/p' $(ECO_DIR)/reports/eco_final.rpt
+# Each step runs its own script on the database before it, with the
+# detailed route and a timing report at SS, and records its spare cells in
+# spares_used.json beside its database.
+define respin_step
+$(RESPIN_DIR)/$(1)/6_final.odb: $(2) $(PNR_SCRIPTS)/eco_$(1).tcl $(PNR_SCRIPTS)/eco_common.tcl \
+                                $(PNR_SCRIPTS)/eco_route.tcl $(PNR_COMMON)
+	@mkdir -p $(RESPIN_DIR)/$(1)/logs
+	$(PNR_ENV) ECO_BASE_ODB=$(abspath $(2)) ECO_DIR=$(abspath $(RESPIN_DIR)/$(1)) \
+	  $(OPENROAD) $(PNR_SCRIPTS)/eco_$(1).tcl > $(RESPIN_DIR)/$(1)/logs/eco.log 2>&1 \
+	  || { tail -20 $(RESPIN_DIR)/$(1)/logs/eco.log; exit 1; }
+	@grep '^ECO' $(RESPIN_DIR)/$(1)/logs/eco.log
+	@sed -n '/^worst slack/,/^tns/p' $(RESPIN_DIR)/$(1)/reports/eco_final.rpt
+endef
 
-$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb
+$(eval $(call respin_step,issue_rule,$(ECO_BASE_ODB)))
+$(eval $(call respin_step,status_error,$(RESPIN_DIR)/issue_rule/6_final.odb))
+
+respin-eco: $(RESPIN_FINAL)/6_final.odb
+
+$(RESPIN_FINAL)/6_final.gds: $(RESPIN_FINAL)/6_final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(ECO_DIR)/klayout.lyt \
-	  --lef-files $(GDS_LEFS) --reference-dir $(abspath $(ECO_DIR))
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(RESPIN_FINAL)/klayout.lyt \
+	  --lef-files $(GDS_LEFS) --reference-dir $(abspath $(RESPIN_FINAL))
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=elnath_tmu \
-	  -rd in_def=$(abspath $(ECO_DIR))/6_final.def -rd in_files="$(GDS_CELLS)" \
-	  -rd seal_file="" -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(ECO_DIR))/klayout.lyt \
-	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/logs/gds.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/logs/gds.log; exit 1; }
+	  -rd in_def=$(abspath $(RESPIN_FINAL))/6_final.def -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file="" -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(RESPIN_FINAL))/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(RESPIN_FINAL)/logs/gds.log 2>&1 \
+	  || { tail -20 $(RESPIN_FINAL)/logs/gds.log; exit 1; }
 
-eco-issue-rule: $(ECO_DIR)/6_final.gds
+respin-gds: $(RESPIN_FINAL)/6_final.gds
 
-# The ECO netlist must equal the patched RTL and differ from the base RTL
-eco-issue-rule-equiv: $(ECO_DIR)/6_final.odb $(ECO_DIR)/synth/1_synth.v $(SYNTH_RESULTS)/base/1_synth.v
-	signoff run $(ECO_CONFIG) --only equiv --out build/signoff/issue_rule_equiv
-	bash scripts/eco_equiv.sh --out $(ECO_DIR)/equiv $(ECO_DIR)/6_final.odb $(ECO_DIR)/synth/1_synth.v
-	bash scripts/eco_equiv.sh --differ --out $(ECO_DIR)/equiv_base $(ECO_DIR)/6_final.odb \
-	  $(SYNTH_RESULTS)/base/1_synth.v
+# ---------------------------------------------------------------------------
+# Equivalence and the frozen layout
+# ---------------------------------------------------------------------------
 
-# The rewired database before its detailed route, and its equivalence
-eco-issue-rule-rewired: $(ECO_BASE_ODB) $(ECO_DIR)/synth/1_synth.v $(SYNTH_RESULTS)/base/1_synth.v
-	@mkdir -p $(ECO_DIR)/logs
-	$(PNR_ENV) ECO_REWIRE_ONLY=1 ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) ECO_DIR=$(abspath $(ECO_DIR)) \
-	  $(OPENROAD) $(PNR_SCRIPTS)/eco_issue_rule.tcl > $(ECO_DIR)/logs/eco_rewired.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/logs/eco_rewired.log; exit 1; }
-	@grep '^ECO' $(ECO_DIR)/logs/eco_rewired.log
-	signoff run $(ECO_CONFIG) -D stage=6_rewired --only equiv --out build/signoff/issue_rule_rewired_equiv
-	bash scripts/eco_equiv.sh --out $(ECO_DIR)/equiv_rewired $(ECO_DIR)/6_rewired.odb $(ECO_DIR)/synth/1_synth.v
-	bash scripts/eco_equiv.sh --differ --out $(ECO_DIR)/equiv_rewired_base $(ECO_DIR)/6_rewired.odb \
-	  $(SYNTH_RESULTS)/base/1_synth.v
+respin-equiv: $(RESPIN_FINAL)/6_final.odb $(RESPIN_DIR)/synth/1_synth.v
+	signoff run $(RESPIN_CONFIG) --only equiv,frozen --out build/signoff/respin_equiv
+
+# Both changes rewired ahead of their detailed routes, for a quick check of
+# the logic. The second step reads the first one's rewired database.
+respin-rewired: $(ECO_BASE_ODB) $(RESPIN_DIR)/synth/1_synth.v
+	@mkdir -p $(RESPIN_DIR)/issue_rule/logs $(RESPIN_DIR)/status_error/logs
+	$(PNR_ENV) ECO_REWIRE_ONLY=1 ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) ECO_DIR=$(abspath $(RESPIN_DIR)/issue_rule) \
+	  $(OPENROAD) $(PNR_SCRIPTS)/eco_issue_rule.tcl > $(RESPIN_DIR)/issue_rule/logs/eco_rewired.log 2>&1 \
+	  || { tail -20 $(RESPIN_DIR)/issue_rule/logs/eco_rewired.log; exit 1; }
+	$(PNR_ENV) ECO_REWIRE_ONLY=1 ECO_BASE_ODB=$(abspath $(RESPIN_DIR)/issue_rule/6_rewired.odb) \
+	  ECO_DIR=$(abspath $(RESPIN_DIR)/status_error) \
+	  $(OPENROAD) $(PNR_SCRIPTS)/eco_status_error.tcl > $(RESPIN_DIR)/status_error/logs/eco_rewired.log 2>&1 \
+	  || { tail -20 $(RESPIN_DIR)/status_error/logs/eco_rewired.log; exit 1; }
+	@grep -h '^ECO' $(RESPIN_DIR)/issue_rule/logs/eco_rewired.log $(RESPIN_DIR)/status_error/logs/eco_rewired.log
+	signoff run $(RESPIN_CONFIG) -D stage=6_rewired --only equiv,frozen --out build/signoff/respin_rewired
