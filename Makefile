@@ -159,8 +159,9 @@ fourstate: $(SYNTH_RESULTS)/base/1_synth.v
 # Sign-off
 # ---------------------------------------------------------------------------
 # From a clean checkout to GDS, then the command and the project's own
-# checks. Every part runs (-k keeps a failing check from stopping the
-# rest), and the target fails if any of them failed.
+# checks, then the respin on the routed base and its own sign-off. Every
+# part runs (-k keeps a failing check from stopping the rest), and the
+# target fails if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the figures.
 signoff: $(PNR_DIR)/6_final.gds
@@ -170,6 +171,7 @@ signoff: $(PNR_DIR)/6_final.gds
 	bash scripts/scan_shift.sh --out build/scan_shift_final \
 	  $(PNR_DIR)/6_final.odb $(PNR_DIR)/3_3_scan_chains.json || status=1; \
 	$(MAKE) --no-print-directory -k scan-shift-bad check-floorplan-bad check-resets fourstate || status=1; \
+	$(MAKE) --no-print-directory respin-signoff || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------

@@ -13,7 +13,8 @@ RESPIN_STEPS   := issue_rule status_error
 RESPIN_PATCHES := $(foreach step,$(RESPIN_STEPS),eco/$(step).patch) $(wildcard eco/respin_tb.patch)
 RESPIN_FINAL   := $(RESPIN_DIR)/$(lastword $(RESPIN_STEPS))
 
-.PHONY: respin respin-rtl respin-bench respin-synth respin-eco respin-gds respin-equiv respin-rewired
+.PHONY: respin respin-rtl respin-bench respin-synth respin-eco respin-gds respin-equiv respin-rewired \
+        respin-signoff
 
 respin: respin-gds respin-equiv
 
@@ -93,6 +94,10 @@ respin-gds: $(RESPIN_FINAL)/6_final.gds
 
 respin-equiv: $(RESPIN_FINAL)/6_final.odb $(RESPIN_DIR)/synth/1_synth.v
 	signoff run $(RESPIN_CONFIG) --only equiv,frozen --out build/signoff/respin_equiv
+
+# Every check of the respin against its own configuration
+respin-signoff: $(RESPIN_FINAL)/6_final.gds $(RESPIN_DIR)/synth/1_synth.v
+	signoff run $(RESPIN_CONFIG) --out build/signoff/respin
 
 # Both changes rewired ahead of their detailed routes, for a quick check of
 # the logic. The second step reads the first one's rewired database.

@@ -144,8 +144,9 @@ simulation. Other targets:
 | `make model` | the Murphi models of the miss protocol (about six minutes) |
 | `make bench` | the twelve bench runs under `signoff` |
 | `make scan-shift` | shift simulation through every scan chain of the stitched netlist |
-| `make eco-issue-rule`, `eco-issue-rule-equiv` | the trial respin ECO on the routed database, routed, and its equivalence check |
-| `make eco-issue-rule-rewired` | the same ECO ahead of its detailed route, with the equivalence checks |
+| `make respin` | the two-change respin: patched RTL and its netlist, the issue-rule ECO on the routed base, the fill-error ECO on its result, GDS, and the equivalence and frozen-layout checks of `signoff/elnath_tmu_respin.toml` |
+| `make respin-rewired` | both ECOs ahead of their detailed routes, with the same checks |
+| `make respin-bench`, `respin-signoff` | the bench on the patched RTL, and every check of the respin |
 
 ## Layout of the repository
 
@@ -157,6 +158,7 @@ simulation. Other targets:
 | `model/` | reference model, case generator, Murphi models |
 | `tests/cases/` | generated bench cases and check inputs |
 | `constraints/` | SDC by mode |
+| `eco/` | the respin's RTL and bench patches, applied in order to copies of `rtl/` and `tb/` |
 | `flow/` | synthesis configuration and the physical design scripts |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `scripts/` | the project's own checks |
