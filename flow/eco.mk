@@ -100,7 +100,8 @@ respin-signoff: $(RESPIN_FINAL)/6_final.gds $(RESPIN_DIR)/synth/1_synth.v
 	signoff run $(RESPIN_CONFIG) --out build/signoff/respin
 
 # Both changes rewired ahead of their detailed routes, for a quick check of
-# the logic. The second step reads the first one's rewired database.
+# the logic. The second step reads the first one's rewired database, and
+# neither has fill yet.
 respin-rewired: $(ECO_BASE_ODB) $(RESPIN_DIR)/synth/1_synth.v
 	@mkdir -p $(RESPIN_DIR)/issue_rule/logs $(RESPIN_DIR)/status_error/logs
 	$(PNR_ENV) ECO_REWIRE_ONLY=1 ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) ECO_DIR=$(abspath $(RESPIN_DIR)/issue_rule) \
@@ -111,4 +112,4 @@ respin-rewired: $(ECO_BASE_ODB) $(RESPIN_DIR)/synth/1_synth.v
 	  $(OPENROAD) $(PNR_SCRIPTS)/eco_status_error.tcl > $(RESPIN_DIR)/status_error/logs/eco_rewired.log 2>&1 \
 	  || { tail -20 $(RESPIN_DIR)/status_error/logs/eco_rewired.log; exit 1; }
 	@grep -h '^ECO' $(RESPIN_DIR)/issue_rule/logs/eco_rewired.log $(RESPIN_DIR)/status_error/logs/eco_rewired.log
-	signoff run $(RESPIN_CONFIG) -D stage=6_rewired --only equiv,frozen --out build/signoff/respin_rewired
+	signoff run $(RESPIN_CONFIG) -D stage=6_rewired --only equiv --out build/signoff/respin_rewired

@@ -298,6 +298,7 @@ proc finish_eco {change} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $eco_dir/6_final.spef
+  read_spef $eco_dir/6_final.spef
 
   file delete $report
   tee -file $report -append {report_worst_slack -max -digits 1}

@@ -1,39 +1,95 @@
 # ===========================================================================
-# eco_route.tcl - detailed route of an ECO's changed nets
+# eco_route.tcl - detailed route of an ECO's changed nets only
 # ===========================================================================
 
-# On a routed database the router can stop with DRT-1231 (a pin without
-# access point) on a net that the ECO did not touch. That net then loses its
-# wires too, and the route starts again, at most three times.
-proc route_changed_nets {drc_report end_iter log_file} {
+# On the routed base the router reroutes the whole design in its first
+# pass, which took it past 35 GB and changed untouched nets. Every net that
+# keeps its wires is therefore held for the route: its shapes are copied
+# into special wiring and the net is marked special, so the router takes
+# them as fixed and routes only the nets without wires. Their guides are
+# dropped too, since the router rejects a guide of a special net (DRT-0218).
+# Their wires are detached from them meanwhile, because the router's
+# write-back deletes the wires of every net that it did not route. The
+# copies are removed afterwards, and the held nets get their own wires and
+# pins back.
+proc hold_routed_nets {} {
   set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    set ::eco_route_args [list -output_drc $drc_report -droute_end_iter $end_iter -verbose 1]
-    if {![catch {tee -file $log_file eco_route_once} message]} {
-      return
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set held {}
+  set boxes 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
     }
-    set channel [open $log_file]
-    set text [read $channel]
-    close $channel
-    if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
-      error $message
+    set swire [odb::dbSWire_create $net ROUTED]
+    set wire_path [odb::dbWirePathItr]
+    $wire_path begin [$net getWire]
+    while {[$wire_path getNextPath $path]} {
+      while {[$wire_path getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia]} {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        } elseif {[$shape getTechVia] ne "NULL"} {
+          odb::dbSBox_create $swire [$shape getTechVia] {*}[$shape getViaXY] NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getVia] {*}[$shape getViaXY] NONE
+        }
+        incr boxes
+      }
     }
-    # The database keeps the escapes that the message prints
-    set slash [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    set wire [$net getWire]
+    $wire detach
+    set net_touch [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_touch [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $inst setDoNotTouch $inst_touch
+      lappend pins $iterm
     }
-    if {$inst eq "NULL"} {
-      error "$message: no instance for $pin_name"
+    $net setSpecial
+    $net clearGuides
+    lappend held [list $net $wire $net_touch $pins]
+  }
+  puts "ECO nets held for the route: [llength $held], $boxes shapes"
+  return $held
+}
+
+proc release_held_nets {held} {
+  foreach item $held {
+    lassign $item net wire net_touch pins
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+    if {[$net getWire] eq "NULL"} {
+      error "ECO: [$net getName] lost its wires in the route"
     }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      error "$message: no routed net at $pin_name"
+    foreach iterm $pins {
+      set inst [$iterm getInst]
+      set inst_touch [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm connect $net
+      $inst setDoNotTouch $inst_touch
     }
-    puts "Route attempt $attempt stopped at $pin_name; net [$net getName] is routed again"
-    odb::dbWire_destroy [$net getWire]
+    $net setDoNotTouch $net_touch
+  }
+}
+
+# The router's pin access must not see the held nets' pins: with them on
+# special nets it ended in a crash (signal 11 in updateDbAccessPoints)
+# after the route had finished. Their pins are therefore disconnected while
+# the route runs, and the router takes them as blockages.
+proc route_changed_nets {drc_report end_iter log_file} {
+  set held [hold_routed_nets]
+  set ::eco_route_args [list -output_drc $drc_report -droute_end_iter $end_iter -verbose 1]
+  set status [catch {tee -file $log_file eco_route_once} message]
+  release_held_nets $held
+  if {$status} {
+    error $message
   }
 }
 
