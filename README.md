@@ -46,7 +46,7 @@ final netlist bit for bit and gave the same sign-off figures.
 | Scan | 9 chains shift through | all 9 pass on the routed netlist | final-01, `scan_shift.sh` |
 | Bench, gate-level runs | pass | 16 of 16 on RTL, 24 of 24 on netlists | signoff-02 |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control | signoff-02 |
-| Issue-rule respin trial | spares only, equivalent to the patched RTL | 19 spare gates in 10 groups, equivalent, routed with no violation; setup -261.7 ps on the changed logic (not met) | respin-trial-2, `597cd68` |
+| Respin, both changes | spares only (at most 30 a change), equivalent to the patched RTL, metal-only | 21 gates and 2 flops, 5 gates and 1 flop; equivalent; routed with no violation; no cell or fill changed, but 72 nets change on M1 at VIA12; setup -48.1 ps on the changed logic (not met) | respin-03 |
 | Coverage | 90% lines and branches | 99.4% lines, 99.0% branches | sign-off `coverage`, `8d74736` |
 
 The picture is the routed layout of final-01: cells and fill blue, spare
@@ -94,11 +94,12 @@ figure):
   of their own. Both need the spare and tree stages again.
 - The own clock-tree check misses on skew (195.8 ps), setup into the SRAMs
   (-226.2 ps) and hold buffers at the SRAM inputs (869).
-- The issue-rule respin trial on the routed database uses 19 spare gates in
-  10 groups, is proved equivalent to its patched RTL and routes with no
-  violation (after a retry past DRT-1231), but its changed issue logic
-  misses setup by 261.7 ps at SS (respin-trial-2); its GDS and sign-off
-  have not run.
+- The respin (respin-03) applies both changes to the routed two-lane base
+  from spare cells only and is proved equivalent to the patched RTL, but
+  the changed issue logic misses setup by 48.1 ps at SS, sign-off's
+  frozen check counts the new VIA12 cuts as M1 changes on 72 nets, and the
+  bench still expects STATUS bit 0 to read 0. Its full sign-off has not
+  run.
 - Three mutants survive, and no port can observe them (*Elnath-TMU
   top-level testbench*, section 12.1). Two change only a record's
   `conflict` field, which only a two-lane build reads. The third holds the
