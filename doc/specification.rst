@@ -461,9 +461,10 @@ runs in three steps.
    ``SWEEP``.
 
 The descriptors, ``CONTROL.HALT``, the counters, ``STATUS.DROPPED``,
-``STATUS.FILL_ERROR``, the credit count, the pseudo-LRU bits and ``set_last`` are kept. When the sweep
-has ended, ``sc_frag_ready`` rises in the next cycle unless ``HALT`` is set,
-and every line that later beats read is requested from the L2 again. The
+``STATUS.FILL_ERROR``, the credit count, the pseudo-LRU bits and
+``set_last`` are kept. When the sweep has ended, ``sc_frag_ready`` rises
+in the next cycle unless ``HALT`` is set, and every line that later beats
+read is requested from the L2 again. The
 drain needs the L2 to return every fill and the shader core to take every
 sample. The interface specification gives the outcome where an invalidation
 meets fragments, fills, ring accesses and resets.

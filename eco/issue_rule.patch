@@ -4,7 +4,7 @@
 
 --- a/rtl/tmu_missq.sv
 +++ b/rtl/tmu_missq.sv
-@@ -257,13 +257,27 @@
+@@ -262,13 +262,27 @@
    logic [ENTRIES-1:0] eligible;
    logic [3:0]         credits_next;
    logic               credit_ok;
@@ -35,7 +35,7 @@
  
 --- a/tb/elnath_tmu_tb.sv
 +++ b/tb/elnath_tmu_tb.sv
-@@ -1890,8 +1890,11 @@
+@@ -1952,8 +1952,11 @@
      end
      direct_phase("reset_core: sixteen misses after the reset");
      $display("reset_core: at most %0d requests in flight after the reset", u_l2.max_in_flight);

@@ -11,7 +11,12 @@ ECO_SOURCE     ?= .
 # ECO script. A bench patch, when there is one, goes on last.
 RESPIN_STEPS   := issue_rule status_error
 RESPIN_PATCHES := $(foreach step,$(RESPIN_STEPS),eco/$(step).patch) $(wildcard eco/respin_tb.patch)
-RESPIN_FINAL   := $(RESPIN_DIR)/$(lastword $(RESPIN_STEPS))
+
+# The first change writes its database in a folder of its own, and the
+# second, which completes the respin, writes the revision's views into
+# RESPIN_DIR itself, where the hand-off and the spare map look for them.
+RESPIN_FIRST   := $(RESPIN_DIR)/issue_rule
+RESPIN_FINAL   := $(RESPIN_DIR)
 
 .PHONY: respin respin-rtl respin-bench respin-synth respin-eco respin-gds respin-equiv respin-rewired \
         respin-signoff
@@ -59,20 +64,20 @@ $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.gds ;
 
 # Each step runs its own script on the database before it, with the
 # detailed route and a timing report at SS, and records its spare cells in
-# spares_used.json beside its database.
+# spares_CHANGE.json beside its database.
 define respin_step
-$(RESPIN_DIR)/$(1)/6_final.odb: $(2) $(PNR_SCRIPTS)/eco_$(1).tcl $(PNR_SCRIPTS)/eco_common.tcl \
-                                $(PNR_SCRIPTS)/eco_route.tcl $(PNR_COMMON)
-	@mkdir -p $(RESPIN_DIR)/$(1)/logs
-	$(PNR_ENV) ECO_BASE_ODB=$(abspath $(2)) ECO_DIR=$(abspath $(RESPIN_DIR)/$(1)) \
-	  $(OPENROAD) $(PNR_SCRIPTS)/eco_$(1).tcl > $(RESPIN_DIR)/$(1)/logs/eco.log 2>&1 \
-	  || { tail -20 $(RESPIN_DIR)/$(1)/logs/eco.log; exit 1; }
-	@grep '^ECO' $(RESPIN_DIR)/$(1)/logs/eco.log
-	@sed -n '/^worst slack/,/^tns/p' $(RESPIN_DIR)/$(1)/reports/eco_final.rpt
+$(3)/6_final.odb: $(2) $(PNR_SCRIPTS)/eco_$(1).tcl $(PNR_SCRIPTS)/eco_common.tcl \
+                  $(PNR_SCRIPTS)/eco_route.tcl $(PNR_COMMON)
+	@mkdir -p $(3)/logs
+	$(PNR_ENV) ECO_BASE_ODB=$(abspath $(2)) ECO_DIR=$(abspath $(3)) \
+	  $(OPENROAD) $(PNR_SCRIPTS)/eco_$(1).tcl > $(3)/logs/eco_$(1).log 2>&1 \
+	  || { tail -20 $(3)/logs/eco_$(1).log; exit 1; }
+	@grep '^ECO' $(3)/logs/eco_$(1).log
+	@sed -n '/^worst slack/,/^tns/p' $(3)/reports/eco_$(1).rpt
 endef
 
-$(eval $(call respin_step,issue_rule,$(ECO_BASE_ODB)))
-$(eval $(call respin_step,status_error,$(RESPIN_DIR)/issue_rule/6_final.odb))
+$(eval $(call respin_step,issue_rule,$(ECO_BASE_ODB),$(RESPIN_FIRST)))
+$(eval $(call respin_step,status_error,$(RESPIN_FIRST)/6_final.odb,$(RESPIN_FINAL)))
 
 respin-eco: $(RESPIN_FINAL)/6_final.odb
 
@@ -103,13 +108,12 @@ respin-signoff: $(RESPIN_FINAL)/6_final.gds $(RESPIN_DIR)/synth/1_synth.v
 # the logic. The second step reads the first one's rewired database, and
 # neither has fill yet.
 respin-rewired: $(ECO_BASE_ODB) $(RESPIN_DIR)/synth/1_synth.v
-	@mkdir -p $(RESPIN_DIR)/issue_rule/logs $(RESPIN_DIR)/status_error/logs
-	$(PNR_ENV) ECO_REWIRE_ONLY=1 ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) ECO_DIR=$(abspath $(RESPIN_DIR)/issue_rule) \
-	  $(OPENROAD) $(PNR_SCRIPTS)/eco_issue_rule.tcl > $(RESPIN_DIR)/issue_rule/logs/eco_rewired.log 2>&1 \
-	  || { tail -20 $(RESPIN_DIR)/issue_rule/logs/eco_rewired.log; exit 1; }
-	$(PNR_ENV) ECO_REWIRE_ONLY=1 ECO_BASE_ODB=$(abspath $(RESPIN_DIR)/issue_rule/6_rewired.odb) \
-	  ECO_DIR=$(abspath $(RESPIN_DIR)/status_error) \
-	  $(OPENROAD) $(PNR_SCRIPTS)/eco_status_error.tcl > $(RESPIN_DIR)/status_error/logs/eco_rewired.log 2>&1 \
-	  || { tail -20 $(RESPIN_DIR)/status_error/logs/eco_rewired.log; exit 1; }
-	@grep -h '^ECO' $(RESPIN_DIR)/issue_rule/logs/eco_rewired.log $(RESPIN_DIR)/status_error/logs/eco_rewired.log
+	@mkdir -p $(RESPIN_FIRST)/logs $(RESPIN_FINAL)/logs
+	$(PNR_ENV) ECO_REWIRE_ONLY=1 ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) ECO_DIR=$(abspath $(RESPIN_FIRST)) \
+	  $(OPENROAD) $(PNR_SCRIPTS)/eco_issue_rule.tcl > $(RESPIN_FIRST)/logs/rewired_issue_rule.log 2>&1 \
+	  || { tail -20 $(RESPIN_FIRST)/logs/rewired_issue_rule.log; exit 1; }
+	$(PNR_ENV) ECO_REWIRE_ONLY=1 ECO_BASE_ODB=$(abspath $(RESPIN_FIRST)/6_rewired.odb) ECO_DIR=$(abspath $(RESPIN_FINAL)) \
+	  $(OPENROAD) $(PNR_SCRIPTS)/eco_status_error.tcl > $(RESPIN_FINAL)/logs/rewired_status_error.log 2>&1 \
+	  || { tail -20 $(RESPIN_FINAL)/logs/rewired_status_error.log; exit 1; }
+	@grep -h '^ECO' $(RESPIN_FIRST)/logs/rewired_issue_rule.log $(RESPIN_FINAL)/logs/rewired_status_error.log
 	signoff run $(RESPIN_CONFIG) -D stage=6_rewired --only equiv --out build/signoff/respin_rewired

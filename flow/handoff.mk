@@ -3,8 +3,8 @@
 # ===========================================================================
 
 # REVISION=base reads the routed base in PNR_DIR, and any other revision
-# reads the folder that its ECO writes (REVISION=issue_rule reads
-# build/eco/issue_rule). HANDOFF_FROM names another folder.
+# reads the folder that its ECO writes (REVISION=respin reads
+# build/eco/respin). HANDOFF_FROM names another folder.
 REVISION        ?= base
 HANDOFF_FROM    ?= $(if $(filter base,$(REVISION)),$(PNR_DIR),build/eco/$(REVISION))
 HANDOFF_DIR     := build/handoff/$(REVISION)
@@ -83,7 +83,7 @@ $(HANDOFF_DIR)/elnath_tmu_%.lib: $(HANDOFF_DIR)/elnath_tmu_func_%.sdc ;
 # The respin may differ from the base only in V1 and above, and no cell may
 # move. GDS_RESPIN names another revision's GDS.
 GDS_BASE        ?= $(PNR_DIR)/6_final.gds
-GDS_RESPIN      ?= $(ECO_DIR)/6_final.gds
+GDS_RESPIN      ?= $(RESPIN_FINAL)/6_final.gds
 GDS_TECH        := $(PLATFORM_DIR)/KLayout/asap7.lyt
 COMPARE_DIR     := build/gds_compare
 GDS_COMPARE     := $(PYTHON_EXE) scripts/gds_compare.py --tech $(GDS_TECH)

@@ -89,7 +89,7 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
                          clean-01's                                                 1.82% VSS (2.64% and
                          routed                                                     2.47% before)
                          database
-   respin-03    b2ee2c4  ECO on routed  -237.9    -43.0      -24.0  --       0      21 gates and 2 flops, 5
+   respin-03    fa06cdd  ECO on routed  -237.9    -43.0      -24.0  --       0      21 gates and 2 flops, 5
                          base                                                       gates and 1 flop; equivalent
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
@@ -160,7 +160,7 @@ Ir-01 puts the power grid of ``1be1ddb`` into clean-01's routed database in
 place of its own and runs sign-off's ir check on it alone. The figures are
 each rail's worst drop (record *Run ir-01: static drop over the tag ways*).
 Respin-03 applies both respin changes to clean-01's database with the ECO
-scripts of ``b2ee2c4``. Its timing is read at SS alone, with each ECO
+scripts of ``fa06cdd``. Its timing is read at SS alone, with each ECO
 step's own extraction, so its hold figure is not the worst of SS and FF.
 Its DRC column counts the router's markers. Its record is *Run respin-03:
 two-change respin on the base*.

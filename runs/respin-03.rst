@@ -49,10 +49,11 @@ the reset, and the patch's bench hunk expects six.
 3 Spare cells
 =============
 
-Each ECO script writes ``spares_used.json`` beside its database
-(``build/eco/respin/issue_rule`` and ``build/eco/respin/status_error``),
-with every spare cell used, its group, place and pin nets. The table is
-taken from those records.
+Each ECO script writes ``spares_CHANGE.json`` beside its database, with
+every spare cell used, its group, place and pin nets:
+``build/eco/respin/issue_rule/spares_issue_rule.json`` for the first
+change, and ``build/eco/respin/spares_status_error.json`` beside the
+respin's own views for the second. The table is taken from those records.
 
 .. table:: Spare cells used
 

@@ -12,8 +12,8 @@ stage = "6_final"
 
 [files]
 synth = "build/eco/respin/synth/1_synth.v"
-odb   = "build/eco/respin/status_error/$stage.odb"
-gds   = "build/eco/respin/status_error/6_final.gds"
+odb   = "build/eco/respin/$stage.odb"
+gds   = "build/eco/respin/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Respin against the routed base

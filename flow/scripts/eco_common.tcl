@@ -6,7 +6,8 @@ source [file join [file dirname [info script]] libraries.tcl]
 
 set eco_dir $::env(ECO_DIR)
 set report_dir $eco_dir/reports
-set report $report_dir/eco_final.rpt
+set eco_name [file rootname [file tail [info script]]]
+set report $report_dir/$eco_name.rpt
 file mkdir $report_dir
 
 read_db $::env(ECO_BASE_ODB)
@@ -239,7 +240,7 @@ proc write_spare_record {change} {
       [json_string [$inst getName]] [json_string [[$inst getMaster] getName]] $group [json_string $role] \
       [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [join $pins {, }]]
   }
-  set channel [open $eco_dir/spares_used.json w]
+  set channel [open $eco_dir/spares_$change.json w]
   puts $channel "{"
   puts $channel "  \"change\": [json_string $change],"
   puts $channel "  \"base\": [json_string $::env(ECO_BASE_ODB)],"
@@ -265,7 +266,7 @@ proc write_spare_record {change} {
 # routes them again in V1 and above, on the layers set above, because this
 # release of the router refuses layer options of its own (DRT-0509).
 proc finish_eco {change} {
-  global touched eco_dir report_dir report platform_dir
+  global touched eco_dir report_dir report platform_dir eco_name
   write_spare_record $change
 
   set destroyed 0
@@ -276,7 +277,7 @@ proc finish_eco {change} {
     }
   }
   puts "ECO nets touched: [dict size $touched], wires removed: $destroyed"
-  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+  global_route -end_incremental -congestion_report_file $report_dir/${eco_name}_congestion.rpt
 
   # The rewired netlist, for the equivalence check ahead of routing
   write_db $eco_dir/6_rewired.odb
@@ -285,7 +286,7 @@ proc finish_eco {change} {
   }
 
   source [file join [file dirname [info script]] eco_route.tcl]
-  route_changed_nets $report_dir/eco_route_drc.rpt 64 $report_dir/eco_route.log
+  route_changed_nets $report_dir/${eco_name}_drc.rpt 64 $report_dir/${eco_name}_route.log
   global_connect
 
   write_db $eco_dir/6_final.odb
