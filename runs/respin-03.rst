@@ -142,8 +142,15 @@ needs a VIA12, whose M1 enclosure the check counts, and every pin of a net
 whose wires were removed gets its VIA12 again, not always at the old
 place. Holding the untouched pins' old vias would remove the second kind.
 The first kind comes with any rewiring of these spares, whose outputs
-were left open on M1 in the base. Whether the enclosures change the merged
-M1 of the GDS was not measured.
+were left open on M1 in the base.
+
+The GDS comparison (``make gds-compare``, base GDS against the respin's)
+confirms it in the merged layers. Placement and every layer below V1 are
+equal except M1::
+
+   19/0          M1          below V1       2400228     2400254          60  (192.708, 106.965)
+   placement     cells       below V1        619460      619460           0
+   FAIL  below V1   M1 19/0: 60 differing shapes from (192.708, 106.965)
 
 6 Timing
 ========
@@ -192,20 +199,28 @@ one of these. Hold at SS has at least 100.3 ps on the new flops' D pins.
 7 Bench
 =======
 
-``make respin-bench`` on the patched one-lane RTL passes 13 of 16 items.
-``workload`` fails on the base RTL of main too (1,000 samples per 1,000
-cycles against the bench's 1,900, because main now has one lane). ``errors``
-and ``ring`` read ``STATUS`` with bit 0 set after error fills (``00000485``
-against ``00000484``), which the respin's ``FILL_ERROR`` does by design,
-and need the bench's respin update. ``reset_core`` passes with six
-requests in flight.
+After the rebase on ``395e13d``, ``make respin-bench`` on the patched
+one-lane RTL passes 14 of 16 items. ``errors`` and ``ring`` read
+``STATUS`` with bit 0 set after error fills (``00000485`` against
+``00000484``), which the respin's ``FILL_ERROR`` does by design. They need
+the bench's respin update and stand in the pending list. On that RTL
+``reset_core`` measures seven requests in flight after the reset, where
+the RTL of ``5181553`` gave six, because two requests for other entries
+now leave in consecutive cycles. Section 8.1 of the specification allows
+both, so the patch's bench hunk accepts six or seven, which still fails
+the base's eight.
 
 8 Not checked
 =============
 
 Not run on the respin: the full sign-off (timing at FF and in shift mode,
-electrical, routing, antenna, DRC, LVS, IR), the GDS comparison of M1 and
-the layers below it, and the bench on the netlists. The setup figures
-above come from OpenROAD's extraction at SS only. The patches were applied
-to main's RTL, but the reference netlist for main's one-lane RTL was not
-synthesized, since the only routed base is two-lane.
+electrical, routing, antenna, DRC, LVS, IR) and the bench on the
+netlists. The setup figures above come from OpenROAD's extraction at SS
+only. The patches apply to main's RTL of ``395e13d``, but no reference
+netlist was synthesized from it, since the only routed base is two-lane.
+
+A second form of the issue rule's ECO (an AO22 beside each flop for the
+decode, and one inverter for every two AO22 masks, 24 gates and 2 flops)
+was stopped in its detailed route, when another job's router had taken
+28 GB of the machine. It was not measured, and the scripts keep the form
+above.

@@ -6,8 +6,6 @@ source [file join [file dirname [info script]] libraries.tcl]
 
 set eco_dir $::env(ECO_DIR)
 set report_dir $eco_dir/reports
-set eco_name [file rootname [file tail [info script]]]
-set report $report_dir/$eco_name.rpt
 file mkdir $report_dir
 
 read_db $::env(ECO_BASE_ODB)
@@ -266,7 +264,10 @@ proc write_spare_record {change} {
 # routes them again in V1 and above, on the layers set above, because this
 # release of the router refuses layer options of its own (DRT-0509).
 proc finish_eco {change} {
-  global touched eco_dir report_dir report platform_dir eco_name
+  global touched eco_dir report_dir platform_dir
+  set eco_name eco_$change
+  set ::report $report_dir/$eco_name.rpt
+  set report $::report
   write_spare_record $change
 
   set destroyed 0
