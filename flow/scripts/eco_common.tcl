@@ -182,6 +182,9 @@ proc touch {net} {
 proc new_net {name} {
   global block
   set net [odb::dbNet_create $block $name]
+  if {$net eq "NULL"} {
+    error "ECO: a net named $name exists already"
+  }
   touch $net
   return $net
 }

@@ -173,7 +173,7 @@ foreach half $halves flop $half_flops {
       *_mux {
         if {$few eq ""} {
           lassign [nearest_spare {inv} {*}[$flop getLocation]] inverter
-          set few [new_net issue_rule_few_[lindex [split [$flop getName] _] 1]]
+          set few [new_net issue_rule_few_[string map {spare_ {}} [$flop getName]]]
           wire_spare $inverter [list A $few_n Y $few]
         }
         set inverted [dict get $entry inverted]
