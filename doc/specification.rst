@@ -1151,35 +1151,36 @@ views and is an estimate.
    ============================= ===================== =========================
    Item                          Measured              Run
    ============================= ===================== =========================
-   Hit throughput, bilinear      1,999 samples per     bench ``workload``
-                                 1,000 cycles
-   Hit latency, bilinear         21 cycles             bench ``workload``
-   Cells, synthesized            89,011                synth-03
-   Setup WNS at placement        -5.8 ps               place-11
-   Setup WNS after the tree      -21.2 ps              cts-06
-   Hold WNS after the tree       +6.1 ps               cts-06
-   Global-route overflow         0 edges               grt-03
-   Detailed-route violations     0                     route-03
-   Setup WNS, routed             -237.9 ps             final-01, signoff-02
-   Hold WNS, routed              -34.1 ps (FF)         final-01, signoff-02
-   Port skew, ``clk_core``       45.6 ps at SS         signoff-02
-   Static IR drop                2.64% (VDD)           signoff-02
-   Power at the workload         136.9 mW              signoff-02
-   Spare cells, routed           2,072 (1.85%)         final-01
+   Hit throughput, bilinear      1,000 samples per     bench ``workload``,
+                                 1,000 cycles          signoff-03
+   Hit latency, bilinear         22 cycles             bench ``workload``,
+                                                       signoff-03
+   Cells, synthesized            73,745                synth-04
+   Setup WNS at placement        -81.4 ps              place-12
+   Setup WNS after the tree      -110.2 ps             cts-07
+   Hold WNS after the tree       +9.6 ps               cts-07
+   Setup WNS at global route     -31.1 ps              grt-04
+   Global-route overflow         0 edges               grt-04
+   Detailed-route violations     0                     route-04
+   Setup WNS, routed             +3.1 ps               final-02, signoff-03
+   Hold WNS, routed              -10.4 ps (FF)         final-02, signoff-03
+   Port skew, ``clk_core``       105.4 ps at SS        signoff-03
+   Static IR drop                1.02% (VDD), 1.15%    signoff-03
+                                 (VSS)
+   Spare cells, routed           2,048 (2.23%)         final-02
    ============================= ===================== =========================
 
-The placement gate of -47 ps is met. The routed database has not had its
-timing repaired: the worst setup paths run from the bank-select registers
-to the crossbar slot registers and from the FIFO head to the bank
-addresses, and the hold misses are scan SI paths. The IR drop misses the
-budget of section 14.4. The spare share was 2.2% at placement and falls to
-1.85% of the routed instances, because the clock-tree stage adds 9,851 hold
-buffers, so it misses the 2% that section 14.5 needs of the routed design.
+Placement and the tree time their wires at 0.285 fF/um (run corr-01), so
+their setup figures are pessimistic, and the routed design meets setup. The
+hold misses are at the L2 fill port, where an input and a clock-gate enable
+meet a capture clock later than the mean arrival that the port budget
+counts from. The port skew follows from the register skew of the tree
+(section 14.6), which misses its limit.
 
 15.1 RTL freeze
 ---------------
 
-The RTL is frozen at commit ``934faa1``. Later RTL changes need a reason
+The RTL is frozen at commit ``28e6005``. Later RTL changes need a reason
 from a report, a review or a failing test. The frozen design has the
 figures below.
 
@@ -1188,8 +1189,8 @@ figures below.
    ============================= ====================================
    Item                          Value
    ============================= ====================================
-   ``LANES``                     2
-   Cells, synthesized            89,011 (run synth-03)
-   Die                           270.162 um x 180.090 um (48,654 um2)
+   ``LANES``                     1
+   Cells, synthesized            73,745 (run synth-04)
+   Die                           259.416 um x 173.070 um (44,897 um2)
    Core utilization at start     52%
    ============================= ====================================

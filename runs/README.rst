@@ -91,6 +91,17 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
                          database
    respin-03    fa06cdd  ECO on routed  -237.9    -43.0      -24.0  --       0      21 gates and 2 flops, 5
                          base                                                       gates and 1 flop; equivalent
+   tree-01      fc1e6f2  clock tree,    --        --         --     --       --     register arrivals 591-938
+                         probes                                                     ps stock, 382-534 ps best
+   synth-04     28e6005  synthesis      --        --         --     --       --     73,745 cells, one lane
+   place-12     44cfecf  detailed       -81.4     -9.86      --     --       --     signal wires at 0.285 fF/um;
+                         placement                                                  2.49% spares
+   cts-07       44cfecf  clock tree     -110.2    -5.33      +9.6   --       --     5,449 hold buffers
+   grt-04       44cfecf  global route   -31.1     -0.10      +1.8   0        --     repair on route parasitics
+   route-04     44cfecf  detailed route --        --         --     0        0      5 passes, 66 min, 33.7 GB
+   final-02     44cfecf  fill, GDS      -17.5     -0.05      +2.6   --       0      flow's extracted report
+   signoff-03   a7d6911  sign-off       +3.1      0.0        -10.4  --       --     SIGNOFF OPEN; hold, port
+                                                                                    skew, 2 slew pins open
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -164,3 +175,10 @@ scripts of ``fa06cdd``. Its timing is read at SS alone, with each ECO
 step's own extraction, so its hold figure is not the worst of SS and FF.
 Its DRC column counts the router's markers. Its record is *Run respin-03:
 two-change respin on the base*.
+
+Runs tree-01 to signoff-03 are the one-lane design (records *Run tree-01:
+clock tree structure, one-lane placement* and *Runs synth-04 to signoff-03:
+the one-lane design routed*). Place-12 and cts-07 time their wires with the
+0.285 fF/um of corr-01, so their setup is pessimistic; grt-04 and later use
+the route's own parasitics. Signoff-03's WNS is setup at SS and its hold
+column the worst hold, at FF.

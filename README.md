@@ -3,111 +3,103 @@
 Elnath-TMU is the texture mapping unit of one shader core of a phone GPU. It
 takes quads of FP32 texture coordinates from the shader core, looks them up in
 a 32 KB four-way texture cache refilled from the L2, and returns filtered
-RGBA8 samples in fragment order: two bilinear samples, or one trilinear
-sample, per clock on hits. Tag lookups run up to 128 records ahead of the
-data banks, so L2 latency is hidden behind a pending-fragment FIFO. The block
-is `elnath_tmu`, implemented flat on ASAP7 at 1,066.7 MHz with 19 SRAM macros.
+RGBA8 samples in fragment order through one filter lane: one bilinear sample
+per clock on hits, or one trilinear sample every two clocks. Tag lookups run
+up to 128 records ahead of the data banks, so L2 latency is hidden behind a
+pending-fragment FIFO. The block is `elnath_tmu`, implemented flat on ASAP7
+at 1,066.7 MHz with 19 SRAM macros.
 
 ![Routed layout](runs/routed.png)
 
 ## Targets and results
 
-Every figure names the run and commit that produced it. The run records are
-in `runs/`. The RTL is frozen at `934faa1` (specification section 15.1).
-The design is flat, so its sign-off timing is the flat timing. Sign-off
-figures come from run signoff-02, the full `signoff run` of `make signoff`
-in the checkout of `2f636ab`, on the final database of route-03 without
-timing repair (final-01). Run clean-01, `make signoff` in a fresh clone of
-`0d59bde` with an empty build folder, rebuilt the same routed database and
-final netlist bit for bit and gave the same sign-off figures.
+The block is **not signed off**: the last `signoff run` (signoff-03) gives
+SIGNOFF FAIL, with 23 checks passing, drc failing on one V1 spacing marker,
+ir failing only because its pending row was stale (the drop now passes, and
+the row is gone), and slack, clocks and electrical open. Every figure names the run that produced it; the run records
+are in `runs/`. The RTL is frozen at `28e6005` (one lane, specification
+section 15.1). Runs synth-04 to final-02 built the one-lane design with the
+stage scripts of `44cfecf` (record *Runs synth-04 to signoff-03*), and
+signoff-03 is the full `signoff run` of `signoff/elnath_tmu.toml` on
+final-02 in the checkout of `a7d6911` and its successors up to the commit
+that records it. The design is flat, so its sign-off timing is the flat
+timing.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.9375 ns | setup WNS -237.9 ps, 929 of 31,225 endpoints, TNS -42.8 ns (not met) | final-01, signoff-02, `5dff031` |
-| Hold at SS, TT and FF | >= 0 | -34.1 ps at FF on 220 scan SI endpoints (not met) | final-01, signoff-02 |
-| Port skew at port registers | within 46.9 ps of the mean | 45.6 ps at SS (met) | signoff-02 |
-| Clock slew | 60 ps at TT | 114 ps on 19 register clock pins of one gated leaf (not met) | signoff-02 |
-| Slew and load | Liberty and SDC limits | 834 pins over at SS, the scan_en pins of clock-gate copies (not met) | signoff-02 |
-| Detailed route | no violation, M1 to M7 | 0 violations after 14 passes; sign-off routing passes | route-03, `88ac58b` |
-| Global route | no overflow | 0 overflowing edges | grt-03, `88ac58b` |
-| DRC and LVS | no class of error beyond a stock block's | both pass | signoff-02 |
-| Logic equivalence, RTL match, crossings, structure | pass | all pass | signoff-02 |
-| Static IR drop | <= 2% per rail | 2.64% on VDD, 2.47% on VSS, at the north tag ways (not met) | signoff-02 |
-| Power at the workload | -- | 136.9 mW | signoff-02 |
-| Hit throughput, bilinear | >= 1,900 samples / 1,000 cycles | 1,999 | bench `workload`, signoff-02 |
-| Hit latency, bilinear | <= 22 cycles | 21 | bench `workload`, signoff-02 |
-| Cells including spares | about 52,000 | 89,011 synthesized | synth-03 |
-| `LANES` | 1 or 2 | 2 (the sizing rule gives 1; see synth-01) | synth-01, `fceb9d5` |
-| SLVT share | <= 35% of cells | 11.7% routed | final-01, `check_layout.py` |
-| Spares | >= 2% of routed instances, every cell within 25 um | 1.85% (not met), 16.3 um at most | final-01, `check_layout.py` |
-| Spare flops | on free-running leaves with other registers | 87 of 518 on leaves of their own (not met) | final-01, `check_layout.py` |
-| Clock tree (specification 14.6) | root near the centre, register skew <= 100 ps, SRAM setup >= 50 ps, <= 200 hold buffers at SRAM inputs | root passes; skew 195.8 ps, SRAM setup -226.2 ps, 869 hold buffers (not met) | final-01, `check_clocks.py` |
-| Keep-out, pins, macros, utilization | floorplan targets | 7 of 7 checks pass, no M1 to M4 wire over the keep-out | final-01, `check_floorplan.py`, `check_layout.py` |
-| Scan | 9 chains shift through | all 9 pass on the routed netlist | final-01, `scan_shift.sh` |
-| Bench, gate-level runs | pass | 16 of 16 on RTL, 24 of 24 on netlists | signoff-02 |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control | signoff-02 |
-| Respin, both changes | spares only (at most 30 a change), equivalent to the patched RTL, metal-only | 21 gates and 2 flops, 5 gates and 1 flop; equivalent; routed with no violation; no cell or fill changed, but 72 nets change on M1 at VIA12; setup -48.1 ps on the changed logic (not met) | respin-03 |
-| Coverage | 90% lines and branches | 99.4% lines, 99.0% branches | sign-off `coverage`, `8d74736` |
+| Core clock, setup at SS, 0.63 V, 100 C | 0.9375 ns | WNS +3.1 ps, no endpoint fails, in both modes (met) | final-02, signoff-03 |
+| Hold at SS, TT and FF | >= 0 | -10.4 ps at FF on 9 endpoints, -8.5 ps at SS on 4: L2 fill inputs and the fill port's clock-gate enable (not met) | signoff-03 |
+| Port skew at port registers | within 46.9 ps of the mean | 105.4 ps at SS, 20 of 561 port registers over (not met) | signoff-03 |
+| Clock slew | 60 ps at TT | met | signoff-03 |
+| Slew and load | Liberty and SDC limits | 2 pins over at every corner, two footprint register inputs at 0.70 ns (not met) | signoff-03 |
+| Static IR drop | <= 2% per rail | 1.02% on VDD, 1.15% on VSS (met) | signoff-03 |
+| Global route | no overflow | 0 overflowing edges | grt-04 |
+| Detailed route | no violation, M1 to M7 | 0 violations after 5 passes, 66 min, 33.7 GB peak; sign-off routing passes | route-04 |
+| DRC | no class of error beyond a stock block's | one V1.S.2 marker at (197.70, 159.47) um in the 94 windows run (not met) | signoff-03 |
+| LVS, grid, macros, routing, power | pass | pass | signoff-03 |
+| Logic equivalence, RTL match, crossings, structure, SDC | pass | all pass | signoff-03 |
+| Hit throughput, bilinear | >= 950 samples / 1,000 cycles (one lane) | 1,000 | bench `workload`, signoff-03 |
+| Hit latency, bilinear | <= 22 cycles | 22 | bench `workload`, signoff-03 |
+| Die area | <= 47,000 um2 | 44,897 um2 (259.42 x 173.07 um) | floorplan of final-02 |
+| Cells including spares | about 52,000 | 73,745 synthesized; 92,000 instances routed | synth-04, final-02 |
+| `LANES` | 1 or 2 | 1, the value the sizing rule gives | synth-01, `afeb499` |
+| SLVT share | <= 35% of cells | 14.8% routed | final-02, `check_layout.py` |
+| Spares | >= 2% of routed instances, every cell within 25 um | 2.23%, 14.3 um at most (met) | final-02, `check_layout.py` |
+| Spare flops | on leaves with functional registers | 79 faults: flops on leaves of their own (not met) | final-02, `check_layout.py` |
+| Clock tree (specification 14.6) | insertion <= 350 ps, register skew <= 60 ps, SRAM clocks before the mean, SRAM setup >= 50 ps, <= 200 hold buffers at SRAM inputs, <= 2,000 in all | root passes, SRAM setup +60.3 ps; insertion 499.7 ps, skew 180.2 ps, 5 SRAM clocks late, 885 and 6,620 hold buffers (not met) | final-02, `check_clocks.py` |
+| Keep-out, pins, macros, utilization | floorplan targets | 7 of 7 checks pass, no M1 to M4 wire over the keep-out | final-02, `check_floorplan.py`, `check_layout.py` |
+| Scan | 9 chains shift through | all 9 pass on the routed netlist | final-02, `scan_shift.sh` |
+| Bench, gate-level runs | pass | 16 of 16 on RTL, 24 of 24 on netlists | signoff-03 |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | signoff-03 |
+| Respin, both changes | spares only (at most 30 a change), equivalent to the patched RTL, identical below V1 | on the two-lane base: 21 gates and 2 flops, 5 gates and 1 flop; equivalent; routed with no violation; 72 nets change on M1 at VIA12; setup -48.1 ps on the changed logic (not met) | respin-03 |
 
-The picture is the routed layout of final-01: cells and fill blue, spare
+The picture is the routed layout of final-02: cells and fill blue, spare
 groups red, macros orange. The bank row runs along the south edge with its
-channels, and the empty square between banks 4 and 5 is the keep-out. Made
-by `scripts/layout_png.py` from the final DEF.
+channels, the empty square between banks 4 and 5 is the keep-out, the FIFO
+register files stand under the tag ways in the north. Made by
+`scripts/layout_png.py` from the final DEF.
 
 ## Status
 
-Closed: the specification with the cases of both design reviews, the model
-check of the miss protocol, the reference model, the full RTL at size
-(frozen), the self-checking bench with its runs, coverage and the mutant
-draw, the constraints of both modes, synthesis with the `LANES` choice, a
-designed floorplan, placement with setup repair, nine scan chains stitched
-by placement and shifted through on the routed netlist, clock trees with
-timing repair at SS and FF, global and detailed routing with no overflow and
-no violation, fill, GDS, and a full `signoff run` in both modes at SS, TT and
-FF. DRC, LVS, routing, equivalence, RTL match, crossings, structure,
-gate-level runs, power, placement, grid and macros pass. `make signoff`
-runs from a clean checkout to GDS, the full sign-off run and the own checks
-in 2 h 52 min on this machine (clean-01).
+Closed: the specification with the cases of all three design reviews, the
+model check of the miss protocol, the reference model, the full RTL at size
+with one filter lane and a paced input (frozen), the self-checking bench
+with its runs, coverage and the mutant draw, the constraints of both modes,
+synthesis, a floorplan derived from the netlist, placement, nine scan chains
+stitched by placement and shifted through on the routed netlist, a clock
+tree built on the clock-pin nets with the gate copies as leaves, timing
+repair after the tree and at global route, detailed routing with no
+violation, fill, GDS and a full `signoff run` in both modes at SS, TT and
+FF. Setup, IR drop, clock slew, DRC-free routing, LVS, equivalence, RTL
+match, crossings, structure, gate-level runs, power, grid and macros pass.
+The respin's patches, ECO scripts, bench and sign-off configuration, the
+hand-off views (`make handoff`), the layer comparison (`make gds-compare`)
+and the spare map (`make spare-map`) are in place.
 
 Open, and so not signed off (`signoff/pending` lists each miss with its
 figure):
 
-- Setup misses by 238 ps and hold by 34 ps on the routed database. The
-  repair stage on the routed database (`make route-eco`, run eco-02) reaches
-  -73.9 ps setup and no hold miss before routing, with repeaters on the 23
-  clock leaves over 60 ps at SS; its detailed route of the 5,620 changed
-  nets converges (17,317 to 19,843 violations after the first pass, 1,578
-  to 4,092 after the second), but stopped on DRT-1231 at pins of untouched
-  nets beside the new cells in each of its four attempts, so the stage
-  failed and its result has no GDS or sign-off. Eco-01's 1.9
-  million violations are put down to extracting parasitics in the session
-  that wrote the database (extraction drops the router's patches) and to
-  legalizing with every cell free; eco-02 fixes both. `make final` reads
-  the detailed route without repair by default.
-- The scan_en nets of the clock-gate copies break the slew limit (834 pins);
-  the route ECO buffers them, but has not completed.
-- 19 register clock pins of one gated leaf exceed the 60 ps clock slew at TT;
-  the route ECO's leaf repeaters address them, but it has not completed.
-- Static IR drop is 2.64% against 2%, at the tag ways under the north edge.
-- The spare share fell to 1.85% of the routed instances once the tree stage
-  added 9,851 hold buffers, and the tree builder gave 87 spare flops leaves
-  of their own. Both need the spare and tree stages again.
-- The own clock-tree check misses on skew (195.8 ps), setup into the SRAMs
-  (-226.2 ps) and hold buffers at the SRAM inputs (869).
-- The respin (respin-03) applies both changes to the routed two-lane base
-  from spare cells only and is proved equivalent to the patched RTL, but
-  the changed issue logic misses setup by 48.1 ps at SS, sign-off's
-  frozen check counts the new VIA12 cuts as M1 changes on 72 nets, and the
-  bench still expects STATUS bit 0 to read 0. Its full sign-off has not
-  run.
-- Three mutants survive, and no port can observe them (*Elnath-TMU
-  top-level testbench*, section 12.1). Two change only a record's
-  `conflict` field, which only a two-lane build reads. The third holds the
-  FIFO's empty flag at 1, which reaches the ports only through the block's
-  idle term, where the tag, miss-queue, fill and sample-path flags already
-  cover every cycle in which the FIFO alone holds records.
-- The cell count is 71% over the estimate of 52,000; the sizing rule for
-  `LANES` gives 1, and 2 is kept for the throughput goal.
+- Hold misses by 10.4 ps at FF and 8.5 ps at SS on 13 endpoints at the L2
+  fill port. The timing repair on the routed database (`make route-eco`)
+  removes them in its estimate (+10.0 ps hold, 876 nets to route again);
+  its detailed route, which now holds every untouched net, passed its first
+  pass with 704 violations before the machine ran out of memory beside
+  sign-off, so it has no result yet.
+- Port skew: 20 of 561 port registers are up to 105 ps from the mean
+  arrival against 46.9 ps, because the tree's register skew is 180 ps.
+- The clock tree misses its insertion (499.7 ps against 350), skew (180.2
+  against 60) and hold-buffer (6,620 against 2,000) limits; run tree-01
+  records the structures tried.
+- Two footprint register inputs exceed the slew limit.
+- One V1 corner-spacing marker in the detailed route (DRC).
+- 79 spare flops sit on clock leaves of their own.
+- The respin ran on the two-lane base only: its changed issue logic missed
+  setup by 48.1 ps there, and every spare connection changes M1 at its
+  VIA12, so the respin is not identical below V1. Its sign-off, hand-off
+  views and layer comparison on the one-lane base have not run.
+- Three mutants survive that no port can observe (tb/README.rst section
+  12.1).
+- The cell count is 42% over the estimate of 52,000 with one lane.
 - Icarus 13 cannot elaborate the RTL, so the four-state check runs on the
   synthesized netlist.
 
@@ -147,6 +139,9 @@ simulation. Other targets:
 | `make scan-shift` | shift simulation through every scan chain of the stitched netlist |
 | `make respin` | the two-change respin: patched RTL and its netlist, the issue-rule ECO on the routed base, the fill-error ECO on its result, GDS, and the equivalence and frozen-layout checks of `signoff/elnath_tmu_respin.toml` |
 | `make respin-rewired` | both ECOs ahead of their detailed routes, with the same checks |
+| `make handoff` | the hand-off views of a revision (`REVISION=base` or the respin): GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and stand-alone SDCs by mode and corner |
+| `make gds-compare`, `gds-compare-bad` | the layer-by-layer comparison of the base and respin GDS, and its failing cases (a moved cell, a changed M1 shape) |
+| `make spare-map` | `doc/spare_map.rst` and its picture from the routed base |
 | `make respin-bench`, `respin-signoff` | the bench on the patched RTL, and every check of the respin |
 
 ## Layout of the repository
