@@ -15,26 +15,26 @@ the west edge, an L2 port on the north edge, and the register ring and scan
 on the east edge. The south edge has no signal pins. The ports and their
 rules are in the interface specification.
 
-Figures marked *clean-01* in this document were measured on run clean-01,
-the routed base with two filter lanes (die 270.162 x 180.090 um). The block
-is being implemented again with one lane, and those figures will be
-measured again on that run.
+The figures in this document were measured on the routed base of run
+final-02, which has one filter lane (die 259.362 x 172.800 um), on its
+hand-off views and on its sign-off run signoff-03. A figure marked
+*clean-01* comes from the earlier two-lane base and was not measured again.
 
 2 Pins
 ======
 
 Signal pins are on M4 on the west and east edges and on M5 on the north
-edge. The table gives each edge's pins and the span that they occupied on
-clean-01, measured from the die's lower left corner.
+edge. The table gives each edge's pins and the span of their centres on
+final-02, measured from the die's lower left corner.
 
-.. table:: Pins by edge (spans from clean-01)
+.. table:: Pins by edge (final-02)
 
    ====== ===== ========================================== ===== ==================
    Edge   Layer Ports                                      Pins  Span (um)
    ====== ===== ========================================== ===== ==================
-   West   M4    ``clk_core``, ``rst_core_n``, ``sc_*``     221   y 125.8 to 178.6
-   North  M5    ``l2_*``                                   304   x 54.1 to 216.1
-   East   M4    ``clk_ring``, ``rst_ring_n``, ``ring_*``,  55    y 87.1 to 178.4
+   West   M4    ``clk_core``, ``rst_core_n``, ``sc_*``     221   y 95.0 to 171.0
+   North  M5    ``l2_*``                                   304   x 51.9 to 207.4
+   East   M4    ``clk_ring``, ``rst_ring_n``, ``ring_*``,  55    y 87.1 to 157.5
                 ``scan_en``, ``scan_in``, ``scan_out``
    South  none  none                                       0     none
    ====== ===== ========================================== ===== ==================
@@ -57,29 +57,33 @@ leaf against the block's insertion delay.
 The insertion delay is the mean arrival of the rising edge at the block's
 registers, SRAM macros aside, from an ideal edge at the clock pin. It is
 given below with the mean early and late arrivals, which carry the 5%
-derates, for each corner (clean-01).
+derates, for each corner. The figures are those of the hand-off views of
+final-02, which ``make handoff`` measures with no driving cell on the clock
+pins.
 
-.. table:: Mean register arrival from the clock pin, functional mode (clean-01)
+.. table:: Mean register arrival from the clock pin, functional mode (final-02)
 
    ============ ====== ========= ========== ========= ==========
    Clock        Corner Mean (ps) Early (ps) Late (ps) Registers
    ============ ====== ========= ========== ========= ==========
-   ``clk_core`` SS     657.3     610.5      704.0     14,370
-   ``clk_core`` TT     486.3     452.4      520.3     14,370
-   ``clk_core`` FF     387.6     360.9      414.3     14,370
-   ``clk_ring`` SS     81.1      73.1       89.1      150
-   ``clk_ring`` TT     60.7      54.8       66.6      150
-   ``clk_ring`` FF     49.3      44.8       53.8      150
+   ``clk_core`` SS     403.8     372.1      435.5     13,327
+   ``clk_core`` TT     304.4     281.0      327.7     13,327
+   ``clk_core`` FF     247.3     228.9      265.8     13,327
+   ``clk_ring`` SS     75.4      67.8       82.9      150
+   ``clk_ring`` TT     55.4      50.0       60.7      150
+   ``clk_ring`` FF     44.3      40.3       48.3      150
    ============ ====== ========= ========== ========= ==========
 
 In shift mode ``scan_en`` opens every clock gate, and the timer propagates
 no rising edge through a gate whose enable is held at 1. The registers
 behind the gates are therefore left out of the mean in that mode, which
-counts 1,995 ``clk_core`` registers and gives 650.2 ps at SS on clean-01.
-The shift-mode figures of each corner are in its hand-off SDC. The SRAM clock pins are clocked ahead of the registers on
-purpose (block specification, section 14.6), and the Liberty view's
-clock-tree paths include them, so its earliest arrival lies below the early
-mean above.
+counts 1,987 ``clk_core`` registers and gives 389.7 ps at SS on final-02.
+The shift-mode figures of each corner are in its hand-off SDC. The SRAM
+clock pins are clocked ahead of the registers on purpose (block
+specification, section 14.6), and the Liberty view's clock-tree paths
+include them, so its earliest arrival lies below the early mean above. At
+SS the minimum clock-tree path of ``clk_core`` in the Liberty view of
+final-02 is 250.0 ps.
 
 4 Port budgets
 ==============
@@ -112,16 +116,20 @@ The hand-off SDC states these budgets against the clock pin. A ``-max``
 delay there is the budget plus the mean late arrival for inputs, or the
 budget less it for outputs, and a ``-min`` delay does the same with the mean
 early arrival. The timer applies the reference register of the sign-off
-constraints in the same way. At SS on clean-01, for example, the ``sc_*``
-inputs take a ``-max`` delay of 1,079.0 ps (375 ps after the late mean of
-704.0 ps) and a ``-min`` delay of 610.5 ps.
+constraints in the same way. At SS on final-02, for example, the ``sc_*``
+inputs take a ``-max`` delay of 810.5 ps (375 ps after the late mean of
+435.5 ps) and a ``-min`` delay of 372.1 ps.
 
-The worst port slacks of clean-01 were compared with both SDCs, in
+The worst port slacks were compared with both SDCs on clean-01 only, in
 functional mode at SS and FF and in shift mode at SS, on the input and
-output groups of the shader-core, L2 and ring ports. They agree within
+output groups of the shader-core, L2 and ring ports. They agreed within
 0.9 ps, the difference between the sign-off reference register and the
-mean. The worst setup and hold slacks of the block are the same with
-either.
+mean, and the worst setup and hold slacks of the block were the same with
+either. The comparison has not been made on final-02. Note that the
+reference register of signoff-03 arrives at 464.5 ps at SS for
+``clk_core``. That figure includes the ``BUFx2_ASAP7_75t_R`` with which the
+sign-off constraints drive the clock pin, while the hand-off figures above
+have no driving cell there.
 
 5 Resets
 ========
@@ -144,10 +152,11 @@ its 8 credits and frees its miss queue on reset. After ``rst_core_n`` rises,
 ======
 
 The block has nine scan chains, stitched by placement after global
-placement. Chains 0 to 7 hold the flops on ``clk_core``, spare flops
-included, and chain 8 holds the flops on ``clk_ring``. The SRAM macros and
-the flops of the two reset synchronizers, which have an asynchronous reset
-and no scan input, are not in any chain.
+placement. Chains 0 to 7 hold the flops on ``clk_core``, the 512 spare
+flops included, and chain 8 holds the flops on ``clk_ring``. The SRAM
+macros are not in any chain. The reset synchronizers sample their pins as
+data and have no asynchronous reset, so their flops are scan flops and are
+chained like every other flop.
 
 In shift mode ``scan_en`` is 1, both clocks run at 100 MHz and both resets
 are held inactive. Every clock gate is open while ``scan_en`` is 1, so each
@@ -164,29 +173,32 @@ bit applied k edges earlier, inverted when k is odd.
 
 The order of the flops in each chain, from ``scan_in`` to ``scan_out``, is
 written by the scan stage of the flow and delivered with the hand-off views
-(``elnath_tmu_scan_chains.json``). The chains of clean-01 are listed below.
-With the longest chain, a full load takes 17.97 us.
+(``elnath_tmu_scan_chains.json``). The chains of final-02 are listed below.
+With the longest chain, a full load takes 16.66 us at 100 MHz.
 
-.. table:: Scan chains (clean-01)
+.. table:: Scan chains (final-02)
 
    ===== ============ ================ ================= ======= ================
    Chain Clock        Input            Output            Flops   Output polarity
    ===== ============ ================ ================= ======= ================
-   0     ``clk_core`` ``scan_in[0]``   ``scan_out[0]``   1,796   as applied
-   1     ``clk_core`` ``scan_in[1]``   ``scan_out[1]``   1,797   inverted
-   2     ``clk_core`` ``scan_in[2]``   ``scan_out[2]``   1,796   as applied
-   3     ``clk_core`` ``scan_in[3]``   ``scan_out[3]``   1,796   as applied
-   4     ``clk_core`` ``scan_in[4]``   ``scan_out[4]``   1,796   as applied
-   5     ``clk_core`` ``scan_in[5]``   ``scan_out[5]``   1,797   inverted
-   6     ``clk_core`` ``scan_in[6]``   ``scan_out[6]``   1,796   as applied
-   7     ``clk_core`` ``scan_in[7]``   ``scan_out[7]``   1,796   as applied
+   0     ``clk_core`` ``scan_in[0]``   ``scan_out[0]``   1,666   as applied
+   1     ``clk_core`` ``scan_in[1]``   ``scan_out[1]``   1,666   as applied
+   2     ``clk_core`` ``scan_in[2]``   ``scan_out[2]``   1,666   as applied
+   3     ``clk_core`` ``scan_in[3]``   ``scan_out[3]``   1,666   as applied
+   4     ``clk_core`` ``scan_in[4]``   ``scan_out[4]``   1,665   inverted
+   5     ``clk_core`` ``scan_in[5]``   ``scan_out[5]``   1,666   as applied
+   6     ``clk_core`` ``scan_in[6]``   ``scan_out[6]``   1,666   as applied
+   7     ``clk_core`` ``scan_in[7]``   ``scan_out[7]``   1,666   as applied
    8     ``clk_ring`` ``scan_in[8]``   ``scan_out[8]``   150     as applied
    ===== ============ ================ ================= ======= ================
 
-No chain ends on the first stage of a synchronizer. Each of the three
-two-flop synchronizers, one on ``clk_core`` and two on ``clk_ring``, is
-stitched with its first stage directly ahead of its second, so the first
-stage drives nothing else. A metal-only respin keeps the chains of the base.
+No chain ends on the first stage of a synchronizer. Each of the five
+two-flop synchronizers is stitched with its first stage directly ahead of
+its second, so the first stage drives nothing else. On ``clk_core`` these
+are the core reset synchronizer (chain 6) and the ring request synchronizer
+(chain 5). On ``clk_ring`` they are the ring reset synchronizer and the
+acknowledge and core-active synchronizers (all in chain 8). A metal-only
+respin keeps the chains of the base.
 
 7 Software
 ==========
@@ -210,8 +222,8 @@ reset; ``COUNT_ERRORS`` counts such lines.
 
 The keep-out for the GPU's thermal sensor and process monitor is 24 x 24 um,
 centred at 60% of the block width from the west edge and 35% of its height
-from the south edge. On clean-01 it spans x 150.097 to 174.097 um and
-y 51.031 to 75.031 um. It holds no cells and no M1 to M4 metal, and M5 to M7
+from the south edge. On final-02 it spans x 143.617 to 167.617 um and
+y 48.480 to 72.480 um. It holds no cells and no M1 to M4 metal, and M5 to M7
 may cross it. Signals use M1 to M7, and M8 and M9 carry only the supply
 mesh.
 
@@ -220,11 +232,24 @@ supply pins to the cells. Sign-off counts it at TT on the workload's power,
 against 0.7 V (14.0 mV), with each SRAM at its Liberty power plus 4.0 mW for
 a data bank, 1.5 mW for a FIFO register file and 0.8 mW for a tag way. The
 drops of the shader core's grid and of the levels above it add to this
-share and must fit in what remains of the chip's budget. On clean-01 the
-block's own drop was 2.64% on ``VDD`` and 2.47% on ``VSS``, at the tag ways
-under the north edge. With the present grid put in place on the same
-database it was 1.71% and 1.82% (block specification, section 14.4), and
-no route has been made on that grid yet.
+share and must fit in what remains of the chip's budget. On final-02,
+signoff-03 measured the block's own drop as given below, at 131 mW in all.
+The SRAM loads rest on their typical Liberty views, so the drops are
+estimates.
+
+.. table:: Static drop of the block (final-02, signoff-03)
+
+   ======= ========= ======== ==============================================
+   Rail    Drop (mV) Share    Worst point
+   ======= ========= ======== ==============================================
+   ``VDD`` 7.12      1.02%    clock buffer between FIFO register files 0
+                              and 1, at (148.8, 126.6) um
+   ``VSS`` 8.04      1.15%    supply pin of FIFO register file 1, at
+                              (160.6, 135.4) um
+   ======= ========= ======== ==============================================
+
+Both rails are within the block's 2% share, by 0.98% of the supply on
+``VDD`` and 0.85% on ``VSS``.
 
 9 Respin
 ========
@@ -245,8 +270,12 @@ was seen on a trial route of the ORFS ``gcd`` example (run record *Run
 respin-trial: issue-rule ECO on spares*). On the routed base of run
 final-01 the issue rule was built from 19 spare gates in 10 groups and
 routed with no violation, but it missed setup by 261.7 ps at SS, and its
-GDS has not been compared. It has not been built on clean-01, and the
-sticky error bit has not been built yet.
+GDS has not been compared. Both changes were then built on clean-01 (run
+record *Run respin-03: two-change respin on the base*), with 21 gates and
+2 flops for the issue rule and 5 gates and 1 flop for the sticky error bit.
+They proved equivalent to the patched RTL and routed with no violation, but
+72 nets changed on M1 at their V1 vias and the changed logic missed setup
+by 48.1 ps at SS. The respin has not been built on final-02.
 
 10 Hand-off views
 =================
@@ -296,6 +325,6 @@ its sign-off timing is the flat timing of the whole layout.
 Each SDC stands alone. It sources no file and uses no variable. It is the
 mode's constraints with the port delays written against the clock pin as
 section 4 describes, so the numbers differ by corner. The sign-off
-constraints drive the clock pins with a ``BUFx24_ASAP7_75t_R``, and the
-hand-off SDC gives them no driving cell, because the core's tree drives
-them.
+constraints drive every input, the clock pins included, with a
+``BUFx2_ASAP7_75t_R``, and the hand-off SDC gives the clock pins no driving
+cell, because the core's tree drives them.
