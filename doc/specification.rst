@@ -909,9 +909,9 @@ came out over its own.
 
 The core holds the synthesized cell area and the macros at 52% utilization,
 with a die of 1.5 : 1, wider than tall. The floorplan script derives the
-size from the netlist it reads. For the one-lane netlist (10,065 um2 of
-cells and 12,781 um2 of macros) the die is 259.42 x 173.07 um (44,897 um2,
-against a limit of 47,000 um2) and the core 257.26 x 170.91 um, rounded to
+size from the netlist it reads. For the frozen one-lane netlist (10,057 um2
+of cells and 12,781 um2 of macros) the die is 259.36 x 172.80 um (44,818
+um2, against a limit of 47,000 um2) and the core 257.20 x 170.64 um, rounded to
 the 0.054 um site and the 0.27 um row.
 
 The keep-out for the thermal sensor and process monitor is 24 x 24 um,
@@ -1191,6 +1191,6 @@ figures below.
    ============================= ====================================
    ``LANES``                     1
    Cells, synthesized            73,745 (run synth-04)
-   Die                           259.416 um x 173.070 um (44,897 um2)
+   Die                           259.362 um x 172.800 um (44,818 um2)
    Core utilization at start     52%
    ============================= ====================================

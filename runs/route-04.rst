@@ -24,7 +24,7 @@ it.
 
 The netlist has 73,745 cells (12,965 flops, 240 clock gates and the 19
 macros), 22,492 um2 with the macros. The floorplan derived a die of
-259.42 x 173.07 um (44,897 um2) from it, and the tag ways stand two high so
+259.36 x 172.80 um (44,818 um2) from it, and the tag ways stand two high so
 that the crossbar band keeps 29.7 um.
 
 Placement, the tree and the tree's repair used the signal wire estimate of
@@ -135,7 +135,29 @@ setup (+60.3 ps); the scan shift passes all nine chains. The first scan shift
 stopped because the netlist now holds clock gates of six sizes, which had no
 simulation model; ``tb/cells`` now has one for each.
 
-5 Cause and next step
+5 Estimates against the route
+=============================
+
+The table compares each stage's worst setup estimate with the extracted
+route of final-02, as the flow's final stage reports it (-17.5 ps).
+
+.. table:: Estimates and the route
+
+   ============ ================================ ========== ==============
+   Stage        Wire estimate                    WNS (ps)   Off by (ps)
+   ============ ================================ ========== ==============
+   place-12     signal 0.285 fF/um (corr-01)     -81.4      63.9
+   cts-07       signal 0.285 fF/um, clock M5     -110.2     92.7
+   grt-04       global-route parasitics          -31.1      13.6
+   final-02     extracted                        -17.5      --
+   ============ ================================ ========== ==============
+
+The capacitance that matched the two-lane route at the tree stage makes the
+one-lane tree stage 93 ps pessimistic, so the 30 ps correlation that
+corr-01 aimed at does not carry over to the smaller die, whose nets are
+shorter. Global route predicts the route within 14 ps.
+
+6 Cause and next step
 =====================
 
 Setup met once the route replaced the pessimistic estimate. The hold misses

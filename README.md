@@ -40,7 +40,7 @@ timing.
 | Logic equivalence, RTL match, crossings, structure, SDC | pass | all pass | signoff-03 |
 | Hit throughput, bilinear | >= 950 samples / 1,000 cycles (one lane) | 1,000 | bench `workload`, signoff-03 |
 | Hit latency, bilinear | <= 22 cycles | 22 | bench `workload`, signoff-03 |
-| Die area | <= 47,000 um2 | 44,897 um2 (259.42 x 173.07 um) | floorplan of final-02 |
+| Die area | <= 47,000 um2 | 44,818 um2 (259.36 x 172.80 um) | floorplan of final-02 |
 | Cells including spares | about 52,000 | 73,745 synthesized; 92,000 instances routed | synth-04, final-02 |
 | `LANES` | 1 or 2 | 1, the value the sizing rule gives | synth-01, `afeb499` |
 | SLVT share | <= 35% of cells | 14.8% routed | final-02, `check_layout.py` |
