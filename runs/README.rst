@@ -100,8 +100,11 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
    grt-04       44cfecf  global route   -31.1     -0.10      +1.8   0        --     repair on route parasitics
    route-04     44cfecf  detailed route --        --         --     0        0      5 passes, 66 min, 33.7 GB
    final-02     44cfecf  fill, GDS      -17.5     -0.05      +2.6   --       0      flow's extracted report
-   signoff-03   a7d6911  sign-off       +3.1      0.0        -10.4  --       --     SIGNOFF OPEN; hold, port
-                                                                                    skew, 2 slew pins open
+   signoff-03   a7d6911  sign-off       +3.1      0.0        -10.4  --       1      SIGNOFF FAIL; hold, port
+                                                                                    skew, 2 slew pins, one V1
+                                                                                    marker open
+   eco-03       a7d6911  route ECO      -13.0     -0.02      +10.0  --       46     repair estimate; route
+                                                                                    stopped at 46 violations
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
