@@ -80,11 +80,11 @@ Open, and so not signed off (`signoff/pending` lists each miss with its
 figure):
 
 - Hold misses by 10.4 ps at FF and 8.5 ps at SS on 13 endpoints at the L2
-  fill port. The timing repair on the routed database (`make route-eco`)
-  removes them in its estimate (+10.0 ps hold, 876 nets to route again);
-  its detailed route, which now holds every untouched net, passed its first
-  pass with 704 violations before the machine ran out of memory beside
-  sign-off, so it has no result yet.
+  fill port. The timing repair on the routed database (`make route-eco`,
+  run eco-03) removes them in its estimate (+10.0 ps hold, 876 nets to route
+  again); its detailed route, which now holds every untouched net and so
+  met no DRT-1231, converged to 46 violations and was stopped, so it has no
+  result yet.
 - Port skew: 20 of 561 port registers are up to 105 ps from the mean
   arrival against 46.9 ps, because the tree's register skew is 180 ps.
 - The clock tree misses its insertion (499.7 ps against 350), skew (180.2
