@@ -231,7 +231,7 @@ if {![dict size $changes]} {
   paragraph $channel "No respin database was read, so every spare cell is counted as free."
 }
 dict for {change cells} $changes {
-  paragraph $channel "The respin $change uses [dict size $cells] spare cells. Each is listed\
+  paragraph $channel "Revision $change uses [dict size $cells] spare cells. Each is listed\
     below with the pins whose net differs from the base."
   set rows {}
   dict for {name wiring} $cells {
