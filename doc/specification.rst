@@ -515,6 +515,12 @@ changes, so that the new logic of each starts from flops.
                                           core reset
    ======================== ============= ========================================
 
+The paths into and out of these registers must keep at least 150 ps of
+setup slack at SS in the routed base, so that the spare gates that the
+respin places on them, up to 30 um away, still meet timing. Each stage of
+the flow reports these slacks. The flop that holds ``head_wait_unissued``
+is named ``event_held`` in the netlist.
+
 The respin's RTL is the base RTL with the issue rule applied first and the
 fill-error bit second, and the layout change of the fill-error bit starts
 from the routed database of the issue rule. Both revisions are delivered.

@@ -105,6 +105,8 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
                                                                                     marker open
    eco-03       a7d6911  route ECO      -13.0     -0.02      +10.0  --       46     repair estimate; route
                                                                                     stopped at 46 violations
+   respin-04    8d43f2c  ECO on routed  -24.0     --         -14.7  --       1      23 and 6 spare cells;
+                         base final-02                                              equivalent; one M2 short
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -185,3 +187,7 @@ the one-lane design routed*). Place-12 and cts-07 time their wires with the
 0.285 fF/um of corr-01, so their setup is pessimistic; grt-04 and later use
 the route's own parasitics. Signoff-03's WNS is setup at SS and its hold
 column the worst hold, at FF.
+
+Respin-04 is the two-change respin on final-02 (record *Run respin-04:
+two-change respin on the one-lane base*); its WNS is the setup of the
+changed issue logic at SS and its hold the worst hold at SS.

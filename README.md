@@ -51,7 +51,8 @@ timing.
 | Scan | 9 chains shift through | all 9 pass on the routed netlist | final-02, `scan_shift.sh` |
 | Bench, gate-level runs | pass | 16 of 16 on RTL, 24 of 24 on netlists | signoff-03 |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | signoff-03 |
-| Respin, both changes | spares only (at most 30 a change), equivalent to the patched RTL, identical below V1 | on the two-lane base: 21 gates and 2 flops, 5 gates and 1 flop; equivalent; routed with no violation; 72 nets change on M1 at VIA12; setup -48.1 ps on the changed logic (not met) | respin-03 |
+| Respin, both changes | spares only (at most 30 a change), equivalent to the patched RTL, identical below V1, signed off like the base | on final-02: 23 and 6 spare cells, no cell added, moved or resized; equivalent; sign-off FAIL: one M2 short (LVS), setup -24.0 ps on the changed issue logic, 69 nets changed on M1 at new VIA12 cuts (frozen), 78 M1 shapes differ in the layer comparison (not met) | respin-04, its sign-off |
+| Respin registers in the base | >= 150 ps setup slack at SS | 3.1 ps at the least (`event_held`) (not met) | final-02 |
 
 The picture is the routed layout of final-02: cells and fill blue, spare
 groups red, macros orange. The bank row runs along the south edge with its
@@ -70,8 +71,10 @@ stitched by placement and shifted through on the routed netlist, a clock
 tree built on the clock-pin nets with the gate copies as leaves, timing
 repair after the tree and at global route, detailed routing with no
 violation, fill, GDS and a full `signoff run` in both modes at SS, TT and
-FF. Setup, IR drop, clock slew, DRC-free routing, LVS, equivalence, RTL
-match, crossings, structure, gate-level runs, power, grid and macros pass.
+FF. Setup, IR drop, clock slew, routing, LVS, equivalence, RTL match,
+crossings, structure, gate-level runs, power, grid and macros pass. The
+hand-off views of the base are built (`make handoff`, from final-02) and
+`doc/integration.rst` gives final-02's figures.
 The respin's patches, ECO scripts, bench and sign-off configuration, the
 hand-off views (`make handoff`), the layer comparison (`make gds-compare`)
 and the spare map (`make spare-map`) are in place.
@@ -93,10 +96,12 @@ figure):
 - Two footprint register inputs exceed the slew limit.
 - One V1 corner-spacing marker in the detailed route (DRC).
 - 79 spare flops sit on clock leaves of their own.
-- The respin ran on the two-lane base only: its changed issue logic missed
-  setup by 48.1 ps there, and every spare connection changes M1 at its
-  VIA12, so the respin is not identical below V1. Its sign-off, hand-off
-  views and layer comparison on the one-lane base have not run.
+- The respin (run respin-04 on final-02) is equivalent to its patched RTL
+  and within 30 spare cells a change, but its sign-off fails on one M2
+  short that the issue rule's route kept, on 24.0 ps of setup through its
+  masks, and on M1: every rerouted net gets new VIA12 cuts, so the respin
+  is not identical below V1 (78 M1 shapes differ). Its hand-off views have
+  not been built.
 - Three mutants survive that no port can observe (tb/README.rst section
   12.1).
 - The cell count is 42% over the estimate of 52,000 with one lane.
