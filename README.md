@@ -16,8 +16,8 @@ at 1,066.7 MHz with 19 SRAM macros.
 The block is **not signed off**: the last `signoff run` (signoff-03) gives
 SIGNOFF FAIL, with 23 checks passing, drc failing on one V1 spacing marker,
 ir failing only because its pending row was stale (the drop now passes, and
-the row is gone), and slack, clocks and electrical open. Every figure names the run that produced it; the run records
-are in `runs/`. The RTL is frozen at `28e6005` (one lane, specification
+the row is gone), and slack, clocks and electrical open. Every figure names
+the run that produced it; the run records are in `runs/`. The RTL is frozen at `28e6005` (one lane, specification
 section 15.1). Runs synth-04 to final-02 built the one-lane design with the
 stage scripts of `44cfecf` (record *Runs synth-04 to signoff-03*), and
 signoff-03 is the full `signoff run` of `signoff/elnath_tmu.toml` on
@@ -74,10 +74,10 @@ violation, fill, GDS and a full `signoff run` in both modes at SS, TT and
 FF. Setup, IR drop, clock slew, routing, LVS, equivalence, RTL match,
 crossings, structure, gate-level runs, power, grid and macros pass. The
 hand-off views of the base are built (`make handoff`, from final-02) and
-`doc/integration.rst` gives final-02's figures.
-The respin's patches, ECO scripts, bench and sign-off configuration, the
-hand-off views (`make handoff`), the layer comparison (`make gds-compare`)
-and the spare map (`make spare-map`) are in place.
+`doc/integration.rst` gives final-02's figures. The respin's patches, ECO
+scripts, bench and sign-off configuration, the layer comparison (`make
+gds-compare`) and the spare map (`make spare-map`, `doc/spare_map.rst`) are
+in place and ran on final-02.
 
 Open, and so not signed off (`signoff/pending` lists each miss with its
 figure):
@@ -105,6 +105,12 @@ figure):
 - Three mutants survive that no port can observe (tb/README.rst section
   12.1).
 - The cell count is 42% over the estimate of 52,000 with one lane.
+- `make signoff` from a clean checkout has not run on this RTL and these
+  scripts. Its tree stage would see the BUFx2 clock driver of the committed
+  constraints, which the tree stage of cts-07 did not have (record *Runs
+  synth-04 to signoff-03*), so its result is expected near signoff-03's but
+  is not shown to equal it.
+- The release (`v1.0`) is not tagged, since neither revision is signed off.
 - Icarus 13 cannot elaborate the RTL, so the four-state check runs on the
   synthesized netlist.
 
