@@ -175,10 +175,10 @@ have no covering run yet.
                  cycle that beat 1's output        19; the table now shows both      ``workload`` latency figure.
                  register is loaded, giving 23     samples (specification 9.3).
                  cycles for beat 2.
-   U3   serious  A clock-gate copy drives up to 16 Fixed. A gate whose registers see ``make check-clocks`` (register
-                 registers with no edge limit, so  an edge slower than 60 ps at SS   skew); sign-off's ``clocks``
-                 gated registers can see slow      is made larger, up to ICGx8DC     check (clock slew at TT). *Open*
-                 edges and lag ungated ones.       (specification 14.6).             until a routed run.
+   U3   serious  A clock-gate copy drives up to 16 Fixed. A gate whose registers see Sign-off's ``clocks`` check:
+                 registers with no edge limit, so  an edge slower than 60 ps at SS   clock slew at TT passes on
+                 gated registers can see slow      is made larger, up to ICGx8DC     signoff-03. The register skew
+                 edges and lag ungated ones.       (specification 14.6).             still misses (180.2 ps).
    U4   serious  With 350 ps of insertion the L2   Reason for none. The port budgets Sign-off's ``slack`` check in
                  outputs would keep 89.5 ps of     count from the mean register      both modes.
                  their 937.5 ps after the 470 ps   arrival (constraints, ``at_mean_
@@ -191,16 +191,17 @@ have no covering run yet.
                                                    2.39%.
    U6   minor    One lane must hold four level-d   Text fixed (specification 9.2).   ``trilinear`` run.
                  results for trilinear, not two.   The RTL already holds four.
-   U7   minor    An SRAM clock placed by slack can Fixed. Only nets that reach the   ``make check-clocks`` (SRAM clock
-                 arrive after the mean register    SRAM before the mean register     arrival, SRAM setup). *Open*
-                 arrival, and the macro's pin load arrival are candidates, each SRAM until a routed run.
-                 slows the tree net it joins.      clock pin has a BUFx12f of its
-                                                   own, and each candidate is timed
-                                                   with its wires.
-   U8   minor    Moving a spare flop to the        Fixed. Only ungated leaf buffers  ``make check-layout`` (spare flops
-                 nearest functional leaf can       of ``clk_core`` are targets, at   on functional leaves). *Open*
-                 overfill that leaf or put the     most two spare flops a leaf and   until a routed run.
-                 flop behind a clock gate.         within 25 um.
+   U7   minor    An SRAM clock placed by slack can Fixed in part. Only nets that     ``make check-clocks`` on final-02:
+                 arrive after the mean register    reach the SRAM before the mean    SRAM setup passes (+60.3 ps),
+                 arrival, and the macro's pin load register arrival are candidates,  but 5 of 22 SRAM clocks still
+                 slows the tree net it joins.      each SRAM clock pin has a         arrive after the mean. *Open*.
+                                                   BUFx12f of its own, and each
+                                                   candidate is timed with its
+                                                   wires.
+   U8   minor    Moving a spare flop to the        Fixed. Only ungated leaf buffers  ``make check-layout`` on final-02:
+                 nearest functional leaf can       of ``clk_core`` are targets, at   79 spare flops stay on leaves of
+                 overfill that leaf or put the     most three spare flops a leaf and their own, having no functional
+                 flop behind a clock gate.         within 40 um.                     leaf with room in reach. *Open*.
    U9   minor    The 22 um stop of the crossbar    Reason for none on this die. The  Floorplan script stop; global
                  band counts only the ``rd_out``   one-lane band is 29.7 um, above   route overflow.
                  nets; with ``wd_in`` and the      the 25.8 um that every net needs.
