@@ -129,7 +129,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It passed in a fresh clone of `3a68c05` with an empty HOME in 15.5 minutes.
+It passed in a fresh clone of `89db878` with an empty HOME in 14.5 minutes;
+the commits after it change documents and the sign-off's pending rows only.
 It runs the model tests, checks that the committed cases equal the
 generator's output, runs `signoff run signoff/elnath_tmu.toml --only
 lock,design,bench,coverage,mutants`, takes the flow through global
