@@ -51,7 +51,7 @@ timing.
 | Scan | 9 chains shift through | all 9 pass on the routed netlist | final-02, `scan_shift.sh` |
 | Bench, gate-level runs | pass | 16 of 16 on RTL, 24 of 24 on netlists | signoff-03 |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | signoff-03 |
-| Respin, both changes | spares only (at most 30 a change), equivalent to the patched RTL, identical below V1, signed off like the base | on final-02: 23 and 6 spare cells, no cell added, moved or resized; equivalent; sign-off FAIL: one M2 short (LVS), setup -24.0 ps on the changed issue logic, 69 nets changed on M1 at new VIA12 cuts (frozen), 78 M1 shapes differ in the layer comparison (not met) | respin-04, its sign-off |
+| Respin, both changes | spares only (at most 30 a change), equivalent to the patched RTL, identical below V1, signed off like the base | on final-02: 23 and 6 spare cells, no cell added, moved or resized; equivalent; sign-off FAIL with 22 checks passing: one M2 short (LVS, routing), 19 corner-spacing markers at the rewired nets (routing, drc), setup -24.0 ps on the changed issue logic, the base's hold and port skew, 69 nets changed on M1 at new VIA12 cuts (frozen), 78 M1 shapes differ in the layer comparison (not met) | respin-04, its sign-off |
 | Respin registers in the base | >= 150 ps setup slack at SS | 3.1 ps at the least (`event_held`) (not met) | final-02 |
 
 The picture is the routed layout of final-02: cells and fill blue, spare
@@ -98,8 +98,9 @@ figure):
 - 79 spare flops sit on clock leaves of their own.
 - The respin (run respin-04 on final-02) is equivalent to its patched RTL
   and within 30 spare cells a change, but its sign-off fails on one M2
-  short that the issue rule's route kept, on 24.0 ps of setup through its
-  masks, and on M1: every rerouted net gets new VIA12 cuts, so the respin
+  short and 19 corner-spacing markers that the issue rule's route left, on
+  24.0 ps of setup through its masks, on the base's hold and port skew, and
+  on M1: every rerouted net gets new VIA12 cuts, so the respin
   is not identical below V1 (78 M1 shapes differ). Its hand-off views have
   not been built.
 - Three mutants survive that no port can observe (tb/README.rst section
