@@ -210,13 +210,37 @@ respin does not touch. It was read in a separate session on the final
 database and its SPEF, set up as the ECO's. The hold paths into the new
 flops meet.
 
-8 Not checked
+8 Sign-off
+==========
+
+After this record's runs, ``signoff run signoff/elnath_tmu_respin.toml
+--out build/signoff/respin -j 6`` ran on the respin's final database (34
+minutes, without ``--record``). It gave SIGNOFF FAIL with 22 checks
+passing. The table gives the checks that did not pass.
+
+.. table:: Respin sign-off, checks that did not pass
+
+   ============ ====== ==========================================================
+   Check        Result Figure
+   ============ ====== ==========================================================
+   lvs          fail   the M2 short of section 4
+   routing      fail   the short and corner spacing on M2 (7) and M3 (12) at
+                       rewired nets
+   drc          fail   M2.S.6 (3) and M3.S.6 (3) at rewired nets, and the base's
+                       V1.S.2 marker
+   slack        fail   setup -24.0 ps into ``event_held`` (section 7); hold at
+                       the L2 fill port as in the base
+   clocks       fail   port skew as in the base (105.4 ps at SS)
+   electrical   fail   19 slew pins at SS: the base's two and the masks behind
+                       the two inverters
+   frozen       open   M1, section 5
+   record       error  no respin row in ``runs/signoff.csv``
+   ============ ====== ==========================================================
+
+9 Not checked
 =============
 
-Not run: the respin's full sign-off (timing at FF and in shift mode,
-electrical, routing, antenna, DRC, LVS, IR), the equivalence of the
-rewired databases ahead of their routes, and the bench. The final
-database keeps one M2 short from the issue rule's route. The M1 item of
-``frozen`` and the GDS comparison both fail on M1, so the respin does not
-yet meet the rule that its GDS equals the base below V1. Setup and hold figures are from OpenROAD's extraction at
-SS only.
+Not run: the equivalence of the rewired databases ahead of their routes,
+and a recorded sign-off. The M1 item of ``frozen`` and the GDS comparison
+both fail on M1, so the respin does not yet meet the rule that its GDS
+equals the base below V1.
