@@ -168,8 +168,8 @@ proc centre {object} {
 # ---------------------------------------------------------------------------
 # Scan flops and clock domains
 # ---------------------------------------------------------------------------
-# Scan flops are the instances with SI, SE and QN. SRAM macros and the
-# reset synchronizers, which have asynchronous set and reset, are not.
+# Scan flops are the instances with SI, SE and QN, the flops of the reset
+# synchronizers among them. The SRAM macros have no scan pins.
 set flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
