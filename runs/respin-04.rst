@@ -237,10 +237,14 @@ passing. The table gives the checks that did not pass.
    record       error  no respin row in ``runs/signoff.csv``
    ============ ====== ==========================================================
 
+A second run with ``--record`` (36 minutes) wrote the respin's rows to
+``runs/signoff.csv`` and, with the pending rows above in place, gave the
+same figures: 22 checks pass, the others are open, and ``record`` failed
+only on its own pending row, which is now removed.
+
 9 Not checked
 =============
 
-Not run: the equivalence of the rewired databases ahead of their routes,
-and a recorded sign-off. The M1 item of ``frozen`` and the GDS comparison
+Not run: the equivalence of the rewired databases ahead of their routes. The M1 item of ``frozen`` and the GDS comparison
 both fail on M1, so the respin does not yet meet the rule that its GDS
 equals the base below V1.
