@@ -237,7 +237,7 @@ passing. The table gives the checks that did not pass.
    record       error  no respin row in ``runs/signoff.csv``
    ============ ====== ==========================================================
 
-A second run with ``--record`` (36 minutes) wrote the respin's rows to
+A second run with ``--record`` (33 minutes) wrote the respin's rows to
 ``runs/signoff.csv`` and, with the pending rows above in place, gave the
 same figures: 22 checks pass, the others are open, and ``record`` failed
 only on its own pending row, which is now removed.
