@@ -1107,8 +1107,20 @@ nets above it, whichever gives the best of the worst input setup slack, the
 worst read-path slack and the worst input hold slack plus 30 ps. A step up
 clocks the SRAM one buffer earlier, which the read path and the input hold
 gain and the input setup loses. A spare flop whose leaf holds no functional
-register is moved to the nearest leaf that does, within 40 um and at most
-three to a leaf. The specification's driving cell of every input, the
+register or clock-gate copy is moved to the nearest leaf that does, within
+60 um and at most four to a leaf.
+
+The port budgets count from the mean register arrival, and every register
+on a port path must lie within 5% of the period of it (46.9 ps). The
+builder's branches spread by more than 130 ps, so after the split of slow
+nets each port register more than 25 ps off the mean is moved to another
+net of its tree within 30 um, a leaf or a trunk net, whichever puts it
+nearest the mean; a register behind a clock-gate copy moves with its copy.
+A copy whose enable comes from a port is held to the late side of the same
+window at its own clock pin, since its enable's hold counts from there. At
+most four pins join one net, in three rounds of moves, each timed with the
+tree stage's estimate, whose relative arrivals were within 6.3 ps (standard
+deviation) of the extracted ones on final-02. The specification's driving cell of every input, the
 clock pins included, is a BUFx2, which puts about 60 ps of edge delay at
 ``clk_core`` ahead of the tree.
 

@@ -77,11 +77,12 @@ $(PNR_DIR)/detail.sha256: $(PNR_DIR)/3_3_scan.odb $(PNR_SDC) $(PNR_COMMON) \
 	$(pnr_stamp)
 
 $(PNR_DIR)/cts.sha256: $(PNR_DIR)/3_3_place_detail.odb $(PNR_SDC) $(PNR_COMMON) \
-                       $(PNR_SCRIPTS)/cts.tcl pnr-force
+                       $(PNR_SCRIPTS)/cts.tcl $(PNR_SCRIPTS)/clock_gates.tcl $(PNR_SCRIPTS)/clock_balance.tcl \
+                       $(PNR_SCRIPTS)/port_balance.tcl pnr-force
 	$(pnr_stamp)
 
 $(PNR_DIR)/grt.sha256: $(PNR_DIR)/4_1_cts.odb $(PNR_SDC) $(PNR_COMMON) \
-                       $(PNR_SCRIPTS)/global_route.tcl pnr-force
+                       $(PNR_SCRIPTS)/global_route.tcl $(PNR_SCRIPTS)/port_balance.tcl pnr-force
 	$(pnr_stamp)
 
 $(PNR_DIR)/route.sha256: $(PNR_DIR)/5_1_grt.odb $(PNR_COMMON) \
@@ -101,7 +102,7 @@ $(PNR_DIR)/eco_detail.sha256: $(PNR_DIR)/5_3_eco_repair.odb $(PNR_COMMON) \
 	$(pnr_stamp)
 
 $(PNR_DIR)/final.sha256: $(PNR_DIR)/$(FINAL_FROM).odb $(PNR_SDC) $(PNR_COMMON) \
-                         $(PNR_SCRIPTS)/final.tcl pnr-force
+                         $(PNR_SCRIPTS)/final.tcl $(PNR_SCRIPTS)/port_balance.tcl pnr-force
 	$(pnr_stamp)
 
 # ---------------------------------------------------------------------------

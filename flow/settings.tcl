@@ -67,9 +67,16 @@ set gate_upsizes         {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R 
 set sram_clock_levels    4
 set sram_clock_buffer    BUFx12f_ASAP7_75t_R
 set sram_hold_allowance  30
-set spare_flops_per_leaf 3
-set spare_flop_reach    40.0
+set spare_flops_per_leaf 4
+set spare_flop_reach    60.0
 set hold_margin          10
+# Port registers are moved toward the mean arrival in the tree stage
+# (port_balance.tcl): window in ps, reach in um, new pins a net may take,
+# rounds of moves
+set port_balance_target  25
+set port_balance_reach   30
+set port_balance_loads   4
+set port_balance_rounds  3
 
 # ---------------------------------------------------------------------------
 # Respin registers

@@ -112,11 +112,15 @@ estimate_parasitics -placement
 # spare flop must share its leaf with functional registers. Such a flop is
 # moved to the nearest leaf net that clocks functional registers, within
 # spare_flop_reach and at most spare_flops_per_leaf to a leaf, ahead of the
-# split of slow nets, which then covers the leaves that grew.
+# split of slow nets, which then covers the leaves that grew. A leaf counts
+# as functional when it clocks registers or clock-gate copies: five in six
+# registers sit behind a gate, so most free-running leaves clock gates
+# alone, and with registers only 233 flops had no leaf within 40 um
+# (final-02).
 proc functional_leaf {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "INPUT" && ![string match spare_* [[$iterm getInst] getName]] \
-        && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+        && [regexp {DF|^ICG} [[[$iterm getInst] getMaster] getName]]} {
       return 1
     }
   }
@@ -193,6 +197,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Port registers near the mean arrival
+# ---------------------------------------------------------------------------
+source $flow_dir/scripts/port_balance.tcl
+file delete $report_dir/4_1_port_balance.rpt
+port_balance clk_core clk_core $port_balance_target $port_balance_reach $port_balance_loads \
+  $port_balance_rounds $report_dir/4_1_port_balance.rpt
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins by slack

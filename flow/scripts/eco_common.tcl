@@ -290,7 +290,13 @@ proc finish_eco {change} {
   }
 
   source [file join [file dirname [info script]] eco_route.tcl]
-  route_changed_nets $report_dir/${eco_name}_drc.rpt 64 $report_dir/${eco_name}_route.log
+  global used_spares
+  set release_boxes {}
+  foreach inst [lsort -unique $used_spares] {
+    set box [$inst getBBox]
+    lappend release_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  route_changed_nets $report_dir/${eco_name}_drc.rpt 64 $report_dir/${eco_name}_route.log $release_boxes
   global_connect
 
   write_db $eco_dir/6_final.odb

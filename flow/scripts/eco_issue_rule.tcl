@@ -161,21 +161,28 @@ wire_spare [dict get $spare_inst $decode_group nand2] [list A $c1 B $c0 Y $lower
 wire_spare [dict get $spare_inst $decode_group mux]   [list A1 $upper_clear A2 $lower_clear Y $few_next]
 puts "ECO few-credit decode: group $decode_group (nor2, nand2, mux)"
 
+# An AO22 mask reads few_credits on both pins of its second pair. One
+# inverter for each half drove eight masks, 16 pins and 26.8 fF with a
+# 407.5 ps edge, and event_held missed setup by 24.0 ps (respin-04). Each
+# inverter now serves two masks, beside the first of them.
 foreach half $halves flop $half_flops {
   wire_spare $flop [list D $few_next]
   set few_n [pin_net $flop QN]
   set few ""
+  set few_loads 0
   foreach index $half {
     lassign [dict get $masks $index] inst d
     set entry [dict get $entries $index]
     set masked [new_net issue_rule_older_done_n_$index]
     switch -glob [$inst getName] {
       *_mux {
-        if {$few eq ""} {
-          lassign [nearest_spare {inv} {*}[$flop getLocation]] inverter
-          set few [new_net issue_rule_few_[string map {spare_ {}} [$flop getName]]]
+        if {$few eq "" || $few_loads >= 2} {
+          lassign [nearest_spare {inv} {*}[$inst getLocation]] inverter
+          set few [new_net issue_rule_few_[string map {spare_ {}} [$inverter getName]]]
           wire_spare $inverter [list A $few_n Y $few]
+          set few_loads 0
         }
+        incr few_loads
         set inverted [dict get $entry inverted]
         wire_spare $inst [list A1 $inverted A2 $inverted B1 $few B2 $few Y $masked]
       }

@@ -12,31 +12,69 @@
 # write-back deletes the wires of every net that it did not route. The
 # copies are removed afterwards, and the held nets get their own wires and
 # pins back.
-proc hold_routed_nets {} {
+#
+# A held net whose M2 runs over a rewired spare cell can leave the router no
+# way to that cell's pins: in respin-04 one such net kept an M2 short
+# across the A pins of a mask from the fifth iteration on. Nets with M2
+# over the boxes in release_boxes (the used spare cells) are therefore not
+# held: they lose their wires and are routed again with the changed nets.
+proc box_overlaps {boxes x0 y0 x1 y1} {
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc hold_routed_nets {{release_boxes {}}} {
   set block [ord::get_db_block]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
   set held {}
   set boxes 0
+  set released {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
-    set swire [odb::dbSWire_create $net ROUTED]
+    set shapes {}
+    set release 0
     set wire_path [odb::dbWirePathItr]
     $wire_path begin [$net getWire]
     while {[$wire_path getNextPath $path]} {
       while {[$wire_path getNextShape $path_shape]} {
         set shape [$path_shape cget -shape]
         if {![$shape isVia]} {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          set layer [$shape getTechLayer]
+          lappend shapes [list box $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          if {[$layer getName] eq "M2" && [llength $release_boxes] > 0 \
+              && [box_overlaps $release_boxes [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+            set release 1
+          }
         } elseif {[$shape getTechVia] ne "NULL"} {
-          odb::dbSBox_create $swire [$shape getTechVia] {*}[$shape getViaXY] NONE
+          lappend shapes [list via [$shape getTechVia] {*}[$shape getViaXY]]
         } else {
-          odb::dbSBox_create $swire [$shape getVia] {*}[$shape getViaXY] NONE
+          lappend shapes [list via [$shape getVia] {*}[$shape getViaXY]]
         }
-        incr boxes
       }
+    }
+    if {$release} {
+      odb::dbWire_destroy [$net getWire]
+      lappend released [$net getName]
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach item $shapes {
+      if {[lindex $item 0] eq "box"} {
+        lassign $item kind layer x0 y0 x1 y1
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+      } else {
+        lassign $item kind via x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      }
+      incr boxes
     }
     set wire [$net getWire]
     $wire detach
@@ -55,7 +93,8 @@ proc hold_routed_nets {} {
     $net clearGuides
     lappend held [list $net $wire $net_touch $pins]
   }
-  puts "ECO nets held for the route: [llength $held], $boxes shapes"
+  puts "ECO nets held for the route: [llength $held], $boxes shapes; released for M2 over rewired spares:\
+    [llength $released] [lrange $released 0 19]"
   return $held
 }
 
@@ -83,8 +122,8 @@ proc release_held_nets {held} {
 # special nets it ended in a crash (signal 11 in updateDbAccessPoints)
 # after the route had finished. Their pins are therefore disconnected while
 # the route runs, and the router takes them as blockages.
-proc route_changed_nets {drc_report end_iter log_file} {
-  set held [hold_routed_nets]
+proc route_changed_nets {drc_report end_iter log_file {release_boxes {}}} {
+  set held [hold_routed_nets $release_boxes]
   set ::eco_route_args [list -output_drc $drc_report -droute_end_iter $end_iter -verbose 1]
   set status [catch {tee -file $log_file eco_route_once} message]
   release_held_nets $held

@@ -83,3 +83,7 @@ tee -file $report -append {report_checks -path_delay min -group_path_count 20 -e
 tee -file $report -append {report_checks -path_delay max -fields {slew cap fanout} -digits 1}
 tee -file $report -append {report_design_area}
 report_respin_paths $report
+
+# Port registers against the mean arrival, as sign-off counts them
+source $flow_dir/scripts/port_balance.tcl
+report_port_skew clk_core $report

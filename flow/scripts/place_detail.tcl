@@ -22,6 +22,13 @@ set dbu [$block getDbUnitsPerMicron]
 # ---------------------------------------------------------------------------
 # Repair and legalization
 # ---------------------------------------------------------------------------
+# Synthesis ties every constant input to one tie cell per value. On
+# final-02 the low one reached 27 SRAM data pins and two flops across the
+# die (174 fF, a 0.70 ns edge at sign-off) and the high one 192 pins. Each
+# load gets a tie cell of its own beside it; the spare groups' tie nets are
+# dont_touch and keep theirs.
+repair_tie_fanout -separation 0.5 [get_lib_pins TIELOx1_ASAP7_75t_R/L]
+repair_tie_fanout -separation 0.5 [get_lib_pins TIEHIx1_ASAP7_75t_R/H]
 estimate_parasitics -placement
 
 # Case analysis holds scan_en, which reaches every scan flop and clock gate,
