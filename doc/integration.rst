@@ -280,11 +280,13 @@ by 48.1 ps at SS. The respin has not been built on final-02.
 10 Hand-off views
 =================
 
-``make handoff`` writes the views of one revision into
-``build/handoff/REVISION``. ``REVISION=base`` (the default) reads the routed
-base in ``build/pnr``, and a respin reads the folder that its ECO writes,
-such as ``REVISION=issue_rule`` for ``build/eco/issue_rule``. The target
-reads the folder as it stands and does not rebuild it. The views are listed
+``make handoff`` writes the views of both revisions, the base into
+``build/handoff/base`` from the routed base in ``build/pnr`` and the respin
+into ``build/handoff/respin`` from ``build/eco/respin``.
+``make handoff-revision REVISION=NAME`` writes one revision; a name other
+than ``base`` reads the folder that its ECO writes, such as
+``REVISION=issue_rule`` for ``build/eco/issue_rule``. The target reads each
+folder as it stands and does not rebuild it. The views are listed
 below.
 
 .. table:: Hand-off views

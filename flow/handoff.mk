@@ -16,9 +16,14 @@ HANDOFF_VIEWS   := elnath_tmu.odb elnath_tmu.gds elnath_tmu.lef elnath_tmu.v eln
                    $(foreach corner,$(HANDOFF_CORNERS),elnath_tmu_$(corner).lib elnath_tmu_$(corner).spef) \
                    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),elnath_tmu_$(mode)_$(corner).sdc))
 
-.PHONY: handoff handoff-force
+.PHONY: handoff handoff-revision handoff-force
 
-handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+# Both revisions, the base first; REVISION=... with handoff-revision builds one
+handoff:
+	$(MAKE) --no-print-directory handoff-revision REVISION=base
+	$(MAKE) --no-print-directory handoff-revision REVISION=respin
+
+handoff-revision: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	@cat $(HANDOFF_DIR)/reports/arrival_*.rpt
 	@ls -l $^
 

@@ -107,6 +107,14 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
                                                                                     stopped at 46 violations
    respin-04    8d43f2c  ECO on routed  -24.0     --         -14.7  --       1      23 and 6 spare cells;
                          base final-02                                              equivalent; one M2 short
+   cts-08       --       clock tree     -91.5     --         +6.7   --       --     port registers within 25.2
+                                                                                    ps of the mean; 5,839 hold
+                                                                                    buffers
+   grt-05       --       global route   -15.1     -0.04      +3.1   0        --     cts-08 routed; 1,324 hold
+                                                                                    buffers at this stage
+   cts-09       --       clock tree     --        --         --     --       --     spare flops on gate leaves:
+                                                                                    104 alone
+   cts-10       --       clock tree     --        --         --     --       --     60 um, 4 per leaf: 57 alone
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -191,3 +199,9 @@ column the worst hold, at FF.
 Respin-04 is the two-change respin on final-02 (record *Run respin-04:
 two-change respin on the one-lane base*); its WNS is the setup of the
 changed issue logic at SS and its hold the worst hold at SS.
+
+Cts-08 to cts-10 and grt-05 are trials of the tree stage on final-02's
+placed database with working versions of the scripts that ``e18e475``
+commits: the port-register balance, spare flops on gate leaves and the
+global route of cts-08 (record *Runs cts-08 to cts-10 and grt-05: port
+registers and spare leaves*).

@@ -152,7 +152,7 @@ simulation. Other targets:
 | `make scan-shift` | shift simulation through every scan chain of the stitched netlist |
 | `make respin` | the two-change respin: patched RTL and its netlist, the issue-rule ECO on the routed base, the fill-error ECO on its result, GDS, and the equivalence and frozen-layout checks of `signoff/elnath_tmu_respin.toml` |
 | `make respin-rewired` | both ECOs ahead of their detailed routes, with the same checks |
-| `make handoff` | the hand-off views of a revision (`REVISION=base` or the respin): GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and stand-alone SDCs by mode and corner |
+| `make handoff` | the hand-off views of both revisions (`make handoff-revision REVISION=...` for one): GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and stand-alone SDCs by mode and corner |
 | `make gds-compare`, `gds-compare-bad` | the layer-by-layer comparison of the base and respin GDS, and its failing cases (a moved cell, a changed M1 shape) |
 | `make spare-map` | `doc/spare_map.rst` and its picture from the routed base |
 | `make respin-bench`, `respin-signoff` | the bench on the patched RTL, and every check of the respin |
