@@ -24,10 +24,10 @@ GDS_CELLS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22
 PNR_LOGS      := $(PNR_DIR)/logs
 PNR_SDC       := $(FUNC_SDC) constraints/elnath_tmu_common.sdc
 PNR_COMMON    := flow/settings.tcl $(PNR_SCRIPTS)/libraries.tcl
-# The final stage reads the detailed route as it stands. FINAL_FROM=5_3_eco
-# takes the timing repair after routing instead, whose detailed route has
-# not completed on this design yet.
-FINAL_FROM    ?= 5_2_route
+# The final stage reads the route ECO's database, which repairs the last
+# misses of the extracted route; FINAL_FROM=5_2_route takes the detailed
+# route as it stands.
+FINAL_FROM    ?= 5_3_eco
 PNR_ENV       := FINAL_FROM=$(FINAL_FROM) PNR_DIR=$(abspath $(PNR_DIR)) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
                  SDC_FILE=$(FUNC_SDC)
 
@@ -94,11 +94,13 @@ $(PNR_DIR)/extract.sha256: $(PNR_DIR)/5_2_route.odb $(PNR_COMMON) \
 	$(pnr_stamp)
 
 $(PNR_DIR)/eco.sha256: $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/5_2_route.spef $(PNR_SDC) $(PNR_COMMON) \
-                       $(PNR_SCRIPTS)/route_eco.tcl pnr-force
+                       $(PNR_SCRIPTS)/route_eco.tcl $(PNR_SCRIPTS)/port_balance.tcl \
+                       $(PNR_SCRIPTS)/port_balance_routed.tcl flow/route_eco_settings.tcl pnr-force
 	$(pnr_stamp)
 
 $(PNR_DIR)/eco_detail.sha256: $(PNR_DIR)/5_3_eco_repair.odb $(PNR_COMMON) \
-                              $(PNR_SCRIPTS)/route_eco_detail.tcl $(PNR_SCRIPTS)/eco_route.tcl pnr-force
+                              $(PNR_SCRIPTS)/route_eco_detail.tcl $(PNR_SCRIPTS)/eco_route.tcl \
+                              flow/route_eco_settings.tcl pnr-force
 	$(pnr_stamp)
 
 $(PNR_DIR)/final.sha256: $(PNR_DIR)/$(FINAL_FROM).odb $(PNR_SDC) $(PNR_COMMON) \

@@ -266,6 +266,42 @@ proc write_spare_record {change} {
 # Only nets whose pins changed lose their wires. Detailed routing then
 # routes them again in V1 and above, on the layers set above, because this
 # release of the router refuses layer options of its own (DRT-0509).
+# Destroys the wires of every routed signal net with a shape on layer over
+# one of boxes, ahead of an incremental global route's end, and returns
+# their names
+proc release_nets_over {boxes layer_name} {
+  set block [ord::get_db_block]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set released {}
+  if {[llength $boxes] == 0} {
+    return $released
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set wire_path [odb::dbWirePathItr]
+    $wire_path begin [$net getWire]
+    set over 0
+    while {!$over && [$wire_path getNextPath $path]} {
+      while {[$wire_path getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia] && [[$shape getTechLayer] getName] eq $layer_name
+            && [box_overlaps $boxes [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+          set over 1
+          break
+        }
+      }
+    }
+    if {$over} {
+      odb::dbWire_destroy [$net getWire]
+      lappend released [$net getName]
+    }
+  }
+  return $released
+}
+
 proc finish_eco {change} {
   global touched eco_dir report_dir platform_dir
   set eco_name eco_$change
@@ -281,6 +317,21 @@ proc finish_eco {change} {
     }
   }
   puts "ECO nets touched: [dict size $touched], wires removed: $destroyed"
+
+  # Nets whose M2 runs over a used spare cell lose their wires here, ahead
+  # of the incremental global route, so that they get guides with the
+  # changed nets: released inside the detailed route's hold, without
+  # guides, five such nets of the fill-error change were left open
+  # (release-01's respin)
+  source [file join [file dirname [info script]] eco_route.tcl]
+  global used_spares
+  set release_boxes {}
+  foreach inst [lsort -unique $used_spares] {
+    set box [$inst getBBox]
+    lappend release_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set released [release_nets_over $release_boxes M2]
+  puts "ECO nets released for M2 over used spares: [llength $released] [lrange $released 0 19]"
   global_route -end_incremental -congestion_report_file $report_dir/${eco_name}_congestion.rpt
 
   # The rewired netlist, for the equivalence check ahead of routing
@@ -289,14 +340,7 @@ proc finish_eco {change} {
     exit
   }
 
-  source [file join [file dirname [info script]] eco_route.tcl]
-  global used_spares
-  set release_boxes {}
-  foreach inst [lsort -unique $used_spares] {
-    set box [$inst getBBox]
-    lappend release_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  route_changed_nets $report_dir/${eco_name}_drc.rpt 64 $report_dir/${eco_name}_route.log $release_boxes
+  route_changed_nets $report_dir/${eco_name}_drc.rpt 64 $report_dir/${eco_name}_route.log
   global_connect
 
   write_db $eco_dir/6_final.odb

@@ -135,3 +135,128 @@ proc route_changed_nets {drc_report end_iter log_file {release_boxes {}}} {
 proc eco_route_once {} {
   detailed_route {*}$::eco_route_args
 }
+
+# ---------------------------------------------------------------------------
+# Markers between changed and held nets
+# ---------------------------------------------------------------------------
+# A held net keeps its wires, so a marker between it and a changed net can
+# only be cleared by the changed net, and the first ECO route on the
+# release run's base stood at three M2 shorts from its third pass to its
+# twentieth. The nets
+# that a marker names, and every net with a wire shape within margin um of
+# it, are therefore routed again, with new guides from an incremental
+# global route, while all other nets stay held. The report's three-line
+# records are read strictly: a line out of the pattern stops the stage.
+proc drc_report_markers {drc_report} {
+  if {![file exists $drc_report]} {
+    error "ECO: no DRC report $drc_report"
+  }
+  set markers {}
+  set file [open $drc_report]
+  set field 0
+  while {[gets $file line] >= 0} {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {$field == 0} {
+      if {![regexp {^\s*violation type: (.*)$} $line -> type]} {
+        error "ECO: unparsed line in $drc_report: $line"
+      }
+    } elseif {$field == 1} {
+      if {![regexp {^\s*srcs:(.*)$} $line -> srcs]} {
+        error "ECO: unparsed line in $drc_report: $line"
+      }
+      set nets {}
+      foreach item $srcs {
+        if {[regexp {^net:(.+)$} $item -> name]} {
+          lappend nets $name
+        }
+      }
+    } else {
+      if {![regexp {bbox = \( *([-0-9.e]+), *([-0-9.e]+) *\) - \( *([-0-9.e]+), *([-0-9.e]+) *\) on Layer (\S+)} \
+              $line -> x0 y0 x1 y1 layer]} {
+        error "ECO: unparsed line in $drc_report: $line"
+      }
+      lappend markers [list $type $nets [list $x0 $y0 $x1 $y1] $layer]
+    }
+    set field [expr {($field + 1) % 3}]
+  }
+  close $file
+  if {$field != 0} {
+    error "ECO: $drc_report ends inside a record"
+  }
+  return $markers
+}
+
+proc reroute_marker_nets {markers margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set names [dict create]
+  set boxes {}
+  foreach marker $markers {
+    lassign $marker type nets box layer
+    foreach name $nets {
+      dict set names $name 1
+    }
+    lassign $box x0 y0 x1 y1
+    lappend boxes [list [expr {round(($x0 - $margin) * $dbu)}] [expr {round(($y0 - $margin) * $dbu)}] \
+                        [expr {round(($x1 + $margin) * $dbu)}] [expr {round(($y1 + $margin) * $dbu)}]]
+  }
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $names [$net getName]]} {
+      continue
+    }
+    set wire_path [odb::dbWirePathItr]
+    $wire_path begin [$net getWire]
+    set near 0
+    while {!$near && [$wire_path getNextPath $path]} {
+      while {[$wire_path getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[box_overlaps $boxes [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {$near} {
+      dict set names [$net getName] 1
+    }
+  }
+  global_route -start_incremental
+  set rerouted {}
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $name
+  }
+  global_route -end_incremental -allow_congestion
+  puts "ECO markers [llength $markers]: nets routed again [llength $rerouted]: [lrange $rerouted 0 19]"
+  return [llength $rerouted]
+}
+
+# The changed nets' route, then up to rounds more for the nets at the
+# markers that remain; the stage fails if markers are left
+proc route_until_clean {drc_report end_iter log_file rounds margin {release_boxes {}}} {
+  route_changed_nets $drc_report $end_iter $log_file $release_boxes
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set markers [drc_report_markers $drc_report]
+    puts "ECO route round $round: [llength $markers] markers"
+    if {[llength $markers] == 0} {
+      return
+    }
+    file copy -force $drc_report $drc_report.round$round
+    reroute_marker_nets $markers $margin
+    route_changed_nets $drc_report $end_iter $log_file
+  }
+  set markers [drc_report_markers $drc_report]
+  if {[llength $markers] > 0} {
+    error "ECO: [llength $markers] markers left after $rounds rounds of rerouting at the markers"
+  }
+}

@@ -12,6 +12,7 @@
 # trials grew past the machine's 48 GB and was stopped.
 
 source [file join [file dirname [info script]] libraries.tcl]
+source $flow_dir/route_eco_settings.tcl
 
 set pnr_dir $::env(PNR_DIR)
 set report_dir $pnr_dir/reports
@@ -109,6 +110,10 @@ foreach net [$block getNets] {
       [expr {$xs / [llength $sinks] / 1000.0}] [expr {$ys / [llength $sinks] / 1000.0}]]
   }
 }
+if {!$eco_leaf_repeaters} {
+  puts "Clock leaves over $clock_slew_limit ps at SS: [llength $leaf_nets], no repeater (eco_leaf_repeaters is 0)"
+  set leaf_nets {}
+}
 foreach leaf $leaf_nets {
   lassign $leaf name worst sinks x y
   set buffer eco_clkbuf_$leaf_repeaters
@@ -121,6 +126,22 @@ foreach leaf $leaf_nets {
 }
 tee -file $report -append [list puts "clock leaf repeaters $leaf_repeaters"]
 
+# Port registers whose extracted clock arrival is off the mean by more
+# than eco_port_target move to another net of the tree, as in the tree
+# stage (port_balance.tcl). The tree stage balanced them on placement
+# estimates to 26.8 ps, and the extracted route of the release run's base
+# put twelve of them over the 46.9 ps budget (sign-off: 59.9 ps at SS,
+# u_readout.u_output.samp_valid), most of them on leaves of the core-clock
+# register subtree. Here the arrivals come from extraction, in one round
+# (port_balance_routed.tcl).
+if {$eco_port_balance} {
+  source $flow_dir/scripts/port_balance_routed.tcl
+  file delete $report_dir/5_3_port_balance.rpt
+  port_balance_routed clk_core clk_core $eco_port_target $port_balance_reach $port_balance_loads \
+    $report_dir/5_3_port_balance.rpt
+  tee -file $report -append [list puts "port balance changed [llength $::port_balance_changed_nets] clock nets"]
+}
+
 # The clock-gate copies of the tree stage share their original's scan_en
 # net, which case analysis holds constant, so repair skips it. The case is
 # lifted for the slew, load and fan-out repair.
@@ -128,7 +149,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
 # Unchanged cells stay where they are routed
 set locked {}
 set free 0
