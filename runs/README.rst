@@ -115,6 +115,18 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
    cts-09       --       clock tree     --        --         --     --       --     spare flops on gate leaves:
                                                                                     104 alone
    cts-10       --       clock tree     --        --         --     --       --     60 um, 4 per leaf: 57 alone
+   synth-05     e18e475  synthesis      --        --         --     --       --     73,726 cells
+   place-13     e18e475  detailed       -81.4     -9.86      --     --       --     as place-12
+                         placement
+   cts-11       e18e475  clock tree     -106.0    -4.63      +9.0   --       --     port registers within 26.8 ps
+                                                                                    of the mean in the estimate
+   grt-06       e18e475  global route   +3.5      0.0        +7.8   0        --     1,210 hold buffers at this
+                                                                                    stage
+   route-05     e18e475  detailed route --        --         --     0        0      6 passes, 75 min
+   final-03     e18e475  fill, GDS      +5.7      0.0        +1.0   --       0      flow's extracted report
+   signoff-04   e18e475  sign-off       +18.2     0.0        -2.5   --       1      SIGNOFF OPEN; port skew 59.9
+                                                                                    ps, 3 slew pins, one V1
+                                                                                    marker
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -205,3 +217,8 @@ placed database with working versions of the scripts that ``e18e475``
 commits: the port-register balance, spare flops on gate leaves and the
 global route of cts-08 (record *Runs cts-08 to cts-10 and grt-05: port
 registers and spare leaves*).
+
+Synth-05 to signoff-04 are release-01, ``make signoff SIGNOFF_ARGS="--record
+-j 6"`` in a fresh clone of ``e18e475`` with an empty build folder; its
+respin stage was stopped during the respin's sign-off (record *Run
+release-01: make signoff from a clean checkout of e18e475*).

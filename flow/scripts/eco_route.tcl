@@ -144,8 +144,8 @@ proc eco_route_once {} {
 # release run's base stood at three M2 shorts from its third pass to its
 # twentieth. The nets
 # that a marker names, and every net with a wire shape within margin um of
-# it, are therefore routed again, with new guides from an incremental
-# global route, while all other nets stay held. The report's three-line
+# it, are therefore routed again, with the guides of the stage's input
+# database, while all other nets stay held. The report's three-line
 # records are read strictly: a line out of the pattern stops the stage.
 proc drc_report_markers {drc_report} {
   if {![file exists $drc_report]} {
@@ -188,7 +188,25 @@ proc drc_report_markers {drc_report} {
   return $markers
 }
 
-proc reroute_marker_nets {markers margin} {
+# Guides of net from the net of the same name in source_block, another
+# database's block, with the layers taken by name
+proc copy_guides {source_block net} {
+  set source [$source_block findNet [$net getName]]
+  if {$source eq "NULL"} {
+    return
+  }
+  set tech [[ord::get_db] getTech]
+  foreach guide [$source getGuides] {
+    set layer [$tech findLayer [[$guide getLayer] getName]]
+    set via_layer [$guide getViaLayer]
+    if {$via_layer ne "NULL"} {
+      set via_layer [$tech findLayer [$via_layer getName]]
+    }
+    odb::dbGuide_create $net $layer $via_layer [$guide getBox] [$guide isCongested]
+  }
+}
+
+proc reroute_marker_nets {markers margin source_block} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set names [dict create]
@@ -224,7 +242,11 @@ proc reroute_marker_nets {markers margin} {
       dict set names [$net getName] 1
     }
   }
-  global_route -start_incremental
+  # The held nets lost their guides in the first round, so each net to
+  # route again takes its guides from the stage's input database. The
+  # incremental global route gave them none: it takes only nets whose
+  # connections changed, and with one pin connected again it still wrote
+  # no guide (attempts of run eco-04).
   set rerouted {}
   foreach name [dict keys $names] {
     set net [$block findNet $name]
@@ -234,16 +256,24 @@ proc reroute_marker_nets {markers margin} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    if {[llength [$net getGuides]] == 0} {
+      copy_guides $source_block $net
+    }
+    if {[llength [$net getGuides]] == 0} {
+      error "ECO: net $name to route again has no guides, here or in the input database"
+    }
     lappend rerouted $name
   }
-  global_route -end_incremental -allow_congestion
   puts "ECO markers [llength $markers]: nets routed again [llength $rerouted]: [lrange $rerouted 0 19]"
   return [llength $rerouted]
 }
 
 # The changed nets' route, then up to rounds more for the nets at the
 # markers that remain; the stage fails if markers are left
-proc route_until_clean {drc_report end_iter log_file rounds margin {release_boxes {}}} {
+proc route_until_clean {drc_report end_iter log_file rounds margin source_odb {release_boxes {}}} {
+  set source_db [odb::dbDatabase_create]
+  odb::read_db $source_db $source_odb
+  set source_block [[$source_db getChip] getBlock]
   route_changed_nets $drc_report $end_iter $log_file $release_boxes
   for {set round 1} {$round <= $rounds} {incr round} {
     set markers [drc_report_markers $drc_report]
@@ -252,7 +282,7 @@ proc route_until_clean {drc_report end_iter log_file rounds margin {release_boxe
       return
     }
     file copy -force $drc_report $drc_report.round$round
-    reroute_marker_nets $markers $margin
+    reroute_marker_nets $markers $margin $source_block
     route_changed_nets $drc_report $end_iter $log_file
   }
   set markers [drc_report_markers $drc_report]

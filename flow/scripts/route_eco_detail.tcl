@@ -17,6 +17,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The changed nets first, then the nets at any marker left, for up to
 # eco_drc_rounds rounds (eco_route.tcl); markers left stop the stage
 route_until_clean $report_dir/5_3_eco_drc.rpt $eco_route_passes $report_dir/5_3_eco_route.log \
-  $eco_drc_rounds $eco_release_margin
+  $eco_drc_rounds $eco_release_margin $pnr_dir/5_3_eco_repair.odb
 global_connect
 write_db $pnr_dir/5_3_eco.odb
