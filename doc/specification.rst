@@ -1120,7 +1120,11 @@ A copy whose enable comes from a port is held to the late side of the same
 window at its own clock pin, since its enable's hold counts from there. At
 most four pins join one net, in three rounds of moves, each timed with the
 tree stage's estimate, whose relative arrivals were within 6.3 ps (standard
-deviation) of the extracted ones on final-02. The specification's driving cell of every input, the
+deviation) of the extracted ones on final-02. On release-01 the tree stage
+left every port register within 26.8 ps of the mean in its estimate, and
+the extracted route put twelve over the budget (59.9 ps at SS), most on
+leaves of the core-clock register subtree, so the route ECO repeats the
+moves once on the extracted arrivals with a 30 ps window (run eco-04). The specification's driving cell of every input, the
 clock pins included, is a BUFx2, which puts about 60 ps of edge delay at
 ``clk_core`` ahead of the tree.
 
@@ -1170,30 +1174,32 @@ views and is an estimate.
    Item                          Measured              Run
    ============================= ===================== =========================
    Hit throughput, bilinear      1,000 samples per     bench ``workload``,
-                                 1,000 cycles          signoff-03
+                                 1,000 cycles          signoff-05
    Hit latency, bilinear         22 cycles             bench ``workload``,
-                                                       signoff-03
-   Cells, synthesized            73,745                synth-04
-   Setup WNS at placement        -81.4 ps              place-12
-   Setup WNS after the tree      -110.2 ps             cts-07
-   Hold WNS after the tree       +9.6 ps               cts-07
-   Setup WNS at global route     -31.1 ps              grt-04
-   Global-route overflow         0 edges               grt-04
-   Detailed-route violations     0                     route-04
-   Setup WNS, routed             +3.1 ps               final-02, signoff-03
-   Hold WNS, routed              -10.4 ps (FF)         final-02, signoff-03
-   Port skew, ``clk_core``       105.4 ps at SS        signoff-03
-   Static IR drop                1.02% (VDD), 1.15%    signoff-03
-                                 (VSS)
-   Spare cells, routed           2,048 (2.23%)         final-02
+                                                       signoff-05
+   Cells, synthesized            73,726                synth-05
+   Setup WNS at placement        -81.4 ps              place-13
+   Setup WNS after the tree      -106.0 ps             cts-11
+   Hold WNS after the tree       +9.0 ps               cts-11
+   Setup WNS at global route     +3.5 ps               grt-06
+   Global-route overflow         0 edges               grt-06
+   Detailed-route violations     0                     route-05, eco-04
+   Setup WNS, routed             see signoff-05        final-04, signoff-05
+   Hold WNS, routed              -3.3 ps (FF), one     final-04, signoff-05
+                                 endpoint
+   Port skew, ``clk_core``       see signoff-05        final-04, signoff-05
+   Static IR drop                see signoff-05        signoff-05
+   Spare cells, routed           2,048 (2.21%)         final-04
    ============================= ===================== =========================
 
 Placement and the tree time their wires at 0.285 fF/um (run corr-01), so
-their setup figures are pessimistic, and the routed design meets setup. The
-hold misses are at the L2 fill port, where an input and a clock-gate enable
-meet a capture clock later than the mean arrival that the port budget
-counts from. The port skew follows from the register skew of the tree
-(section 14.6), which misses its limit.
+their setup figures are pessimistic, and the routed design meets setup.
+Final-04 is release-01's detailed route (route-05) after the route ECO of
+run eco-04, which moved 22 port registers to other clock nets on their
+extracted arrivals and added 38 hold and 2 slew buffers. The one hold miss
+is at the L2 fill port, where the flow's reading of an input's hold differs
+from sign-off's by about 5 ps, since sign-off takes the input delay at the
+mean clock arrival of each corner.
 
 15.1 RTL freeze
 ---------------

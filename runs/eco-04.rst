@@ -42,9 +42,16 @@ ECO's database by default.
                                                             guides, since the incremental global
                                                             route takes only nets whose connections
                                                             changed; stopped
-   5       one pin of each marker net connected again, so   see section 3
-           that the global route gives it guides; a
+   5       one pin of each marker net connected again, so   stopped by its own check: the global
+           that the global route gives it guides; a         route wrote no guide for ``_045051_``
            missing guide stops the stage
+   6       guides of the marker nets copied from the        second round stopped by the router:
+           stage's input database                           DRT-0218, a copied guide of
+                                                            ``_038629_`` not connected to the design
+   7       nets with M2 over the 40 cells that the repair   see section 3
+           added, resized or moved lose their wires in the
+           first round and keep their own guides, as the
+           respin does at its used spares
    ======= ================================================ ==========================================
 
 3 Result

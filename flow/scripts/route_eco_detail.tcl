@@ -14,9 +14,31 @@ read_db $pnr_dir/5_3_eco_repair.odb
 set_thread_count $eco_route_threads
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Cells that the repair added, resized or moved, against the detailed
+# route: a held net whose M2 runs over one of them can block its pins, as
+# at the five M2 shorts between hold buffers and held nets of run eco-04.
+# Such nets lose their wires and are routed with the changed nets, with
+# their own guides (eco_route.tcl, hold_routed_nets).
+set route_db [odb::dbDatabase_create]
+odb::read_db $route_db $pnr_dir/5_2_route.odb
+set route_block [[$route_db getChip] getBlock]
+set release_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set old [$route_block findInst [$inst getName]]
+  if {$old ne "NULL" && [[$old getMaster] getName] eq [[$inst getMaster] getName]
+      && [$old getLocation] eq [$inst getLocation]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend release_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+puts "ECO cells added, resized or moved by the repair: [llength $release_boxes]"
+odb::dbDatabase_destroy $route_db
+
 # The changed nets first, then the nets at any marker left, for up to
 # eco_drc_rounds rounds (eco_route.tcl); markers left stop the stage
 route_until_clean $report_dir/5_3_eco_drc.rpt $eco_route_passes $report_dir/5_3_eco_route.log \
-  $eco_drc_rounds $eco_release_margin $pnr_dir/5_3_eco_repair.odb
+  $eco_drc_rounds $eco_release_margin $pnr_dir/5_3_eco_repair.odb $release_boxes
 global_connect
 write_db $pnr_dir/5_3_eco.odb

@@ -13,48 +13,53 @@ at 1,066.7 MHz with 19 SRAM macros.
 
 ## Targets and results
 
-The block is **not signed off**: the last `signoff run` (signoff-03) gives
-SIGNOFF FAIL, with 23 checks passing, drc failing on one V1 spacing marker,
-ir failing only because its pending row was stale (the drop now passes, and
-the row is gone), and slack, clocks and electrical open. Every figure names
-the run that produced it; the run records are in `runs/`. The RTL is frozen at `28e6005` (one lane, specification
-section 15.1). Runs synth-04 to final-02 built the one-lane design with the
-stage scripts of `44cfecf` (record *Runs synth-04 to signoff-03*), and
-signoff-03 is the full `signoff run` of `signoff/elnath_tmu.toml` on
-final-02 in the checkout of `a7d6911` and its successors up to the commit
-that records it. The design is flat, so its sign-off timing is the flat
+The block is **not signed off**. The base is final-04: the detailed route of
+release-01 (`make signoff` in a fresh clone of `e18e475` with an empty
+build folder, record *Run release-01*) after the route ECO of run eco-04
+(record *Run eco-04*), built in the main checkout with the scripts of
+`6b05e0f` and its successor that adds the release of nets over the
+repair's cells (the stages up to the detailed route have the same content
+stamps as release-01's). Its `signoff run` (signoff-05) leaves two targets
+open: hold misses by 3.3 ps at FF on one L2 fill input, and one V1
+corner-spacing marker. Signoff-05 ran with two pending rows (electrical,
+clocks) that it found stale, since both now pass, so its verdict line is
+SIGNOFF FAIL; the rows are gone. The respin on final-04 is described below.
+No clean-checkout `make signoff` has run on the final scripts, and `v1.0`
+is not tagged. Every figure names the run that produced it; the run records
+are in `runs/`. The RTL is frozen at `28e6005` (one lane, specification
+section 15.1). The design is flat, so its sign-off timing is the flat
 timing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 0.9375 ns | WNS +3.1 ps, no endpoint fails, in both modes (met) | final-02, signoff-03 |
-| Hold at SS, TT and FF | >= 0 | -10.4 ps at FF on 9 endpoints, -8.5 ps at SS on 4: L2 fill inputs and the fill port's clock-gate enable (not met) | signoff-03 |
-| Port skew at port registers | within 46.9 ps of the mean | 105.4 ps at SS, 20 of 561 port registers over (not met) | signoff-03 |
-| Clock slew | 60 ps at TT | met | signoff-03 |
-| Slew and load | Liberty and SDC limits | 2 pins over at every corner, two footprint register inputs at 0.70 ns (not met) | signoff-03 |
-| Static IR drop | <= 2% per rail | 1.02% on VDD, 1.15% on VSS (met) | signoff-03 |
-| Global route | no overflow | 0 overflowing edges | grt-04 |
-| Detailed route | no violation, M1 to M7 | 0 violations after 5 passes, 66 min, 33.7 GB peak; sign-off routing passes | route-04 |
-| DRC | no class of error beyond a stock block's | one V1.S.2 marker at (197.70, 159.47) um in the 94 windows run (not met) | signoff-03 |
-| LVS, grid, macros, routing, power | pass | pass | signoff-03 |
-| Logic equivalence, RTL match, crossings, structure, SDC | pass | all pass | signoff-03 |
-| Hit throughput, bilinear | >= 950 samples / 1,000 cycles (one lane) | 1,000 | bench `workload`, signoff-03 |
-| Hit latency, bilinear | <= 22 cycles | 22 | bench `workload`, signoff-03 |
-| Die area | <= 47,000 um2 | 44,818 um2 (259.36 x 172.80 um) | floorplan of final-02 |
-| Cells including spares | about 52,000 | 73,745 synthesized; 92,000 instances routed | synth-04, final-02 |
+| Core clock, setup at SS, 0.63 V, 100 C | 0.9375 ns | met in both modes at every corner | final-04, signoff-05 |
+| Hold at SS, TT and FF | >= 0 | -3.3 ps at FF on 1 of 29,406 endpoints, `l2_fill_data[182]` into `beat_data[182]` (not met) | signoff-05 |
+| Port skew at port registers | within 46.9 ps of the mean | met at SS, TT and FF; the flow's reading is 32.7 ps at most, 0 of 562 over | signoff-05, final-04 |
+| Clock slew | 60 ps at TT | met | signoff-05 |
+| Slew and load | Liberty and SDC limits | met at every corner and mode | signoff-05 |
+| Static IR drop | <= 2% per rail | met on both rails | signoff-05 |
+| Global route | no overflow | 0 overflowing edges | grt-06 |
+| Detailed route | no violation, M1 to M7 | 0 after 6 passes (route-05, 75 min); the route ECO's route 0 after 4 passes | route-05, eco-04 |
+| DRC | no class of error beyond a stock block's | one V1.S.2 marker at (197.70, 159.47) um, as in final-02 and final-03 (not met) | signoff-05 |
+| LVS, grid, macros, power, parasitics, corners | pass | pass | signoff-05 |
+| Logic equivalence, RTL match, crossings, structure, SDC | pass | all pass | signoff-05 |
+| Hit throughput, bilinear | >= 950 samples / 1,000 cycles (one lane) | 1,000 | bench `workload`, signoff-05 |
+| Hit latency, bilinear | <= 22 cycles | 22 | bench `workload`, signoff-05 |
+| Die area | <= 47,000 um2 | 44,818 um2 (259.36 x 172.80 um) | floorplan of release-01 |
+| Cells including spares | about 52,000 | 73,726 synthesized; 92,490 standard cells routed | synth-05, final-04 |
 | `LANES` | 1 or 2 | 1, the value the sizing rule gives | synth-01, `afeb499` |
-| SLVT share | <= 35% of cells | 14.8% routed | final-02, `check_layout.py` |
-| Spares | >= 2% of routed instances, every cell within 25 um | 2.23%, 14.3 um at most (met) | final-02, `check_layout.py` |
-| Spare flops | on leaves with functional registers | 79 faults: flops on leaves of their own (not met) | final-02, `check_layout.py` |
-| Clock tree (specification 14.6) | insertion <= 350 ps, register skew <= 60 ps, SRAM clocks before the mean, SRAM setup >= 50 ps, <= 200 hold buffers at SRAM inputs, <= 2,000 in all | root passes, SRAM setup +60.3 ps; insertion 499.7 ps, skew 180.2 ps, 5 SRAM clocks late, 885 and 6,620 hold buffers (not met) | final-02, `check_clocks.py` |
-| Keep-out, pins, macros, utilization | floorplan targets | 7 of 7 checks pass, no M1 to M4 wire over the keep-out | final-02, `check_floorplan.py`, `check_layout.py` |
-| Scan | 9 chains shift through | all 9 pass on the routed netlist | final-02, `scan_shift.sh` |
-| Bench, gate-level runs | pass | 16 of 16 on RTL, 24 of 24 on netlists | signoff-03 |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | signoff-03 |
-| Respin, both changes | spares only (at most 30 a change), equivalent to the patched RTL, identical below V1, signed off like the base | on final-02: 23 and 6 spare cells, no cell added, moved or resized; equivalent; sign-off FAIL with 22 checks passing: one M2 short (LVS, routing), 19 corner-spacing markers at the rewired nets (routing, drc), setup -24.0 ps on the changed issue logic, the base's hold and port skew, 69 nets changed on M1 at new VIA12 cuts (frozen), 78 M1 shapes differ in the layer comparison (not met) | respin-04, its sign-off |
-| Respin registers in the base | >= 150 ps setup slack at SS | 3.1 ps at the least (`event_held`) (not met) | final-02 |
+| SLVT share | <= 35% of cells | 14.7% routed | final-04, `check_layout.py` |
+| Spares | >= 2% of routed instances, every cell within 25 um | 2.21%, 14.3 um at most (met) | final-04, `check_layout.py` |
+| Spare flops | on leaves with functional registers | 116 faults: flops on clock nets that clock no other register (not met) | final-04, `check_layout.py` |
+| Clock tree (specification 14.6) | insertion <= 350 ps, register skew <= 60 ps, SRAM clocks before the mean, SRAM setup >= 50 ps, <= 200 hold buffers at SRAM inputs, <= 2,000 in all | root, clk_ring skew and SRAM setup (+76.3 ps) pass; insertion 479.3 ps, skew 227.3 ps, 3 SRAM clocks late, 1,157 and 6,908 hold buffers (not met) | final-04, `check_clocks.py` |
+| Keep-out, pins, macros, utilization | floorplan targets | 7 of 7 checks pass, no M1 to M4 wire over the keep-out | final-04, `check_floorplan.py`, `check_layout.py` |
+| Scan | 9 chains shift through | all 9 pass on the routed netlist | final-04, `scan_shift.sh` |
+| Bench, gate-level runs | pass | 16 of 16 on RTL, 24 of 24 on netlists | signoff-05 |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | signoff-05 |
+| Respin, both changes | spares only (at most 30 a change), equivalent to the patched RTL, identical below V1, signed off like the base | on final-04: 29 spare cells (2 flops) for the issue rule and 6 (1 flop) for the status bit, no cell added, moved or resized; its sign-off is listed in `signoff/pending` and run record *Run respin-05* | respin-05 |
+| Respin registers in the base | >= 150 ps setup slack at SS | 51.5 ps at the least (`event_held`) (not met) | final-04 |
 
-The picture is the routed layout of final-02: cells and fill blue, spare
+The picture is the routed layout of final-04: cells and fill blue, spare
 groups red, macros orange. The bank row runs along the south edge with its
 channels, the empty square between banks 4 and 5 is the keep-out, the FIFO
 register files stand under the tag ways in the north. Made by
@@ -68,49 +73,40 @@ with one filter lane and a paced input (frozen), the self-checking bench
 with its runs, coverage and the mutant draw, the constraints of both modes,
 synthesis, a floorplan derived from the netlist, placement, nine scan chains
 stitched by placement and shifted through on the routed netlist, a clock
-tree built on the clock-pin nets with the gate copies as leaves, timing
-repair after the tree and at global route, detailed routing with no
-violation, fill, GDS and a full `signoff run` in both modes at SS, TT and
-FF. Setup, IR drop, clock slew, routing, LVS, equivalence, RTL match,
-crossings, structure, gate-level runs, power, grid and macros pass. The
-hand-off views of the base are built (`make handoff`, from final-02) and
-`doc/integration.rst` gives final-02's figures. The respin's patches, ECO
-scripts, bench and sign-off configuration, the layer comparison (`make
-gds-compare`) and the spare map (`make spare-map`, `doc/spare_map.rst`) are
-in place and ran on final-02.
+tree built on the clock-pin nets with the gate copies as leaves and the port
+registers moved to the mean arrival, timing repair after the tree and at
+global route, detailed routing with no violation, a route ECO stage that
+repairs the last misses on the extracted route (hold, slew, port skew) and
+reroutes the nets at any marker, fill, GDS and a full `signoff run` in both
+modes at SS, TT and FF. Setup, port skew, slew, IR drop, clock slew,
+routing, LVS, equivalence, RTL match, crossings, structure, gate-level
+runs, power, grid and macros pass. The respin's patches, ECO scripts, bench
+and sign-off configuration, the layer comparison (`make gds-compare`) and
+the spare map (`make spare-map`) are in place.
 
 Open, and so not signed off (`signoff/pending` lists each miss with its
 figure):
 
-- Hold misses by 10.4 ps at FF and 8.5 ps at SS on 13 endpoints at the L2
-  fill port. The timing repair on the routed database (`make route-eco`,
-  run eco-03) removes them in its estimate (+10.0 ps hold, 876 nets to route
-  again); its detailed route, which now holds every untouched net and so
-  met no DRT-1231, converged to 46 violations and was stopped, so it has no
-  result yet.
-- Port skew: 20 of 561 port registers are up to 105 ps from the mean
-  arrival against 46.9 ps, because the tree's register skew is 180 ps.
-- The clock tree misses its insertion (499.7 ps against 350), skew (180.2
-  against 60) and hold-buffer (6,620 against 2,000) limits; run tree-01
-  records the structures tried.
-- Two footprint register inputs exceed the slew limit.
-- One V1 corner-spacing marker in the detailed route (DRC).
-- 79 spare flops sit on clock leaves of their own.
-- The respin (run respin-04 on final-02) is equivalent to its patched RTL
-  and within 30 spare cells a change, but its sign-off fails on one M2
-  short and 19 corner-spacing markers that the issue rule's route left, on
-  24.0 ps of setup through its masks, on the base's hold and port skew, and
-  on M1: every rerouted net gets new VIA12 cuts, so the respin
-  is not identical below V1 (78 M1 shapes differ). Its hand-off views have
-  not been built.
+- Hold misses by 3.3 ps at FF on one L2 fill input. The flow reads this
+  input's hold about 5 ps above sign-off, so the route ECO's 5 ps margin did
+  not reach it.
+- One V1 corner-spacing marker in the detailed route (DRC), between a clock
+  net's VIA12 and a V1 inside a clock-gate cell; the router does not know
+  the rule.
+- The clock tree misses its insertion (479.3 ps against 350), skew (227.3
+  against 60) and hold-buffer (6,908 against 2,000) limits.
+- 116 spare flops sit on clock nets with no other register.
+- The respin's paths keep 51.5 ps, not 150 ps, of setup slack in the base.
+- The respin is not signed off (run record *Run respin-05*); its M1 differs from the base's at the new VIA12 cuts of rerouted nets.
+- The scan chains are not reordered by clock leaf.
 - Three mutants survive that no port can observe (tb/README.rst section
   12.1).
 - The cell count is 42% over the estimate of 52,000 with one lane.
-- `make signoff` from a clean checkout has not run on this RTL and these
-  scripts. Its tree stage would see the BUFx2 clock driver of the committed
-  constraints, which the tree stage of cts-07 did not have (record *Runs
-  synth-04 to signoff-03*), so its result is expected near signoff-03's but
-  is not shown to equal it.
+- The final base was not rebuilt by one `make signoff` from a clean
+  checkout: release-01 rebuilt everything to GDS on `e18e475`, and the route
+  ECO stage of the later commits ran on its detailed route in the main
+  checkout. The hand-off views and the spare map were not rebuilt from
+  final-04.
 - The release (`v1.0`) is not tagged, since neither revision is signed off.
 - Icarus 13 cannot elaborate the RTL, so the four-state check runs on the
   synthesized netlist.
