@@ -57,4 +57,45 @@ ECO's database by default.
 3 Result
 ========
 
-To be filled from the run.
+Attempt 7 completed. The repair, in the figures of its own report::
+
+   before   worst slack max 5.7   worst slack min 1.0   tns max 0.0
+   port balance changed 29 clock nets (22 port registers and gate copies
+   moved, each to a net whose extracted driver arrival put it nearest the
+   mean, within 30 um)
+   after    worst slack max 5.7   worst slack min 5.0   tns max 0.0
+   2 slew buffers, 38 hold buffers (27 endpoints), 40 cells legalized,
+   99 nets routed again
+
+The route held 92,266 nets and released 73 whose M2 ran over the 40
+changed cells; its markers went 560, 84, 31 and 0 in four passes, so no
+second round ran. The final stage (final-04) read the ECO's database::
+
+   worst slack max 5.6   worst slack min 1.5   tns max 0.0
+   Port registers of clk_core: 562, worst +32.7 ps, 0 over 46.9 ps
+
+4 Sign-off (signoff-05)
+=======================
+
+``signoff run signoff/elnath_tmu.toml --record -j 6`` on final-04 in the
+main checkout:
+
+- slack: setup passes; hold -3.3 ps at FF on one endpoint,
+  ``l2_fill_data[182]`` into ``u_cache.u_fill.beat_data[182]``, which the
+  flow reads about 5 ps higher, so the 5 ps margin did not reach it.
+- electrical and clocks: every figure passes (slew, port skew at every
+  corner); both failed only on their pending rows, which were stale and
+  are now removed.
+- routing fails 7 of 11 items: 43 markers of the sign-off's rules
+  (corner spacing on M2, M3 and M4, end-of-line keep-out and spacing on M3
+  and M4) between nets that the ECO routed and held nets, near (29 to 35,
+  152 to 157) um and (171 to 213, 124 to 157) um. The router reported none:
+  a held net is special wiring during the ECO route, and the router does
+  not check these rules against it. Final-03 (signoff-04) passed routing.
+- lvs, parasitics, corners, power, ir, macros, grid, equiv, rtl, gatesim
+  and the rest pass.
+
+The route ECO therefore closes hold by count (one endpoint left), slew and
+port skew, and opens routing. The held-net route is the cause to fix next:
+the sign-off's end-of-line and corner rules must be checked against the
+held nets, or the nets within a few tracks of every rerouted net released.

@@ -19,9 +19,12 @@ build folder, record *Run release-01*) after the route ECO of run eco-04
 (record *Run eco-04*), built in the main checkout with the scripts of
 `6b05e0f` and its successor that adds the release of nets over the
 repair's cells (the stages up to the detailed route have the same content
-stamps as release-01's). Its `signoff run` (signoff-05) leaves two targets
-open: hold misses by 3.3 ps at FF on one L2 fill input, and one V1
-corner-spacing marker. Signoff-05 ran with two pending rows (electrical,
+stamps as release-01's). Its `signoff run` (signoff-05) leaves hold (3.3
+ps at FF on one L2 fill input), routing (43 markers of sign-off's corner
+and end-of-line rules at nets that the route ECO rerouted, which its router
+did not check against the held nets) and one V1 corner-spacing marker
+open. Release-01's own base (final-03, signoff-04, SIGNOFF OPEN) passed
+routing and missed hold by 2.5 ps, slew on 3 pins and port skew by 13 ps. Signoff-05 ran with two pending rows (electrical,
 clocks) that it found stale, since both now pass, so its verdict line is
 SIGNOFF FAIL; the rows are gone. The respin on final-04 is described below.
 No clean-checkout `make signoff` has run on the final scripts, and `v1.0`
@@ -39,9 +42,9 @@ timing.
 | Slew and load | Liberty and SDC limits | met at every corner and mode | signoff-05 |
 | Static IR drop | <= 2% per rail | met on both rails | signoff-05 |
 | Global route | no overflow | 0 overflowing edges | grt-06 |
-| Detailed route | no violation, M1 to M7 | 0 after 6 passes (route-05, 75 min); the route ECO's route 0 after 4 passes | route-05, eco-04 |
+| Detailed route | no violation, M1 to M7 | router: 0 after 6 passes (route-05, 75 min), the route ECO's 0 after 4 passes; sign-off's routing check: 43 markers at the ECO's nets, corner spacing on M2 to M4 and end-of-line on M3 and M4 (not met; final-03 passed) | route-05, eco-04, signoff-05 |
 | DRC | no class of error beyond a stock block's | one V1.S.2 marker at (197.70, 159.47) um, as in final-02 and final-03 (not met) | signoff-05 |
-| LVS, grid, macros, power, parasitics, corners | pass | pass | signoff-05 |
+| LVS, grid, macros, power, parasitics, corners, IR | pass | pass | signoff-05 |
 | Logic equivalence, RTL match, crossings, structure, SDC | pass | all pass | signoff-05 |
 | Hit throughput, bilinear | >= 950 samples / 1,000 cycles (one lane) | 1,000 | bench `workload`, signoff-05 |
 | Hit latency, bilinear | <= 22 cycles | 22 | bench `workload`, signoff-05 |
@@ -78,8 +81,8 @@ registers moved to the mean arrival, timing repair after the tree and at
 global route, detailed routing with no violation, a route ECO stage that
 repairs the last misses on the extracted route (hold, slew, port skew) and
 reroutes the nets at any marker, fill, GDS and a full `signoff run` in both
-modes at SS, TT and FF. Setup, port skew, slew, IR drop, clock slew,
-routing, LVS, equivalence, RTL match, crossings, structure, gate-level
+modes at SS, TT and FF. On final-04, setup, port skew, slew, IR drop,
+clock slew, LVS, equivalence, RTL match, crossings, structure, gate-level
 runs, power, grid and macros pass. The respin's patches, ECO scripts, bench
 and sign-off configuration, the layer comparison (`make gds-compare`) and
 the spare map (`make spare-map`) are in place.
@@ -90,6 +93,10 @@ figure):
 - Hold misses by 3.3 ps at FF on one L2 fill input. The flow reads this
   input's hold about 5 ps above sign-off, so the route ECO's 5 ps margin did
   not reach it.
+- Routing on final-04: 43 markers of sign-off's corner-spacing and
+  end-of-line rules between nets that the route ECO rerouted and held nets
+  (run eco-04, section 4). The ECO's router treats held nets as special
+  wiring and does not check these rules against them.
 - One V1 corner-spacing marker in the detailed route (DRC), between a clock
   net's VIA12 and a V1 inside a clock-gate cell; the router does not know
   the rule.
