@@ -127,6 +127,14 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
    signoff-04   e18e475  sign-off       +18.2     0.0        -2.5   --       1      SIGNOFF OPEN; port skew 59.9
                                                                                     ps, 3 slew pins, one V1
                                                                                     marker
+   eco-04       3e57a77  route ECO      +5.7      0.0        +5.0   --       0      22 port registers moved, 38
+                                                                                    hold and 2 slew buffers
+   final-04     3e57a77  fill, GDS      +5.6      0.0        +1.5   --       0      port skew 32.7 ps in the
+                                                                                    flow's reading
+   signoff-05   3e57a77  sign-off       +18.2     0.0        -3.3   --       8      SIGNOFF FAIL; routing 43
+                                                                                    markers at the ECO's nets
+   respin-05    3e57a77  ECO on routed  +3.8      --         +6.8   --       0      29 and 6 spare cells; M1
+                         base final-04                                              differs at VIA12 enclosures
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -222,3 +230,15 @@ Synth-05 to signoff-04 are release-01, ``make signoff SIGNOFF_ARGS="--record
 -j 6"`` in a fresh clone of ``e18e475`` with an empty build folder; its
 respin stage was stopped during the respin's sign-off (record *Run
 release-01: make signoff from a clean checkout of e18e475*).
+
+Eco-04 runs the route ECO stage on release-01's detailed route in the main
+checkout (attempt 7 of its record). Eco-04, final-04, signoff-05 and
+respin-05 ran in a working tree whose flow scripts equal those of
+``3e57a77``, which was committed while signoff-05 ran; signoff-05 read the
+pending rows of ``6b05e0f``. Eco-04's WNS
+and hold are the repair's estimate before routing, its DRC column the
+router's markers. Final-04 is the final stage on it, and signoff-05 its
+full ``signoff run``, whose DRC column counts the deck's markers (record
+*Run eco-04: route ECO on release-01's routed base*). Respin-05 is both
+respin changes on final-04; its WNS and hold are each step's own reading
+at SS (record *Run respin-05: two-change respin on final-04*).

@@ -16,17 +16,17 @@ at 1,066.7 MHz with 19 SRAM macros.
 The block is **not signed off**. The base is final-04: the detailed route of
 release-01 (`make signoff` in a fresh clone of `e18e475` with an empty
 build folder, record *Run release-01*) after the route ECO of run eco-04
-(record *Run eco-04*), built in the main checkout with the scripts of
-`6b05e0f` and its successor that adds the release of nets over the
-repair's cells (the stages up to the detailed route have the same content
+(record *Run eco-04*), built in the main checkout with the flow scripts of
+`3e57a77` (the stages up to the detailed route have the same content
 stamps as release-01's). Its `signoff run` (signoff-05) leaves hold (3.3
 ps at FF on one L2 fill input), routing (43 markers of sign-off's corner
 and end-of-line rules at nets that the route ECO rerouted, which its router
 did not check against the held nets) and one V1 corner-spacing marker
 open. Release-01's own base (final-03, signoff-04, SIGNOFF OPEN) passed
-routing and missed hold by 2.5 ps, slew on 3 pins and port skew by 13 ps. Signoff-05 ran with two pending rows (electrical,
-clocks) that it found stale, since both now pass, so its verdict line is
-SIGNOFF FAIL; the rows are gone. The respin on final-04 is described below.
+routing and missed hold by 2.5 ps, slew on 3 pins and port skew by 13 ps. Signoff-05 ends SIGNOFF FAIL: routing fails, and
+electrical and clocks, whose figures all pass, failed on pending rows that
+it found stale; those rows are gone. `runs/signoff.csv` holds signoff-05's
+figures (`--record`). The respin on final-04 is described below.
 No clean-checkout `make signoff` has run on the final scripts, and `v1.0`
 is not tagged. Every figure names the run that produced it; the run records
 are in `runs/`. The RTL is frozen at `28e6005` (one lane, specification
@@ -35,15 +35,15 @@ timing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 0.9375 ns | met in both modes at every corner | final-04, signoff-05 |
+| Core clock, setup at SS, 0.63 V, 100 C | 0.9375 ns | WNS +18.2 ps at SS, no endpoint fails, in both modes (met) | final-04, signoff-05 |
 | Hold at SS, TT and FF | >= 0 | -3.3 ps at FF on 1 of 29,406 endpoints, `l2_fill_data[182]` into `beat_data[182]` (not met) | signoff-05 |
-| Port skew at port registers | within 46.9 ps of the mean | met at SS, TT and FF; the flow's reading is 32.7 ps at most, 0 of 562 over | signoff-05, final-04 |
-| Clock slew | 60 ps at TT | met | signoff-05 |
+| Port skew at port registers | within 46.9 ps of the mean | 31.3 ps at SS, met at SS, TT and FF (the flow's own reading: 32.7 ps, 0 of 562 over) | signoff-05, final-04 |
+| Clock slew | 60 ps at TT | 54.0 ps (met) | signoff-05 |
 | Slew and load | Liberty and SDC limits | met at every corner and mode | signoff-05 |
-| Static IR drop | <= 2% per rail | met on both rails | signoff-05 |
+| Static IR drop | <= 2% per rail | 1.15% worst rail (met) | signoff-05 |
 | Global route | no overflow | 0 overflowing edges | grt-06 |
 | Detailed route | no violation, M1 to M7 | router: 0 after 6 passes (route-05, 75 min), the route ECO's 0 after 4 passes; sign-off's routing check: 43 markers at the ECO's nets, corner spacing on M2 to M4 and end-of-line on M3 and M4 (not met; final-03 passed) | route-05, eco-04, signoff-05 |
-| DRC | no class of error beyond a stock block's | one V1.S.2 marker at (197.70, 159.47) um, as in final-02 and final-03 (not met) | signoff-05 |
+| DRC | no class of error beyond a stock block's | one V1.S.2 marker at (197.70, 159.47) um, as in final-02 and final-03, and 7 corner and spacing markers on M2 to M4 at the route ECO's nets, in the 94 windows run (not met) | signoff-05 |
 | LVS, grid, macros, power, parasitics, corners, IR | pass | pass | signoff-05 |
 | Logic equivalence, RTL match, crossings, structure, SDC | pass | all pass | signoff-05 |
 | Hit throughput, bilinear | >= 950 samples / 1,000 cycles (one lane) | 1,000 | bench `workload`, signoff-05 |
