@@ -28,8 +28,18 @@ Release-01 had built the respin on final-03 with the scripts of
 ``clknet_leaf_135_clk_core_regs``): they were released for M2 over the
 used spare inside the detailed route's hold, after their guides had gone.
 They are now released ahead of the incremental global route
-(``eco_common.tcl``), and on final-04 the same five nets were released
-there and routed.
+(``eco_common.tcl``). On final-04 that did not route them either: sign-off
+finds 67 nets with no or partial parasitics, the 63 and 5 nets released
+over the used spares less one (section 4). Two causes meet. The detailed
+route of the route ECO holds every untouched net and clears its guides,
+which are never given back, so final-04's database keeps guides only for
+the nets that eco-04 routed. And the incremental global route writes
+guides only for nets whose connections changed, so a net whose wires are
+destroyed alone gets none (run eco-04, attempt 5). The router then leaves
+such a net unrouted and reports no marker. The fix is to give each held
+net its guides back after the route, or to take a released net's guides
+from the detailed route's database (``5_2_route.odb``), which keeps them
+all.
 
 2 Spare cells
 =============
@@ -49,7 +59,8 @@ there and routed.
 Both are within 30 spare cells, and no cell was added, moved or resized.
 The issue rule now takes one inverter per two masks, so each inverter
 drives eight masks instead of sixteen. Each step's router ended with no
-marker (issue rule: 1 then 0; status bit: 5 then 0). Each step's own
+marker (issue rule: 1 then 0; status bit: 5 then 0), but it left the
+released nets unrouted (section 1). Each step's own
 extraction gives setup +3.8 ps and hold +6.8 ps at SS; respin-04 on
 final-02 had -24.0 ps into ``event_held`` and release-01's respin -11.0 ps.
 

@@ -59,7 +59,7 @@ timing.
 | Scan | 9 chains shift through | all 9 pass on the routed netlist | final-04, `scan_shift.sh` |
 | Bench, gate-level runs | pass | 16 of 16 on RTL, 24 of 24 on netlists | signoff-05 |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | signoff-05 |
-| Respin, both changes | spares only (at most 30 a change), equivalent to the patched RTL, identical below V1, signed off like the base | on final-04: 29 spare cells (2 flops) for the issue rule and 6 (1 flop) for the status bit, no cell added, moved or resized; its sign-off is listed in `signoff/pending` and run record *Run respin-05* | respin-05 |
+| Respin, both changes | spares only (at most 30 a change), equivalent to the patched RTL, identical below V1, signed off like the base | on final-04: 29 spare cells (2 flops) for the issue rule and 6 (1 flop) for the status bit, no cell added, moved or resized; equivalent to the patched RTL; 67 released nets unrouted (parasitics); M1 differs in 282 merged shapes at VIA12 enclosures, every other layer below V1 and the placement equal (not met) | respin-05 |
 | Respin registers in the base | >= 150 ps setup slack at SS | 51.5 ps at the least (`event_held`) (not met) | final-04 |
 
 The picture is the routed layout of final-04: cells and fill blue, spare
@@ -104,7 +104,13 @@ figure):
   against 60) and hold-buffer (6,908 against 2,000) limits.
 - 116 spare flops sit on clock nets with no other register.
 - The respin's paths keep 51.5 ps, not 150 ps, of setup slack in the base.
-- The respin is not signed off (run record *Run respin-05*); its M1 differs from the base's at the new VIA12 cuts of rerouted nets.
+- The respin is not signed off (run record *Run respin-05*): 67 nets
+  released over the used spares were left unrouted, since final-04's
+  database lost the guides of the nets that the route ECO held and the
+  incremental global route gives none to a net whose wires alone were
+  destroyed; and M1 differs from the base's in 282 merged shapes, the parts
+  of VIA12 enclosures that stand beyond cell pins, of vias that went with
+  rerouted nets and of new ones.
 - The scan chains are not reordered by clock leaf.
 - Three mutants survive that no port can observe (tb/README.rst section
   12.1).
@@ -112,8 +118,10 @@ figure):
 - The final base was not rebuilt by one `make signoff` from a clean
   checkout: release-01 rebuilt everything to GDS on `e18e475`, and the route
   ECO stage of the later commits ran on its detailed route in the main
-  checkout. The hand-off views and the spare map were not rebuilt from
-  final-04.
+  checkout. The hand-off views of both revisions (`make handoff`) and the
+  spare map (`make spare-map`) were built from final-04 and respin-05 in
+  the main checkout; `doc/integration.rst` gives final-04's clock arrivals
+  and final-02's figures elsewhere.
 - The release (`v1.0`) is not tagged, since neither revision is signed off.
 - Icarus 13 cannot elaborate the RTL, so the four-state check runs on the
   synthesized netlist.
