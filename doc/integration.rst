@@ -277,7 +277,13 @@ record *Run respin-03: two-change respin on the base*), with 21 gates and
 2 flops for the issue rule and 5 gates and 1 flop for the sticky error bit.
 They proved equivalent to the patched RTL and routed with no violation, but
 72 nets changed on M1 at their V1 vias and the changed logic missed setup
-by 48.1 ps at SS. The respin has not been built on final-02.
+by 48.1 ps at SS. On final-04 (run record *Run respin-05: two-change
+respin on final-04*) the issue rule took 29 spare cells and the status bit
+6; the respin is equivalent and its changed logic meets setup in each
+step's own reading (+3.8 ps), but 67 nets released over the used spares
+were left unrouted and 282 merged M1 shapes differ from the base, the parts
+of VIA12 enclosures that stand beyond cell pins. Its hand-off views are
+built by ``make handoff`` but are not fit for use until those are fixed.
 
 10 Hand-off views
 =================

@@ -73,7 +73,55 @@ The comparison of the base and respin GDS fails on M1 alone below V1::
    FAIL  below V1   M1 19/0: 282 differing shapes from (153.864, 114.658)
 
 Placement and every other layer below V1 are equal; M2 to M6 and V1 to V5
-differ, and V6 and above are equal. A probe (an XOR of merged M1 in KLayout,
+differ, and V6 and above are equal. The script's table::
+
+   Layer         Name        Stack       Base        Respin      Differing   Differences from (um)
+   1/0                       below V1        566974      566974           0
+   1/251                     below V1        559931      559931           0
+   2/0                       below V1       5669740     5669740           0
+   3/251                     below V1        559931      559931           0
+   7/0           GATE        below V1       1898296     1898296           0
+   10/0                      below V1       1835262     1835262           0
+   11/0                      below V1        356496      356496           0
+   12/0                      below V1        566974      566974           0
+   13/0                      below V1        566974      566974           0
+   16/0                      below V1       1664526     1664526           0
+   17/0                      below V1       1490527     1490527           0
+   18/0          V0          below V1       4057488     4057488           0
+   19/0          M1          below V1       2121377     2120994         282  (153.864, 114.658)
+   19/251        M1.PIN      below V1       1417614     1417614           0
+   20/0          M2          V1 and up      1417425     1415294        6215  (153.850, 112.770)
+   20/251        M2.PIN      V1 and up        42088       42088           0
+   21/0          V1          V1 and up      3309400     3309017         811  (153.864, 112.770)
+   25/0          V2          V1 and up       626372      625387        2153  (153.864, 112.770)
+   30/0          M3          V1 and up      1194631     1192854        6098  (153.864, 112.603)
+   31/0                      below V1             5           5           0
+   35/0          V3          V1 and up       192929      192804         903  (153.864, 112.608)
+   40/0          M4          V1 and up       347435      347367        1722  (153.853, 112.608)
+   40/2          M4.LABEL    V1 and up          276         276           0
+   40/251        M4.PIN      V1 and up          276         276           0
+   45/0          V4          V1 and up        97656       97741         245  (153.888, 116.352)
+   50/0          M5          V1 and up       106160      106388         573  (153.888, 116.307)
+   50/2          M5.LABEL    V1 and up          304         304           0
+   50/251        M5.PIN      V1 and up          304         304           0
+   55/0          V5          V1 and up        21358       21421         119  (153.888, 116.352)
+   60/0          M6          V1 and up        26217       26313         180  (153.877, 116.352)
+   65/0          V6          V1 and up        45523       45523           0
+   70/0          M7          V1 and up         4387        4387           0
+   75/0          V7          V1 and up       236040      236040           0
+   80/0          M8          V1 and up         3201        3201           0
+   85/0          V8          V1 and up       296352      296352           0
+   88/0                      below V1       1542504     1542504           0
+   90/0          M9          V1 and up         1560        1560           0
+   90/2          M9.LABEL    V1 and up            2           2           0
+   90/251        M9.PIN      V1 and up           48          48           0
+   97/0                      below V1         71661       71661           0
+   98/0                      below V1         22990       22990           0
+   100/0         BOUNDARY    below V1        566974      566974           0
+   235/0         DIEAREA     below V1             1           1           0
+   placement     cells       below V1        566970      566970           0
+
+A probe (an XOR of merged M1 in KLayout,
 not committed) found 210 pieces in the base alone, 104 of them 18 by 11 nm
 and 54 of them 9 by 22 nm, and 72 in the respin alone, 68 of them 18 by 11
 nm. A VIA12 has an M1 enclosure of 18 by 22 nm, so these pieces are the

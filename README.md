@@ -62,6 +62,19 @@ timing.
 | Respin, both changes | spares only (at most 30 a change), equivalent to the patched RTL, identical below V1, signed off like the base | on final-04: 29 spare cells (2 flops) for the issue rule and 6 (1 flop) for the status bit, no cell added, moved or resized; equivalent to the patched RTL; 67 released nets unrouted (parasitics); M1 differs in 282 merged shapes at VIA12 enclosures, every other layer below V1 and the placement equal (not met) | respin-05 |
 | Respin registers in the base | >= 150 ps setup slack at SS | 51.5 ps at the least (`event_held`) (not met) | final-04 |
 
+Layer comparison of the base and respin GDS (`make gds-compare`'s script,
+respin-05 against final-04; the full table is in the run record). Every
+layer below V1 other than M1, the pin layers and the placement of all
+566,970 cells are equal:
+
+| Layer | Stack | Base shapes | Respin shapes | Differing |
+|---|---|---|---|---|
+| M1 19/0 | below V1 | 2,121,377 | 2,120,994 | 282 (fails) |
+| V1 21/0 | V1 and up | 3,309,400 | 3,309,017 | 811 |
+| M2 20/0 | V1 and up | 1,417,425 | 1,415,294 | 6,215 |
+| V2 to M6 | V1 and up | | | 11,993 in all |
+| V6 and above | V1 and up | | | 0 |
+
 The picture is the routed layout of final-04: cells and fill blue, spare
 groups red, macros orange. The bank row runs along the south edge with its
 channels, the empty square between banks 4 and 5 is the keep-out, the FIFO
