@@ -136,4 +136,39 @@ a new one only where its enclosure lies inside the pin.
 4 Sign-off
 ==========
 
-To be filled from the respin's sign-off run.
+``signoff run signoff/elnath_tmu_respin.toml`` on respin-05 ended SIGNOFF
+FAIL: 21 checks passed (equiv, rtl, bench, gatesim, coverage, mutants,
+design, structure, crossings, grid, placement, corners, power, ir, macros,
+sdc, constrained, exceptions, size, lock, goals).
+
+.. table:: Checks that did not pass
+
+   ============ ========================================================
+   Check        Finding
+   ============ ========================================================
+   lvs          67 of 92,501 nets open, the released nets (section 1)
+   parasitics   the same 67 nets have no or partial parasitics
+   routing      the 67 opens and 55 markers of the sign-off's corner and
+                end-of-line rules at the base's route-ECO nets and the
+                rewired nets
+   drc          M2.S.6 (2), M3.S.6 (6), M4.S.2 (2) and the base's
+                V1.S.2 marker
+   frozen       M1: 146 changes at VIA12 cuts (section 3); ports, clock
+                tree, placement, base layers with fill, pins, pin order
+                and outline pass
+   slack        hold -1.1 ps at FF on ``l2_fill_data[182]``, as in the
+                base; setup passes (+3.8 ps)
+   electrical,  every figure passes; both failed on pending rows that
+   clocks       were stale, now removed
+   record       setup +3.8 ps against respin-04's recorded -24.0 ps; the
+                run did not use ``--record``
+   ============ ========================================================
+
+5 Not run or not done
+=====================
+
+- The respin was not built again with the guide fix of section 1, so no
+  respin revision is fit for hand-off.
+- The patched bench on the revision's netlist ran inside sign-off's
+  gatesim check (24 of 24); the directed respin tests ran in its bench
+  check (16 of 16).
