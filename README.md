@@ -154,8 +154,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It passed in a fresh clone of `89db878` with an empty HOME in 14.5 minutes;
-the commits after it change documents and the sign-off's pending rows only.
+It passed in a fresh clone of `0781c71` with an empty HOME in 16.4 minutes;
+the commits after it change documents, run records and the sign-off's
+pending rows only.
 It runs the model tests, checks that the committed cases equal the
 generator's output, runs `signoff run signoff/elnath_tmu.toml --only
 lock,design,bench,coverage,mutants`, takes the flow through global
@@ -168,7 +169,7 @@ simulation. Other targets:
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis in OpenROAD-flow-scripts |
-| `make floorplan`, `pdn`, `place`, `scan`, `cts`, `groute`, `route`, `route-eco`, `final` | the project's own OpenROAD stages, each saving a database; `final` fills the detailed route and writes the GDS; `route-eco` repairs timing on the routed database (its route does not complete yet), and `FINAL_FROM=5_3_eco` makes `final` read it |
+| `make floorplan`, `pdn`, `place`, `scan`, `cts`, `groute`, `route`, `route-eco`, `final` | the project's own OpenROAD stages, each saving a database; `final` fills the detailed route and writes the GDS; `route-eco` repairs hold, slew and port skew on the extracted route and routes the changed nets, and `final` reads its database (`FINAL_FROM=5_2_route` takes the detailed route instead) |
 | `make signoff` | the flow from a clean checkout to GDS, then `signoff run` with every check and the project's own checks (layout, clock tree, scan shift, resets, four-state); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the Murphi models of the miss protocol (about six minutes) |
