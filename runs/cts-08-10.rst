@@ -15,7 +15,7 @@ flops on leaves of their own. These runs tried the tree stage's answer on
 final-02's placed database (``3_3_place_detail.odb`` of the one-lane
 design) with working versions of the scripts that ``e18e475`` commits. They
 were run in scratch folders, so their databases are not kept; their
-figures are copied here from the logs and reports of the session.
+figures are copied here from the trials' logs and reports.
 
 .. table:: Trials
 
@@ -135,5 +135,5 @@ before. Scripts are not edited while a run uses them.
 
 - The scan chains are not yet reordered by clock leaf.
 - A rewire-only test of the changed respin scripts was started on
-  final-02 and stopped with the session; the scripts run next in the
+  final-02 and stopped before it finished; the scripts run next in the
   release run.

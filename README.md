@@ -92,8 +92,9 @@ stitched by placement and shifted through on the routed netlist, a clock
 tree built on the clock-pin nets with the gate copies as leaves and the port
 registers moved to the mean arrival, timing repair after the tree and at
 global route, detailed routing with no violation, a route ECO stage that
-repairs the last misses on the extracted route (hold, slew, port skew) and
-reroutes the nets at any marker, fill, GDS and a full `signoff run` in both
+repairs the last misses on the extracted route (hold, slew, port skew;
+its second round for markers left after the first has not yet completed
+once: its one use stopped on DRT-0218, run eco-04), fill, GDS and a full `signoff run` in both
 modes at SS, TT and FF. On final-04, setup, port skew, slew, IR drop,
 clock slew, LVS, equivalence, RTL match, crossings, structure, gate-level
 runs, power, grid and macros pass. The respin's patches, ECO scripts, bench
