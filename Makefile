@@ -11,7 +11,7 @@ RTL     := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("des
 .PHONY: help lint cases check-cases model-test model bench function early \
         check-floorplan check-floorplan-bad check-layout check-layout-bad \
         check-clocks check-clocks-bad \
-        scan-shift scan-shift-bad check-resets fourstate ci signoff
+        scan-shift scan-shift-bad check-resets fourstate check-eco-drc ci signoff
 
 help:
 	@echo "targets: lint cases check-cases model-test model bench function"
@@ -149,6 +149,11 @@ check-resets: $(SYNTH_RESULTS)/base/1_synth.v
 	$(PYTHON) scripts/check_resets.py $(RESET_SYNCS) $<
 	! $(PYTHON) scripts/check_resets.py $(RESET_SYNCS) tests/cases/reset_bad/netlist.v
 
+# The route ECO's reader of the router's DRC report, on good and bad
+# reports (tests/cases/eco_drc)
+check-eco-drc:
+	tclsh scripts/test_drc_report.tcl
+
 # Four-state simulation of the synthesized netlist in Icarus; the bad run
 # never asserts the resets and must fail
 fourstate: $(SYNTH_RESULTS)/base/1_synth.v
@@ -179,4 +184,4 @@ signoff: $(PNR_DIR)/6_final.gds
 # ---------------------------------------------------------------------------
 
 ci: model-test check-cases function ci-place early check-floorplan-bad check-layout-bad \
-    check-clocks-bad check-resets fourstate
+    check-clocks-bad check-resets fourstate check-eco-drc

@@ -155,17 +155,18 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It passed in a fresh clone of `0781c71` with an empty HOME in 16.4 minutes;
-the commits after it change documents, run records and the sign-off's
-pending rows only.
+It passed in a fresh clone of `0781c71` with an empty HOME in 16.4 minutes.
+A CI run of the commit that added the DRC-report test was started and its
+result is recorded in the last commit that names it.
 It runs the model tests, checks that the committed cases equal the
 generator's output, runs `signoff run signoff/elnath_tmu.toml --only
 lock,design,bench,coverage,mutants`, takes the flow through global
 placement, runs `signoff run --early` on the placed database, holds the
 placed design to the floorplan and scan targets, shows the floorplan,
 layout and clock-tree checks failing on their bad inputs, checks that every reset is
-asserted through its synchronizer, and runs the four-state netlist
-simulation. Other targets:
+asserted through its synchronizer, runs the four-state netlist
+simulation, and tests the route ECO's reader of the router's DRC report
+on good and bad reports. Other targets:
 
 | Target | What it does |
 |---|---|
