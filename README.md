@@ -21,9 +21,11 @@ build folder, record *Run release-01*) after the route ECO of run eco-04
 stamps as release-01's). Its `signoff run` (signoff-05) leaves hold (3.3
 ps at FF on one L2 fill input), routing (43 markers of sign-off's corner
 and end-of-line rules at nets that the route ECO rerouted, which its router
-did not check against the held nets) and one V1 corner-spacing marker
-open. Release-01's own base (final-03, signoff-04, SIGNOFF OPEN) passed
-routing and missed hold by 2.5 ps, slew on 3 pins and port skew by 13 ps. Signoff-05 ends SIGNOFF FAIL: routing fails, and
+did not check against the held nets) and DRC (one V1 corner-spacing
+marker, and 7 corner and spacing markers at the ECO's nets) open.
+Release-01's own base (final-03, signoff-04, SIGNOFF OPEN) passed routing
+and missed hold by 2.5 ps, slew on 3 pins and port skew by 13 ps.
+Signoff-05 ends SIGNOFF FAIL: routing fails, and
 electrical and clocks, whose figures all pass, failed on pending rows that
 it found stale; those rows are gone. `runs/signoff.csv` holds signoff-05's
 figures (`--record`). The respin on final-04 is described below.
