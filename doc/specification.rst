@@ -1184,11 +1184,11 @@ views and is an estimate.
    Setup WNS at global route     +3.5 ps               grt-06
    Global-route overflow         0 edges               grt-06
    Detailed-route violations     0                     route-05, eco-04
-   Setup WNS, routed             see signoff-05        final-04, signoff-05
+   Setup WNS, routed             +18.2 ps              final-04, signoff-05
    Hold WNS, routed              -3.3 ps (FF), one     final-04, signoff-05
                                  endpoint
-   Port skew, ``clk_core``       see signoff-05        final-04, signoff-05
-   Static IR drop                see signoff-05        signoff-05
+   Port skew, ``clk_core``       31.3 ps at SS         final-04, signoff-05
+   Static IR drop                1.15% (worst rail)    signoff-05
    Spare cells, routed           2,048 (2.21%)         final-04
    ============================= ===================== =========================
 
