@@ -1199,7 +1199,10 @@ run eco-04, which moved 22 port registers to other clock nets on their
 extracted arrivals and added 38 hold and 2 slew buffers. The one hold miss
 is at the L2 fill port, where the flow's reading of an input's hold differs
 from sign-off's by about 5 ps, since sign-off takes the input delay at the
-mean clock arrival of each corner.
+mean clock arrival of each corner. The router reports no violation after
+the route ECO, but sign-off's routing check finds 43 corner and
+end-of-line markers at the nets that the ECO routed, which its router did
+not check against the held nets (run eco-04).
 
 15.1 RTL freeze
 ---------------
