@@ -113,9 +113,10 @@ figure):
   end-of-line rules between nets that the route ECO rerouted and held nets
   (run eco-04, section 4). The ECO's router treats held nets as special
   wiring and does not check these rules against them.
-- One V1 corner-spacing marker in the detailed route (DRC), between a clock
-  net's VIA12 and a V1 inside a clock-gate cell; the router does not know
-  the rule.
+- DRC: one V1 corner-spacing marker in the detailed route, between a clock
+  net's VIA12 and a V1 inside a clock-gate cell, a rule that the router
+  does not know; and 7 corner and spacing markers on M2 to M4 at the route
+  ECO's nets, for the cause of the routing item.
 - The clock tree misses its insertion (479.3 ps against 350), skew (227.3
   against 60) and hold-buffer (6,908 against 2,000) limits.
 - 116 spare flops sit on clock nets with no other register.
