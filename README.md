@@ -158,9 +158,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It passed in a fresh clone of `0781c71` with an empty HOME in 16.4 minutes.
-A CI run of the commit that added the DRC-report test was started and its
-result is recorded in the last commit that names it.
+It passed in a fresh clone of `03f6984` with an empty HOME in 13.5 minutes;
+the commits after it change documents only.
 It runs the model tests, checks that the committed cases equal the
 generator's output, runs `signoff run signoff/elnath_tmu.toml --only
 lock,design,bench,coverage,mutants`, takes the flow through global
