@@ -12,6 +12,11 @@
 # tree stage balanced at the ports), and its router runs with 4 threads so
 # that it fits in memory beside a sign-off run.
 set eco_hold_margin      5
+# Hold at the core-clock input ports reads about 5 ps lower in sign-off than
+# in the flow (signoff-05: -3.3 ps at FF at l2_fill_data[182], which the
+# flow read at +1.7 ps), so the repair lowers their minimum input delay by
+# this many ps for its hold pass only: their paths get that much more margin.
+set eco_port_hold_margin 10
 set eco_leaf_repeaters   0
 set eco_route_threads    4
 # Port registers off the mean by more than eco_port_target ps move at the

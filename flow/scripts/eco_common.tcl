@@ -323,12 +323,25 @@ proc finish_eco {change} {
   # changed nets: released inside the detailed route's hold, without
   # guides, five such nets of the fill-error change were left open
   # (release-01's respin)
+  #
+  # Only M2 over the rewired pins themselves, grown by one M2 pitch, counts:
+  # with the cells' whole outlines, respin-05 released 67 nets, each of
+  # which the layer comparison then found with new or removed VIA12 cuts
+  # on M1.
   source [file join [file dirname [info script]] eco_route.tcl]
   global used_spares
+  set grow [expr {round(0.036 * $::dbu)}]
   set release_boxes {}
   foreach inst [lsort -unique $used_spares] {
-    set box [$inst getBBox]
-    lappend release_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![dict exists $touched [$net getName]]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      lappend release_boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+                                  [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+    }
   }
   set released [release_nets_over $release_boxes M2]
   puts "ECO nets released for M2 over used spares: [llength $released] [lrange $released 0 19]"
@@ -340,23 +353,22 @@ proc finish_eco {change} {
     exit
   }
 
-  route_changed_nets $report_dir/${eco_name}_drc.rpt 64 $report_dir/${eco_name}_route.log
+  # The new VIA12 cuts stand inside the cells' M1 pins, so that M1 keeps the
+  # base's shapes. The changed nets' route is the first round; the nets at
+  # any marker that the router or its check finds against the held nets
+  # are routed again in rounds of their own sessions (eco_rounds.sh), as in
+  # the base's route ECO, which then write the views again (eco_views.tcl).
+  set ::eco_extra_route_args {-via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1}
+  lassign [route_round $report_dir/${eco_name}_drc.rpt 64 $report_dir/${eco_name}_route.log] count next
+  puts "ECO round markers: $count, nets at them: [llength $next]"
   global_connect
 
   write_db $eco_dir/6_final.odb
-  write_def $eco_dir/6_final.def
-  write_verilog $eco_dir/6_final.v
-
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $eco_dir/6_final.spef
-  read_spef $eco_dir/6_final.spef
-
+  write_round_nets $eco_dir/6_final.odb.nets $next
+  write_eco_views $eco_dir
   file delete $report
   tee -file $report -append {report_worst_slack -max -digits 1}
   tee -file $report -append {report_worst_slack -min -digits 1}
   tee -file $report -append {report_tns -digits 1}
 }
+

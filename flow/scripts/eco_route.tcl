@@ -7,7 +7,8 @@
 # keeps its wires is therefore held for the route: its shapes are copied
 # into special wiring and the net is marked special, so the router takes
 # them as fixed and routes only the nets without wires. Their guides are
-# dropped too, since the router rejects a guide of a special net (DRT-0218).
+# taken off for the route, since the router rejects a guide of a special
+# net (DRT-0218), and put back afterwards.
 # Their wires are detached from them meanwhile, because the router's
 # write-back deletes the wires of every net that it did not route. The
 # copies are removed afterwards, and the held nets get their own wires and
@@ -89,10 +90,22 @@ proc hold_routed_nets {{release_boxes {}}} {
       $inst setDoNotTouch $inst_touch
       lappend pins $iterm
     }
+    # The guides are kept, so that a held net that a later round routes
+    # again has its own (release_held_nets creates them again). A guide's
+    # box is read by value: getBox points into the guide, which clearGuides
+    # frees, and guides made from such pointers stopped the router on
+    # DRT-0218 (guide not connected to the design) in the first trial.
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$guide isCongested]]
+    }
     $net setSpecial
     $net clearGuides
-    lappend held [list $net $wire $net_touch $pins]
+    lappend held [list $net $wire $net_touch $pins $guides]
   }
+  set ::eco_released_nets $released
   puts "ECO nets held for the route: [llength $held], $boxes shapes; released for M2 over rewired spares:\
     [llength $released] [lrange $released 0 19]"
   return $held
@@ -100,9 +113,13 @@ proc hold_routed_nets {{release_boxes {}}} {
 
 proc release_held_nets {held} {
   foreach item $held {
-    lassign $item net wire net_touch pins
+    lassign $item net wire net_touch pins guides
     $net destroySWires
     $net clearSpecial
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect {*}$box] $congested
+    }
     $wire attach $net
     if {[$net getWire] eq "NULL"} {
       error "ECO: [$net getName] lost its wires in the route"
@@ -122,9 +139,13 @@ proc release_held_nets {held} {
 # special nets it ended in a crash (signal 11 in updateDbAccessPoints)
 # after the route had finished. Their pins are therefore disconnected while
 # the route runs, and the router takes them as blockages.
+# A session may set ::eco_extra_route_args to more of the router's options
 proc route_changed_nets {drc_report end_iter log_file {release_boxes {}}} {
   set held [hold_routed_nets $release_boxes]
   set ::eco_route_args [list -output_drc $drc_report -droute_end_iter $end_iter -verbose 1]
+  if {[info exists ::eco_extra_route_args]} {
+    lappend ::eco_route_args {*}$::eco_extra_route_args
+  }
   set status [catch {tee -file $log_file eco_route_once} message]
   release_held_nets $held
   if {$status} {
@@ -142,11 +163,12 @@ proc eco_route_once {} {
 # A held net keeps its wires, so a marker between it and a changed net can
 # only be cleared by the changed net, and the first ECO route on the
 # release run's base stood at three M2 shorts from its third pass to its
-# twentieth. The nets
-# that a marker names, and every net with a wire shape within margin um of
-# it, are therefore routed again, with the guides of the stage's input
-# database, while all other nets stay held. The report's three-line
-# records are read strictly: a line out of the pattern stops the stage.
+# twentieth. The nets that a marker names are therefore routed again in
+# the next round, with their own guides, while all other nets stay held.
+# Nets near a marker went too in a trial (eco-04): at 1.0 um, 380 nets for
+# 5 markers, whose route stood at 964 markers after two passes. The
+# report's three-line records are read strictly: a line out of the pattern
+# stops the stage.
 proc drc_report_markers {drc_report} {
   if {![file exists $drc_report]} {
     error "ECO: no DRC report $drc_report"
@@ -166,8 +188,10 @@ proc drc_report_markers {drc_report} {
       if {![regexp {^\s*srcs:(.*)$} $line -> srcs]} {
         error "ECO: unparsed line in $drc_report: $line"
       }
+      # Split on blanks, not as a Tcl list: a net name keeps the
+      # backslashes of its escaped brackets, as the database spells it
       set nets {}
-      foreach item $srcs {
+      foreach item [regexp -all -inline {\S+} $srcs] {
         if {[regexp {^net:(.+)$} $item -> name]} {
           lappend nets $name
         }
@@ -202,56 +226,188 @@ proc copy_guides {source_block net} {
     if {$via_layer ne "NULL"} {
       set via_layer [$tech findLayer [$via_layer getName]]
     }
-    odb::dbGuide_create $net $layer $via_layer [$guide getBox] [$guide isCongested]
+    set box [$guide getBox]
+    odb::dbGuide_create $net $layer $via_layer \
+      [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$guide isCongested]
   }
 }
 
-proc reroute_marker_nets {markers margin source_block} {
+# ---------------------------------------------------------------------------
+# The router's check against the held nets
+# ---------------------------------------------------------------------------
+# While a net is held, the router takes its shapes as fixed, and its checks
+# skip a rule whose subject is a fixed shape: sign-off found 43 markers of
+# corner spacing and end-of-line rules between held nets and the nets that
+# the ECO routed (signoff-05), where the router had reported none. After
+# each route, with every net released, the router's own checker
+# (drt::check_drc) therefore reads the area of every net that the round
+# routed. Its markers between two nets are the ones to clear; a marker of
+# one net alone, such as those at the cell rows' power rails, stands in the
+# same check of the untouched route too and is not one of the ECO's.
+
+# Boxes (dbu) around the wires of the named nets, grown by grow um and
+# merged where they overlap
+proc net_wire_boxes {names grow} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set names [dict create]
+  set ::eco_path [odb::dbWirePath]
+  set ::eco_path_shape [odb::dbWirePathShape]
+  set g [expr {round($grow * [$block getDbUnitsPerMicron])}]
   set boxes {}
-  foreach marker $markers {
-    lassign $marker type nets box layer
-    foreach name $nets {
-      dict set names $name 1
-    }
-    lassign $box x0 y0 x1 y1
-    lappend boxes [list [expr {round(($x0 - $margin) * $dbu)}] [expr {round(($y0 - $margin) * $dbu)}] \
-                        [expr {round(($x1 + $margin) * $dbu)}] [expr {round(($y1 + $margin) * $dbu)}]]
-  }
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $names [$net getName]]} {
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
       continue
     }
+    set x0 {}
     set wire_path [odb::dbWirePathItr]
     $wire_path begin [$net getWire]
-    set near 0
-    while {!$near && [$wire_path getNextPath $path]} {
-      while {[$wire_path getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[box_overlaps $boxes [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-          set near 1
-          break
+    while {[$wire_path getNextPath $::eco_path]} {
+      while {[$wire_path getNextShape $::eco_path_shape]} {
+        set shape [$::eco_path_shape cget -shape]
+        if {$x0 eq ""} {
+          lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+        } else {
+          set x0 [expr {min($x0, [$shape xMin])}]
+          set y0 [expr {min($y0, [$shape yMin])}]
+          set x1 [expr {max($x1, [$shape xMax])}]
+          set y1 [expr {max($y1, [$shape yMax])}]
         }
       }
     }
-    if {$near} {
-      dict set names [$net getName] 1
+    if {$x0 ne ""} {
+      lappend boxes [list [expr {$x0 - $g}] [expr {$y0 - $g}] [expr {$x1 + $g}] [expr {$y1 + $g}]]
     }
   }
-  # The held nets lost their guides in the first round, so each net to
-  # route again takes its guides from the stage's input database. The
-  # incremental global route gave them none: it takes only nets whose
-  # connections changed, and with one pin connected again it still wrote
-  # no guide (attempts of run eco-04).
-  set rerouted {}
-  foreach name [dict keys $names] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} {
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set out {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set joined 0
+      for {set i 0} {$i < [llength $out]} {incr i} {
+        lassign [lindex $out $i] a0 b0 a1 b1
+        if {$x0 <= $a1 && $x1 >= $a0 && $y0 <= $b1 && $y1 >= $b0} {
+          lset out $i [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] \
+                            [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+          set joined 1
+          set merged 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend out $box
+      }
+    }
+    set boxes $out
+  }
+  return $boxes
+}
+
+# Markers between two or more nets inside the boxes, by drt::check_drc
+proc check_markers {boxes report_prefix} {
+  set markers {}
+  set seen [dict create]
+  set index 0
+  foreach box $boxes {
+    set report $report_prefix.$index.rpt
+    file delete $report
+    drt::check_drc -box $box -output_file $report -marker_name eco_check_$index
+    foreach marker [drc_report_markers $report] {
+      lassign $marker type nets
+      if {[llength [lsort -unique $nets]] < 2 || [dict exists $seen $marker]} {
+        continue
+      }
+      dict set seen $marker 1
+      lappend markers $marker
+    }
+    incr index
+  }
+  return $markers
+}
+
+# Names of the signal nets that the next route will route: no wires, and
+# at least two pins
+proc unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
       continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    set type [$net getSigType]
+    if {$type eq "POWER" || $type eq "GROUND"} {
+      continue
+    }
+    lappend names [$net getName]
+  }
+  return $names
+}
+
+# ---------------------------------------------------------------------------
+# Rounds
+# ---------------------------------------------------------------------------
+# A second detailed_route in one session stopped each time on DRT-0218
+# (guide not connected to the design) for nets that the first had held,
+# with "pin not covered by guide" for pins that their guides do cover: the
+# router keeps what it read of the first route's design, whose held pins
+# were disconnected. Each round therefore runs in a session of its own
+# (eco_route_round.tcl, driven by eco_rounds.sh): a round routes the nets
+# without wires, checks, and writes the names of the nets at its markers
+# beside its database, for the next round to route again.
+
+# The changed nets' route and its check. Returns the number of markers and
+# the names of the nets that they name; a marker that names no net stops
+# the stage.
+proc route_round {drc_report end_iter log_file {release_boxes {}}} {
+  set routed [unrouted_nets]
+  route_changed_nets $drc_report $end_iter $log_file $release_boxes
+  # Nets released over the boxes lost their wires inside the hold
+  set routed [lsort -unique [concat $routed $::eco_released_nets]]
+  set markers [drc_report_markers $drc_report]
+  set boxes [net_wire_boxes $routed 1.0]
+  set checked [check_markers $boxes $drc_report.check]
+  puts "ECO route: [llength $routed] nets routed, [llength $markers] router markers,\
+    [llength $checked] check markers between nets in [llength $boxes] boxes"
+  set names {}
+  foreach marker [concat $markers $checked] {
+    lassign $marker type nets box layer
+    if {[llength $nets] == 0} {
+      error "ECO: a $type marker on $layer at $box names no net"
+    }
+    lappend names {*}$nets
+  }
+  return [list [expr {[llength $markers] + [llength $checked]}] [lsort -unique $names]]
+}
+
+proc write_round_nets {file names} {
+  set channel [open $file w]
+  foreach name $names {
+    puts $channel $name
+  }
+  close $channel
+}
+
+proc read_round_nets {file} {
+  if {![file exists $file]} {
+    error "ECO: no list of nets to route again, $file"
+  }
+  set channel [open $file]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  return $names
+}
+
+# The named nets lose their wires; each keeps its guides, or takes those of
+# source_block when it has none
+proc prepare_reroute {names source_block} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO: net $name to route again is not in the design"
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -260,33 +416,22 @@ proc reroute_marker_nets {markers margin source_block} {
       copy_guides $source_block $net
     }
     if {[llength [$net getGuides]] == 0} {
-      error "ECO: net $name to route again has no guides, here or in the input database"
+      error "ECO: net $name to route again has no guides, here or in the source database"
     }
-    lappend rerouted $name
   }
-  puts "ECO markers [llength $markers]: nets routed again [llength $rerouted]: [lrange $rerouted 0 19]"
-  return [llength $rerouted]
+  puts "ECO nets routed again: [llength $names] [lrange $names 0 19]"
 }
 
-# The changed nets' route, then up to rounds more for the nets at the
-# markers that remain; the stage fails if markers are left
-proc route_until_clean {drc_report end_iter log_file rounds margin source_odb {release_boxes {}}} {
-  set source_db [odb::dbDatabase_create]
-  odb::read_db $source_db $source_odb
-  set source_block [[$source_db getChip] getBlock]
-  route_changed_nets $drc_report $end_iter $log_file $release_boxes
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set markers [drc_report_markers $drc_report]
-    puts "ECO route round $round: [llength $markers] markers"
-    if {[llength $markers] == 0} {
-      return
-    }
-    file copy -force $drc_report $drc_report.round$round
-    reroute_marker_nets $markers $margin $source_block
-    route_changed_nets $drc_report $end_iter $log_file
-  }
-  set markers [drc_report_markers $drc_report]
-  if {[llength $markers] > 0} {
-    error "ECO: [llength $markers] markers left after $rounds rounds of rerouting at the markers"
-  }
+# DEF, netlist and SPEF of the database in the session, at SS
+proc write_eco_views {eco_dir} {
+  global platform_dir
+  write_def $eco_dir/6_final.def
+  write_verilog $eco_dir/6_final.v
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $eco_dir/6_final.spef
+  read_spef $eco_dir/6_final.spef
 }

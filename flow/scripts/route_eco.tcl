@@ -149,7 +149,19 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -max_passes 10
+# Extra hold margin at the core-clock input ports (route_eco_settings.tcl):
+# their minimum input delay drops by eco_port_hold_margin for the hold pass
+# and is set back afterwards. The SDC's own reference (core_outside) and
+# port lists are used, so the repair times the same paths as sign-off.
+foreach name {core_outside sc_inputs l2_inputs} {
+  if {![info exists ::$name]} {
+    error "route ECO: the SDC defines no $name"
+  }
+}
+set port_inputs [concat $::sc_inputs $::l2_inputs]
+set_input_delay {*}$::core_outside -min [expr {-$eco_port_hold_margin}] $port_inputs
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
+set_input_delay {*}$::core_outside -min 0 $port_inputs
 # Unchanged cells stay where they are routed
 set locked {}
 set free 0

@@ -36,9 +36,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "ECO cells added, resized or moved by the repair: [llength $release_boxes]"
 odb::dbDatabase_destroy $route_db
 
-# The changed nets first, then the nets at any marker left, for up to
-# eco_drc_rounds rounds (eco_route.tcl); markers left stop the stage
-route_until_clean $report_dir/5_3_eco_drc.rpt $eco_route_passes $report_dir/5_3_eco_route.log \
-  $eco_drc_rounds $eco_release_margin $pnr_dir/5_3_eco_repair.odb $release_boxes
+# The changed nets' route and its check, the first round; the nets at
+# its markers are routed again in rounds of their own sessions
+# (eco_rounds.sh, eco_route_round.tcl), which write 5_3_eco.odb
+lassign [route_round $report_dir/5_3_eco_drc.rpt $eco_route_passes $report_dir/5_3_eco_route.log \
+  $release_boxes] count next
+puts "ECO round markers: $count, nets at them: [llength $next]"
 global_connect
-write_db $pnr_dir/5_3_eco.odb
+write_db $pnr_dir/5_3_eco_round0.odb
+write_round_nets $pnr_dir/5_3_eco_round0.odb.nets $next
