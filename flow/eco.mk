@@ -66,15 +66,16 @@ $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.gds ;
 # detailed route and a timing report at SS, and records its spare cells in
 # spares_CHANGE.json beside its database.
 #
-# The step's session routes the changed nets, the first round. The nets at
-# its markers are routed again in rounds of their own sessions
-# (eco_rounds.sh, with every new VIA12 inside its pin), after which
-# eco_views.tcl writes the views again. A failure leaves no database, so
+# The step's session routes the changed nets, the first round. Its check
+# and the rounds for the nets at the markers run in sessions of their own
+# (eco_rounds.sh), after which eco_views.tcl writes the views again if a
+# round ran. A failure leaves no database, so
 # that make runs the step again.
 define respin_step
 $(3)/6_final.odb: $(2) $(PNR_SCRIPTS)/eco_$(1).tcl $(PNR_SCRIPTS)/eco_common.tcl \
                   $(PNR_SCRIPTS)/eco_route.tcl $(PNR_SCRIPTS)/eco_route_round.tcl \
-                  $(PNR_SCRIPTS)/eco_rounds.sh $(PNR_SCRIPTS)/eco_views.tcl $(PNR_COMMON)
+                  $(PNR_SCRIPTS)/eco_route_check.tcl $(PNR_SCRIPTS)/eco_rounds.sh \
+                  $(PNR_SCRIPTS)/eco_views.tcl $(PNR_COMMON)
 	@mkdir -p $(3)/logs
 	rm -f $(3)/6_final.odb $(3)/6_final_round*.odb*
 	$(PNR_ENV) ECO_BASE_ODB=$(abspath $(2)) ECO_DIR=$(abspath $(3)) \
@@ -83,8 +84,9 @@ $(3)/6_final.odb: $(2) $(PNR_SCRIPTS)/eco_$(1).tcl $(PNR_SCRIPTS)/eco_common.tcl
 	@grep '^ECO' $(3)/logs/eco_$(1).log
 	@sed -n '/^worst slack/,/^tns/p' $(3)/reports/eco_$(1).rpt
 	set -- $$$$($$(ECO_ROUND_SETTINGS)) && \
-	  $(PNR_SCRIPTS)/eco_rounds.sh $(abspath $(3))/6_final.odb $(abspath $(3))/6_final.odb $$$$1 $(abspath $(2)) \
-	    $(abspath $(3))/reports/eco_$(1) 64 $$$$3 1 > $(3)/logs/eco_$(1)_rounds.log \
+	  $(PNR_SCRIPTS)/eco_rounds.sh $(abspath $(3))/6_final.odb $(abspath $(3))/6_rewired.odb \
+	    $(abspath $(3))/6_final.odb $$$$1 $(abspath $(2)) \
+	    $(abspath $(3))/reports/eco_$(1) 64 $$$$3 0 > $(3)/logs/eco_$(1)_rounds.log \
 	  || { cat $(3)/logs/eco_$(1)_rounds.log; rm -f $(3)/6_final.odb; exit 1; }
 	@cat $(3)/logs/eco_$(1)_rounds.log
 	if ! grep -qx 'rounds 0' $(3)/logs/eco_$(1)_rounds.log; then \

@@ -100,8 +100,8 @@ $(PNR_DIR)/eco.sha256: $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/5_2_route.spef $(PNR_
 
 $(PNR_DIR)/eco_detail.sha256: $(PNR_DIR)/5_3_eco_repair.odb $(PNR_COMMON) \
                               $(PNR_SCRIPTS)/route_eco_detail.tcl $(PNR_SCRIPTS)/eco_route.tcl \
-                              $(PNR_SCRIPTS)/eco_route_round.tcl $(PNR_SCRIPTS)/eco_rounds.sh \
-                              flow/route_eco_settings.tcl pnr-force
+                              $(PNR_SCRIPTS)/eco_route_round.tcl $(PNR_SCRIPTS)/eco_route_check.tcl \
+                              $(PNR_SCRIPTS)/eco_rounds.sh flow/route_eco_settings.tcl pnr-force
 	$(pnr_stamp)
 
 $(PNR_DIR)/final.sha256: $(PNR_DIR)/$(FINAL_FROM).odb $(PNR_SDC) $(PNR_COMMON) \
@@ -160,8 +160,10 @@ $(PNR_DIR)/5_3_eco_repair.odb: $(PNR_DIR)/eco.sha256
 	$(call pnr_stage,route_eco,5_3_eco_repair,ss ff)
 	@sed -n '/^worst slack/,/^tns/p' $(PNR_DIR)/reports/5_3_eco.rpt
 
-# The first round routes the changed nets; the rounds after it route the
-# nets at its markers again, each in a session of its own
+# The first round routes the changed nets; each round is checked, and the
+# nets at the markers are routed again, each session on its own. With
+# eco_full_route the stage routes the whole design and writes the
+# database itself.
 ECO_ROUND_SETTINGS = echo 'source flow/route_eco_settings.tcl; \
   puts "$$eco_drc_rounds $$eco_route_passes $$eco_route_threads"' | tclsh
 
@@ -169,9 +171,9 @@ $(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/eco_detail.sha256
 	rm -f $@ $(PNR_DIR)/5_3_eco_round*.odb*
 	$(call pnr_stage,route_eco_detail,5_3_eco,ss)
 	@grep '^ECO' $(PNR_LOGS)/5_3_eco.log
-	set -- $$($(ECO_ROUND_SETTINGS)) && \
-	  $(PNR_SCRIPTS)/eco_rounds.sh $(PNR_DIR)/5_3_eco_round0.odb $@ $$1 $(PNR_DIR)/5_3_eco_repair.odb \
-	    $(PNR_DIR)/reports/5_3_eco $$2 $$3 0
+	test -f $@ || { set -- $$($(ECO_ROUND_SETTINGS)) && \
+	  $(PNR_SCRIPTS)/eco_rounds.sh $(PNR_DIR)/5_3_eco_round0.odb $(PNR_DIR)/5_3_eco_repair.odb $@ $$1 \
+	    $(PNR_DIR)/5_3_eco_repair.odb $(PNR_DIR)/reports/5_3_eco $$2 $$3 0; }
 
 $(PNR_DIR)/6_final.gds: $(PNR_DIR)/final.sha256
 	$(call pnr_stage,final,6_final,ss ff)

@@ -21,15 +21,27 @@ set eco_leaf_repeaters   0
 set eco_route_threads    4
 # Port registers off the mean by more than eco_port_target ps move at the
 # route ECO: the budget is 46.9 ps, and the rest covers the estimate of the
-# moved pins' new wires. The router runs eco_route_passes passes a round;
-# the first ECO route on the base stood at three M2 shorts from its third
-# pass to its twentieth, when it was stopped, so the nets at each marker
-# are routed again, for up to eco_drc_rounds rounds. Nets within
-# eco_release_margin um of a marker count too: a margin of 1.0 um took 380
-# nets for 5 markers, whose route stood at 964 markers after two passes, so
-# only the nets on the marker itself go.
+# moved pins' new wires. The router runs eco_route_passes passes in the
+# first round; the first ECO route on the base stood at three M2 shorts
+# from its third pass to its twentieth. Each round is then checked, and the
+# nets at the markers are routed again, for up to eco_drc_rounds rounds
+# (eco_rounds.sh): in eco-05 the markers between nets went 48, 21 and on,
+# each round clearing about half, since a rerouted net can meet the rules
+# of the held nets around it anew. Nets with a wire within
+# eco_marker_margin um of a marker are routed again too; at 0.2 um, 118
+# nets for 10 markers gave 72 markers in the next round (eco-05), and at
+# 1.0 um, 380 nets for 5 markers gave 964 after two passes (eco-04, when
+# such nets had no guides), so only nets on a marker's own box go.
 set eco_port_balance     1
 set eco_port_target      30
 set eco_route_passes     10
-set eco_drc_rounds       3
-set eco_release_margin   0.0
+set eco_drc_rounds       8
+set eco_marker_margin    0.0
+# The held route above did not converge where the ECO is dense: around the
+# L2 fill port the markers between nets went 10, 8, 11 and 14 in rounds 4
+# to 7 of eco-05, each round meeting the rules of held nets anew, which the
+# router does not check against fixed shapes. With eco_full_route, the
+# stage removes every net's wires, keeps the guides and routes the whole
+# design on route_threads threads (settings.tcl), as the detailed route
+# stage does (75 minutes and up to 40 GB at 8 threads for route-05).
+set eco_full_route       1

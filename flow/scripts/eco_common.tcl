@@ -353,18 +353,18 @@ proc finish_eco {change} {
     exit
   }
 
-  # The new VIA12 cuts stand inside the cells' M1 pins, so that M1 keeps the
-  # base's shapes. The changed nets' route is the first round; the nets at
-  # any marker that the router or its check finds against the held nets
-  # are routed again in rounds of their own sessions (eco_rounds.sh), as in
-  # the base's route ECO, which then write the views again (eco_views.tcl).
-  set ::eco_extra_route_args {-via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1}
-  lassign [route_round $report_dir/${eco_name}_drc.rpt 64 $report_dir/${eco_name}_route.log] count next
-  puts "ECO round markers: $count, nets at them: [llength $next]"
+  # The changed nets' route is the first round; its check and the rounds
+  # for the nets at any marker that the router or the check finds run in
+  # sessions of their own (eco_rounds.sh), as in the base's route ECO, and
+  # the views are then written again (eco_views.tcl). New VIA12 cuts are
+  # not held inside the cells' M1 pins: with -via_in_pin_bottom_layer and
+  # -via_in_pin_top_layer M1, the issue-rule route stood at 8 M2 markers
+  # from its third pass to its 38th, when it was stopped (eco-05).
+  set router [route_round $report_dir/${eco_name}_drc.rpt 64 $report_dir/${eco_name}_route.log]
   global_connect
 
   write_db $eco_dir/6_final.odb
-  write_round_nets $eco_dir/6_final.odb.nets $next
+  write_round_nets $eco_dir/6_final.odb.router $router
   write_eco_views $eco_dir
   file delete $report
   tee -file $report -append {report_worst_slack -max -digits 1}

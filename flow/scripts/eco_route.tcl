@@ -304,11 +304,21 @@ proc net_wire_boxes {names grow} {
   return $boxes
 }
 
-# Markers between two or more nets inside the boxes, by drt::check_drc
-proc check_markers {boxes report_prefix} {
+# Markers between two or more nets inside the boxes, by drt::check_drc, of
+# which at least one is among routed. In the boxes around the first round
+# of eco-05 the checker found 177 markers between nets, most of them
+# between two nets that the ECO did not touch: sign-off's routing check
+# passed the same route before the ECO (signoff-04), so they are not the
+# ECO's to clear.
+proc check_markers {boxes report_prefix routed} {
+  set routed_set [dict create]
+  foreach name $routed {
+    dict set routed_set $name 1
+  }
   set markers {}
   set seen [dict create]
   set index 0
+  set others 0
   foreach box $boxes {
     set report $report_prefix.$index.rpt
     file delete $report
@@ -319,11 +329,62 @@ proc check_markers {boxes report_prefix} {
         continue
       }
       dict set seen $marker 1
-      lappend markers $marker
+      set ours 0
+      foreach name $nets {
+        if {[dict exists $routed_set $name]} {
+          set ours 1
+        }
+      }
+      if {$ours} {
+        lappend markers $marker
+      } else {
+        incr others
+      }
     }
     incr index
   }
+  puts "ECO check: $others markers between nets that the round did not route"
   return $markers
+}
+
+# Names of the routed signal nets with a wire shape within margin um of
+# one of the markers' boxes (in um)
+proc nets_near_markers {markers margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach marker $markers {
+    lassign [lindex $marker 2] x0 y0 x1 y1
+    lappend boxes [list [expr {round(($x0 - $margin) * $dbu)}] [expr {round(($y0 - $margin) * $dbu)}] \
+                        [expr {round(($x1 + $margin) * $dbu)}] [expr {round(($y1 + $margin) * $dbu)}]]
+  }
+  set names {}
+  if {[llength $boxes] == 0} {
+    return $names
+  }
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set wire_path [odb::dbWirePathItr]
+    $wire_path begin [$net getWire]
+    set near 0
+    while {!$near && [$wire_path getNextPath $path]} {
+      while {[$wire_path getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[box_overlaps $boxes [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {$near} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
 }
 
 # Names of the signal nets that the next route will route: no wires, and
@@ -351,35 +412,73 @@ proc unrouted_nets {} {
 # ---------------------------------------------------------------------------
 # A second detailed_route in one session stopped each time on DRT-0218
 # (guide not connected to the design) for nets that the first had held,
-# with "pin not covered by guide" for pins that their guides do cover: the
-# router keeps what it read of the first route's design, whose held pins
-# were disconnected. Each round therefore runs in a session of its own
-# (eco_route_round.tcl, driven by eco_rounds.sh): a round routes the nets
-# without wires, checks, and writes the names of the nets at its markers
-# beside its database, for the next round to route again.
+# with "pin not covered by guide" for pins that their guides do cover; and
+# drt::check_drc in the session of a route found 2 markers between nets
+# where sign-off, reading the same route, found 43 (signoff-06): the router
+# keeps what it read of the route's design, whose held nets were special
+# and their pins disconnected. A round therefore routes in one session and
+# is checked in another (eco_route_check.tcl), and each round runs in a
+# session of its own (eco_route_round.tcl), all driven by eco_rounds.sh. A
+# round writes beside its database the names of the nets at the router's
+# markers (.router); the check adds those at its own markers and writes
+# the list for the next round (.nets).
 
-# The changed nets' route and its check. Returns the number of markers and
-# the names of the nets that they name; a marker that names no net stops
-# the stage.
+# The changed nets' route. Returns the names of the nets at the router's
+# markers; a marker that names no net stops the stage.
 proc route_round {drc_report end_iter log_file {release_boxes {}}} {
   set routed [unrouted_nets]
   route_changed_nets $drc_report $end_iter $log_file $release_boxes
-  # Nets released over the boxes lost their wires inside the hold
   set routed [lsort -unique [concat $routed $::eco_released_nets]]
   set markers [drc_report_markers $drc_report]
-  set boxes [net_wire_boxes $routed 1.0]
-  set checked [check_markers $boxes $drc_report.check]
-  puts "ECO route: [llength $routed] nets routed, [llength $markers] router markers,\
-    [llength $checked] check markers between nets in [llength $boxes] boxes"
+  puts "ECO route: [llength $routed] nets routed, [llength $markers] router markers"
+  return [marker_nets $markers]
+}
+
+proc marker_nets {markers} {
   set names {}
-  foreach marker [concat $markers $checked] {
+  foreach marker $markers {
     lassign $marker type nets box layer
     if {[llength $nets] == 0} {
       error "ECO: a $type marker on $layer at $box names no net"
     }
     lappend names {*}$nets
   }
-  return [list [expr {[llength $markers] + [llength $checked]}] [lsort -unique $names]]
+  return [lsort -unique $names]
+}
+
+# Signature of a net's wires: its shapes in order, or "none"
+proc wire_signature {net} {
+  if {[$net getWire] eq "NULL"} {
+    return none
+  }
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set wire_path [odb::dbWirePathItr]
+  $wire_path begin [$net getWire]
+  set items {}
+  while {[$wire_path getNextPath $path]} {
+    while {[$wire_path getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      lappend items [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+    }
+  }
+  return $items
+}
+
+# Names of the signal nets of the design whose wires differ from those of
+# the net of the same name in reference_block
+proc changed_wires {reference_block} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set old [$reference_block findNet [$net getName]]
+    if {$old eq "NULL" || [wire_signature $old] ne [wire_signature $net]} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
 }
 
 proc write_round_nets {file names} {

@@ -3,11 +3,12 @@
 # of its own
 # ===========================================================================
 # Reads ROUND_IN, routes again the nets that ROUND_NETS lists (the nets at
-# the markers of the round before) while every other net is held, checks
-# the result (eco_route.tcl, route_round) and writes ROUND_OUT with the
-# names of the nets at its own markers in ROUND_OUT.nets. Nets without
-# guides take those of ROUND_SOURCE. ROUND_VIA_IN_PIN = 1 keeps every new
-# VIA12 cut inside the cells' M1 pins (the respin's metal-only rule).
+# the markers of the round before) while every other net is held
+# (eco_route.tcl, route_round), and writes ROUND_OUT with the names of the
+# nets at the router's own markers in ROUND_OUT.router, for the check
+# (eco_route_check.tcl). Nets without guides take those of ROUND_SOURCE.
+# ROUND_VIA_IN_PIN = 1 keeps every new VIA12 cut inside the cells' M1 pins;
+# the flow passes 0, since a route with it stood at 8 markers (eco-05).
 
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
@@ -31,8 +32,7 @@ odb::read_db $source_db $::env(ROUND_SOURCE)
 prepare_reroute [read_round_nets $::env(ROUND_NETS)] [[$source_db getChip] getBlock]
 odb::dbDatabase_destroy $source_db
 
-lassign [route_round $::env(ROUND_REPORT)_drc.rpt $::env(ROUND_PASSES) $::env(ROUND_REPORT)_route.log] count next
-puts "ECO round markers: $count, nets at them: [llength $next]"
+set router [route_round $::env(ROUND_REPORT)_drc.rpt $::env(ROUND_PASSES) $::env(ROUND_REPORT)_route.log]
 global_connect
 write_db $::env(ROUND_OUT)
-write_round_nets $::env(ROUND_OUT).nets $next
+write_round_nets $::env(ROUND_OUT).router $router

@@ -36,12 +36,39 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "ECO cells added, resized or moved by the repair: [llength $release_boxes]"
 odb::dbDatabase_destroy $route_db
 
-# The changed nets' route and its check, the first round; the nets at
-# its markers are routed again in rounds of their own sessions
-# (eco_rounds.sh, eco_route_round.tcl), which write 5_3_eco.odb
-lassign [route_round $report_dir/5_3_eco_drc.rpt $eco_route_passes $report_dir/5_3_eco_route.log \
-  $release_boxes] count next
-puts "ECO round markers: $count, nets at them: [llength $next]"
+if {$eco_full_route} {
+  # Every net loses its wires and keeps its guides (the changed nets have
+  # those of the incremental global route), and the router routes the
+  # whole design with every rule checked both ways, as the detailed route
+  # stage does. The database is the stage's result, and no round follows.
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "ECO full route: wires of $destroyed nets removed, guides kept"
+  set_thread_count $route_threads
+  detailed_route \
+    -output_drc $report_dir/5_3_eco_drc.rpt \
+    -droute_end_iter 30 \
+    -save_guide_updates \
+    -verbose 1
+  set markers [drc_report_markers $report_dir/5_3_eco_drc.rpt]
+  if {[llength $markers] > 0} {
+    error "ECO full route: [llength $markers] router markers left"
+  }
+  global_connect
+  write_db $pnr_dir/5_3_eco.odb
+  return
+}
+
+# The changed nets' route, the first round; its check and the rounds for
+# the nets at the markers run in sessions of their own (eco_rounds.sh,
+# eco_route_check.tcl, eco_route_round.tcl), and write 5_3_eco.odb
+set router [route_round $report_dir/5_3_eco_drc.rpt $eco_route_passes $report_dir/5_3_eco_route.log \
+  $release_boxes]
 global_connect
 write_db $pnr_dir/5_3_eco_round0.odb
-write_round_nets $pnr_dir/5_3_eco_round0.odb.nets $next
+write_round_nets $pnr_dir/5_3_eco_round0.odb.router $router
