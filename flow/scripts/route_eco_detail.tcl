@@ -61,14 +61,13 @@ if {$eco_full_route} {
   }
   global_connect
   write_db $pnr_dir/5_3_eco.odb
-  return
+} else {
+  # The changed nets' route, the first round; its check and the rounds for
+  # the nets at the markers run in sessions of their own (eco_rounds.sh,
+  # eco_route_check.tcl, eco_route_round.tcl), and write 5_3_eco.odb
+  set router [route_round $report_dir/5_3_eco_drc.rpt $eco_route_passes $report_dir/5_3_eco_route.log \
+    $release_boxes]
+  global_connect
+  write_db $pnr_dir/5_3_eco_round0.odb
+  write_round_nets $pnr_dir/5_3_eco_round0.odb.router $router
 }
-
-# The changed nets' route, the first round; its check and the rounds for
-# the nets at the markers run in sessions of their own (eco_rounds.sh,
-# eco_route_check.tcl, eco_route_round.tcl), and write 5_3_eco.odb
-set router [route_round $report_dir/5_3_eco_drc.rpt $eco_route_passes $report_dir/5_3_eco_route.log \
-  $release_boxes]
-global_connect
-write_db $pnr_dir/5_3_eco_round0.odb
-write_round_nets $pnr_dir/5_3_eco_round0.odb.router $router
