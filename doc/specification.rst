@@ -1174,35 +1174,38 @@ views and is an estimate.
    Item                          Measured              Run
    ============================= ===================== =========================
    Hit throughput, bilinear      1,000 samples per     bench ``workload``,
-                                 1,000 cycles          signoff-05
+                                 1,000 cycles          signoff-07
    Hit latency, bilinear         22 cycles             bench ``workload``,
-                                                       signoff-05
+                                                       signoff-07
    Cells, synthesized            73,726                synth-05
    Setup WNS at placement        -81.4 ps              place-13
    Setup WNS after the tree      -106.0 ps             cts-11
    Hold WNS after the tree       +9.0 ps               cts-11
    Setup WNS at global route     +3.5 ps               grt-06
    Global-route overflow         0 edges               grt-06
-   Detailed-route violations     0                     route-05, eco-04
-   Setup WNS, routed             +18.2 ps              final-04, signoff-05
-   Hold WNS, routed              -3.3 ps (FF), one     final-04, signoff-05
-                                 endpoint
-   Port skew, ``clk_core``       31.3 ps at SS         final-04, signoff-05
-   Static IR drop                1.15% (worst rail)    signoff-05
-   Spare cells, routed           2,048 (2.21%)         final-04
+   Detailed-route violations     0                     route-05, eco-05,
+                                                       signoff-07
+   Setup WNS, routed             +16.5 ps              final-06, signoff-07
+   Hold WNS, routed              +1.7 ps (FF)          final-06, signoff-07
+   Port skew, ``clk_core``       30.5 ps               final-06, signoff-07
+   Static IR drop                1.15% (worst rail)    signoff-07
+   DRC markers                   1 (V1.S.2)            signoff-07
+   Spare cells, routed           2,048 (2.21%)         final-06
    ============================= ===================== =========================
 
 Placement and the tree time their wires at 0.285 fF/um (run corr-01), so
 their setup figures are pessimistic, and the routed design meets setup.
-Final-04 is release-01's detailed route (route-05) after the route ECO of
-run eco-04, which moved 22 port registers to other clock nets on their
-extracted arrivals and added 38 hold and 2 slew buffers. The one hold miss
-is at the L2 fill port, where the flow's reading of an input's hold differs
-from sign-off's by about 5 ps, since sign-off takes the input delay at the
-mean clock arrival of each corner. The router reports no violation after
-the route ECO, but sign-off's routing check finds 43 corner and
-end-of-line markers at the nets that the ECO routed, which its router did
-not check against the held nets (run eco-04).
+Final-06 is release-01's detailed route (route-05) after the route ECO of
+run eco-05: the repair moved 22 port registers to other clock nets on
+their extracted arrivals and added 41 hold and 2 slew buffers, with 10 ps
+more hold margin at the core-clock input ports, whose hold sign-off reads
+about 5 ps below the flow; the whole design was then routed again with its
+guides. Routing only the changed nets and holding the rest as fixed wiring
+left markers of sign-off's end-of-line and corner rules against the held
+nets, which the router does not check at a fixed shape's edge (runs eco-04
+and eco-05). The one DRC marker is a V1 corner spacing between a clock
+net's VIA12 and a V1 inside a clock-gate cell, a spacing that the
+technology LEF gives the router at 18 nm and the deck at 23 nm.
 
 15.1 RTL freeze
 ---------------

@@ -135,6 +135,14 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
                                                                                     markers at the ECO's nets
    respin-05    3e57a77  ECO on routed  +3.8      --         +6.8   --       0      29 and 6 spare cells; M1
                          base final-04                                              differs at VIA12 enclosures
+   final-05     784e9d6  fill, GDS      +5.6      0.0        +1.5   --       0      eco-05 attempt 3, held
+                                                                                    route
+   signoff-06   784e9d6  sign-off       --        --         pass   --       --     stopped after routing: hold
+                                                                                    passes, 43 routing markers
+   eco-05       d921cfb  route ECO      +5.7      0.0        +5.0   --       0      41 hold and 2 slew buffers,
+                                                                                    whole design routed again
+   final-06     d921cfb  fill, GDS      +8.0      0.0        +1.8   --       0      port skew 34.7 ps in the
+                                                                                    flow's reading
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -242,3 +250,14 @@ full ``signoff run``, whose DRC column counts the deck's markers (record
 *Run eco-04: route ECO on release-01's routed base*). Respin-05 is both
 respin changes on final-04; its WNS and hold are each step's own reading
 at SS (record *Run respin-05: two-change respin on final-04*).
+
+Eco-05 is the route ECO on release-01's detailed route in the main
+checkout with the scripts of ``784e9d6`` to ``d921cfb``; its WNS and hold
+are the repair's estimate before routing, its DRC column the router's
+markers. Final-05 is the final stage on its attempt 3 (the held route with
+one round), and signoff-06 a ``signoff run`` on it that was stopped once
+its routing check had failed, so it recorded nothing. Final-06 is the
+final stage on attempt 9, which routed the whole design again with the
+guides kept (record *Run eco-05: route ECO with checked rounds on
+release-01's route*).
+

@@ -13,56 +13,56 @@ at 1,066.7 MHz with 19 SRAM macros.
 
 ## Targets and results
 
-The block is **not signed off**. The base is final-04: the detailed route of
-release-01 (`make signoff` in a fresh clone of `e18e475` with an empty
-build folder, record *Run release-01*) after the route ECO of run eco-04
-(record *Run eco-04*), built in the main checkout with the flow scripts of
-`3e57a77` (the stages up to the detailed route have the same content
-stamps as release-01's). Its `signoff run` (signoff-05) leaves hold (3.3
-ps at FF on one L2 fill input), routing (43 markers of sign-off's corner
-and end-of-line rules at nets that the route ECO rerouted, which its router
-did not check against the held nets) and DRC (one V1 corner-spacing
-marker, and 7 corner and spacing markers at the ECO's nets) open.
-Release-01's own base (final-03, signoff-04, SIGNOFF OPEN) passed routing
-and missed hold by 2.5 ps, slew on 3 pins and port skew by 13 ps.
-Signoff-05 ends SIGNOFF FAIL: routing fails, and
-electrical and clocks, whose figures all pass, failed on pending rows that
-it found stale; those rows are gone. `runs/signoff.csv` holds signoff-05's
-figures (`--record`). The respin on final-04 is described below.
-No clean-checkout `make signoff` has run on the final scripts, and `v1.0`
-is not tagged. Every figure names the run that produced it; the run records
-are in `runs/`. The RTL is frozen at `28e6005` (one lane, specification
-section 15.1). The design is flat, so its sign-off timing is the flat
-timing.
+The block is **not signed off**. The base is final-06: the detailed route
+of release-01 (`make signoff` in a fresh clone of `e18e475` with an empty
+build folder, record *Run release-01*) after the route ECO of run eco-05
+(record *Run eco-05*), which repairs hold, slew and port skew on the
+extracted route and then routes the whole design again with its guides.
+It was built in the main checkout with the flow scripts of `d921cfb` (the
+stages up to the detailed route have the same content stamps as
+release-01's). Its `signoff run` (signoff-07, `--record`) passes setup,
+hold, port skew, slew, IR drop, routing, LVS and every other limit but
+one: DRC finds one V1 corner-spacing marker (V1.S.2), in the same place as
+in every route since final-02, between a clock net's VIA12 and a V1 inside
+a clock-gate cell. Signoff-07 ends SIGNOFF FAIL only because two pending
+rows, for hold and routing, were stale once both passed; they are now
+removed, and `runs/signoff.csv` holds its figures. The project's own
+clock-tree and spare-flop checks still fail (below).
+The respin has not yet been rebuilt on final-06; its last sign-off is
+respin-05's on final-04, described below. No clean-checkout `make signoff`
+has run on the final scripts, and `v1.0` is not tagged. Every figure names
+the run that produced it; the run records are in `runs/`. The RTL is
+frozen at `28e6005` (one lane, specification section 15.1). The design is
+flat, so its sign-off timing is the flat timing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 0.9375 ns | WNS +18.2 ps at SS, no endpoint fails, in both modes (met) | final-04, signoff-05 |
-| Hold at SS, TT and FF | >= 0 | -3.3 ps at FF on 1 of 29,406 endpoints, `l2_fill_data[182]` into `beat_data[182]` (not met) | signoff-05 |
-| Port skew at port registers | within 46.9 ps of the mean | 31.3 ps at SS, met at SS, TT and FF (the flow's own reading: 32.7 ps, 0 of 562 over) | signoff-05, final-04 |
-| Clock slew | 60 ps at TT | 54.0 ps (met) | signoff-05 |
-| Slew and load | Liberty and SDC limits | met at every corner and mode | signoff-05 |
-| Static IR drop | <= 2% per rail | 1.15% worst rail (met) | signoff-05 |
+| Core clock, setup at SS, 0.63 V, 100 C | 0.9375 ns | WNS +16.5 ps at SS, no endpoint fails, in both modes (met) | final-06, signoff-07 |
+| Hold at SS, TT and FF | >= 0 | +1.7 ps at FF, +7.8 ps at TT, +11.8 ps at SS (met) | signoff-07 |
+| Port skew at port registers | within 46.9 ps of the mean | 30.5 ps, met at SS, TT and FF (the flow's own reading: 34.7 ps, 0 of 562 over) | signoff-07, final-06 |
+| Clock slew | 60 ps at TT | 53.9 ps (met) | signoff-07 |
+| Slew and load | Liberty and SDC limits | met at every corner and mode | signoff-07 |
+| Static IR drop | <= 2% per rail | 1.15% worst rail (met) | signoff-07 |
 | Global route | no overflow | 0 overflowing edges | grt-06 |
-| Detailed route | no violation, M1 to M7 | router: 0 after 6 passes (route-05, 75 min), the route ECO's 0 after 4 passes; sign-off's routing check: 43 markers at the ECO's nets, corner spacing on M2 to M4 and end-of-line on M3 and M4 (not met; final-03 passed) | route-05, eco-04, signoff-05 |
-| DRC | no class of error beyond a stock block's | one V1.S.2 marker at (197.70, 159.47) um, as in final-02 and final-03, and 7 corner and spacing markers on M2 to M4 at the route ECO's nets, in the 94 windows run (not met) | signoff-05 |
-| LVS, grid, macros, power, parasitics, corners, IR | pass | pass | signoff-05 |
-| Logic equivalence, RTL match, crossings, structure, SDC | pass | all pass | signoff-05 |
-| Hit throughput, bilinear | >= 950 samples / 1,000 cycles (one lane) | 1,000 | bench `workload`, signoff-05 |
-| Hit latency, bilinear | <= 22 cycles | 22 | bench `workload`, signoff-05 |
+| Detailed route | no violation, M1 to M7 | router: 0 after 6 passes (route-05, 75 min), the route ECO's full route 0 after 6 passes (45 min); sign-off's routing check: 0 markers (met) | route-05, eco-05, signoff-07 |
+| DRC | no class of error beyond a stock block's | one V1.S.2 marker at (197.70, 159.47) um, as in final-02 to final-05, in the windows run (not met) | signoff-07 |
+| LVS, grid, macros, power, parasitics, corners, IR | pass | pass | signoff-07 |
+| Logic equivalence, RTL match, crossings, structure, SDC | pass | all pass | signoff-07 |
+| Hit throughput, bilinear | >= 950 samples / 1,000 cycles (one lane) | 1,000 | bench `workload`, signoff-07 |
+| Hit latency, bilinear | <= 22 cycles | 22 | bench `workload`, signoff-07 |
 | Die area | <= 47,000 um2 | 44,818 um2 (259.36 x 172.80 um) | floorplan of release-01 |
-| Cells including spares | about 52,000 | 73,726 synthesized; 92,490 standard cells routed | synth-05, final-04 |
+| Cells including spares | about 52,000 | 73,726 synthesized; 92,493 standard cells routed | synth-05, final-06 |
 | `LANES` | 1 or 2 | 1, the value the sizing rule gives | synth-01, `afeb499` |
-| SLVT share | <= 35% of cells | 14.7% routed | final-04, `check_layout.py` |
-| Spares | >= 2% of routed instances, every cell within 25 um | 2.21%, 14.3 um at most (met) | final-04, `check_layout.py` |
-| Spare flops | on leaves with functional registers | 116 faults: flops on clock nets that clock no other register (not met) | final-04, `check_layout.py` |
-| Clock tree (specification 14.6) | insertion <= 350 ps, register skew <= 60 ps, SRAM clocks before the mean, SRAM setup >= 50 ps, <= 200 hold buffers at SRAM inputs, <= 2,000 in all | root, clk_ring skew and SRAM setup (+76.3 ps) pass; insertion 479.3 ps, skew 227.3 ps, 3 SRAM clocks late, 1,157 and 6,908 hold buffers (not met) | final-04, `check_clocks.py` |
-| Keep-out, pins, macros, utilization | floorplan targets | 7 of 7 checks pass, no M1 to M4 wire over the keep-out | final-04, `check_floorplan.py`, `check_layout.py` |
+| SLVT share | <= 35% of cells | 14.7% routed | final-06, `check_layout.py` |
+| Spares | >= 2% of routed instances, every cell within 25 um | 2.21%, 14.3 um at most (met) | final-06, `check_layout.py` |
+| Spare flops | on leaves with functional registers | 116 faults: flops on clock nets that clock no other register (not met) | final-06, `check_layout.py` |
+| Clock tree (specification 14.6) | insertion <= 350 ps, register skew <= 60 ps, SRAM clocks before the mean, SRAM setup >= 50 ps, <= 200 hold buffers at SRAM inputs, <= 2,000 in all | root, clk_ring skew and SRAM setup (+77.4 ps) pass; insertion 478.8 ps, skew 229.4 ps, 7 SRAM clocks late, 1,157 and 6,911 hold buffers (not met) | final-06, `check_clocks.py` |
+| Keep-out, pins, macros, utilization | floorplan targets | 7 of 7 checks pass, no M1 to M4 wire over the keep-out | final-06, `check_floorplan.py`, `check_layout.py` |
 | Scan | 9 chains shift through | all 9 pass on the routed netlist | final-04, `scan_shift.sh` |
-| Bench, gate-level runs | pass | 16 of 16 on RTL, 24 of 24 on netlists | signoff-05 |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | signoff-05 |
+| Bench, gate-level runs | pass | 16 of 16 on RTL, 24 of 24 on netlists | signoff-07 |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | signoff-07 |
 | Respin, both changes | spares only (at most 30 a change), equivalent to the patched RTL, identical below V1, signed off like the base | on final-04: 29 spare cells (2 flops) for the issue rule and 6 (1 flop) for the status bit, no cell added, moved or resized; equivalent to the patched RTL; 67 released nets unrouted (parasitics); M1 differs in 282 merged shapes at VIA12 enclosures, every other layer below V1 and the placement equal (not met) | respin-05 |
-| Respin registers in the base | >= 150 ps setup slack at SS | 51.5 ps at the least (`event_held`) (not met) | final-04 |
+| Respin registers in the base | >= 150 ps setup slack at SS | 50.8 ps at the least (`event_held`) (not met) | final-06 |
 
 Layer comparison of the base and respin GDS (`make gds-compare`'s script,
 respin-05 against final-04; the full table is in the run record). Every
@@ -77,7 +77,7 @@ layer below V1 other than M1, the pin layers and the placement of all
 | V2 to M6 | V1 and up | | | 11,993 in all |
 | V6 and above | V1 and up | | | 0 |
 
-The picture is the routed layout of final-04: cells and fill blue, spare
+The picture is the routed layout of final-06: cells and fill blue, spare
 groups red, macros orange. The bank row runs along the south edge with its
 channels, the empty square between banks 4 and 5 is the keep-out, the FIFO
 register files stand under the tag ways in the north. Made by
@@ -94,40 +94,42 @@ stitched by placement and shifted through on the routed netlist, a clock
 tree built on the clock-pin nets with the gate copies as leaves and the port
 registers moved to the mean arrival, timing repair after the tree and at
 global route, detailed routing with no violation, a route ECO stage that
-repairs the last misses on the extracted route (hold, slew, port skew;
-its second round for markers left after the first has not yet completed
-once: its one use stopped on DRT-0218, run eco-04), fill, GDS and a full `signoff run` in both
-modes at SS, TT and FF. On final-04, setup, port skew, slew, IR drop,
-clock slew, LVS, equivalence, RTL match, crossings, structure, gate-level
-runs, power, grid and macros pass. The respin's patches, ECO scripts, bench
+repairs the last misses on the extracted route (hold, with extra margin at
+the input ports, slew, port skew) and routes the whole design again with
+its guides (run eco-05), fill, GDS and a full `signoff run` in both modes
+at SS, TT and FF. On final-06, setup, hold, port skew, slew, IR drop,
+clock slew, routing, LVS, equivalence, RTL match, crossings, structure,
+gate-level runs, power, grid and macros pass (signoff-07). The respin's patches, ECO scripts, bench
 and sign-off configuration, the layer comparison (`make gds-compare`) and
 the spare map (`make spare-map`) are in place.
 
 Open, and so not signed off (`signoff/pending` lists each miss with its
 figure):
 
-- Hold misses by 3.3 ps at FF on one L2 fill input. The flow reads this
-  input's hold about 5 ps above sign-off, so the route ECO's 5 ps margin did
-  not reach it.
-- Routing on final-04: 43 markers of sign-off's corner-spacing and
-  end-of-line rules between nets that the route ECO rerouted and held nets
-  (run eco-04, section 4). The ECO's router treats held nets as special
-  wiring and does not check these rules against them.
-- DRC: one V1 corner-spacing marker in the detailed route, between a clock
-  net's VIA12 and a V1 inside a clock-gate cell, a rule that the router
-  does not know; and 7 corner and spacing markers on M2 to M4 at the route
-  ECO's nets, for the cause of the routing item.
-- The clock tree misses its insertion (479.3 ps against 350), skew (227.3
-  against 60) and hold-buffer (6,908 against 2,000) limits.
+- DRC: one V1 corner-spacing marker (V1.S.2), between a clock net's VIA12
+  and a V1 inside a clock-gate cell, where the deck asks 23 nm and the
+  technology LEF gives the router 18 nm; every route since final-02 put
+  the cut there.
+- The clock tree misses its insertion (478.8 ps against 350), skew (229.4
+  against 60) and hold-buffer (6,911 against 2,000) limits, and 7 SRAM
+  clocks arrive after the register mean.
 - 116 spare flops sit on clock nets with no other register.
-- The respin's paths keep 51.5 ps, not 150 ps, of setup slack in the base.
-- The respin is not signed off (run record *Run respin-05*): 67 nets
-  released over the used spares were left unrouted, since final-04's
-  database lost the guides of the nets that the route ECO held and the
-  incremental global route gives none to a net whose wires alone were
-  destroyed; and M1 differs from the base's in 282 merged shapes, the parts
-  of VIA12 enclosures that stand beyond cell pins, of vias that went with
-  rerouted nets and of new ones.
+- The respin's paths keep 50.8 ps, not 150 ps, of setup slack in the base.
+- The route ECO's held route (only the changed nets routed, every other
+  net kept as fixed wiring) cannot clear markers against the held nets:
+  the router skips end-of-line and corner rules at a fixed shape's edge,
+  and its rounds did not converge at the L2 fill port (run eco-05). The
+  base's route ECO therefore routes the whole design again; the respin,
+  which must keep M1, still uses the held route with checked rounds.
+- The respin is not signed off. Its last sign-off is respin-05's on
+  final-04 (run record *Run respin-05*): 67 nets released over the used
+  spares were left unrouted, since final-04's database had lost the guides
+  of the nets that the route ECO held (now kept, run eco-05), 55 routing
+  markers against held nets, and M1 differs from the base's in 282 merged
+  shapes, the parts of VIA12 enclosures that stand beyond cell pins, of
+  vias that went with rerouted nets and of new ones. Sign-off counts every
+  new or removed VIA12 as an M1 change, and a spare cell's output pin, open
+  in the base, needs a new one.
 - The scan chains are not reordered by clock leaf.
 - Three mutants survive that no port can observe (tb/README.rst section
   12.1).
@@ -135,10 +137,11 @@ figure):
 - The final base was not rebuilt by one `make signoff` from a clean
   checkout: release-01 rebuilt everything to GDS on `e18e475`, and the route
   ECO stage of the later commits ran on its detailed route in the main
-  checkout. The hand-off views of both revisions (`make handoff`) and the
-  spare map (`make spare-map`) were built from final-04 and respin-05 in
-  the main checkout; `doc/integration.rst` gives final-04's clock arrivals
-  and final-02's figures elsewhere.
+  checkout (parts of eco-05 by hand, as its record says). The hand-off
+  views of both revisions (`make handoff`) and the spare map (`make
+  spare-map`) were built from final-04 and respin-05 and have not been
+  rebuilt from final-06; `doc/integration.rst` gives final-04's clock
+  arrivals and final-02's figures elsewhere.
 - The release (`v1.0`) is not tagged, since neither revision is signed off.
 - Icarus 13 cannot elaborate the RTL, so the four-state check runs on the
   synthesized netlist.
