@@ -317,6 +317,21 @@ proc check_markers {boxes report_prefix routed} {
   }
   set markers {}
   set seen [dict create]
+  # The checker's memory grows with its box: one box of about 30 x 45 um
+  # took a session to 39 GB, when the kernel stopped it (eco-05's respin),
+  # so each box is read in tiles of at most 15 um a side
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set step [expr {15 * $dbu}]
+  set tiles {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    for {set x $x0} {$x < $x1} {incr x $step} {
+      for {set y $y0} {$y < $y1} {incr y $step} {
+        lappend tiles [list $x $y [expr {min($x + $step, $x1)}] [expr {min($y + $step, $y1)}]]
+      }
+    }
+  }
+  set boxes $tiles
   set index 0
   set others 0
   foreach box $boxes {
