@@ -143,6 +143,9 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
                                                                                     whole design routed again
    final-06     d921cfb  fill, GDS      +8.0      0.0        +1.8   --       0      port skew 34.7 ps in the
                                                                                     flow's reading
+   signoff-07   d921cfb  sign-off       +16.5     0.0        +1.7   --       1      SIGNOFF FAIL on two stale
+                                                                                    pending rows; routing 0, one
+                                                                                    V1 marker
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -258,6 +261,6 @@ markers. Final-05 is the final stage on its attempt 3 (the held route with
 one round), and signoff-06 a ``signoff run`` on it that was stopped once
 its routing check had failed, so it recorded nothing. Final-06 is the
 final stage on attempt 9, which routed the whole design again with the
-guides kept (record *Run eco-05: route ECO with checked rounds on
+guides kept, and signoff-07 its full ``signoff run --record`` (record *Run eco-05: route ECO with checked rounds on
 release-01's route*).
 
