@@ -58,7 +58,7 @@ flat, so its sign-off timing is the flat timing.
 | Spare flops | on leaves with functional registers | 116 faults: flops on clock nets that clock no other register (not met) | final-06, `check_layout.py` |
 | Clock tree (specification 14.6) | insertion <= 350 ps, register skew <= 60 ps, SRAM clocks before the mean, SRAM setup >= 50 ps, <= 200 hold buffers at SRAM inputs, <= 2,000 in all | root, clk_ring skew and SRAM setup (+77.4 ps) pass; insertion 478.8 ps, skew 229.4 ps, 7 SRAM clocks late, 1,157 and 6,911 hold buffers (not met) | final-06, `check_clocks.py` |
 | Keep-out, pins, macros, utilization | floorplan targets | 7 of 7 checks pass, no M1 to M4 wire over the keep-out | final-06, `check_floorplan.py`, `check_layout.py` |
-| Scan | 9 chains shift through | all 9 pass on the routed netlist | final-04, `scan_shift.sh` |
+| Scan | 9 chains shift through | all 9 pass on the routed netlist | final-06, `scan_shift.sh` |
 | Bench, gate-level runs | pass | 16 of 16 on RTL, 24 of 24 on netlists | signoff-07 |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | signoff-07 |
 | Respin, both changes | spares only (at most 30 a change), equivalent to the patched RTL, identical below V1, signed off like the base | on final-04: 29 spare cells (2 flops) for the issue rule and 6 (1 flop) for the status bit, no cell added, moved or resized; equivalent to the patched RTL; 67 released nets unrouted (parasitics); M1 differs in 282 merged shapes at VIA12 enclosures, every other layer below V1 and the placement equal (not met) | respin-05 |
@@ -161,8 +161,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It passed in a fresh clone of `03f6984` with an empty HOME in 13.5 minutes;
-the commits after it change documents only.
+It passed in a fresh clone of `4d0a969` with an empty HOME in about 14
+minutes.
 It runs the model tests, checks that the committed cases equal the
 generator's output, runs `signoff run signoff/elnath_tmu.toml --only
 lock,design,bench,coverage,mutants`, takes the flow through global
@@ -171,7 +171,7 @@ placed design to the floorplan and scan targets, shows the floorplan,
 layout and clock-tree checks failing on their bad inputs, checks that every reset is
 asserted through its synchronizer, runs the four-state netlist
 simulation, and tests the route ECO's reader of the router's DRC report
-on good and bad reports. Other targets:
+on good and bad reports and its round driver with a stand-in for OpenROAD. Other targets:
 
 | Target | What it does |
 |---|---|
