@@ -161,7 +161,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It passed in a fresh clone of `4d0a969` with an empty HOME in about 14
+It passed in a fresh clone of `4d0a969` with an empty HOME in under 14
 minutes.
 It runs the model tests, checks that the committed cases equal the
 generator's output, runs `signoff run signoff/elnath_tmu.toml --only
