@@ -58,28 +58,28 @@ The insertion delay is the mean arrival of the rising edge at the block's
 registers, SRAM macros aside, from an ideal edge at the clock pin. It is
 given below with the mean early and late arrivals, which carry the 5%
 derates, for each corner. The figures are those of the hand-off views of
-final-04 (the base after the route ECO of run eco-04), which ``make
-handoff`` measures with no driving cell on the clock pins. Other sections
+final-06 (the base after the route ECO of run eco-05), which ``make
+handoff-revision REVISION=base`` measures with no driving cell on the clock pins. Other sections
 still give final-02's figures where they name it; they were not measured
 again.
 
-.. table:: Mean register arrival from the clock pin, functional mode (final-04)
+.. table:: Mean register arrival from the clock pin, functional mode (final-06)
 
    ============ ====== ========= ========== ========= ==========
    Clock        Corner Mean (ps) Early (ps) Late (ps) Registers
    ============ ====== ========= ========== ========= ==========
-   ``clk_core`` SS     422.3     389.5      455.1     13,327
-   ``clk_core`` TT     313.2     289.4      336.9     13,327
-   ``clk_core`` FF     252.0     233.3      270.8     13,327
-   ``clk_ring`` SS     75.9      68.4       83.5      150
-   ``clk_ring`` TT     55.9      50.5       61.3      150
-   ``clk_ring`` FF     44.8      40.7       48.9      150
+   ``clk_core`` SS     422.0     389.3      454.8     13,327
+   ``clk_core`` TT     313.0     289.2      336.7     13,327
+   ``clk_core`` FF     251.9     233.1      270.6     13,327
+   ``clk_ring`` SS     75.4      67.8       82.9      150
+   ``clk_ring`` TT     55.3      50.0       60.7      150
+   ``clk_ring`` FF     44.3      40.3       48.3      150
    ============ ====== ========= ========== ========= ==========
 
 In shift mode ``scan_en`` opens every clock gate, and the timer propagates
 no rising edge through a gate whose enable is held at 1. The registers
 behind the gates are therefore left out of the mean in that mode, which
-counts 1,987 ``clk_core`` registers and gives 429.6 ps at SS on final-04.
+counts 1,987 ``clk_core`` registers and gives 428.7 ps at SS on final-06.
 The shift-mode figures of each corner are in its hand-off SDC. The SRAM
 clock pins are clocked ahead of the registers on purpose (block
 specification, section 14.6), and the Liberty view's clock-tree paths

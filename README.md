@@ -137,11 +137,12 @@ figure):
 - The final base was not rebuilt by one `make signoff` from a clean
   checkout: release-01 rebuilt everything to GDS on `e18e475`, and the route
   ECO stage of the later commits ran on its detailed route in the main
-  checkout (parts of eco-05 by hand, as its record says). The hand-off
-  views of both revisions (`make handoff`) and the spare map (`make
-  spare-map`) were built from final-04 and respin-05 and have not been
-  rebuilt from final-06; `doc/integration.rst` gives final-04's clock
-  arrivals and final-02's figures elsewhere.
+  checkout (parts of eco-05 by hand, as its record says). The base's
+  hand-off views were built from final-06 (`make handoff-revision
+  REVISION=base`); the respin's views and the spare map (`make
+  spare-map`) are still those of respin-05 on final-04.
+  `doc/integration.rst` gives final-06's clock arrivals and final-02's
+  figures elsewhere.
 - The release (`v1.0`) is not tagged, since neither revision is signed off.
 - Icarus 13 cannot elaborate the RTL, so the four-state check runs on the
   synthesized netlist.
