@@ -146,6 +146,8 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
    signoff-07   d921cfb  sign-off       +16.5     0.0        +1.7   --       1      SIGNOFF FAIL on two stale
                                                                                     pending rows; routing 0, one
                                                                                     V1 marker
+   respin-06    4d0a969  ECO on routed  --        --         --     --       45     issue rule only; stopped
+                         base final-06                                              after round 3
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -263,4 +265,9 @@ its routing check had failed, so it recorded nothing. Final-06 is the
 final stage on attempt 9, which routed the whole design again with the
 guides kept, and signoff-07 its full ``signoff run --record`` (record *Run eco-05: route ECO with checked rounds on
 release-01's route*).
+
+Respin-06 applies the issue-rule change to final-06 with the checked
+rounds of ``4d0a969`` and was stopped after its third round; its DRC
+column counts the check's markers with a rerouted net (record *Run
+respin-06: issue-rule change on final-06, checked rounds*).
 

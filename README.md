@@ -28,8 +28,9 @@ a clock-gate cell. Signoff-07 ends SIGNOFF FAIL only because two pending
 rows, for hold and routing, were stale once both passed; they are now
 removed, and `runs/signoff.csv` holds its figures. The project's own
 clock-tree and spare-flop checks still fail (below).
-The respin has not yet been rebuilt on final-06; its last sign-off is
-respin-05's on final-04, described below. No clean-checkout `make signoff`
+The respin was not completed on final-06 (run respin-06 stopped after the
+issue rule's third round); its last sign-off is respin-05's on final-04,
+described below. No clean-checkout `make signoff`
 has run on the final scripts, and `v1.0` is not tagged. Every figure names
 the run that produced it; the run records are in `runs/`. The RTL is
 frozen at `28e6005` (one lane, specification section 15.1). The design is
@@ -129,7 +130,10 @@ figure):
   shapes, the parts of VIA12 enclosures that stand beyond cell pins, of
   vias that went with rerouted nets and of new ones. Sign-off counts every
   new or removed VIA12 as an M1 change, and a spare cell's output pin, open
-  in the base, needs a new one.
+  in the base, needs a new one. On final-06 (run respin-06) the issue-rule
+  change routed its nets with their guides, but the checked rounds of the
+  held route did not converge (42, 38, 35 and 45 markers) and the run was
+  stopped before the second change.
 - The scan chains are not reordered by clock leaf.
 - Three mutants survive that no port can observe (tb/README.rst section
   12.1).
