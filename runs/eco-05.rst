@@ -22,7 +22,8 @@ release-01's::
    make build/pnr/5_3_eco.odb      (attempts 1 to 3)
    make final
 
-The changes, committed in ``784e9d6``:
+The changes, committed in ``784e9d6`` (the first four) and ``738268d``
+to ``d921cfb`` (the check's session and the full route, section 2):
 
 - Hold at the core-clock input ports. The repair's hold pass lowers the
   minimum input delay of the ``sc_`` and ``l2_`` inputs by
@@ -42,14 +43,18 @@ The changes, committed in ``784e9d6``:
   back, so every later route of such a net had none. They are now saved
   by value and created again when the nets are released.
 - One session a round. The first trial of the rounds (two attempts, both
-  with the guides kept) stopped in its second ``detailed_route`` of the
+  with the guides kept) stopped in the second ``detailed_route`` of its
   session on DRT-0218 (guide not connected to the design), with "pin not
   covered by guide" for pins that the guides cover, on the two nets that
   the first route had held: the router keeps what it read of the first
   route, whose held pins were disconnected. Each later round now runs in
   an OpenROAD session of its own (``eco_route_round.tcl``), driven by
   ``eco_rounds.sh``, which stops with an error if markers remain after
-  ``eco_drc_rounds`` rounds (3).
+  ``eco_drc_rounds`` rounds (3 then, 8 now).
+- The check in a session of its own (``eco_route_check.tcl``), counting
+  markers with a net that the round routed, and, since the held rounds did
+  not converge, the whole design routed again with the guides kept
+  (``eco_full_route``); section 2.
 
 2 Attempts
 ==========
