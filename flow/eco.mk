@@ -66,30 +66,34 @@ $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.gds ;
 # detailed route and a timing report at SS, and records its spare cells in
 # spares_CHANGE.json beside its database.
 #
-# The step's session routes the changed nets, the first round. Its check
-# and the rounds for the nets at the markers run in sessions of their own
-# (eco_rounds.sh), after which eco_views.tcl writes the views again if a
-# round ran. A failure leaves no database, so
-# that make runs the step again.
+# In the incremental and full modes of flow/respin_settings.tcl the step's
+# session routes the whole design and writes the database and views
+# itself. In the held mode it routes the changed nets, the first round, and
+# leaves 6_final.odb.router; the check and the rounds for the nets at the
+# markers then run in sessions of their own (eco_rounds.sh), after which
+# eco_views.tcl writes the views again if a round ran. A failure leaves no
+# database, so that make runs the step again.
 define respin_step
 $(3)/6_final.odb: $(2) $(PNR_SCRIPTS)/eco_$(1).tcl $(PNR_SCRIPTS)/eco_common.tcl \
                   $(PNR_SCRIPTS)/eco_route.tcl $(PNR_SCRIPTS)/eco_route_round.tcl \
                   $(PNR_SCRIPTS)/eco_route_check.tcl $(PNR_SCRIPTS)/eco_rounds.sh \
-                  $(PNR_SCRIPTS)/eco_views.tcl $(PNR_COMMON)
+                  $(PNR_SCRIPTS)/eco_views.tcl $(PNR_DIR)/cell_v1_cuts.tcl flow/route_eco_settings.tcl \
+                  flow/respin_settings.tcl \
+                  $(PNR_COMMON)
 	@mkdir -p $(3)/logs
-	rm -f $(3)/6_final.odb $(3)/6_final_round*.odb*
+	rm -f $(3)/6_final.odb $(3)/6_final.odb.router $(3)/6_final_round*.odb*
 	$(PNR_ENV) ECO_BASE_ODB=$(abspath $(2)) ECO_DIR=$(abspath $(3)) \
 	  $(OPENROAD) $(PNR_SCRIPTS)/eco_$(1).tcl > $(3)/logs/eco_$(1).log 2>&1 \
 	  || { tail -20 $(3)/logs/eco_$(1).log; rm -f $(3)/6_final.odb; exit 1; }
 	@grep '^ECO' $(3)/logs/eco_$(1).log
 	@sed -n '/^worst slack/,/^tns/p' $(3)/reports/eco_$(1).rpt
-	set -- $$$$($$(ECO_ROUND_SETTINGS)) && \
+	test ! -f $(3)/6_final.odb.router || { set -- $$$$($$(ECO_ROUND_SETTINGS)) && \
 	  $(PNR_SCRIPTS)/eco_rounds.sh $(abspath $(3))/6_final.odb $(abspath $(3))/6_rewired.odb \
 	    $(abspath $(3))/6_final.odb $$$$1 $(abspath $(2)) \
 	    $(abspath $(3))/reports/eco_$(1) 64 $$$$3 0 > $(3)/logs/eco_$(1)_rounds.log \
-	  || { cat $(3)/logs/eco_$(1)_rounds.log; rm -f $(3)/6_final.odb; exit 1; }
-	@cat $(3)/logs/eco_$(1)_rounds.log
-	if ! grep -qx 'rounds 0' $(3)/logs/eco_$(1)_rounds.log; then \
+	  || { cat $(3)/logs/eco_$(1)_rounds.log; rm -f $(3)/6_final.odb; exit 1; }; \
+	  cat $(3)/logs/eco_$(1)_rounds.log; }
+	if test -f $(3)/6_final.odb.router && ! grep -qx 'rounds 0' $(3)/logs/eco_$(1)_rounds.log; then \
 	  $(PNR_ENV) ECO_DIR=$(abspath $(3)) ECO_CHANGE=$(1) $(OPENROAD) $(PNR_SCRIPTS)/eco_views.tcl \
 	    > $(3)/logs/eco_$(1)_views.log 2>&1 \
 	    || { tail -20 $(3)/logs/eco_$(1)_views.log; rm -f $(3)/6_final.odb; exit 1; }; \

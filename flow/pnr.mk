@@ -98,7 +98,13 @@ $(PNR_DIR)/eco.sha256: $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/5_2_route.spef $(PNR_
                        $(PNR_SCRIPTS)/port_balance_routed.tcl flow/route_eco_settings.tcl pnr-force
 	$(pnr_stamp)
 
-$(PNR_DIR)/eco_detail.sha256: $(PNR_DIR)/5_3_eco_repair.odb $(PNR_COMMON) \
+# V1 cuts of the cells' layouts, which the route ECO gives the router as
+# blockages where the LEF does not list them (eco_route.tcl)
+$(PNR_DIR)/cell_v1_cuts.tcl: scripts/cell_cuts.py $(GDS_CELLS)
+	@mkdir -p $(dir $@)
+	$(PYTHON_EXE) scripts/cell_cuts.py $@ $(GDS_CELLS)
+
+$(PNR_DIR)/eco_detail.sha256: $(PNR_DIR)/5_3_eco_repair.odb $(PNR_DIR)/cell_v1_cuts.tcl $(PNR_COMMON) \
                               $(PNR_SCRIPTS)/route_eco_detail.tcl $(PNR_SCRIPTS)/eco_route.tcl \
                               $(PNR_SCRIPTS)/eco_route_round.tcl $(PNR_SCRIPTS)/eco_route_check.tcl \
                               $(PNR_SCRIPTS)/eco_rounds.sh flow/route_eco_settings.tcl pnr-force

@@ -353,18 +353,61 @@ proc finish_eco {change} {
     exit
   }
 
-  # The changed nets' route is the first round; its check and the rounds
-  # for the nets at any marker that the router or the check finds run in
-  # sessions of their own (eco_rounds.sh), as in the base's route ECO, and
-  # the views are then written again (eco_views.tcl). New VIA12 cuts are
-  # not held inside the cells' M1 pins: with -via_in_pin_bottom_layer and
-  # -via_in_pin_top_layer M1, the issue-rule route stood at 8 M2 markers
-  # from its third pass to its 38th, when it was stopped (eco-05).
-  set router [route_round $report_dir/${eco_name}_drc.rpt 64 $report_dir/${eco_name}_route.log]
-  global_connect
-
-  write_db $eco_dir/6_final.odb
-  write_round_nets $eco_dir/6_final.odb.router $router
+  global flow_dir route_threads
+  source $flow_dir/respin_settings.tcl
+  if {$respin_route_mode ni {incremental full held}} {
+    error "ECO: respin_route_mode $respin_route_mode is not incremental, full or held"
+  }
+  if {$respin_route_mode ne "held"} {
+    # One route of the whole design in this session, with every rule
+    # checked both ways (flow/respin_settings.tcl). In the full mode every
+    # net first loses its wires and keeps its guides (the touched nets' from
+    # the incremental global route above, the others' from the base's
+    # route); in the incremental mode the untouched nets keep their wires
+    # as ordinary routing, which the router leaves alone in its first three
+    # passes and reroutes later only where a marker needs it. Cell
+    # placement and fill stay as they are; the database is the step's
+    # result, and no round follows.
+    if {$respin_route_mode eq "full"} {
+      set destroyed 0
+      foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr destroyed
+        }
+      }
+      puts "ECO full route: wires of $destroyed nets removed, guides kept"
+    }
+    set unrouted [unrouted_nets]
+    puts "ECO $respin_route_mode route: [llength $unrouted] nets without wires"
+    set_thread_count $route_threads
+    set blockages [add_cell_cut_blockages]
+    set drc_report $report_dir/${eco_name}_drc.rpt
+    set ::eco_route_args [list -output_drc $drc_report -droute_end_iter $respin_route_passes \
+                            -save_guide_updates -verbose 1]
+    tee -file $report_dir/${eco_name}_route.log eco_route_once
+    remove_cell_cut_blockages $blockages
+    set markers [drc_report_markers $drc_report]
+    puts "ECO $respin_route_mode route: [llength $markers] router markers"
+    if {[llength $markers] > 0} {
+      error "ECO $respin_route_mode route: [llength $markers] router markers left"
+    }
+    global_connect
+    write_db $eco_dir/6_final.odb
+  } else {
+    # The changed nets' route is the first round; its check and the rounds
+    # for the nets at any marker that the router or the check finds run in
+    # sessions of their own (eco_rounds.sh), as in the base's route ECO,
+    # and the views are then written again (eco_views.tcl). New VIA12 cuts
+    # are not held inside the cells' M1 pins: with -via_in_pin_bottom_layer
+    # and -via_in_pin_top_layer M1, the issue-rule route stood at 8 M2
+    # markers from its third pass to its 38th, when it was stopped
+    # (eco-05).
+    set router [route_round $report_dir/${eco_name}_drc.rpt 64 $report_dir/${eco_name}_route.log]
+    global_connect
+    write_db $eco_dir/6_final.odb
+    write_round_nets $eco_dir/6_final.odb.router $router
+  }
   write_eco_views $eco_dir
   file delete $report
   tee -file $report -append {report_worst_slack -max -digits 1}

@@ -146,7 +146,9 @@ proc route_changed_nets {drc_report end_iter log_file {release_boxes {}}} {
   if {[info exists ::eco_extra_route_args]} {
     lappend ::eco_route_args {*}$::eco_extra_route_args
   }
+  set blockages [add_cell_cut_blockages]
   set status [catch {tee -file $log_file eco_route_once} message]
+  remove_cell_cut_blockages $blockages
   release_held_nets $held
   if {$status} {
     error $message
@@ -548,4 +550,98 @@ proc write_eco_views {eco_dir} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $eco_dir/6_final.spef
   read_spef $eco_dir/6_final.spef
+}
+
+# ---------------------------------------------------------------------------
+# V1 cuts inside the cells
+# ---------------------------------------------------------------------------
+# The cells' LEF lists only some of the V1 cuts of their layouts as
+# obstructions (7 of the 19 of ICGx6p67DC), so the router cannot keep a
+# new VIA12 clear of the others: in final-02 to final-06 the VIA12 of
+# clknet_leaf_255_clk_core stood 10 nm beside and 18 nm below a cut at
+# (2.332, 0.144) um in a clock gate, which the LEF does not list, and broke
+# the deck's corner spacing of 23 nm (V1.S.2, signoff-07). Each cut of a
+# cell's layout that is not one of its LEF's V1 obstructions becomes a V1
+# blockage for the route, grown by cell_cut_bloat um on each side: the
+# router keeps its V1 spacing of 18 nm from the blockage, which leaves at
+# least 18 + 9 = 27 nm to the cut, the deck's corner spacing for two cuts
+# with M2 end-caps (23 nm) and for one with and one without (27 nm). The
+# cuts are read from the file that scripts/cell_cuts.py writes from the
+# kit's GDS libraries into the build folder. The blockages are removed
+# after the route, so no database that the flow writes holds them.
+set ::cell_cut_bloat 0.009
+
+proc add_cell_cut_blockages {} {
+  set cuts_file $::env(PNR_DIR)/cell_v1_cuts.tcl
+  if {![file exists $cuts_file]} {
+    error "ECO: no cell cut file $cuts_file (scripts/cell_cuts.py)"
+  }
+  uplevel #0 [list source $cuts_file]
+  if {![array exists ::cell_v1_cuts] || [array size ::cell_v1_cuts] == 0} {
+    error "ECO: $cuts_file sets no cell_v1_cuts"
+  }
+  set block [ord::get_db_block]
+  set v1 [[ord::get_db_tech] findLayer V1]
+  set bloat [expr {round($::cell_cut_bloat * [$block getDbUnitsPerMicron])}]
+  set hidden [dict create]
+  set blockages {}
+  set masters 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![dict exists $hidden $name]} {
+      set cuts {}
+      if {[info exists ::cell_v1_cuts($name)]} {
+        set listed {}
+        foreach obs [$master getObstructions] {
+          if {[$obs getTechLayer] ne "NULL" && [[$obs getTechLayer] getName] eq "V1"} {
+            lappend listed [list [$obs xMin] [$obs yMin] [$obs xMax] [$obs yMax]]
+          }
+        }
+        foreach cut $::cell_v1_cuts($name) {
+          if {[lsearch -exact $listed $cut] < 0} {
+            lappend cuts $cut
+          }
+        }
+        if {[llength $cuts] > 0} {
+          incr masters
+        }
+      }
+      dict set hidden $name $cuts
+    }
+    set cuts [dict get $hidden $name]
+    if {[llength $cuts] == 0} {
+      continue
+    }
+    # A row cell stands in one of the rows' four orientations: the cut
+    # is mirrored inside the cell's outline
+    set box [$inst getBBox]
+    set bx [$box xMin]
+    set by [$box yMin]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    foreach cut $cuts {
+      lassign $cut x0 y0 x1 y1
+      switch -- $orient {
+        R0   { set rect [list $x0 $y0 $x1 $y1] }
+        MX   { set rect [list $x0 [expr {$height - $y1}] $x1 [expr {$height - $y0}]] }
+        MY   { set rect [list [expr {$width - $x1}] $y0 [expr {$width - $x0}] $y1] }
+        R180 { set rect [list [expr {$width - $x1}] [expr {$height - $y1}] [expr {$width - $x0}] [expr {$height - $y0}]] }
+        default { error "ECO cell cuts: [$inst getName] stands in orientation $orient" }
+      }
+      lassign $rect x0 y0 x1 y1
+      lappend blockages [odb::dbObstruction_create $block $v1 \
+        [expr {$bx + $x0 - $bloat}] [expr {$by + $y0 - $bloat}] \
+        [expr {$bx + $x1 + $bloat}] [expr {$by + $y1 + $bloat}]]
+    }
+  }
+  puts "ECO cell cuts: [llength $blockages] V1 blockages for the cuts that the LEF of $masters masters does not list"
+  return $blockages
+}
+
+proc remove_cell_cut_blockages {blockages} {
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
 }

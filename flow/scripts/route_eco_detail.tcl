@@ -50,11 +50,13 @@ if {$eco_full_route} {
   }
   puts "ECO full route: wires of $destroyed nets removed, guides kept"
   set_thread_count $route_threads
+  set blockages [add_cell_cut_blockages]
   detailed_route \
     -output_drc $report_dir/5_3_eco_drc.rpt \
     -droute_end_iter 30 \
     -save_guide_updates \
     -verbose 1
+  remove_cell_cut_blockages $blockages
   set markers [drc_report_markers $report_dir/5_3_eco_drc.rpt]
   if {[llength $markers] > 0} {
     error "ECO full route: [llength $markers] router markers left"

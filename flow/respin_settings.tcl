@@ -1,0 +1,24 @@
+# ===========================================================================
+# respin_settings.tcl - how the respin's ECO steps route
+# ===========================================================================
+# respin_route_mode is one of:
+#   incremental  the router reads the rewired database with every untouched
+#                net's wires in place as ordinary routing; in its first
+#                three passes it routes only the nets without wires (its
+#                incremental mode), and from the fourth it repairs markers
+#                by rerouting whichever nets meet at them, checking every
+#                rule both ways. The step fails if markers remain.
+#   full         every net loses its wires and keeps its guides, and the
+#                router routes the whole design, as the base's route ECO
+#                does. In a trial on final-06 against its detailed route,
+#                such a route moved 72,229 of 276,815 VIA12 cuts, each an
+#                M1 change, so it is not the respin's default.
+#   held         untouched nets are held as fixed wiring and the checked
+#                rounds of eco_rounds.sh route the nets at markers again;
+#                on final-06 they did not converge (respin-06: 42, 38, 35
+#                and 45 markers in rounds 1 to 4), since the router does not
+#                check its end-of-line and corner rules against fixed
+#                shapes.
+set respin_route_mode     incremental
+# Passes of the router in the incremental and full modes
+set respin_route_passes   30
