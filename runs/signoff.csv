@@ -6,14 +6,14 @@ elnath_tmu,core_area_um2,43888.9
 elnath_tmu,die_area_um2,44817.8
 elnath_tmu,excepted_endpoints,1900
 elnath_tmu,exceptions,10
-elnath_tmu,hold_slack_ns,0.001679
+elnath_tmu,hold_slack_ns,0.000407
 elnath_tmu,max_delays_ns,0.9375
 elnath_tmu,period_ns,0.9375
-elnath_tmu,power_mw,131.771
-elnath_tmu,setup_slack_ns,0.016547
+elnath_tmu,power_mw,131.77
+elnath_tmu,setup_slack_ns,0.01633
 elnath_tmu,synth_cells,73726
 elnath_tmu,timed_endpoints,59104
-elnath_tmu,wire_length_um,829426
+elnath_tmu,wire_length_um,829432
 elnath_tmu-respin,bench_hit_latency_cycles,22
 elnath_tmu-respin,bench_samples_per_kcycle,1000
 elnath_tmu-respin,cell_area_um2,13915
