@@ -66,9 +66,12 @@ $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.gds ;
 # detailed route and a timing report at SS, and records its spare cells in
 # spares_CHANGE.json beside its database.
 #
-# In the incremental and full modes of flow/respin_settings.tcl the step's
-# session routes the whole design and writes the database and views
-# itself. In the held mode it routes the changed nets, the first round, and
+# In the incremental mode of flow/respin_settings.tcl the step's session
+# finds the pin access points and writes 6_access.odb, and
+# eco_route_incr.tcl routes it in a session of its own and writes the
+# database, views and report. In the full mode the step's session routes
+# the whole design and writes them itself. In the held mode it routes the
+# changed nets, the first round, and
 # leaves 6_final.odb.router; the check and the rounds for the nets at the
 # markers then run in sessions of their own (eco_rounds.sh), after which
 # eco_views.tcl writes the views again if a round ran. A failure leaves no
@@ -77,15 +80,19 @@ define respin_step
 $(3)/6_final.odb: $(2) $(PNR_SCRIPTS)/eco_$(1).tcl $(PNR_SCRIPTS)/eco_common.tcl \
                   $(PNR_SCRIPTS)/eco_route.tcl $(PNR_SCRIPTS)/eco_route_round.tcl \
                   $(PNR_SCRIPTS)/eco_route_check.tcl $(PNR_SCRIPTS)/eco_rounds.sh \
-                  $(PNR_SCRIPTS)/eco_views.tcl $(PNR_DIR)/cell_v1_cuts.tcl flow/route_eco_settings.tcl \
+                  $(PNR_SCRIPTS)/eco_views.tcl $(PNR_SCRIPTS)/eco_route_incr.tcl $(PNR_DIR)/cell_v1_cuts.tcl flow/route_eco_settings.tcl \
                   flow/respin_settings.tcl \
                   $(PNR_COMMON)
 	@mkdir -p $(3)/logs
-	rm -f $(3)/6_final.odb $(3)/6_final.odb.router $(3)/6_final_round*.odb*
+	rm -f $(3)/6_final.odb $(3)/6_final.odb.router $(3)/6_final_round*.odb* $(3)/6_access.*
 	$(PNR_ENV) ECO_BASE_ODB=$(abspath $(2)) ECO_DIR=$(abspath $(3)) \
 	  $(OPENROAD) $(PNR_SCRIPTS)/eco_$(1).tcl > $(3)/logs/eco_$(1).log 2>&1 \
 	  || { tail -20 $(3)/logs/eco_$(1).log; rm -f $(3)/6_final.odb; exit 1; }
 	@grep '^ECO' $(3)/logs/eco_$(1).log
+	test ! -f $(3)/6_access.odb || { $(PNR_ENV) ECO_DIR=$(abspath $(3)) ECO_CHANGE=$(1) \
+	  $(OPENROAD) $(PNR_SCRIPTS)/eco_route_incr.tcl > $(3)/logs/eco_$(1)_route.log 2>&1 \
+	  || { tail -20 $(3)/logs/eco_$(1)_route.log; rm -f $(3)/6_final.odb; exit 1; }; \
+	  grep '^ECO' $(3)/logs/eco_$(1)_route.log; }
 	@sed -n '/^worst slack/,/^tns/p' $(3)/reports/eco_$(1).rpt
 	test ! -f $(3)/6_final.odb.router || { set -- $$$$($$(ECO_ROUND_SETTINGS)) && \
 	  $(PNR_SCRIPTS)/eco_rounds.sh $(abspath $(3))/6_final.odb $(abspath $(3))/6_rewired.odb \

@@ -103,23 +103,22 @@ It took 24 minutes and recorded its figures in ``runs/signoff.csv``.
 
 .. table:: Signoff-08 against signoff-07
 
-   ============================= ==================== ====================
-   Item                          signoff-07 (final-06) signoff-08 (final-07)
-   ============================= ==================== ====================
-   setup, func, SS               +16.5 ps             +16.3 ps
-   hold, func, SS / TT / FF      +11.8 / +7.8 / +1.7  +10.9 / +7.9 / +0.4
-                                 ps                   ps
-   worst hold endpoint           --                   ``scan_in[7]`` into an
-                                                      SI pin of the miss
-                                                      queue, FF
-   port skew, clk_core, SS       30.5 ps              30.4 ps
-   clock slew, TT                53.9 ps              53.9 ps
-   static IR drop, VDD / VSS     1.15% worst rail     1.04% / 1.15%
-   routing                       0 markers            0 markers, 0 opens
-   DRC                           1 (V1.S.2)           0, 258 rules run
-   LVS                           pass                 pass, 0 of 92,472
-                                                      nets open
-   ============================= ==================== ====================
+   ============================= ====================== ======================
+   Item                          signoff-07, final-06   signoff-08, final-07
+   ============================= ====================== ======================
+   setup, func, SS               +16.5 ps               +16.3 ps
+   hold, func, SS / TT / FF      +11.8 / +7.8 / +1.7 ps +10.9 / +7.9 / +0.4 ps
+   worst hold endpoint, FF       --                     ``scan_in[7]`` into an
+                                                        SI pin of the miss
+                                                        queue
+   port skew, clk_core, SS       30.5 ps                30.4 ps
+   clock slew, TT                53.9 ps                53.9 ps
+   static IR drop, VDD / VSS     1.15% worst rail       1.04% / 1.15%
+   routing                       0 markers              0 markers, 0 opens
+   DRC                           1 (V1.S.2)             0, 258 rules run
+   LVS                           pass                   pass, 0 of 92,472
+                                                        nets open
+   ============================= ====================== ======================
 
 The hold margin at FF is 0.4 ps on a scan input, inside the flow's own
 reading (+1.7 ps at the final stage); it is a pass with no margin to

@@ -358,26 +358,53 @@ proc finish_eco {change} {
   if {$respin_route_mode ni {incremental full held}} {
     error "ECO: respin_route_mode $respin_route_mode is not incremental, full or held"
   }
-  if {$respin_route_mode ne "held"} {
+  if {$respin_route_mode eq "incremental"} {
+    # The router's pin access, run on a database with routed nets, takes
+    # their wires for obstructions: in the first trial of this mode a
+    # scan-enable pin of an untouched flop
+    # (u_cache.u_missq.g_entry[14].way_q[1]) was left without an access
+    # point, and the route stopped on DRT-1231 in its first pass. The
+    # access points are therefore found here with every wire detached and
+    # the cells' V1 cuts blocked, as in the base's route, and stored in the
+    # database; the route runs in a session of its own
+    # (eco_route_incr.tcl), which reads them (-no_pin_access), since the
+    # router keeps the design that pin_access read. This session ends here.
+    set detached {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        set wire [$net getWire]
+        $wire detach
+        lappend detached $net $wire
+      }
+    }
+    set_thread_count $route_threads
+    set blockages [add_cell_cut_blockages]
+    pin_access -verbose 1
+    remove_cell_cut_blockages $blockages
+    foreach {net wire} $detached {
+      $wire attach $net
+    }
+    puts "ECO pin access: found with the wires of [expr {[llength $detached] / 2}] nets detached"
+    set file [open $eco_dir/6_access.touched w]
+    puts $file [join [lsort [dict keys $touched]] "\n"]
+    close $file
+    write_db $eco_dir/6_access.odb
+    exit
+  } elseif {$respin_route_mode eq "full"} {
     # One route of the whole design in this session, with every rule
-    # checked both ways (flow/respin_settings.tcl). In the full mode every
-    # net first loses its wires and keeps its guides (the touched nets' from
-    # the incremental global route above, the others' from the base's
-    # route); in the incremental mode the untouched nets keep their wires
-    # as ordinary routing, which the router leaves alone in its first three
-    # passes and reroutes later only where a marker needs it. Cell
+    # checked both ways (flow/respin_settings.tcl): every net first loses
+    # its wires and keeps its guides (the touched nets' from the incremental
+    # global route above, the others' from the base's route). Cell
     # placement and fill stay as they are; the database is the step's
     # result, and no round follows.
-    if {$respin_route_mode eq "full"} {
-      set destroyed 0
-      foreach net [[ord::get_db_block] getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr destroyed
-        }
+    set destroyed 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
       }
-      puts "ECO full route: wires of $destroyed nets removed, guides kept"
     }
+    puts "ECO full route: wires of $destroyed nets removed, guides kept"
     set unrouted [unrouted_nets]
     puts "ECO $respin_route_mode route: [llength $unrouted] nets without wires"
     set_thread_count $route_threads
