@@ -150,10 +150,12 @@ check-resets: $(SYNTH_RESULTS)/base/1_synth.v
 	! $(PYTHON) scripts/check_resets.py $(RESET_SYNCS) tests/cases/reset_bad/netlist.v
 
 # The route ECO's reader of the router's DRC report, on good and bad
-# reports (tests/cases/eco_drc), and its round driver on made-up lists
+# reports (tests/cases/eco_drc), its round driver on made-up lists, and the
+# respin's incremental-route driver on made-up router stops
 check-eco-drc:
 	tclsh scripts/test_drc_report.tcl
 	bash scripts/test_eco_rounds.sh
+	bash scripts/test_eco_route_incr.sh
 
 # Four-state simulation of the synthesized netlist in Icarus; the bad run
 # never asserts the resets and must fail

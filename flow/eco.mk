@@ -68,8 +68,8 @@ $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.gds ;
 #
 # In the incremental mode of flow/respin_settings.tcl the step's session
 # finds the pin access points and writes 6_access.odb, and
-# eco_route_incr.tcl routes it in a session of its own and writes the
-# database, views and report. In the full mode the step's session routes
+# eco_route_incr.sh routes it (eco_route_incr.tcl, a session an attempt,
+# up to 8 attempts on DRT-1231) and writes the database, views and report. In the full mode the step's session routes
 # the whole design and writes them itself. In the held mode it routes the
 # changed nets, the first round, and
 # leaves 6_final.odb.router; the check and the rounds for the nets at the
@@ -80,7 +80,8 @@ define respin_step
 $(3)/6_final.odb: $(2) $(PNR_SCRIPTS)/eco_$(1).tcl $(PNR_SCRIPTS)/eco_common.tcl \
                   $(PNR_SCRIPTS)/eco_route.tcl $(PNR_SCRIPTS)/eco_route_round.tcl \
                   $(PNR_SCRIPTS)/eco_route_check.tcl $(PNR_SCRIPTS)/eco_rounds.sh \
-                  $(PNR_SCRIPTS)/eco_views.tcl $(PNR_SCRIPTS)/eco_route_incr.tcl $(PNR_DIR)/cell_v1_cuts.tcl flow/route_eco_settings.tcl \
+                  $(PNR_SCRIPTS)/eco_views.tcl $(PNR_SCRIPTS)/eco_route_incr.tcl $(PNR_SCRIPTS)/eco_route_incr.sh \
+                  $(PNR_DIR)/cell_v1_cuts.tcl flow/route_eco_settings.tcl \
                   flow/respin_settings.tcl \
                   $(PNR_COMMON)
 	@mkdir -p $(3)/logs
@@ -89,10 +90,10 @@ $(3)/6_final.odb: $(2) $(PNR_SCRIPTS)/eco_$(1).tcl $(PNR_SCRIPTS)/eco_common.tcl
 	  $(OPENROAD) $(PNR_SCRIPTS)/eco_$(1).tcl > $(3)/logs/eco_$(1).log 2>&1 \
 	  || { tail -20 $(3)/logs/eco_$(1).log; rm -f $(3)/6_final.odb; exit 1; }
 	@grep '^ECO' $(3)/logs/eco_$(1).log
-	test ! -f $(3)/6_access.odb || { $(PNR_ENV) ECO_DIR=$(abspath $(3)) ECO_CHANGE=$(1) \
-	  $(OPENROAD) $(PNR_SCRIPTS)/eco_route_incr.tcl > $(3)/logs/eco_$(1)_route.log 2>&1 \
-	  || { tail -20 $(3)/logs/eco_$(1)_route.log; rm -f $(3)/6_final.odb; exit 1; }; \
-	  grep '^ECO' $(3)/logs/eco_$(1)_route.log; }
+	test ! -f $(3)/6_access.odb || { $(PNR_ENV) $(PNR_SCRIPTS)/eco_route_incr.sh $(abspath $(3)) $(1) 8 \
+	  > $(3)/logs/eco_$(1)_attempts.log 2>&1 \
+	  || { cat $(3)/logs/eco_$(1)_attempts.log; rm -f $(3)/6_final.odb; exit 1; }; \
+	  cat $(3)/logs/eco_$(1)_attempts.log; }
 	@sed -n '/^worst slack/,/^tns/p' $(3)/reports/eco_$(1).rpt
 	test ! -f $(3)/6_final.odb.router || { set -- $$$$($$(ECO_ROUND_SETTINGS)) && \
 	  $(PNR_SCRIPTS)/eco_rounds.sh $(abspath $(3))/6_final.odb $(abspath $(3))/6_rewired.odb \

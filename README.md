@@ -13,57 +13,52 @@ at 1,066.7 MHz with 19 SRAM macros.
 
 ## Targets and results
 
-The block is **not signed off**. The base is final-06: the detailed route
-of release-01 (`make signoff` in a fresh clone of `e18e475` with an empty
-build folder, record *Run release-01*) after the route ECO of run eco-05
-(record *Run eco-05*), which repairs hold, slew and port skew on the
-extracted route and then routes the whole design again with its guides.
-It was built in the main checkout with the flow scripts of `d921cfb` (the
-stages up to the detailed route have the same content stamps as
-release-01's). Its `signoff run` (signoff-07, `--record`) passes setup,
-hold, port skew, slew, IR drop, routing, LVS and every other limit but
-one: DRC finds one V1 corner-spacing marker (V1.S.2), in the same place as
-in every route since final-02, between a clock net's VIA12 and a V1 inside
-a clock-gate cell. Signoff-07 ends SIGNOFF FAIL only because two pending
-rows, for hold and routing, were stale once both passed; they are now
-removed, and `runs/signoff.csv` holds its figures. The project's own
-clock-tree and spare-flop checks still fail (below).
-The respin was not completed on final-06 (run respin-06 stopped after the
-issue rule's third round); its last sign-off is respin-05's on final-04,
-described below. No clean-checkout `make signoff`
-has run on the final scripts, and `v1.0` is not tagged. Every figure names
-the run that produced it; the run records are in `runs/`. The RTL is
-frozen at `28e6005` (one lane, specification section 15.1). The design is
-flat, so its sign-off timing is the flat timing.
+The base revision is **signed off**: `signoff run` on final-07 ended
+SIGNOFF PASS (signoff-08, `--record`, record *Run eco-06*). Final-07 is the
+detailed route of release-01 (`make signoff` in a fresh clone of `e18e475`
+with an empty build folder, record *Run release-01*) after the route ECO:
+eco-05's repair of hold, slew and port skew on the extracted route, and
+eco-06's route of the whole design again with its guides, in which the V1
+cuts inside the cells that their LEF does not list are blockages for the
+router. It was built in the main checkout with the scripts of `fdebc3b`
+(the stages up to the detailed route have the same content stamps as
+release-01's). The project's own clock-tree and spare-flop checks still
+fail, and the respin's registers keep less setup slack in the base than
+the specification asks (below); these are the project's own targets, not
+sign-off checks. No clean-checkout `make signoff` has run on these scripts,
+and `v1.0` is not tagged. Every figure names the run that produced it; the
+run records are in `runs/`. The RTL is frozen at `28e6005` (one lane,
+specification section 15.1). The design is flat, so its sign-off timing is
+the flat timing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 0.9375 ns | WNS +16.5 ps at SS, no endpoint fails, in both modes (met) | final-06, signoff-07 |
-| Hold at SS, TT and FF | >= 0 | +1.7 ps at FF, +7.8 ps at TT, +11.8 ps at SS (met) | signoff-07 |
-| Port skew at port registers | within 46.9 ps of the mean | 30.5 ps, met at SS, TT and FF (the flow's own reading: 34.7 ps, 0 of 562 over) | signoff-07, final-06 |
-| Clock slew | 60 ps at TT | 53.9 ps (met) | signoff-07 |
-| Slew and load | Liberty and SDC limits | met at every corner and mode | signoff-07 |
-| Static IR drop | <= 2% per rail | 1.15% worst rail (met) | signoff-07 |
+| Core clock, setup at SS, 0.63 V, 100 C | 0.9375 ns | WNS +16.3 ps at SS, no endpoint fails, in both modes (met) | final-07, signoff-08 |
+| Hold at SS, TT and FF | >= 0 | +0.4 ps at FF (a scan input), +7.9 ps at TT, +10.9 ps at SS (met) | signoff-08 |
+| Port skew at port registers | within 46.9 ps of the mean | 30.4 ps, met at SS, TT and FF | signoff-08 |
+| Clock slew | 60 ps at TT | 53.9 ps (met) | signoff-08 |
+| Slew and load | Liberty and SDC limits | met at every corner and mode | signoff-08 |
+| Static IR drop | <= 2% per rail | 1.04% VDD, 1.15% VSS (met) | signoff-08 |
 | Global route | no overflow | 0 overflowing edges | grt-06 |
-| Detailed route | no violation, M1 to M7 | router: 0 after 6 passes (route-05, 75 min), the route ECO's full route 0 after 6 passes (45 min); sign-off's routing check: 0 markers (met) | route-05, eco-05, signoff-07 |
-| DRC | no class of error beyond a stock block's | one V1.S.2 marker at (197.70, 159.47) um, as in final-02 to final-05, in the windows run (not met) | signoff-07 |
-| LVS, grid, macros, power, parasitics, corners, IR | pass | pass | signoff-07 |
-| Logic equivalence, RTL match, crossings, structure, SDC | pass | all pass | signoff-07 |
-| Hit throughput, bilinear | >= 950 samples / 1,000 cycles (one lane) | 1,000 | bench `workload`, signoff-07 |
-| Hit latency, bilinear | <= 22 cycles | 22 | bench `workload`, signoff-07 |
+| Detailed route | no violation, M1 to M7 | router: 0 after 6 passes (route-05, 75 min), the route ECO's full route 0 after 9 passes (43 min); sign-off's routing check: 0 markers, 0 opens (met) | route-05, eco-06, signoff-08 |
+| DRC | no class of error beyond a stock block's | 0 markers, 258 rules (met); signoff-07 had one V1.S.2 marker at a cell's unlisted V1 cut | signoff-08 |
+| LVS, grid, macros, power, parasitics, corners, IR | pass | pass | signoff-08 |
+| Logic equivalence, RTL match, crossings, structure, SDC | pass | all pass | signoff-08 |
+| Hit throughput, bilinear | >= 950 samples / 1,000 cycles (one lane) | 1,000 | bench `workload`, signoff-08 |
+| Hit latency, bilinear | <= 22 cycles | 22 | bench `workload`, signoff-08 |
 | Die area | <= 47,000 um2 | 44,818 um2 (259.36 x 172.80 um) | floorplan of release-01 |
-| Cells including spares | about 52,000 | 73,726 synthesized; 92,493 standard cells routed | synth-05, final-06 |
+| Cells including spares | about 52,000 | 73,726 synthesized; 92,493 standard cells routed | synth-05, final-07 |
 | `LANES` | 1 or 2 | 1, the value the sizing rule gives | synth-01, `afeb499` |
-| SLVT share | <= 35% of cells | 14.7% routed | final-06, `check_layout.py` |
-| Spares | >= 2% of routed instances, every cell within 25 um | 2.21%, 14.3 um at most (met) | final-06, `check_layout.py` |
-| Spare flops | on leaves with functional registers | 116 faults: flops on clock nets that clock no other register (not met) | final-06, `check_layout.py` |
-| Clock tree (specification 14.6) | insertion <= 350 ps, register skew <= 60 ps, SRAM clocks before the mean, SRAM setup >= 50 ps, <= 200 hold buffers at SRAM inputs, <= 2,000 in all | root, clk_ring skew and SRAM setup (+77.4 ps) pass; insertion 478.8 ps, skew 229.4 ps, 7 SRAM clocks late, 1,157 and 6,911 hold buffers (not met) | final-06, `check_clocks.py` |
-| Keep-out, pins, macros, utilization | floorplan targets | 7 of 7 checks pass, no M1 to M4 wire over the keep-out | final-06, `check_floorplan.py`, `check_layout.py` |
+| SLVT share | <= 35% of cells | 14.7% routed | final-07, `check_layout.py` |
+| Spares | >= 2% of routed instances, every cell within 25 um | 2.21%, 14.3 um at most (met) | final-07, `check_layout.py` |
+| Spare flops | on leaves with functional registers | 116 faults: flops on clock nets that clock no other register (not met) | final-07, `check_layout.py` |
+| Clock tree (specification 14.6) | insertion <= 350 ps, register skew <= 60 ps, SRAM clocks before the mean, SRAM setup >= 50 ps, <= 200 hold buffers at SRAM inputs, <= 2,000 in all | root, clk_ring skew and SRAM setup (+77.4 ps) pass; insertion 478.5 ps, skew 229.4 ps, 7 SRAM clocks late, 1,157 and 6,911 hold buffers (not met) | final-07, `check_clocks.py` |
+| Keep-out, pins, macros, utilization | floorplan targets | 7 of 7 checks pass, no M1 to M4 wire over the keep-out | final-07, `check_floorplan.py`, `check_layout.py` |
 | Scan | 9 chains shift through | all 9 pass on the routed netlist | final-06, `scan_shift.sh` |
-| Bench, gate-level runs | pass | 16 of 16 on RTL, 24 of 24 on netlists | signoff-07 |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | signoff-07 |
+| Bench, gate-level runs | pass | 16 of 16 on RTL, 24 of 24 on netlists | signoff-08 |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | signoff-08 |
 | Respin, both changes | spares only (at most 30 a change), equivalent to the patched RTL, identical below V1, signed off like the base | on final-04: 29 spare cells (2 flops) for the issue rule and 6 (1 flop) for the status bit, no cell added, moved or resized; equivalent to the patched RTL; 67 released nets unrouted (parasitics); M1 differs in 282 merged shapes at VIA12 enclosures, every other layer below V1 and the placement equal (not met) | respin-05 |
-| Respin registers in the base | >= 150 ps setup slack at SS | 50.8 ps at the least (`event_held`) (not met) | final-06 |
+| Respin registers in the base | >= 150 ps setup slack at SS | 51.1 ps at the least (`event_held`) (not met) | final-07, flow report |
 
 Layer comparison of the base and respin GDS (`make gds-compare`'s script,
 respin-05 against final-04; the full table is in the run record). Every
