@@ -1174,38 +1174,40 @@ views and is an estimate.
    Item                          Measured              Run
    ============================= ===================== =========================
    Hit throughput, bilinear      1,000 samples per     bench ``workload``,
-                                 1,000 cycles          signoff-07
+                                 1,000 cycles          signoff-08
    Hit latency, bilinear         22 cycles             bench ``workload``,
-                                                       signoff-07
+                                                       signoff-08
    Cells, synthesized            73,726                synth-05
    Setup WNS at placement        -81.4 ps              place-13
    Setup WNS after the tree      -106.0 ps             cts-11
    Hold WNS after the tree       +9.0 ps               cts-11
    Setup WNS at global route     +3.5 ps               grt-06
    Global-route overflow         0 edges               grt-06
-   Detailed-route violations     0                     route-05, eco-05,
-                                                       signoff-07
-   Setup WNS, routed             +16.5 ps              final-06, signoff-07
-   Hold WNS, routed              +1.7 ps (FF)          final-06, signoff-07
-   Port skew, ``clk_core``       30.5 ps               final-06, signoff-07
-   Static IR drop                1.15% (worst rail)    signoff-07
-   DRC markers                   1 (V1.S.2)            signoff-07
-   Spare cells, routed           2,048 (2.21%)         final-06
+   Detailed-route violations     0                     route-05, eco-06,
+                                                       signoff-08
+   Setup WNS, routed             +16.3 ps              final-07, signoff-08
+   Hold WNS, routed              +0.4 ps (FF)          final-07, signoff-08
+   Port skew, ``clk_core``       30.4 ps               final-07, signoff-08
+   Static IR drop                1.15% (worst rail)    signoff-08
+   DRC markers                   0                     signoff-08
+   Spare cells, routed           2,048 (2.21%)         final-07
    ============================= ===================== =========================
 
 Placement and the tree time their wires at 0.285 fF/um (run corr-01), so
 their setup figures are pessimistic, and the routed design meets setup.
-Final-06 is release-01's detailed route (route-05) after the route ECO of
-run eco-05: the repair moved 22 port registers to other clock nets on
+Final-07, which sign-off passes (signoff-08), is release-01's detailed
+route (route-05) after the route ECO of runs eco-05 and eco-06: the repair moved 22 port registers to other clock nets on
 their extracted arrivals and added 41 hold and 2 slew buffers, with 10 ps
 more hold margin at the core-clock input ports, whose hold sign-off reads
 about 5 ps below the flow; the whole design was then routed again with its
 guides. Routing only the changed nets and holding the rest as fixed wiring
 left markers of sign-off's end-of-line and corner rules against the held
 nets, which the router does not check at a fixed shape's edge (runs eco-04
-and eco-05). The one DRC marker is a V1 corner spacing between a clock
-net's VIA12 and a V1 inside a clock-gate cell, a spacing that the
-technology LEF gives the router at 18 nm and the deck at 23 nm.
+and eco-05). The cells' LEF lists only some of the V1 cuts of their
+layouts as obstructions, and a VIA12 beside an unlisted cut of a clock
+gate broke the deck's V1 corner spacing in every route from final-02 to
+final-06; the route ECO's router now takes each unlisted cut, grown by
+9 nm, as a blockage (run eco-06).
 
 15.1 RTL freeze
 ---------------

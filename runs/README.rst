@@ -148,6 +148,11 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
                                                                                     V1 marker
    respin-06    4d0a969  ECO on routed  --        --         --     --       45     issue rule only; stopped
                          base final-06                                              after round 3
+   eco-06       fdebc3b  route ECO      +5.7      0.0        +5.0   --       0      eco-05's repair; whole
+                                                                                    design routed again with
+                                                                                    the cells' V1 cuts blocked
+   final-07     fdebc3b  fill, GDS      +8.0      0.0        +1.7   --       0
+   signoff-08   fdebc3b  sign-off       +16.3     0.0        +0.4   --       0      SIGNOFF PASS
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -271,3 +276,9 @@ rounds of ``4d0a969`` and was stopped after its third round; its DRC
 column counts the check's markers with a rerouted net (record *Run
 respin-06: issue-rule change on final-06, checked rounds*).
 
+Eco-06 is the route ECO on eco-05's repair (the same ``5_3_eco_repair.odb``)
+with the V1 cuts of the cells' layouts that their LEF does not list given
+to the router as blockages; its WNS and hold are the repair's estimate, as
+for eco-05. Final-07 is the final stage on it, and signoff-08 the full
+``signoff run --record`` on final-07, the first SIGNOFF PASS (record *Run
+eco-06: route ECO with the cells' unlisted V1 cuts as blockages*).

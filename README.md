@@ -54,7 +54,7 @@ the flat timing.
 | Spare flops | on leaves with functional registers | 116 faults: flops on clock nets that clock no other register (not met) | final-07, `check_layout.py` |
 | Clock tree (specification 14.6) | insertion <= 350 ps, register skew <= 60 ps, SRAM clocks before the mean, SRAM setup >= 50 ps, <= 200 hold buffers at SRAM inputs, <= 2,000 in all | root, clk_ring skew and SRAM setup (+77.4 ps) pass; insertion 478.5 ps, skew 229.4 ps, 7 SRAM clocks late, 1,157 and 6,911 hold buffers (not met) | final-07, `check_clocks.py` |
 | Keep-out, pins, macros, utilization | floorplan targets | 7 of 7 checks pass, no M1 to M4 wire over the keep-out | final-07, `check_floorplan.py`, `check_layout.py` |
-| Scan | 9 chains shift through | all 9 pass on the routed netlist | final-06, `scan_shift.sh` |
+| Scan | 9 chains shift through | all 9 pass on the routed netlist | final-07, `scan_shift.sh` |
 | Bench, gate-level runs | pass | 16 of 16 on RTL, 24 of 24 on netlists | signoff-08 |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | signoff-08 |
 | Respin, both changes | spares only (at most 30 a change), equivalent to the patched RTL, identical below V1, signed off like the base | on final-04: 29 spare cells (2 flops) for the issue rule and 6 (1 flop) for the status bit, no cell added, moved or resized; equivalent to the patched RTL; 67 released nets unrouted (parasitics); M1 differs in 282 merged shapes at VIA12 enclosures, every other layer below V1 and the placement equal (not met) | respin-05 |
