@@ -58,19 +58,19 @@ The insertion delay is the mean arrival of the rising edge at the block's
 registers, SRAM macros aside, from an ideal edge at the clock pin. It is
 given below with the mean early and late arrivals, which carry the 5%
 derates, for each corner. The figures are those of the hand-off views of
-final-06 (the base after the route ECO of run eco-05), which ``make
+final-07 (the base after the route ECO of runs eco-05 and eco-06), which ``make
 handoff-revision REVISION=base`` measures with no driving cell on the clock pins. Other sections
 still give final-02's figures where they name it; they were not measured
 again.
 
-.. table:: Mean register arrival from the clock pin, functional mode (final-06)
+.. table:: Mean register arrival from the clock pin, functional mode (final-07)
 
    ============ ====== ========= ========== ========= ==========
    Clock        Corner Mean (ps) Early (ps) Late (ps) Registers
    ============ ====== ========= ========== ========= ==========
-   ``clk_core`` SS     422.0     389.3      454.8     13,327
-   ``clk_core`` TT     313.0     289.2      336.7     13,327
-   ``clk_core`` FF     251.9     233.1      270.6     13,327
+   ``clk_core`` SS     421.8     389.0      454.5     13,327
+   ``clk_core`` TT     312.8     289.0      336.5     13,327
+   ``clk_core`` FF     251.7     233.0      270.4     13,327
    ``clk_ring`` SS     75.4      67.8       82.9      150
    ``clk_ring`` TT     55.3      50.0       60.7      150
    ``clk_ring`` FF     44.3      40.3       48.3      150
@@ -79,7 +79,7 @@ again.
 In shift mode ``scan_en`` opens every clock gate, and the timer propagates
 no rising edge through a gate whose enable is held at 1. The registers
 behind the gates are therefore left out of the mean in that mode, which
-counts 1,987 ``clk_core`` registers and gives 428.7 ps at SS on final-06.
+counts 1,987 ``clk_core`` registers and gives 428.4 ps at SS on final-07.
 The shift-mode figures of each corner are in its hand-off SDC. The SRAM
 clock pins are clocked ahead of the registers on purpose (block
 specification, section 14.6), and the Liberty view's clock-tree paths
@@ -282,8 +282,15 @@ respin on final-04*) the issue rule took 29 spare cells and the status bit
 6; the respin is equivalent and its changed logic meets setup in each
 step's own reading (+3.8 ps), but 67 nets released over the used spares
 were left unrouted and 282 merged M1 shapes differ from the base, the parts
-of VIA12 enclosures that stand beyond cell pins. Its hand-off views are
-built by ``make handoff`` but are not fit for use until those are fixed.
+of VIA12 enclosures that stand beyond cell pins. On final-07 (run record
+*Run respin-07: two-change respin on final-07, incremental route*) the same
+35 spare cells were rewired and routed with no marker in the router's
+incremental mode; the respin is equivalent to the patched RTL and passes
+LVS, routing and IR, but misses setup at SS by 1.2 ps on one endpoint
+(``u_cache.u_missq.event_held``), and 156 merged M1 shapes differ from the
+base at VIA12 enclosures. Its mean register arrival at SS is 421.8 ps, as
+in the base. Its hand-off views are built by ``make handoff`` but are not
+fit for use until those are fixed.
 
 10 Hand-off views
 =================

@@ -135,7 +135,7 @@ respin-equiv: $(RESPIN_FINAL)/6_final.odb $(RESPIN_DIR)/synth/1_synth.v
 
 # Every check of the respin against its own configuration
 respin-signoff: $(RESPIN_FINAL)/6_final.gds $(RESPIN_DIR)/synth/1_synth.v
-	signoff run $(RESPIN_CONFIG) --out build/signoff/respin
+	signoff run $(RESPIN_CONFIG) --out build/signoff/respin $(SIGNOFF_ARGS)
 
 # Both changes rewired ahead of their detailed routes, for a quick check of
 # the logic. The second step reads the first one's rewired database, and

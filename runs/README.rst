@@ -153,6 +153,9 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
                                                                                     the cells' V1 cuts blocked
    final-07     fdebc3b  fill, GDS      +8.0      0.0        +1.7   --       0
    signoff-08   fdebc3b  sign-off       +16.3     0.0        +0.4   --       0      SIGNOFF PASS
+   respin-07    7444509  ECO on routed  -1.2      0.0        +0.4   --       0      29 and 6 spare cells,
+                         base final-07                                              incremental route; SIGNOFF
+                                                                                    FAIL on 1.2 ps of setup
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -282,3 +285,8 @@ to the router as blockages; its WNS and hold are the repair's estimate, as
 for eco-05. Final-07 is the final stage on it, and signoff-08 the full
 ``signoff run --record`` on final-07, the first SIGNOFF PASS (record *Run
 eco-06: route ECO with the cells' unlisted V1 cuts as blockages*).
+
+Respin-07 applies both respin changes to final-07 with the scripts of
+``7444509``, routed in the router's incremental mode; its WNS and hold are
+those of its sign-off run, and its DRC column is sign-off's (record *Run
+respin-07: two-change respin on final-07, incremental route*).

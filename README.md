@@ -57,23 +57,23 @@ the flat timing.
 | Scan | 9 chains shift through | all 9 pass on the routed netlist | final-07, `scan_shift.sh` |
 | Bench, gate-level runs | pass | 16 of 16 on RTL, 24 of 24 on netlists | signoff-08 |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | signoff-08 |
-| Respin, both changes | spares only (at most 30 a change), equivalent to the patched RTL, identical below V1, signed off like the base | on final-04: 29 spare cells (2 flops) for the issue rule and 6 (1 flop) for the status bit, no cell added, moved or resized; equivalent to the patched RTL; 67 released nets unrouted (parasitics); M1 differs in 282 merged shapes at VIA12 enclosures, every other layer below V1 and the placement equal (not met) | respin-05 |
+| Respin, both changes | spares only (at most 30 a change), equivalent to the patched RTL, identical below V1, signed off like the base | on final-07: 29 spare cells (2 flops) for the issue rule and 6 (1 flop) for the status bit, no cell added, moved or resized; equivalent to the patched RTL; routed with 0 markers, LVS, routing, DRC and IR as below; setup -1.2 ps at SS on one endpoint into `event_held`; M1 differs in 156 merged shapes at VIA12 enclosures (125 VIA12 changes in sign-off's count), every other layer below V1 and the placement equal (not met) | respin-07, its sign-off |
 | Respin registers in the base | >= 150 ps setup slack at SS | 51.1 ps at the least (`event_held`) (not met) | final-07, flow report |
 
 Layer comparison of the base and respin GDS (`make gds-compare`'s script,
-respin-05 against final-04; the full table is in the run record). Every
+respin-07 against final-07; the full table is in the run record). Every
 layer below V1 other than M1, the pin layers and the placement of all
-566,970 cells are equal:
+566,966 placed cells are equal:
 
 | Layer | Stack | Base shapes | Respin shapes | Differing |
 |---|---|---|---|---|
-| M1 19/0 | below V1 | 2,121,377 | 2,120,994 | 282 (fails) |
-| V1 21/0 | V1 and up | 3,309,400 | 3,309,017 | 811 |
-| M2 20/0 | V1 and up | 1,417,425 | 1,415,294 | 6,215 |
-| V2 to M6 | V1 and up | | | 11,993 in all |
-| V6 and above | V1 and up | | | 0 |
+| M1 19/0 | below V1 | 2,121,378 | 2,121,409 | 156 (fails) |
+| V1 21/0 | V1 and up | 3,309,400 | 3,309,431 | 515 |
+| M2 20/0 | V1 and up | 1,416,677 | 1,417,020 | 6,465 |
+| V2 to M7 | V1 and up | | | 11,189 in all |
+| V7 and above | V1 and up | | | 0 |
 
-The picture is the routed layout of final-06: cells and fill blue, spare
+The picture is the routed layout of final-07: cells and fill blue, spare
 groups red, macros orange. The bank row runs along the south edge with its
 channels, the empty square between banks 4 and 5 is the keep-out, the FIFO
 register files stand under the tag ways in the north. Made by
@@ -92,57 +92,46 @@ registers moved to the mean arrival, timing repair after the tree and at
 global route, detailed routing with no violation, a route ECO stage that
 repairs the last misses on the extracted route (hold, with extra margin at
 the input ports, slew, port skew) and routes the whole design again with
-its guides (run eco-05), fill, GDS and a full `signoff run` in both modes
-at SS, TT and FF. On final-06, setup, hold, port skew, slew, IR drop,
-clock slew, routing, LVS, equivalence, RTL match, crossings, structure,
-gate-level runs, power, grid and macros pass (signoff-07). The respin's patches, ECO scripts, bench
-and sign-off configuration, the layer comparison (`make gds-compare`) and
-the spare map (`make spare-map`) are in place.
+its guides and with the cells' unlisted V1 cuts as router blockages (runs
+eco-05 and eco-06), fill, GDS, and a full `signoff run` in both modes at
+SS, TT and FF that ends SIGNOFF PASS on final-07 (signoff-08). The
+respin's two changes are built on final-07 from spare cells only and
+routed with no marker in the router's incremental mode (run respin-07);
+they are equivalent to the patched RTL. The layer comparison (`make
+gds-compare`), the spare map (`make spare-map`) and the hand-off views of
+both revisions (`make handoff`) were rebuilt from final-07 and respin-07.
 
-Open, and so not signed off (`signoff/pending` lists each miss with its
-figure):
+Open (`signoff/pending` lists each miss with its figure):
 
-- DRC: one V1 corner-spacing marker (V1.S.2), between a clock net's VIA12
-  and a V1 inside a clock-gate cell, where the deck asks 23 nm and the
-  technology LEF gives the router 18 nm; every route since final-02 put
-  the cut there.
-- The clock tree misses its insertion (478.8 ps against 350), skew (229.4
+- The respin is not signed off (respin-07: every sign-off check passes but
+  slack and the frozen M1 layer, both in `signoff/pending`): setup misses by 1.2 ps
+  at SS on one endpoint, the issue rule's few-credit flop through a spare
+  inverter and mask into `event_held`, whose setup slack in the base is
+  51.1 ps, not the 150 ps that the specification asks; and M1 differs
+  from the base's in 156 merged shapes (125 VIA12 changes in sign-off's
+  count), the parts of VIA12 enclosures that stand beyond the cells' M1
+  pins, at the spare cells' open output pins, which need a new VIA12, and
+  at nets that the router's repair passes moved. Every other layer below
+  V1 and the placement are equal.
+- The clock tree misses its insertion (478.5 ps against 350), skew (229.4
   against 60) and hold-buffer (6,911 against 2,000) limits, and 7 SRAM
-  clocks arrive after the register mean.
-- 116 spare flops sit on clock nets with no other register.
-- The respin's paths keep 50.8 ps, not 150 ps, of setup slack in the base.
-- The route ECO's held route (only the changed nets routed, every other
-  net kept as fixed wiring) cannot clear markers against the held nets:
-  the router skips end-of-line and corner rules at a fixed shape's edge,
-  and its rounds did not converge at the L2 fill port (run eco-05). The
-  base's route ECO therefore routes the whole design again; the respin,
-  which must keep M1, still uses the held route with checked rounds.
-- The respin is not signed off. Its last sign-off is respin-05's on
-  final-04 (run record *Run respin-05*): 67 nets released over the used
-  spares were left unrouted, since final-04's database had lost the guides
-  of the nets that the route ECO held (now kept, run eco-05), 55 routing
-  markers against held nets, and M1 differs from the base's in 282 merged
-  shapes, the parts of VIA12 enclosures that stand beyond cell pins, of
-  vias that went with rerouted nets and of new ones. Sign-off counts every
-  new or removed VIA12 as an M1 change, and a spare cell's output pin, open
-  in the base, needs a new one. On final-06 (run respin-06) the issue-rule
-  change routed its nets with their guides, but the checked rounds of the
-  held route did not converge (42, 38, 35 and 45 markers) and the run was
-  stopped before the second change.
+  clocks arrive after the register mean (the project's own check).
+- 116 spare flops sit on clock nets with no other register (the project's
+  own check).
+- The respin's registers keep 51.1 ps, not 150 ps, of setup slack in the
+  base.
+- The base's hold margin in sign-off is +0.4 ps at FF, at a scan input.
 - The scan chains are not reordered by clock leaf.
 - Three mutants survive that no port can observe (tb/README.rst section
   12.1).
 - The cell count is 42% over the estimate of 52,000 with one lane.
-- The final base was not rebuilt by one `make signoff` from a clean
-  checkout: release-01 rebuilt everything to GDS on `e18e475`, and the route
-  ECO stage of the later commits ran on its detailed route in the main
-  checkout (parts of eco-05 by hand, as its record says). The base's
-  hand-off views were built from final-06 (`make handoff-revision
-  REVISION=base`); the respin's views and the spare map (`make
-  spare-map`) are still those of respin-05 on final-04.
-  `doc/integration.rst` gives final-06's clock arrivals and final-02's
-  figures elsewhere.
-- The release (`v1.0`) is not tagged, since neither revision is signed off.
+- Neither revision was rebuilt by one `make signoff` from a clean checkout
+  of these scripts: release-01 rebuilt everything to GDS on `e18e475`, and
+  the route ECO and the respin ran on its detailed route in the main
+  checkout (the issue rule's route attempts by hand with make's
+  environment, as the record of respin-07 says).
+- The release (`v1.0`) is not tagged, since the respin is not signed off
+  and no clean-checkout release run has been made.
 - Icarus 13 cannot elaborate the RTL, so the four-state check runs on the
   synthesized netlist.
 
