@@ -155,7 +155,7 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
    signoff-08   fdebc3b  sign-off       +16.3     0.0        +0.4   --       0      SIGNOFF PASS
    respin-07    7444509  ECO on routed  -1.2      0.0        +0.4   --       0      29 and 6 spare cells,
                          base final-07                                              incremental route; SIGNOFF
-                                                                                    FAIL on 1.2 ps of setup
+                                                                                    OPEN: 1.2 ps of setup, M1
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits

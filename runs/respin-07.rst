@@ -150,6 +150,13 @@ does for the base):
   clock slew 53.9 ps), equivalence, RTL match, the bench on the patched RTL
   and on the revision's netlist, coverage and mutants pass.
 
+With the slack row added, the same command ran again (``signoff run
+signoff/elnath_tmu_respin.toml --out build/signoff/respin --record -j 6``)
+and ended::
+
+   SIGNOFF OPEN elnath_tmu-respin (not signed off): 27 passed; open:
+   frozen, slack; not applicable: antenna, rebuilt, levels, faults, record
+
 The hand-off views of the respin were built with ``make handoff-revision
 REVISION=respin`` (mean register arrival at SS 421.8 ps, as the base), the
 spare map with ``make spare-map`` (35 spare cells used, the same as

@@ -103,8 +103,9 @@ both revisions (`make handoff`) were rebuilt from final-07 and respin-07.
 
 Open (`signoff/pending` lists each miss with its figure):
 
-- The respin is not signed off (respin-07: every sign-off check passes but
-  slack and the frozen M1 layer, both in `signoff/pending`): setup misses by 1.2 ps
+- The respin is not signed off (respin-07's sign-off ends SIGNOFF OPEN:
+  every check passes but slack and the frozen M1 layer, both in
+  `signoff/pending`): setup misses by 1.2 ps
   at SS on one endpoint, the issue rule's few-credit flop through a spare
   inverter and mask into `event_held`, whose setup slack in the base is
   51.1 ps, not the 150 ps that the specification asks; and M1 differs
@@ -150,7 +151,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It passed in a fresh clone of `4d0a969` with an empty HOME in under 14
+It passed in a fresh clone of `89ea169` with an empty HOME in under 10
 minutes.
 It runs the model tests, checks that the committed cases equal the
 generator's output, runs `signoff run signoff/elnath_tmu.toml --only
@@ -160,18 +161,18 @@ placed design to the floorplan and scan targets, shows the floorplan,
 layout and clock-tree checks failing on their bad inputs, checks that every reset is
 asserted through its synchronizer, runs the four-state netlist
 simulation, and tests the route ECO's reader of the router's DRC report
-on good and bad reports and its round driver with a stand-in for OpenROAD. Other targets:
+on good and bad reports, and its round driver and the respin's incremental-route driver with a stand-in for OpenROAD. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis in OpenROAD-flow-scripts |
-| `make floorplan`, `pdn`, `place`, `scan`, `cts`, `groute`, `route`, `route-eco`, `final` | the project's own OpenROAD stages, each saving a database; `final` fills the detailed route and writes the GDS; `route-eco` repairs hold, slew and port skew on the extracted route and routes the changed nets, and `final` reads its database (`FINAL_FROM=5_2_route` takes the detailed route instead) |
+| `make floorplan`, `pdn`, `place`, `scan`, `cts`, `groute`, `route`, `route-eco`, `final` | the project's own OpenROAD stages, each saving a database; `final` fills the detailed route and writes the GDS; `route-eco` repairs hold, slew and port skew on the extracted route and routes the whole design again with its guides, the cells' V1 cuts that their LEF omits blocked, and `final` reads its database (`FINAL_FROM=5_2_route` takes the detailed route instead) |
 | `make signoff` | the flow from a clean checkout to GDS, then `signoff run` with every check and the project's own checks (layout, clock tree, scan shift, resets, four-state); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the Murphi models of the miss protocol (about six minutes) |
 | `make bench` | the twelve bench runs under `signoff` |
 | `make scan-shift` | shift simulation through every scan chain of the stitched netlist |
-| `make respin` | the two-change respin: patched RTL and its netlist, the issue-rule ECO on the routed base, the fill-error ECO on its result, GDS, and the equivalence and frozen-layout checks of `signoff/elnath_tmu_respin.toml` |
+| `make respin` | the two-change respin: patched RTL and its netlist, the issue-rule ECO on the routed base, the fill-error ECO on its result (each routed in the router's incremental mode, `flow/respin_settings.tcl`), GDS, and the equivalence and frozen-layout checks of `signoff/elnath_tmu_respin.toml` |
 | `make respin-rewired` | both ECOs ahead of their detailed routes, with the same checks |
 | `make handoff` | the hand-off views of both revisions (`make handoff-revision REVISION=...` for one): GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and stand-alone SDCs by mode and corner |
 | `make gds-compare`, `gds-compare-bad` | the layer-by-layer comparison of the base and respin GDS, and its failing cases (a moved cell, a changed M1 shape) |
