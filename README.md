@@ -25,8 +25,10 @@ router. It was built in the main checkout with the scripts of `fdebc3b`
 release-01's). The project's own clock-tree and spare-flop checks still
 fail, and the respin's registers keep less setup slack in the base than
 the specification asks (below); these are the project's own targets, not
-sign-off checks. No clean-checkout `make signoff` has run on these scripts,
-and `v1.0` is not tagged. Every figure names the run that produced it; the
+sign-off checks. The respin (run respin-07, both changes on final-07) is
+**not signed off**: its sign-off ends SIGNOFF OPEN on 1.2 ps of setup at
+one endpoint and on its M1 changes at VIA12 enclosures. No clean-checkout
+`make signoff` has run on these scripts, and `v1.0` is not tagged. Every figure names the run that produced it; the
 run records are in `runs/`. The RTL is frozen at `28e6005` (one lane,
 specification section 15.1). The design is flat, so its sign-off timing is
 the flat timing.
