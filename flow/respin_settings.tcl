@@ -22,3 +22,11 @@
 set respin_route_mode     incremental
 # Passes of the router in the incremental and full modes
 set respin_route_passes   30
+# How the issue rule's few_credits flops reach the sixteen masks (the
+# second pair of each AO22):
+#   pairs        a spare inverter for every two masks drives both pins of
+#                their pairs (29 spares)
+#   quads        a spare inverter for every four masks drives one pin of
+#                each, and the other pins read a constant one from a spare
+#                inverter with its input on the tie net (26 spares)
+set respin_few_credit_drive pairs

@@ -156,6 +156,10 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
    respin-07    7444509  ECO on routed  -1.2      0.0        +0.4   --       0      29 and 6 spare cells,
                          base final-07                                              incremental route; SIGNOFF
                                                                                     OPEN: 1.2 ps of setup, M1
+   respin-08    --       rewired only   --        --         --     --       --     few-credit drive of the issue
+                                                                                    rule; quads +55 ps against
+                                                                                    pairs at the placement
+                                                                                    estimate, 26 spare cells
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -290,3 +294,8 @@ Respin-07 applies both respin changes to final-07 with the scripts of
 ``7444509``, routed in the router's incremental mode; its WNS and hold are
 those of its sign-off run, and its DRC column is sign-off's (record *Run
 respin-07: two-change respin on final-07, incremental route*).
+
+Respin-08 rewires the issue rule on final-07 in each mode of the setting
+``respin_few_credit_drive`` and compares them at the placement estimate,
+without routing (record *Run respin-08: few-credit drive of the issue rule,
+rewired only*).

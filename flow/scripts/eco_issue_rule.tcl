@@ -3,6 +3,10 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] eco_common.tcl]
+source $flow_dir/respin_settings.tcl
+if {$respin_few_credit_drive ni {pairs quads}} {
+  error "ECO: respin_few_credit_drive $respin_few_credit_drive is not pairs or quads"
+}
 
 # ---------------------------------------------------------------------------
 # Registers and points of change
@@ -161,30 +165,49 @@ wire_spare [dict get $spare_inst $decode_group nand2] [list A $c1 B $c0 Y $lower
 wire_spare [dict get $spare_inst $decode_group mux]   [list A1 $upper_clear A2 $lower_clear Y $few_next]
 puts "ECO few-credit decode: group $decode_group (nor2, nand2, mux)"
 
-# An AO22 mask reads few_credits on both pins of its second pair. One
-# inverter for each half drove eight masks, 16 pins and 26.8 fF with a
-# 407.5 ps edge, and event_held missed setup by 24.0 ps (respin-04). Each
-# inverter now serves two masks, beside the first of them.
+# An AO22 mask reads few_credits on its second pair. One inverter for each
+# half drove eight masks, 16 pins and 26.8 fF with a 407.5 ps edge, and
+# event_held missed setup by 24.0 ps (respin-04). In pairs, each inverter
+# serves two masks on both pins, beside the first of them. In quads, each
+# serves four neighbouring masks on one pin, from the spare inverter
+# nearest their centre, and the other pin reads a constant one from a
+# spare inverter whose input stays on its tie net. The flop then drives two
+# inverters, not four.
+if {$respin_few_credit_drive eq "quads"} {
+  set mask_cells [lmap {index mask} $masks {lindex $mask 0}]
+  lassign [nearest_spare {inv} {*}[centre $mask_cells]] one_inverter
+  set one [new_net issue_rule_one]
+  wire_spare $one_inverter [list Y $one]
+  puts "ECO constant one: [$one_inverter getName]"
+}
 foreach half $halves flop $half_flops {
   wire_spare $flop [list D $few_next]
   set few_n [pin_net $flop QN]
   set few ""
   set few_loads 0
+  set per_inverter [expr {$respin_few_credit_drive eq "quads" ? 4 : 2}]
   foreach index $half {
     lassign [dict get $masks $index] inst d
     set entry [dict get $entries $index]
     set masked [new_net issue_rule_older_done_n_$index]
     switch -glob [$inst getName] {
       *_mux {
-        if {$few eq "" || $few_loads >= 2} {
-          lassign [nearest_spare {inv} {*}[$inst getLocation]] inverter
+        if {$few eq "" || $few_loads >= $per_inverter} {
+          if {$respin_few_credit_drive eq "quads"} {
+            set quad [lrange $half [lsearch $half $index] [expr {[lsearch $half $index] + 3}]]
+            lassign [centre [lmap member $quad {lindex [dict get $masks $member] 0}]] near_x near_y
+          } else {
+            lassign [$inst getLocation] near_x near_y
+          }
+          lassign [nearest_spare {inv} $near_x $near_y] inverter
           set few [new_net issue_rule_few_[string map {spare_ {}} [$inverter getName]]]
           wire_spare $inverter [list A $few_n Y $few]
           set few_loads 0
         }
         incr few_loads
         set inverted [dict get $entry inverted]
-        wire_spare $inst [list A1 $inverted A2 $inverted B1 $few B2 $few Y $masked]
+        set second [expr {$respin_few_credit_drive eq "quads" ? $one : $few}]
+        wire_spare $inst [list A1 $inverted A2 $inverted B1 $few B2 $second Y $masked]
       }
       *_nand2 {
         wire_spare $inst [list A [dict get $entry true] B $few_n Y $masked]
