@@ -26,7 +26,6 @@ set respin_route_passes   30
 # second pair of each AO22):
 #   pairs        a spare inverter for every two masks drives both pins of
 #                their pairs (29 spares)
-#   quads        a spare inverter for every four masks drives one pin of
-#                each, and the other pins read a constant one from a spare
-#                inverter with its input on the tie net (26 spares)
+#   quads        a spare inverter for every four neighbouring masks drives
+#                both pins of each (25 spares)
 set respin_few_credit_drive pairs

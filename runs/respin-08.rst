@@ -21,16 +21,20 @@ path's delay sits in the flop and its inverter, not in the mask.
 
 The issue rule's script takes a setting, ``respin_few_credit_drive`` in
 ``flow/respin_settings.tcl``. The mode ``pairs`` is respin-07's wiring and
-stays the default. In the mode ``quads`` each spare inverter drives one pin
-of four neighbouring masks and sits nearest their centre, and the other
-pin of each pair reads a constant one from a spare inverter whose input
-stays on its tie net. Each flop then drives two inverters, and the change
-takes 26 spare cells in place of 29.
+stays the default. In the mode ``quads`` each spare inverter drives both
+pins of four neighbouring masks and sits nearest their centre, so each
+flop drives two inverters, and the change takes 25 spare cells in place of
+29.
 
-A first variant, ``direct``, held few_credits inverted in the flops and
-drove the masks from QN with no inverter. Its flop carried 9 pins and
-40.2 fF with a 610 ps edge in the placement estimate, over the 320 ps slew
-limit, and it was dropped from the script.
+Two other variants were read and dropped from the script:
+
+- ``direct`` held few_credits inverted in the flops and drove the masks
+  from QN with no inverter. Its flop carried 9 pins and 40.2 fF with a
+  610 ps edge, over the 320 ps slew limit.
+- Quads with one pin of each pair on few_credits and the other on a
+  constant one, from a single spare inverter whose input stays on its tie
+  net, read best on event_held (-116.2 ps) but put 53.8 fF and an 811 ps
+  edge on the constant net, which the slew limit counts as well.
 
 3 Run
 =====
@@ -52,21 +56,23 @@ The table gives the worst setup slack into each register in that session.
    ================== ========== ========= ==========
    Register           pairs      direct    quads
    ================== ========== ========= ==========
-   event_held         -171.1 ps  -143.0 ps -116.2 ps
-   issue_index        -49.2 ps   -21.0 ps  +5.8 ps
-   issue_valid        +54.1 ps   +40.7 ps  +79.0 ps
+   event_held         -171.1 ps  -143.0 ps -130.5 ps
+   issue_index        -49.2 ps   -21.0 ps  -8.5 ps
+   issue_valid        +54.1 ps   +40.7 ps  +56.9 ps
    credits            -16.4 ps   -8.2 ps   -16.4 ps
-   spare cells        29         22        26
+   spare cells        29         22        25
    ================== ========== ========= ==========
 
 The estimate reads every path pessimistically (final-07's clock arrives
-530.9 ps late at the flop, against 439.7 ps at event_held), so only the
-differences count: quads gains 55 ps on the failing path, whose routed
-pairs reading was -1.2 ps. In quads the flop's QN carries 12.4 fF with a
-196 ps edge and the inverter 18.8 fF with 229 ps, both under the slew
-limit. Sign-off's equivalence check passed 6 of 6 items on the rewired
-databases of each mode (``respin-rewired``), the direct mode's inverted
-flops included.
+530.9 ps late at the flop, against 439.7 ps at event_held, and 56 base
+pins read over the slew limit), so only the differences count: quads gains
+41 ps on the failing path, whose routed pairs reading was -1.2 ps. In
+quads the flop's QN carries 12.4 fF with a 150 ps edge and each inverter
+about 20.5 fF with a 319 ps edge, just under the limit in this estimate,
+which for pairs read 23.9 fF at the flop against 15.3 fF once routed.
+Sign-off's equivalence check passed 6 of 6 items on the rewired databases
+of each mode (``respin-rewired``), the direct mode's inverted flops
+included.
 
 The pairs mode gave the same spare cells and the same ``ECO`` lines as
 respin-07's session. The quads mode has not been routed or signed off, so

@@ -165,21 +165,14 @@ wire_spare [dict get $spare_inst $decode_group nand2] [list A $c1 B $c0 Y $lower
 wire_spare [dict get $spare_inst $decode_group mux]   [list A1 $upper_clear A2 $lower_clear Y $few_next]
 puts "ECO few-credit decode: group $decode_group (nor2, nand2, mux)"
 
-# An AO22 mask reads few_credits on its second pair. One inverter for each
-# half drove eight masks, 16 pins and 26.8 fF with a 407.5 ps edge, and
-# event_held missed setup by 24.0 ps (respin-04). In pairs, each inverter
-# serves two masks on both pins, beside the first of them. In quads, each
-# serves four neighbouring masks on one pin, from the spare inverter
-# nearest their centre, and the other pin reads a constant one from a
-# spare inverter whose input stays on its tie net. The flop then drives two
-# inverters, not four.
-if {$respin_few_credit_drive eq "quads"} {
-  set mask_cells [lmap {index mask} $masks {lindex $mask 0}]
-  lassign [nearest_spare {inv} {*}[centre $mask_cells]] one_inverter
-  set one [new_net issue_rule_one]
-  wire_spare $one_inverter [list Y $one]
-  puts "ECO constant one: [$one_inverter getName]"
-}
+# An AO22 mask reads few_credits on both pins of its second pair. One
+# inverter for each half drove eight masks, 16 pins and 26.8 fF with a
+# 407.5 ps edge, and event_held missed setup by 24.0 ps (respin-04). In
+# pairs, each inverter serves two masks, beside the first of them. In
+# quads, each serves four neighbouring masks from the spare inverter
+# nearest their centre, so the flop drives two inverters, not four. A
+# constant one on the second pin of each pair, from one spare inverter for
+# all sixteen masks, carried 53.8 fF with an 811 ps edge (respin-08).
 foreach half $halves flop $half_flops {
   wire_spare $flop [list D $few_next]
   set few_n [pin_net $flop QN]
@@ -206,8 +199,7 @@ foreach half $halves flop $half_flops {
         }
         incr few_loads
         set inverted [dict get $entry inverted]
-        set second [expr {$respin_few_credit_drive eq "quads" ? $one : $few}]
-        wire_spare $inst [list A1 $inverted A2 $inverted B1 $few B2 $second Y $masked]
+        wire_spare $inst [list A1 $inverted A2 $inverted B1 $few B2 $few Y $masked]
       }
       *_nand2 {
         wire_spare $inst [list A [dict get $entry true] B $few_n Y $masked]
