@@ -27,5 +27,7 @@ set respin_route_passes   30
 #   pairs        a spare inverter for every two masks drives both pins of
 #                their pairs (29 spares)
 #   quads        a spare inverter for every four neighbouring masks drives
-#                both pins of each (25 spares)
-set respin_few_credit_drive pairs
+#                both pins of each (25 spares). It read 41 ps better than
+#                pairs into event_held at the placement estimate, where
+#                pairs missed setup by 1.2 ps once routed (respin-08).
+set respin_few_credit_drive quads

@@ -156,7 +156,7 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
    respin-07    7444509  ECO on routed  -1.2      0.0        +0.4   --       0      29 and 6 spare cells,
                          base final-07                                              incremental route; SIGNOFF
                                                                                     OPEN: 1.2 ps of setup, M1
-   respin-08    018ca23  rewired only   --        --         --     --       --     few-credit drive of the issue
+   respin-08    bca2934  rewired only   --        --         --     --       --     few-credit drive of the issue
                                                                                     rule; quads +41 ps against
                                                                                     pairs at the placement
                                                                                     estimate, 25 spare cells

@@ -20,8 +20,7 @@ path's delay sits in the flop and its inverter, not in the mask.
 ========
 
 The issue rule's script takes a setting, ``respin_few_credit_drive`` in
-``flow/respin_settings.tcl``. The mode ``pairs`` is respin-07's wiring and
-stays the default. In the mode ``quads`` each spare inverter drives both
+``flow/respin_settings.tcl``. The mode ``pairs`` is respin-07's wiring. In the mode ``quads`` each spare inverter drives both
 pins of four neighbouring masks and sits nearest their centre, so each
 flop drives two inverters, and the change takes 25 spare cells in place of
 29.
@@ -75,6 +74,6 @@ of each mode (``respin-rewired``), the direct mode's inverted flops
 included.
 
 The pairs mode gave the same spare cells and the same ``ECO`` lines as
-respin-07's session. The quads mode has not been routed or signed off, so
-the release run keeps pairs, and the respin's slack stays open until a
-routed run of quads.
+respin-07's session. The quads mode had not been routed or signed off
+when it became the default for the next release run, whose record gives
+its routed figures.
