@@ -160,6 +160,9 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
                                                                                     rule; quads +41 ps against
                                                                                     pairs at the placement
                                                                                     estimate, 25 spare cells
+   release-02   57cd21e  sign-off of    +16.3     0.0        +0.4   0        0      base SIGNOFF PASS; respin
+                         both revisions                                             +7.8 ps setup, SIGNOFF OPEN
+                                                                                    on 112 M1 changes
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -299,3 +302,7 @@ Respin-08 rewires the issue rule on final-07 in each mode of the setting
 ``respin_few_credit_drive`` and compares them at the placement estimate,
 without routing (record *Run respin-08: few-credit drive of the issue rule,
 rewired only*).
+
+Release-02 is ``make signoff`` from a clean checkout of ``57cd21e``; its
+base equals final-07 and its respin uses the quads drive (record *Run
+release-02: make signoff from a clean checkout of 57cd21e*).
