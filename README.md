@@ -13,25 +13,20 @@ at 1,066.7 MHz with 19 SRAM macros.
 
 ## Targets and results
 
-The base revision is **signed off**: `signoff run` on final-07 ended
-SIGNOFF PASS (signoff-08, `--record`, record *Run eco-06*). Final-07 is the
-detailed route of release-01 (`make signoff` in a fresh clone of `e18e475`
-with an empty build folder, record *Run release-01*) after the route ECO:
-eco-05's repair of hold, slew and port skew on the extracted route, and
-eco-06's route of the whole design again with its guides, in which the V1
-cuts inside the cells that their LEF does not list are blockages for the
-router. It was built in the main checkout with the scripts of `fdebc3b`
-(the stages up to the detailed route have the same content stamps as
-release-01's). The project's own clock-tree and spare-flop checks still
-fail, and the respin's registers keep less setup slack in the base than
-the specification asks (below); these are the project's own targets, not
-sign-off checks. The respin (run respin-07, both changes on final-07) is
-**not signed off**: its sign-off ends SIGNOFF OPEN on 1.2 ps of setup at
-one endpoint and on its M1 changes at VIA12 enclosures. No clean-checkout
-`make signoff` has run on these scripts, and `v1.0` is not tagged. Every figure names the run that produced it; the
-run records are in `runs/`. The RTL is frozen at `28e6005` (one lane,
-specification section 15.1). The design is flat, so its sign-off timing is
-the flat timing.
+The base revision is **signed off**: `make signoff` from a clean checkout
+of `57cd21e` (run release-02, `--record`) rebuilt it to GDS, and `signoff
+run` ended SIGNOFF PASS. Its final DEF equals final-07's, so the figures
+below from final-07 and signoff-08 are also release-02's. The project's own
+clock-tree and spare-flop checks still fail, and the respin's registers
+keep less setup slack in the base than the specification asks (below);
+these are the project's own targets, not sign-off checks. The respin is
+**not signed off**: in release-02 its sign-off ends SIGNOFF OPEN on its M1
+changes at VIA12 enclosures alone (112 in sign-off's count); its setup
+now passes at +7.8 ps. `v1.0` is tagged on the commit that records
+release-02; later commits on it change only records and documents. Every
+figure names the run that produced it; the run records are in `runs/`.
+The RTL is frozen at `28e6005` (one lane, specification section 15.1). The
+design is flat, so its sign-off timing is the flat timing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -59,21 +54,20 @@ the flat timing.
 | Scan | 9 chains shift through | all 9 pass on the routed netlist | final-07, `scan_shift.sh` |
 | Bench, gate-level runs | pass | 16 of 16 on RTL, 24 of 24 on netlists | signoff-08 |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | signoff-08 |
-| Respin, both changes | spares only (at most 30 a change), equivalent to the patched RTL, identical below V1, signed off like the base | on final-07: 29 spare cells (2 flops) for the issue rule and 6 (1 flop) for the status bit, no cell added, moved or resized; equivalent to the patched RTL; routed with 0 markers, LVS, routing, DRC and IR as below; setup -1.2 ps at SS on one endpoint into `event_held`; M1 differs in 156 merged shapes at VIA12 enclosures (125 VIA12 changes in sign-off's count), every other layer below V1 and the placement equal (not met) | respin-07, its sign-off |
+| Respin, both changes | spares only (at most 30 a change), equivalent to the patched RTL, identical below V1, signed off like the base | 25 spare cells (2 flops) for the issue rule and 6 (1 flop) for the status bit, no cell added, moved or resized; equivalent to the patched RTL; routed with 0 markers; setup +7.8 ps at SS, hold +1.7 ps at FF; LVS, routing, DRC, IR pass; M1 differs in 133 merged shapes at VIA12 enclosures (112 in sign-off's count), every other layer below V1 and the placement equal (not met) | release-02 |
 | Respin registers in the base | >= 150 ps setup slack at SS | 51.1 ps at the least (`event_held`) (not met) | final-07, flow report |
 
-Layer comparison of the base and respin GDS (`make gds-compare`'s script,
-respin-07 against final-07; the full table is in the run record). Every
-layer below V1 other than M1, the pin layers and the placement of all
-566,966 placed cells are equal:
+Layer comparison of the base and respin GDS (`make gds-compare` in
+release-02's clone). Every layer below V1 other than M1, the pin layers and
+the placement of all 566,966 placed cells are equal:
 
 | Layer | Stack | Base shapes | Respin shapes | Differing |
 |---|---|---|---|---|
-| M1 19/0 | below V1 | 2,121,378 | 2,121,409 | 156 (fails) |
-| V1 21/0 | V1 and up | 3,309,400 | 3,309,431 | 515 |
-| M2 20/0 | V1 and up | 1,416,677 | 1,417,020 | 6,465 |
-| V2 to M7 | V1 and up | | | 11,189 in all |
-| V7 and above | V1 and up | | | 0 |
+| M1 19/0 | below V1 | 2,121,378 | 2,121,405 | 133 (fails) |
+| V1 21/0 | V1 and up | 3,309,400 | 3,309,427 | 505 |
+| M2 20/0 | V1 and up | 1,416,677 | 1,417,038 | 6,230 |
+| V2 to M6 | V1 and up | | | 10,811 in all |
+| V6 and above | V1 and up | | | 0 |
 
 The picture is the routed layout of final-07: cells and fill blue, spare
 groups red, macros orange. The bank row runs along the south edge with its
@@ -97,25 +91,21 @@ the input ports, slew, port skew) and routes the whole design again with
 its guides and with the cells' unlisted V1 cuts as router blockages (runs
 eco-05 and eco-06), fill, GDS, and a full `signoff run` in both modes at
 SS, TT and FF that ends SIGNOFF PASS on final-07 (signoff-08). The
-respin's two changes are built on final-07 from spare cells only and
-routed with no marker in the router's incremental mode (run respin-07);
-they are equivalent to the patched RTL. The layer comparison (`make
+respin's two changes are built from spare cells only and routed with no
+marker in the router's incremental mode; in release-02 they are equivalent
+to the patched RTL and meet timing. The layer comparison (`make
 gds-compare`), the spare map (`make spare-map`) and the hand-off views of
 both revisions (`make handoff`) were rebuilt from final-07 and respin-07.
 
 Open (`signoff/pending` lists each miss with its figure):
 
-- The respin is not signed off (respin-07's sign-off ends SIGNOFF OPEN:
-  every check passes but slack and the frozen M1 layer, both in
-  `signoff/pending`): setup misses by 1.2 ps
-  at SS on one endpoint, the issue rule's few-credit flop through a spare
-  inverter and mask into `event_held`, whose setup slack in the base is
-  51.1 ps, not the 150 ps that the specification asks; and M1 differs
-  from the base's in 156 merged shapes (125 VIA12 changes in sign-off's
-  count), the parts of VIA12 enclosures that stand beyond the cells' M1
-  pins, at the spare cells' open output pins, which need a new VIA12, and
-  at nets that the router's repair passes moved. Every other layer below
-  V1 and the placement are equal.
+- The respin is not signed off (release-02: SIGNOFF OPEN, only the frozen
+  M1 layer open): M1 differs from the base's in 133 merged shapes (112
+  VIA12 changes in sign-off's count), the parts of VIA12 enclosures that
+  stand beyond the cells' M1 pins. In the base GDS 112,134 of 276,906
+  VIA12 enclosures stand beyond the pins, since the base route does not
+  keep vias inside pins. Routing base and respin with via-in-pin on M1 is
+  the way on, not yet run.
 - The clock tree misses its insertion (478.5 ps against 350), skew (229.4
   against 60) and hold-buffer (6,911 against 2,000) limits, and 7 SRAM
   clocks arrive after the register mean (the project's own check).
@@ -128,13 +118,12 @@ Open (`signoff/pending` lists each miss with its figure):
 - Three mutants survive that no port can observe (tb/README.rst section
   12.1).
 - The cell count is 42% over the estimate of 52,000 with one lane.
-- Neither revision was rebuilt by one `make signoff` from a clean checkout
-  of these scripts: release-01 rebuilt everything to GDS on `e18e475`, and
-  the route ECO and the respin ran on its detailed route in the main
-  checkout (the issue rule's route attempts by hand with make's
-  environment, as the record of respin-07 says).
-- The release (`v1.0`) is not tagged, since the respin is not signed off
-  and no clean-checkout release run has been made.
+- The hand-off views (`make handoff`) were last built from final-07 and
+  respin-07; release-02's respin (quads drive) has not had its views
+  rebuilt, and `doc/integration.rst` still gives respin-07's spare counts.
+- Sign-off's lock check was not applicable in release-02's clone, which
+  had no locked limits beside it; `signoff lock` passed in the main
+  checkout.
 - Icarus 13 cannot elaborate the RTL, so the four-state check runs on the
   synthesized netlist.
 
