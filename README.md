@@ -142,7 +142,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It passed in a fresh clone of `89ea169` with an empty HOME in under 10
+It passed in a fresh clone of `29d1b5d` (tag `v1.0`) with an empty HOME in about 11
 minutes.
 It runs the model tests, checks that the committed cases equal the
 generator's output, runs `signoff run signoff/elnath_tmu.toml --only
