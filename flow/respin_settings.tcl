@@ -31,3 +31,9 @@ set respin_route_passes   30
 #                pairs into event_held at the placement estimate, where
 #                pairs missed setup by 1.2 ps once routed (respin-08).
 set respin_few_credit_drive quads
+# With respin_via_in_pin, pin access and the route keep every VIA12 on a
+# cell's M1 pin inside the pin's shape (-via_in_pin_bottom_layer and
+# -via_in_pin_top_layer M1), as the base's route ECO does
+# (flow/route_eco_settings.tcl, eco_via_in_pin), so that a rerouted net
+# changes no M1 shape of the GDS.
+set respin_via_in_pin     1

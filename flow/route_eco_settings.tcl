@@ -45,3 +45,10 @@ set eco_marker_margin    0.0
 # design on route_threads threads (settings.tcl), as the detailed route
 # stage does (75 minutes and up to 40 GB at 8 threads for route-05).
 set eco_full_route       1
+# With eco_via_in_pin, the full route keeps every VIA12 that lands on a
+# cell's M1 pin inside the pin's shape (-via_in_pin_bottom_layer and
+# -via_in_pin_top_layer M1), so that the M1 of the GDS is the cells' own
+# and a respin that reroutes nets changes no M1 shape. Without it, 112,134
+# of final-07's 276,906 VIA12 enclosures stood beyond the cells' M1, and
+# the respin's rerouted nets changed 133 M1 shapes (release-02).
+set eco_via_in_pin       1

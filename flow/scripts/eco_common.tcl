@@ -379,7 +379,7 @@ proc finish_eco {change} {
     }
     set_thread_count $route_threads
     set blockages [add_cell_cut_blockages]
-    pin_access -verbose 1
+    pin_access -verbose 1 {*}[respin_via_args $respin_via_in_pin]
     remove_cell_cut_blockages $blockages
     foreach {net wire} $detached {
       $wire attach $net
@@ -411,7 +411,7 @@ proc finish_eco {change} {
     set blockages [add_cell_cut_blockages]
     set drc_report $report_dir/${eco_name}_drc.rpt
     set ::eco_route_args [list -output_drc $drc_report -droute_end_iter $respin_route_passes \
-                            -save_guide_updates -verbose 1]
+                            -save_guide_updates -verbose 1 {*}[respin_via_args $respin_via_in_pin]]
     tee -file $report_dir/${eco_name}_route.log eco_route_once
     remove_cell_cut_blockages $blockages
     set markers [drc_report_markers $drc_report]

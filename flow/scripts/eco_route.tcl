@@ -159,6 +159,18 @@ proc eco_route_once {} {
   detailed_route {*}$::eco_route_args
 }
 
+# The router's options that keep each VIA12 on a cell's M1 pin inside the
+# pin's shape, when on is 1 (respin_via_in_pin, flow/respin_settings.tcl)
+proc respin_via_args {on} {
+  if {$on ni {0 1}} {
+    error "ECO: respin_via_in_pin is $on, not 0 or 1"
+  }
+  if {$on} {
+    return {-via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1}
+  }
+  return {}
+}
+
 # ---------------------------------------------------------------------------
 # Markers between changed and held nets
 # ---------------------------------------------------------------------------

@@ -67,7 +67,8 @@ set blockages [add_cell_cut_blockages]
 set drc_report $report_dir/${eco_name}_drc.rpt
 file delete $drc_report
 set ::eco_route_args [list -no_pin_access -output_drc $drc_report -droute_end_iter $respin_route_passes \
-                        -save_guide_updates -verbose 1]
+                        -save_guide_updates -verbose 1 {*}[respin_via_args $respin_via_in_pin]]
+puts "ECO incremental route: via in pin [expr {$respin_via_in_pin ? {on M1} : {off}}]"
 tee -file $report_dir/${eco_name}_route.log eco_route_once
 remove_cell_cut_blockages $blockages
 set markers [drc_report_markers $drc_report]

@@ -51,11 +51,17 @@ if {$eco_full_route} {
   puts "ECO full route: wires of $destroyed nets removed, guides kept"
   set_thread_count $route_threads
   set blockages [add_cell_cut_blockages]
+  set via_args {}
+  if {$eco_via_in_pin} {
+    set via_args {-via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1}
+  }
+  puts "ECO full route: via in pin [expr {$eco_via_in_pin ? {on M1} : {off}}]"
   detailed_route \
     -output_drc $report_dir/5_3_eco_drc.rpt \
     -droute_end_iter 30 \
     -save_guide_updates \
-    -verbose 1
+    -verbose 1 \
+    {*}$via_args
   remove_cell_cut_blockages $blockages
   set markers [drc_report_markers $report_dir/5_3_eco_drc.rpt]
   if {[llength $markers] > 0} {
