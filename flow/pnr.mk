@@ -24,14 +24,16 @@ GDS_CELLS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22
 PNR_LOGS      := $(PNR_DIR)/logs
 PNR_SDC       := $(FUNC_SDC) constraints/elnath_tmu_common.sdc
 PNR_COMMON    := flow/settings.tcl $(PNR_SCRIPTS)/libraries.tcl
-# The final stage reads the route ECO's database, which repairs the last
-# misses of the extracted route; FINAL_FROM=5_2_route takes the detailed
-# route as it stands.
-FINAL_FROM    ?= 5_3_eco
+# The final stage reads the hold swap's database: the route ECO repairs the
+# last misses of the extracted route and routes again, and the hold swap
+# mends the hold misses of that route by swapping hold buffers, without new
+# wires. FINAL_FROM=5_3_eco takes the route ECO's database as it stands,
+# FINAL_FROM=5_2_route the detailed route.
+FINAL_FROM    ?= 5_4_hold
 PNR_ENV       := FINAL_FROM=$(FINAL_FROM) PNR_DIR=$(abspath $(PNR_DIR)) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
                  SDC_FILE=$(FUNC_SDC)
 
-.PHONY: floorplan pdn place scan cts groute route route-eco final ci-place pnr-force
+.PHONY: floorplan pdn place scan cts groute route route-eco hold-swap final ci-place pnr-force
 
 floorplan: $(PNR_DIR)/2_1_floorplan.odb
 pdn: $(PNR_DIR)/2_2_pdn.odb
@@ -41,6 +43,7 @@ cts: $(PNR_DIR)/4_1_cts.odb
 groute: $(PNR_DIR)/5_1_grt.odb
 route: $(PNR_DIR)/5_2_route.odb
 route-eco: $(PNR_DIR)/5_3_eco.odb
+hold-swap: $(PNR_DIR)/5_4_hold.odb
 final: $(PNR_DIR)/6_final.gds
 
 # ---------------------------------------------------------------------------
@@ -108,6 +111,10 @@ $(PNR_DIR)/eco_detail.sha256: $(PNR_DIR)/5_3_eco_repair.odb $(PNR_DIR)/cell_v1_c
                               $(PNR_SCRIPTS)/route_eco_detail.tcl $(PNR_SCRIPTS)/eco_route.tcl \
                               $(PNR_SCRIPTS)/eco_route_round.tcl $(PNR_SCRIPTS)/eco_route_check.tcl \
                               $(PNR_SCRIPTS)/eco_rounds.sh flow/route_eco_settings.tcl pnr-force
+	$(pnr_stamp)
+
+$(PNR_DIR)/hold.sha256: $(PNR_DIR)/5_3_eco.odb $(PNR_SDC) $(PNR_COMMON) \
+                        $(PNR_SCRIPTS)/hold_swap.tcl flow/hold_swap_settings.tcl pnr-force
 	$(pnr_stamp)
 
 $(PNR_DIR)/final.sha256: $(PNR_DIR)/$(FINAL_FROM).odb $(PNR_SDC) $(PNR_COMMON) \
@@ -180,6 +187,12 @@ $(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/eco_detail.sha256
 	test -f $@ || { set -- $$($(ECO_ROUND_SETTINGS)) && \
 	  $(PNR_SCRIPTS)/eco_rounds.sh $(PNR_DIR)/5_3_eco_round0.odb $(PNR_DIR)/5_3_eco_repair.odb $@ $$1 \
 	    $(PNR_DIR)/5_3_eco_repair.odb $(PNR_DIR)/reports/5_3_eco $$2 $$3 0; }
+
+# Hold misses of the route ECO's route, mended by hold-buffer swaps at SS
+# and FF (flow/hold_swap_settings.tcl)
+$(PNR_DIR)/5_4_hold.odb: $(PNR_DIR)/hold.sha256
+	$(call pnr_stage,hold_swap,5_4_hold,ss ff)
+	@grep -E '^(before|after|round)' $(PNR_DIR)/reports/5_4_hold.rpt
 
 $(PNR_DIR)/6_final.gds: $(PNR_DIR)/final.sha256
 	$(call pnr_stage,final,6_final,ss ff)
