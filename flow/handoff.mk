@@ -93,7 +93,7 @@ GDS_TECH        := $(PLATFORM_DIR)/KLayout/asap7.lyt
 COMPARE_DIR     := build/gds_compare
 GDS_COMPARE     := $(PYTHON_EXE) scripts/gds_compare.py --tech $(GDS_TECH)
 
-.PHONY: gds-compare gds-compare-bad spare-map
+.PHONY: gds-compare gds-compare-bad spare-map via-overhang via-overhang-bad
 
 gds-compare:
 	@mkdir -p $(COMPARE_DIR)
@@ -138,3 +138,18 @@ spare-map:
 	  || { tail -20 build/spare_map/spare_map.log; exit 1; }
 	@tail -1 build/spare_map/spare_map.log
 	$(PYTHON_EXE) scripts/spare_map_png.py build/spare_map/shapes.csv doc/spare_map.png
+
+# ---------------------------------------------------------------------------
+# VIA12 enclosures beyond the cells' M1 (a measurement, scripts/via_overhang.py)
+# ---------------------------------------------------------------------------
+via-overhang:
+	$(PYTHON_EXE) scripts/via_overhang.py $(GDS_BASE)
+	test ! -f $(GDS_RESPIN) || $(PYTHON_EXE) scripts/via_overhang.py $(GDS_RESPIN)
+
+# A layout with one empty top cell must stop the script with status 2
+via-overhang-bad:
+	@mkdir -p $(COMPARE_DIR)
+	$(PYTHON_EXE) -c "import klayout.db as db; l = db.Layout(); l.create_cell('empty'); \
+	  l.write('$(COMPARE_DIR)/no_via.gds')"
+	$(PYTHON_EXE) scripts/via_overhang.py $(COMPARE_DIR)/no_via.gds > $(COMPARE_DIR)/no_via.txt; \
+	  status=$$?; cat $(COMPARE_DIR)/no_via.txt; test $$status -eq 2 && grep -q '^FAIL  read' $(COMPARE_DIR)/no_via.txt
