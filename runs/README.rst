@@ -163,6 +163,9 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
    release-02   57cd21e  sign-off of    +16.3     0.0        +0.4   0        0      base SIGNOFF PASS; respin
                          both revisions                                             +7.8 ps setup, SIGNOFF OPEN
                                                                                     on 112 M1 changes
+   release-03   4d3b5ce  sign-off, via  +14.6     0.0        -0.6   0        0      base SIGNOFF FAIL on hold;
+                         in pin on M1                                               53,570 VIA12 beyond cell
+                                                                                    M1; stopped in the respin
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -306,3 +309,8 @@ rewired only*).
 Release-02 is ``make signoff`` from a clean checkout of ``57cd21e``; its
 base equals final-07 and its respin uses the quads drive (record *Run
 release-02: make signoff from a clean checkout of 57cd21e*).
+
+Release-03 is ``make signoff`` from a clean checkout of ``4d3b5ce``, whose
+route ECO and respin route keep VIA12 cuts in the cells' pins; it was
+stopped in the respin's second step (record *Run release-03: make signoff
+from a clean checkout of 4d3b5ce*).
