@@ -6,9 +6,12 @@
 # slack is below hold_swap_margin (from input ports: below it plus
 # hold_swap_port_margin), one hold buffer takes a slower master of
 # the same outline (flow/hold_swap_settings.tcl). Wires are not touched: a
-# swap is kept only if every VIA12 of the cell's nets that lands in the
-# cell lies inside one M1 shape of the new master's pin, and if the cell
-# keeps hold_swap_setup_margin ps of setup slack. Writes 5_4_hold.odb and
+# swap is kept only if each VIA12 that met a pin of the old master meets the
+# same pin of the new one at least where it met the old one, with no other
+# M1 shape of the new master nearer to it than before (vias_kept), and if
+# the cell keeps hold_swap_setup_margin ps of setup slack. Writes 5_4_hold.odb (the
+# swaps made on a fresh copy of 5_3_eco.odb, since extraction rewrites the
+# router patches of the session's database) and
 # reports/5_4_hold.rpt; a hold miss left after the last round fails the
 # stage.
 
@@ -262,6 +265,7 @@ proc path_instances {endpoint from_ports} {
 }
 
 set swapped 0
+set swaps {}
 set tried {}
 for {set round 1} {$round <= $hold_swap_rounds} {incr round} {
   # Endpoints below the margin, and those of paths from input ports below
@@ -324,6 +328,7 @@ for {set round 1} {$round <= $hold_swap_rounds} {incr round} {
       continue
     }
     incr swapped
+    lappend swaps $name [$new_master getName]
     set changed 1
     report_line "round $round: $name [$old_master getName] -> [$new_master getName] on the path\
       [expr {$from_ports ? {from an input port } : {}}]to $endpoint,\
@@ -338,7 +343,23 @@ set worst_hold [worst_ps min]
 set worst_setup [worst_ps max]
 report_line "after: $swapped cells swapped, worst hold slack [format %.1f $worst_hold] ps,\
   worst setup slack [format %.1f $worst_setup] ps"
-write_db $pnr_dir/5_4_hold.odb
+# Extraction rewrites the router's patches in this session's database
+# (release-04's first base lost 18 M2 patches from its GDS), so the swaps
+# are made again on a copy of the route ECO's database read afresh, and
+# that copy is the stage's result.
+set out_db [odb::dbDatabase_create]
+odb::read_db $out_db $pnr_dir/5_3_eco.odb
+set out_block [[$out_db getChip] getBlock]
+foreach {name master_name} $swaps {
+  set inst [$out_block findInst $name]
+  set master [$out_db findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "hold swap: $name or $master_name not in the fresh copy"
+  }
+  $inst swapMaster $master
+}
+odb::write_db $out_db $pnr_dir/5_4_hold.odb
+odb::dbDatabase_destroy $out_db
 file delete $spef
 if {$worst_hold < 0} {
   error "hold swap: hold still missed by [format %.1f [expr {-$worst_hold}]] ps"
