@@ -166,6 +166,9 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
    release-03   4d3b5ce  sign-off, via  +14.6     0.0        -0.6   0        0      base SIGNOFF FAIL on hold;
                          in pin on M1                                               53,570 VIA12 beyond cell
                                                                                     M1; stopped in the respin
+   release-04   79da2ca  sign-off, hold +14.6     0.0        +0.8   0        0      base SIGNOFF PASS; 5 hold
+                         swap on                                                    buffers swapped; respin
+                         release-03                                                 below
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -314,3 +317,7 @@ Release-03 is ``make signoff`` from a clean checkout of ``4d3b5ce``, whose
 route ECO and respin route keep VIA12 cuts in the cells' pins; it was
 stopped in the respin's second step (record *Run release-03: make signoff
 from a clean checkout of 4d3b5ce*).
+
+Release-04 is ``make signoff`` of ``79da2ca`` in a clone that took
+release-03's stages up to the route ECO, adding the hold swap stage (record
+*Run release-04: make signoff of 79da2ca on release-03's stages*).
