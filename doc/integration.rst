@@ -58,28 +58,29 @@ The insertion delay is the mean arrival of the rising edge at the block's
 registers, SRAM macros aside, from an ideal edge at the clock pin. It is
 given below with the mean early and late arrivals, which carry the 5%
 derates, for each corner. The figures are those of the hand-off views of
-final-07 (the base after the route ECO of runs eco-05 and eco-06), which ``make
-handoff-revision REVISION=base`` measures with no driving cell on the clock pins. Other sections
-still give final-02's figures where they name it; they were not measured
-again.
+the base of run release-04 (the route ECO's route with VIA12 cuts asked to
+stay in the cells' pins, and the hold swap), which ``make
+handoff-revision REVISION=base`` measures with no driving cell on the clock
+pins. Other sections still give final-02's figures where they name it; they
+were not measured again.
 
-.. table:: Mean register arrival from the clock pin, functional mode (final-07)
+.. table:: Mean register arrival from the clock pin, functional mode (release-04)
 
    ============ ====== ========= ========== ========= ==========
    Clock        Corner Mean (ps) Early (ps) Late (ps) Registers
    ============ ====== ========= ========== ========= ==========
-   ``clk_core`` SS     421.8     389.0      454.5     13,327
-   ``clk_core`` TT     312.8     289.0      336.5     13,327
-   ``clk_core`` FF     251.7     233.0      270.4     13,327
-   ``clk_ring`` SS     75.4      67.8       82.9      150
-   ``clk_ring`` TT     55.3      50.0       60.7      150
-   ``clk_ring`` FF     44.3      40.3       48.3      150
+   ``clk_core`` SS     424.5     391.5      457.5     13,327
+   ``clk_core`` TT     315.2     291.3      339.2     13,327
+   ``clk_core`` FF     254.0     235.1      272.8     13,327
+   ``clk_ring`` SS     76.9      69.2       84.5      150
+   ``clk_ring`` TT     56.8      51.3       62.3      150
+   ``clk_ring`` FF     45.6      41.4       49.7      150
    ============ ====== ========= ========== ========= ==========
 
 In shift mode ``scan_en`` opens every clock gate, and the timer propagates
 no rising edge through a gate whose enable is held at 1. The registers
 behind the gates are therefore left out of the mean in that mode, which
-counts 1,987 ``clk_core`` registers and gives 428.4 ps at SS on final-07.
+counts 1,987 ``clk_core`` registers and gives 431.2 ps at SS in release-04.
 The shift-mode figures of each corner are in its hand-off SDC. The SRAM
 clock pins are clocked ahead of the registers on purpose (block
 specification, section 14.6), and the Liberty view's clock-tree paths
@@ -288,9 +289,21 @@ of VIA12 enclosures that stand beyond cell pins. On final-07 (run record
 incremental mode; the respin is equivalent to the patched RTL and passes
 LVS, routing and IR, but misses setup at SS by 1.2 ps on one endpoint
 (``u_cache.u_missq.event_held``), and 156 merged M1 shapes differ from the
-base at VIA12 enclosures. Its mean register arrival at SS is 421.8 ps, as
-in the base. Its hand-off views are built by ``make handoff`` but are not
-fit for use until those are fixed.
+base at VIA12 enclosures. In run release-02 the issue rule drove the masks
+from one spare inverter for every four (25 spare cells, 2 flops), and the
+respin met setup (+7.8 ps), with 133 M1 shapes different. In runs
+release-03 and release-04 the base's route ECO and the respin's route keep
+VIA12 cuts in the cells' pins where the router can (via in pin on M1), and
+the base gained a hold swap stage. In release-04 the base passes sign-off,
+and the respin uses 25 spare cells (2 flops) for the issue rule and 6
+(1 flop) for the status bit, is equivalent to the patched RTL, meets setup
+(+12.8 ps at SS) and hold (+1.0 ps), passes DRC, LVS, routing and IR, and
+differs from the base below V1 only in 73 merged M1 shapes at VIA12
+enclosures (118 VIA12 changes in sign-off's count); the placement and every
+other layer below V1 are equal. The respin is therefore not signed off.
+Its hand-off views were built from release-04; its mean ``clk_core``
+arrival is that of the base within 0.1 ps at every corner, and it keeps the
+base's scan chains.
 
 10 Hand-off views
 =================

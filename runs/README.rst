@@ -166,9 +166,9 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
    release-03   4d3b5ce  sign-off, via  +14.6     0.0        -0.6   0        0      base SIGNOFF FAIL on hold;
                          in pin on M1                                               53,570 VIA12 beyond cell
                                                                                     M1; stopped in the respin
-   release-04   79da2ca  sign-off, hold +14.6     0.0        +0.8   0        0      base SIGNOFF PASS; 5 hold
-                         swap on                                                    buffers swapped; respin
-                         release-03                                                 below
+   release-04   79da2ca  sign-off, hold +14.6     0.0        +0.8   0        0      base SIGNOFF PASS; respin
+                         swap on                                                    +12.8 ps, SIGNOFF OPEN on
+                         release-03                                                 118 M1 changes (73 shapes)
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits

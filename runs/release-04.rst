@@ -78,4 +78,49 @@ functional mode is 424.5 ps at SS, 315.2 ps at TT and 254.0 ps at FF.
 3 Respin
 ========
 
-To be added when the respin's steps and sign-off have run.
+Both steps ran with via in pin on M1 in the router's incremental mode. The
+issue rule took the same 25 spare cells (2 flops) in 17 groups as
+release-02, touched 62 nets and released 55 over the used spares; its
+route went to 0 markers in one attempt (528, 15, 8, 0), and its own report
+read +12.8 ps of setup and +2.1 ps of hold. The status bit took 6 spare
+cells (1 flop) in group 194 and routed with 0 markers in one attempt.
+
+``signoff run`` of the respin ended **SIGNOFF OPEN** with 28 checks passed
+and only ``frozen`` open, on its M1 layer: 118 VIA12 changes at pins of
+rewired or rerouted nets (112 in release-02). Setup +12.8 ps at SS, hold
++1.0 ps at the worst corner and +1.3 ps at FF, port skew 30.1 ps, clock
+slew 51.0 ps, IR drop 1.15%; DRC, LVS and routing clean; no cell added,
+removed, resized or moved; 136 nets rerouted.
+
+``make gds-compare`` in the clone:
+
+.. table:: Layer comparison, base against respin (release-04)
+
+   ============== ========= ============ ============= =========
+   Layer          Stack     Base shapes  Respin shapes Differing
+   ============== ========= ============ ============= =========
+   M1 19/0        below V1  2,121,133    2,121,161     73
+   V1 21/0        V1 and up 3,309,155    3,309,183     554
+   M2 20/0        V1 and up 1,410,100    1,410,378     5,496
+   V2 to M7       V1 and up                            11,887
+   V7 and above   V1 and up                            0
+   ============== ========= ============ ============= =========
+
+Every other layer below V1, the pin layers and the placement of all
+566,966 placed cells are equal. The comparison fails on M1, as in
+release-02 (133 shapes), now with 73. ``scripts/via_overhang.py`` counts
+53,593 of the respin's 276,689 VIA12 enclosures beyond the cells' M1
+(53,570 of 276,661 in the base).
+
+``make spare-map`` rewrote ``doc/spare_map.rst`` and its picture with no
+change from release-02's. ``make handoff-revision`` built the views of
+both revisions (section 2 for the base); the respin's mean ``clk_core``
+arrival in functional mode is 424.5 ps at SS, 315.3 ps at TT and 254.0 ps
+at FF.
+
+4 Outcome
+=========
+
+The base passes sign-off. The respin passes every check but its frozen M1
+layer, which stays open in ``signoff/pending``. Via in pin halved the M1
+changes but does not remove them; the ways not yet tried are listed there.

@@ -6,14 +6,14 @@ elnath_tmu,core_area_um2,43888.9
 elnath_tmu,die_area_um2,44817.8
 elnath_tmu,excepted_endpoints,1900
 elnath_tmu,exceptions,10
-elnath_tmu,hold_slack_ns,0.000407
+elnath_tmu,hold_slack_ns,0.000835
 elnath_tmu,max_delays_ns,0.9375
 elnath_tmu,period_ns,0.9375
-elnath_tmu,power_mw,131.77
-elnath_tmu,setup_slack_ns,0.01633
+elnath_tmu,power_mw,131.793
+elnath_tmu,setup_slack_ns,0.014584
 elnath_tmu,synth_cells,73726
 elnath_tmu,timed_endpoints,59104
-elnath_tmu,wire_length_um,829432
+elnath_tmu,wire_length_um,832427
 elnath_tmu-respin,bench_hit_latency_cycles,22
 elnath_tmu-respin,bench_samples_per_kcycle,1000
 elnath_tmu-respin,cell_area_um2,13947.5
@@ -21,11 +21,11 @@ elnath_tmu-respin,core_area_um2,43888.9
 elnath_tmu-respin,die_area_um2,44817.8
 elnath_tmu-respin,excepted_endpoints,1900
 elnath_tmu-respin,exceptions,10
-elnath_tmu-respin,hold_slack_ns,0.001665
+elnath_tmu-respin,hold_slack_ns,0.00096
 elnath_tmu-respin,max_delays_ns,0.9375
 elnath_tmu-respin,period_ns,0.9375
-elnath_tmu-respin,power_mw,131.779
-elnath_tmu-respin,setup_slack_ns,0.00781
+elnath_tmu-respin,power_mw,131.802
+elnath_tmu-respin,setup_slack_ns,0.012821
 elnath_tmu-respin,synth_cells,73412
 elnath_tmu-respin,timed_endpoints,59110
-elnath_tmu-respin,wire_length_um,830429
+elnath_tmu-respin,wire_length_um,833422
