@@ -154,8 +154,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It passed in a fresh clone of `29d1b5d` (tag `v1.0`) with an empty HOME in about 11
-minutes; it has not been run on the later commits.
+It passed in a fresh clone of `5989b25` with an empty HOME in about 11
+minutes (and in a fresh clone of `29d1b5d`, tag `v1.0`, before).
 It runs the model tests, checks that the committed cases equal the
 generator's output, runs `signoff run signoff/elnath_tmu.toml --only
 lock,design,bench,coverage,mutants`, takes the flow through global
