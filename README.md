@@ -21,7 +21,7 @@ empty folder: it took the stages up to the route ECO from release-03, a
 stages are the same, and ran the hold swap stage, the final stage and every
 check from there. Release-03's own base missed hold by 0.6 ps, which the hold
 swap stage mends. The last base built from an empty folder and signed off
-is release-02's (`57cd21e`, tag `v1.0`). The project's own clock-tree and
+is release-02's (`57cd21e`; `v1.0` is tagged on its records commit `29d1b5d`). The project's own clock-tree and
 spare-flop checks still fail, and the respin's registers keep less setup
 slack in the base than the specification asks (below); these are the
 project's own targets, not sign-off checks. The respin is **not signed
