@@ -3,7 +3,7 @@
 # ===========================================================================
 # The hold swap stage (flow/scripts/hold_swap.tcl) reads the route ECO's
 # database, extracts it, and mends the last hold misses without new wires:
-# on each path whose hold slack at SS or FF is below hold_swap_margin ps, a
+# on each path whose hold slack at SS, TT or FF is below hold_swap_margin ps, a
 # hold buffer (a master of hold_swap_from) takes the master of
 # hold_swap_to of the same threshold voltage. HB2xp67 has BUFx2's outline
 # and the same vertical M1 strips on A and Y, so every VIA12 that lies
@@ -25,9 +25,15 @@ set hold_swap_margin        2.0
 # hold_swap_margin plus this many ps.
 set hold_swap_port_margin   12.0
 set hold_swap_setup_margin  50.0
-# Only the hold buffers that timing repair added (named hold*) are swapped;
-# the input ports' buffers stay as they are.
+# The hold buffers that timing repair added (named hold*) are swapped
+# first. On a path from an input port with no such buffer left, the port's
+# own input buffer (named input* by the flow's port buffering) is swapped:
+# release-04's base left l2_fill_data[231] (port, input147, register) with
+# +0.84 ps of hold at TT in sign-off, and its respin, whose rerouted clock
+# leaves moved the port's reference register (the one nearest the mean
+# arrival), missed it by 0.56 ps; a respin may not resize a cell.
 set hold_swap_names         hold*
+set hold_swap_port_names    input*
 set hold_swap_from          BUFx2_ASAP7_75t_
 set hold_swap_to            HB2xp67_ASAP7_75t_
 set hold_swap_rounds        4

@@ -188,10 +188,11 @@ $(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/eco_detail.sha256
 	  $(PNR_SCRIPTS)/eco_rounds.sh $(PNR_DIR)/5_3_eco_round0.odb $(PNR_DIR)/5_3_eco_repair.odb $@ $$1 \
 	    $(PNR_DIR)/5_3_eco_repair.odb $(PNR_DIR)/reports/5_3_eco $$2 $$3 0; }
 
-# Hold misses of the route ECO's route, mended by hold-buffer swaps at SS
-# and FF (flow/hold_swap_settings.tcl)
+# Hold misses of the route ECO's route, mended by hold-buffer swaps at SS,
+# TT and FF (flow/hold_swap_settings.tcl); sign-off's worst hold in
+# release-04 was at TT
 $(PNR_DIR)/5_4_hold.odb: $(PNR_DIR)/hold.sha256
-	$(call pnr_stage,hold_swap,5_4_hold,ss ff)
+	$(call pnr_stage,hold_swap,5_4_hold,ss tt ff)
 	@grep -E '^(before|after|round)' $(PNR_DIR)/reports/5_4_hold.rpt
 
 $(PNR_DIR)/6_final.gds: $(PNR_DIR)/final.sha256

@@ -2,10 +2,11 @@
 # hold_swap.tcl - last hold misses mended by swapping hold buffers
 # ===========================================================================
 # Reads the route ECO's database (5_3_eco.odb), extracts it and times it at
-# the stage's corners (ANALYSIS_CORNERS, "ss ff"). On each path whose hold
+# the stage's corners (ANALYSIS_CORNERS, "ss tt ff"). On each path whose hold
 # slack is below hold_swap_margin (from input ports: below it plus
 # hold_swap_port_margin), one hold buffer takes a slower master of
-# the same outline (flow/hold_swap_settings.tcl). Wires are not touched: a
+# the same outline (flow/hold_swap_settings.tcl); a path from an input port
+# with no hold buffer left takes that master at the port's input buffer. Wires are not touched: a
 # swap is kept only if each VIA12 that met a pin of the old master meets the
 # same pin of the new one at least where it met the old one, with no other
 # M1 shape of the new master nearer to it than before (vias_kept), and if
@@ -289,15 +290,27 @@ for {set round 1} {$round <= $hold_swap_rounds} {incr round} {
     (from input ports: below [expr {$hold_swap_margin + $hold_swap_port_margin}] ps)"
   set changed 0
   dict for {endpoint from_ports} $endpoints {
+    # A hold buffer of the path first; on a path from an input port with
+    # none left, the port's own input buffer (hold_swap_port_names)
     set candidate ""
-    foreach inst_name [path_instances [get_pins $endpoint] $from_ports] {
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL" || [dict exists $tried $inst_name]} {
-        continue
+    set path [path_instances [get_pins $endpoint] $from_ports]
+    set patterns [list $hold_swap_names]
+    if {$from_ports} {
+      lappend patterns $hold_swap_port_names
+    }
+    foreach pattern $patterns {
+      foreach inst_name $path {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [dict exists $tried $inst_name]} {
+          continue
+        }
+        if {[string match $pattern $inst_name]
+            && [string first $hold_swap_from [[$inst getMaster] getName]] == 0} {
+          set candidate $inst
+          break
+        }
       }
-      if {[string match $hold_swap_names $inst_name]
-          && [string first $hold_swap_from [[$inst getMaster] getName]] == 0} {
-        set candidate $inst
+      if {$candidate ne ""} {
         break
       }
     }
