@@ -92,10 +92,15 @@ removed, resized or moved; 150 nets rerouted.
 The hold miss was read from the timing reports of both runs: the data path
 (port, ``input147``, net ``net147``) and the capture clock path are the
 same to the 0.1 ps, and neither ``net147`` nor the capture clock's nets
-changed. The port's input delay is referred to the earliest register
-clock arrival, which fell from 303.4 to 302.0 ps at TT with the rerouted
-nets (five clock leaves among the 150), and the base keeps only +0.8 ps on
-that path, which has no hold buffer. A respin may not add or resize a
+changed. The port's input delay is referred to the clock pin of the
+register nearest the mean arrival at every corner (``at_mean_arrival`` of
+sign-off's SDC helper). With the rerouted nets (five clock leaves among the
+150) that register changed, from ``u_cache.u_missq.g_entry[1].last_q[1]``
+at 303.4 ps at TT in the base to
+``u_cache.u_tag.g_bank[0].u_bank.g_set[54].set_last_q[4]`` at 302.0 ps,
+and the base keeps only +0.8 ps on that path, which has no hold buffer.
+(This paragraph first said that the reference was the earliest register
+clock; the two runs' effective SDCs show the change of register.) A respin may not add or resize a
 cell, so the margin has to come from the base. Both items are in
 ``signoff/pending``; section 4 gives the verdict with them.
 

@@ -6,7 +6,7 @@ elnath_tmu,core_area_um2,43888.9
 elnath_tmu,die_area_um2,44817.8
 elnath_tmu,excepted_endpoints,1900
 elnath_tmu,exceptions,10
-elnath_tmu,hold_slack_ns,0.000835
+elnath_tmu,hold_slack_ns,0.001419
 elnath_tmu,max_delays_ns,0.9375
 elnath_tmu,period_ns,0.9375
 elnath_tmu,power_mw,131.793
@@ -21,7 +21,7 @@ elnath_tmu-respin,core_area_um2,43888.9
 elnath_tmu-respin,die_area_um2,44817.8
 elnath_tmu-respin,excepted_endpoints,1900
 elnath_tmu-respin,exceptions,10
-elnath_tmu-respin,hold_slack_ns,-0.000555
+elnath_tmu-respin,hold_slack_ns,0.001419
 elnath_tmu-respin,max_delays_ns,0.9375
 elnath_tmu-respin,period_ns,0.9375
 elnath_tmu-respin,power_mw,131.802
