@@ -58,13 +58,14 @@ The insertion delay is the mean arrival of the rising edge at the block's
 registers, SRAM macros aside, from an ideal edge at the clock pin. It is
 given below with the mean early and late arrivals, which carry the 5%
 derates, for each corner. The figures are those of the hand-off views of
-the base of run release-04 (the route ECO's route with VIA12 cuts asked to
-stay in the cells' pins, and the hold swap), which ``make
+the base of run release-06 (the route ECO's route with VIA12 cuts asked to
+stay in the cells' pins, and the hold swap; the same as release-04's to
+0.1 ps), which ``make
 handoff-revision REVISION=base`` measures with no driving cell on the clock
 pins. Other sections still give final-02's figures where they name it; they
 were not measured again.
 
-.. table:: Mean register arrival from the clock pin, functional mode (release-04)
+.. table:: Mean register arrival from the clock pin, functional mode (release-06)
 
    ============ ====== ========= ========== ========= ==========
    Clock        Corner Mean (ps) Early (ps) Late (ps) Registers
@@ -80,7 +81,7 @@ were not measured again.
 In shift mode ``scan_en`` opens every clock gate, and the timer propagates
 no rising edge through a gate whose enable is held at 1. The registers
 behind the gates are therefore left out of the mean in that mode, which
-counts 1,987 ``clk_core`` registers and gives 431.2 ps at SS in release-04.
+counts 1,987 ``clk_core`` registers and gives 431.2 ps at SS in release-06.
 The shift-mode figures of each corner are in its hand-off SDC. The SRAM
 clock pins are clocked ahead of the registers on purpose (block
 specification, section 14.6), and the Liberty view's clock-tree paths
@@ -304,12 +305,16 @@ other layer below V1 are equal. The respin is therefore not signed off.
 In run release-05 the respin's route holds the base's M1 (blockages from
 ``scripts/m1_hold.py``): the same spare cells, equivalent again, setup
 +11.7 ps at SS, 38 M1 shapes different (72 VIA12 changes in sign-off's
-count), but hold at TT misses by 0.555 ps on ``l2_fill_data[231]``, whose
-input delay is referred to the earliest register clock, which the
-rerouted nets moved by 1.4 ps; the respin is therefore not signed off.
-Its hand-off views were rebuilt from release-05; its mean ``clk_core``
-arrival is that of the base within 0.1 ps at every corner, and it keeps the
-base's scan chains.
+count), but hold at TT missed by 0.555 ps on ``l2_fill_data[231]``, whose
+input delay is referred to the register nearest the mean clock arrival,
+which the rerouted clock leaves changed. In run release-06 the base's hold
+swap also swaps an input port's own buffer where a port path has no hold
+buffer, which gives that path +16.7 ps at TT; the respin, built again from
+that base with the same spare cells and route, meets setup (+11.7 ps in
+the flow's report) and hold, and passes every sign-off check but its frozen
+M1 layer (the same 38 shapes), so it is not signed off. Its hand-off views
+were rebuilt from release-06; its mean ``clk_core`` arrival is that of the
+base within 0.1 ps at every corner, and it keeps the base's scan chains.
 
 10 Hand-off views
 =================

@@ -172,6 +172,10 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
    release-05   c3de9cc  respin with    +11.7     0.0        -0.6   0        0      respin SIGNOFF FAIL on hold
                          M1 held on                                                 at TT (-0.555 ps); 72 M1
                          release-04                                                 changes (38 shapes)
+   release-06   6cbfdb6  hold swap at   +14.6     0.0        +1.4   0        0      base SIGNOFF PASS; respin
+                         input buffers,                                             +11.7 ps, hold met, SIGNOFF
+                         base and                                                   OPEN on 72 M1 changes (38
+                         respin                                                     shapes)
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -329,3 +333,8 @@ Release-05 is the respin alone, built again in release-04's build with the
 base's M1 held in its route (``c3de9cc``); the base's stages and sign-off
 are release-04's (record *Run release-05: the respin with the base's M1
 held (c3de9cc)*). Its row gives the respin's figures.
+
+Release-06 adds the input ports' own buffers and the TT corner to the hold
+swap stage (``6cbfdb6``) and builds the base from the hold swap on, and the
+respin, in release-04's build (record *Run release-06: input buffers in the
+hold swap, base and respin again*).
