@@ -11,10 +11,13 @@
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name clk_ring -period 10000 [get_ports clk_ring]
 
-# Scan shift on
-# Holding scan_en high selects the scan inputs of the scan flops and opens
-# every clock gate, so each chain shifts on every edge.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held. In the kit's Liberty the CLK to GCLK fall arcs of
+# every clock gate carry conditions on SE and the rise arc has none, so a
+# constant 1 on the gates' SE drops the rise arc and no rising edge would
+# reach the registers behind a gate. With scan_en free, every register is
+# timed through both inputs of its scan mux at the shift clock: the scan
+# paths of the shift itself, the functional paths of a capture at the same
+# clock, and scan_en as data to each SE pin, flop and clock gate alike.
 
 # The path is relative to the project root, where the flow and sign-off run.
 source constraints/elnath_tmu_common.sdc
@@ -45,6 +48,10 @@ set_input_delay  {*}$core_outside -min 0    $l2_inputs
 set_output_delay {*}$core_outside -max 4000 $l2_outputs
 set_output_delay {*}$core_outside -min 0    $l2_outputs
 
+# Scan enable, to the SE pins of both domains
+set_input_delay  {*}$core_outside -max 4000 [get_ports scan_en]
+set_input_delay  {*}$core_outside -min 0    [get_ports scan_en]
+
 # Scan chains 0 to 7
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
@@ -68,6 +75,10 @@ set_input_delay  {*}$ring_outside -max 4000 $ring_inputs
 set_input_delay  {*}$ring_outside -min 0    $ring_inputs
 set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0    $ring_outputs
+
+# Scan enable, for the SE pins of the clk_ring registers
+set_input_delay  {*}$ring_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$ring_outside -min 0    -add_delay [get_ports scan_en]
 
 # Scan chain 8
 set_input_delay  {*}$ring_outside -max 4000 [get_ports {scan_in[8]}]

@@ -136,7 +136,9 @@ module tmu_ring (
 
   // A ring reset clears request only once the synchronized acknowledge is
   // low. A handshake that the core has answered then ends in order after the
-  // reset, and stale keeps its result out of the next frame.
+  // reset, and stale keeps its result out of the next frame. An access that
+  // starts in a cycle takes its own result, even when it completes at once
+  // (core in reset) while stale, cleared at the end of that cycle, is set.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       if (!ack) begin
@@ -176,7 +178,7 @@ module tmu_ring (
 
       if (serve_header) begin
         read_ready <= 1'b0;
-      end else if (complete && !stale) begin
+      end else if (complete && (start || !stale)) begin
         read_ready <= !(start ? frame_write : write);
       end
 

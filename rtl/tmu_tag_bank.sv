@@ -484,8 +484,9 @@ module tmu_tag_bank
     if (first_try) begin
       saved_valid <= way_valid;
     end
-    match_live <= match_live_next;
-    match_any  <= (match_live_next != '0);
+    // Cleared in reset with the miss queue, which the checks below hold to
+    match_live <= rst_n ? match_live_next : '0;
+    match_any  <= rst_n && (match_live_next != '0);
     if (!shift) begin
       compare_held    <= (compare_held & ~entry_filled) | forward_held;
       compare_blocked <= held | used;
