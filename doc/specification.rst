@@ -25,7 +25,8 @@ for Mobile Terminals*, section "RAMP architectures".
 
 The block is one level, ``elnath_tmu``, implemented flat on ASAP7 with 19
 SRAM macros. Its sizing parameter is ``LANES``, the number of filter lanes
-(1 or 2). The block is built with one lane (section 13).
+(1 or 2). The block is built with one lane (section 13), and a build with
+two lanes is paced at the one-lane rate (section 9.3).
 
 1.1 Performance figures
 -----------------------
@@ -559,8 +560,20 @@ Because the counter lags by one cycle, two requests for other entries can
 be sent in consecutive cycles while ``held`` is 3. Such requests can
 therefore hold up to seven credits, and up to six when no two of them are
 sent in consecutive cycles, so at least one credit is always left for the
-head record's entry. The rule meets the other users of the credits and of
-the head record's entry as follows.
+head record's entry.
+
+This falls short of the required rule, under which only the head record's
+entry is issued while two or fewer credits remain, so that other entries
+hold at most six credits. In one run of about 20 us (misses on a large
+texture, each line requested once, the L2 returning each credit 1 to 3
+cycles after its request or with the fill), 161 requests for entries other
+than the head record's were sent with ``count(r)`` of 2, that is with
+``held(r)`` of 3. Meeting the requirement needs the request and the credit
+of the cycle before in the rule's decode, within the 30 spare gates of the
+change. The respin's decode does not include them.
+
+The rule meets the other users of the credits and of the head record's
+entry as follows.
 
 * A request and a credit returned in the same cycle of the counter are
   added together. At the ports, a request in cycle ``r`` and a credit in
@@ -714,9 +727,17 @@ other cycle ``B`` falls by one, down to 0. A first beat is accepted only in a
 cycle that begins with ``B`` at most 1, and the second beat is never held by
 the count. The lane is then free for the quad's first read by cycle 14, as in
 the table, whatever rate the shader core offers. Back-to-back bilinear quads
-are accepted one every four cycles and trilinear quads one every nine. The
-count is set for one lane, so a build with two lanes is paced at the same
-rate.
+are accepted one every four cycles and trilinear quads one every nine.
+Trilinear hits therefore give 4 samples in 9 cycles (0.44 a clock), short
+of the one trilinear sample every two clocks that a lane owes at one
+bilinear sample a clock.
+
+The count is set for one lane, so a build with two lanes is paced at the
+same rate. With ``LANES`` = 2 the bench measured 1,002 samples in 1,000
+cycles on sustained bilinear hits with the sample port ready, against about
+2,000 at one bilinear sample per lane per clock, so the value does not give
+the two-lane rate. The delivered build has one lane and meets its own
+figure (section 15).
 
 ``B`` falls in every cycle, not with the bank reads, because records that
 wait for a fill must not stop the input, which would keep lookups from
