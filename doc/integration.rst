@@ -49,10 +49,12 @@ and ``VSS`` are the M9 straps of the block's mesh, 1.6 um wide at a
 ``clk_core`` is the LPDDR5X-8533 rate divided by eight (0.9375 ns) and must
 be the same clock that runs the L2 and fill path of the core, because the L2
 port is synchronous. ``clk_ring`` is the 100 MHz ring clock and has no phase
-relation to ``clk_core``. In scan shift mode both run at 100 MHz. The block
-contains its own clock trees, which start at the clock pins, so the
-integrator drives each pin from a leaf of the core's tree and balances that
-leaf against the block's insertion delay.
+relation to ``clk_core``. In scan shift mode both run at 100 MHz.
+``clk_ring`` may be stopped between frames under the condition given in the
+block specification, section 2.1. The block contains its own clock trees,
+which start at the clock pins, so the integrator drives each pin from a leaf
+of the core's tree and balances that leaf against the block's insertion
+delay.
 
 The insertion delay is the mean arrival of the rising edge at the block's
 registers, SRAM macros aside, from an ideal edge at the clock pin. It is

@@ -123,8 +123,8 @@ reads 1 until it is done (section 6.5 of the block specification).
 In the respin, ``STATUS`` bit 0 is ``FILL_ERROR``. It is set by each line
 written with an error response and cleared by any write to ``STATUS``,
 whatever the data (section 8.2 of the block specification). The base reads
-the bit as 0. The bit is set at the same ``clk_core`` edge at which
-``COUNT_ERRORS`` counts the line.
+the bit as 0. Section 10.4 of the block specification gives the
+``clk_core`` edge at which each counter and status field follows its event.
 
 3 Requests that meet
 ====================
@@ -161,7 +161,9 @@ address or resource.
    Fills of two lines               Accepted in arrival order. Each line's beats
                                     are consecutive.
    A fill beat with an ID that is   Dropped; ``STATUS.DROPPED`` is incremented.
-   not issued
+   not issued                       Section 7 of the block specification gives
+                                    the edge from which an entry counts as
+                                    issued.
    A fill with an error response    Data written as returned; the tag stays valid;
                                     ``COUNT_ERRORS`` is incremented, and in the
                                     respin ``STATUS.FILL_ERROR`` is set. Later
@@ -196,13 +198,22 @@ address or resource.
    A ring write and a core update   ``COUNT_*`` and ``STATUS.DROPPED``: the write
    of a counter in one cycle        (clear) wins, and the event of that cycle is
                                     not counted.
-   A descriptor write while         The order is free: quads accepted before the
-   fragments use the descriptor     write completes may use either value. Software
-                                    changes a descriptor only when ``IDLE`` is 1.
+   A descriptor write while         Not allowed while quads that use the
+   fragments use the descriptor     descriptor are in the block (integration
+                                    notes, section 7). The wrap modes and the
+                                    trilinear bit are read when the first beat
+                                    is accepted and the other fields with the
+                                    derivatives, so a quad in flight across the
+                                    write can take fields of both values. Such
+                                    quads get undefined samples and requests.
    Core reset with traffic in       Accepted beats without a delivered sample are
    flight                           lost; credits return to 8; entries are freed.
    A stale fill after a core reset  Dropped and counted (no entry is issued).
    Ring access during a core reset  Completes with read data 0 and no write.
+                                    Section 10.3 of the block specification
+                                    gives when this is decided, and section
+                                    2.2 the outcome of a write whose handshake
+                                    the reset cuts.
    Ring reset during a handshake    The core side finishes it; a write that
                                     reached the core domain is performed; the
                                     frame is dropped.
@@ -238,8 +249,11 @@ address or resource.
    Ring reset during an             No effect on the invalidation.
    invalidation
    An access in the first cycle     Core: ``sc_frag_ready`` rises after the
-   after a reset ends               64-cycle tag sweep, and the first accepted
-                                    beat is served normally. Ring: the first frame
-                                    whose header follows an idle cycle is served.
-                                    The same holds after an invalidation.
+   after a reset ends               64-cycle tag sweep, at the edge given in
+                                    section 2.2 of the block specification, and
+                                    the first accepted beat is served normally.
+                                    Ring: the first frame whose header follows
+                                    an idle cycle is served. The same holds
+                                    after an invalidation (block specification,
+                                    section 6.5).
    ================================ ==============================================

@@ -60,7 +60,8 @@ The core clock ``clk_core`` is the LPDDR5X-8533 rate divided by eight,
 the register handshake. The ring clock ``clk_ring`` runs at 100 MHz, is
 asynchronous to the core clock, and clocks only the ring node. Every signal
 that crosses between the two domains passes through a two-flop synchronizer
-or is held stable by a synchronized handshake (section 10.3).
+or is held stable by a synchronized handshake (section 10.3). ``clk_ring``
+may stop between frames while no access is in its handshake.
 
 In scan shift mode both clocks run at 100 MHz and ``scan_en`` is 1.
 
@@ -104,15 +105,18 @@ A core reset alone does the following.
 * The tags are invalidated by a sweep that takes 64 cycles after the
   synchronized reset is released. ``STATUS.SWEEP`` reads 1 during the sweep.
 * ``sc_frag_ready`` is low from the cycle after edge 3 until the sweep has
-  ended. ``sc_samp_valid`` and ``l2_req_valid`` are low from the cycle after
-  edge 3 until the release.
+  ended, and is first high in the cycle that begins at edge 67 after
+  ``rst_core_n`` rises. ``sc_samp_valid`` and ``l2_req_valid`` are low from
+  the cycle after edge 3 until the release.
 * Fill beats are ignored until the release. The L2 port is reset together
   with the block and discards this core's requests and fills that are in
   flight, including requests sent at edges 1 to 3. A fill beat that arrives
   after the reset and names an entry that is not issued is dropped and
   counted (``STATUS.DROPPED``).
 * A ring access served while the core is in reset completes with read data
-  of zero and performs no write.
+  of zero and performs no write (section 10.3). A write whose handshake the
+  reset cuts, with its request raised before the reset, is lost, and it is
+  never performed after the release.
 
 A ring reset alone returns the ring node to idle. Flits sampled at edges 1
 and 2 are passed on, and ``ring_out_valid`` is low from the cycle after edge
@@ -459,7 +463,10 @@ runs in three steps.
 3. Sweep. The tag sweep of the core reset starts at most two cycles after
    the drain ends. It clears the valid bit of every way in 64 cycles, during
    which ``STATUS.SWEEP`` reads 1. ``INVALIDATING`` falls together with
-   ``SWEEP``.
+   ``SWEEP``. With ``HALT`` clear, ``sc_frag_ready`` is first high in the
+   cycle that begins 68 edges after the edge that performs the write, or 67
+   edges after the edge at which the last sample beat is taken, whichever is
+   later.
 
 The descriptors, ``CONTROL.HALT``, the counters, ``STATUS.DROPPED``,
 ``STATUS.FILL_ERROR``, the credit count, the pseudo-LRU bits and
@@ -483,11 +490,13 @@ high. Both beats carry the entry number in ``l2_fill_id``. A line has an
 error response if either beat's ``l2_fill_resp`` is not 2'b00. The fill
 return has no ready, so every beat is accepted. Fills return in any order.
 A beat whose ID names an entry that is not issued is dropped and counted.
-After a core reset the L2 returns no credit for a request issued before the
-reset, and delivers no beat of such a request after the 64-cycle tag sweep
-has ended. Without these two rules a stale credit would raise the counter
-above 8 and a stale fill could be written as the line of a new request with
-the same ID (*Elnath-TMU miss protocol model checking*, sections 6.1 and 6.2).
+An entry counts as issued for beats sampled from the edge at which its
+``l2_req_valid`` rises. After a core reset the L2 returns no credit for a
+request issued before the reset, and delivers no beat of such a request
+after the 64-cycle tag sweep has ended. Without these two rules a stale
+credit would raise the counter above 8 and a stale fill could be written as
+the line of a new request with the same ID (*Elnath-TMU miss protocol model
+checking*, sections 6.1 and 6.2).
 
 8 Respin
 ========
@@ -609,10 +618,9 @@ is::
 
    FILL_ERROR' = event_fill_error | (FILL_ERROR & !write_status)
 
-The bit is set at the second rising edge of ``clk_core`` after the edge
-that samples the line's second beat, which is the edge at which
-``COUNT_ERRORS`` is incremented. A write clears it at the same edge as
-``DROPPED``. The bit meets the other events as follows.
+The bit is set at the edge at which ``COUNT_ERRORS`` counts the line, and
+a write clears it at the same edge as ``DROPPED`` (section 10.4). The bit
+meets the other events as follows.
 
 * An error line and a clearing write in the same cycle leave the bit set,
   unlike ``DROPPED``, which the write clears. An error that arrives between
@@ -800,8 +808,15 @@ handshake waits for it.
 10.2 Timing of an access
 ------------------------
 
-The handshake takes about four ring cycles, so the data slots at flits 14
-and 15 leave room for a read that waits for a write still in its handshake.
+A write takes effect at the fourth ``clk_core`` edge after the ``clk_ring``
+edge that follows the one sampling its flit 15, which is the edge that
+performs it. A read returns the registers
+as they stand just before the fourth ``clk_core`` edge after the
+``clk_ring`` edge that follows the one sampling its header. Each is one edge
+later when the request meets the synchronizer's setup window. An access
+that waits for an earlier one (section 10.1) counts instead from the
+``clk_ring`` edge that raises its request. The data slots at flits 14 and 15
+leave room for a read that waits for a write still in its handshake.
 
 10.3 Handshake
 --------------
@@ -811,8 +826,11 @@ through a two-flop synchronizer, with address, data and the write flag held
 stable until the acknowledge returns through a two-flop synchronizer. The
 core side performs the access once, on the rising request. Read data is
 held stable in a core register until the next request. While the core
-domain is in reset, as seen through a synchronizer in the ring domain, an
-access completes at once with read data of zero and no write.
+domain is in reset, an access completes at once with read data of zero and
+no write. The choice is made when the access starts its handshake, after
+flit 15 for a write and after the header for a read, from the core's state
+as seen through the ring domain's synchronizer, which follows
+``rst_core_n`` within three ``clk_ring`` cycles.
 
 10.4 Register map
 -----------------
@@ -851,11 +869,10 @@ ignore writes.
 Reserved bits read 0. ``IDLE`` is 1 when the input pairing, the pipeline,
 the FIFO, the miss queue and the fill buffer are empty and every sample has
 been taken at the sample port. ``SWEEP`` is 1 while the tag sweep runs,
-after a core reset or in an invalidation. ``INVALIDATING`` is 1 from the
-cycle after a write of 1 to ``INVALIDATE`` until the sweep of that
-invalidation has ended. A write of 1 to ``INVALIDATE`` while
-``INVALIDATING`` is 1 has no further effect, because no beat is accepted in
-between. Counters wrap at 2^32.
+after a core reset or in an invalidation. ``INVALIDATING`` is 1 while an
+invalidation runs. A write of 1 to ``INVALIDATE`` while ``INVALIDATING`` is
+1 has no further effect, because no beat is accepted in between. Counters
+wrap at 2^32.
 
 ``HALT`` and an invalidation stop the fragment input at a quad boundary.
 When the first beat of a quad has been accepted, ``sc_frag_ready`` behaves
@@ -863,6 +880,51 @@ as without the stop until the second beat has been accepted, and is low
 from the next cycle. Otherwise it is low from the second cycle after the
 write is performed. A quad is therefore never left half in the block, and
 ``IDLE`` can be reached while the input is stopped.
+
+The table below gives the ``clk_core`` edge at which each counter and
+status field follows its event. A write clears a counter, or ``DROPPED``
+and ``FILL_ERROR``, at the edge that performs it (section 10.2).
+
+.. table:: Update edges of counters and status fields
+
+   ================== ============================ ==============================================
+   Field              Event                        Edge
+   ================== ============================ ==============================================
+   ``COUNT_SAMPLES``  sample beat taken            the edge after the one that transfers the beat
+   ``COUNT_MISSES``   entry allocated              the edge after the one that allocates the
+                                                   entry, which ends the lookup's compare (cycle
+                                                   11 or 12 of the cycle table), so at least one
+                                                   edge before the entry's ``l2_req_valid`` rises
+   ``COUNT_ERRORS``   line with an error response  the second edge after the edge that samples
+                                                   the line's second beat
+   ``COUNT_HELD``     cycle in which the head      the edge that ends the cycle
+                      record waits
+   ``FILL_ERROR``     line with an error response  set at the edge at which ``COUNT_ERRORS``
+                      (respin)                     counts the line
+   ``DROPPED``        fill beat dropped            the second edge after the edge that samples
+                                                   the beat
+   ``CREDITS``        request                      falls at the edge at which the request's
+                                                   ``l2_req_valid`` rises
+   ``CREDITS``        credit returned              rises at the edge after the edge that samples
+                                                   ``l2_req_credit`` high
+   ``IDLE``           last sample beat taken       rises at the edge that transfers the beat
+   ``IDLE``           fragment beat accepted, or   falls at the edge that accepts the fragment
+                      fill beat sampled            beat, or at the edge after the one that
+                                                   samples the fill beat
+   ``SWEEP``          release of a core reset      falls at edge 66 after ``rst_core_n`` rises
+   ``SWEEP``          end of the drain of an       rises at the second edge after the edge at
+                      invalidation                 which the last sample beat is taken, or at
+                                                   the third edge after the edge that performs
+                                                   the write, whichever is later, and falls 64
+                                                   edges after it rises
+   ``INVALIDATING``   write of 1 to ``INVALIDATE`` rises at the edge that performs the write,
+                                                   and falls with ``SWEEP`` at the end of that
+                                                   invalidation's sweep
+   ================== ============================ ==============================================
+
+A record waits from the cycle after it is loaded as head record (cycle 14 of
+the cycle table) to the cycle in which its entry is picked for a request,
+which is two cycles before the entry's ``l2_req_valid``.
 
 11 Memories
 ===========
