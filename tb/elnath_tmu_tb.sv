@@ -1906,6 +1906,7 @@ module elnath_tmu_tb;
     program_descriptors();
     $display("reset_core: resuming at case beat %0d", resume);
     run_stream();
+    reset_live_merges();
     reset_credits();
     reset_stale_fills();
     reset_held_records();
@@ -2082,6 +2083,57 @@ module elnath_tmu_tb;
     queue_line(line);
     direct_phase("reset_core: the line of the held records after the reset");
     check_idle_registers("after the reset with held records and new traffic");
+  endtask
+
+  // Core resets shortly after lookups in both tag banks have merged into unfilled entries. The L2
+  // holds the fills and no later lookup replaces the CAM matches, so they are still live when the
+  // reset comes.
+  task automatic reset_live_merges();
+    logic [33:0] near;
+    logic [33:0] far;
+    int          delays [3];
+
+    delays = '{2, 8, 40};
+    u_l2.latency_min = 20;
+    u_l2.latency_max = 20;
+    for (int trial = 0; trial < 3; trial++) begin
+      near = set_tile_line(28 + 2 * trial, 0);
+      far = set_tile_line(29 + 2 * trial, 0);
+
+      // One miss in each bank, then two quads that merge
+      program_direct();
+      model_reset();
+      u_l2.hold_fills = 1'b1;
+      queue_lines(near, far, near, far);
+      phase_start();
+      offer_queued();
+      wait_requests(2);
+      wait_core(20);
+      queue_lines(near, far, near, far);
+      queue_lines(far, near, far, near);
+      offer_queued();
+      wait_core(delays[trial]);
+
+      // Reset with the fills still held
+      assert_core_reset();
+      check_next = plan_length;
+      u_l2.hold_fills = 1'b0;
+      wait_ring(6);
+      release_core();
+      while (release_pending) begin
+        @(posedge clk_core);
+      end
+      drive_abort = 1'b0;
+      wait_quiet();
+
+      // Both lines again from the empty cache
+      program_direct();
+      model_reset();
+      queue_lines(near, far, near, far);
+      queue_lines(far, near, far, near);
+      direct_phase($sformatf("reset_core: lines of live merges after a reset %0d cycles on", delays[trial]));
+      check_idle_registers("after a reset with live merges");
+    end
   endtask
 
   task automatic run_reset_ring();
@@ -2312,6 +2364,44 @@ module elnath_tmu_tb;
     expect_register(REG_CONTROL, 32'd0, "after a ring reset near a register write");
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Core reset after a write frame
+  // ---------------------------------------------------------------------------
+
+  // A descriptor write and a read one idle cycle later, with rst_core_n falling offset ring edges
+  // after the write's header. From offset 14 on the write's handshake is still open when the read's
+  // header arrives, and the read starts and completes in one cycle once the node sees the core in
+  // reset.
+  task automatic core_reset_after_write(input int offset);
+    logic [7:0]  target;
+    logic [31:0] value;
+    int          start;
+
+    target = 8'(offset - 10);
+    start = u_ring.edges;
+    fork
+      u_ring.write_read(target, random_word() & field_mask(int'(target)), value);
+      begin
+        wait (u_ring.header_edge > start);
+        wait_ring_edge(u_ring.header_edge + offset);
+        assert_core_reset();
+      end
+    join
+    $display("ring: core reset %0d ring edges after a write header, the read of the next frame returns %h",
+             offset, value);
+    if (value != 32'd0) begin
+      fail($sformatf("read after a write cut by a core reset at ring edge %0d returns %h, expected 0", offset,
+                     value));
+    end
+    expect_register(target, 32'd0, "core in reset after a cut write");
+    release_core();
+    while (release_pending) begin
+      @(posedge clk_core);
+    end
+    wait_ring(4);
+    expect_register(target, 32'd0, "after a core reset that cut a write");
+  endtask
+
   task automatic run_ring();
     logic [31:0] value;
     logic [31:0] pattern;
@@ -2458,6 +2548,12 @@ module elnath_tmu_tb;
     wait_ring(4);
     expect_register(8'h02, 32'd0, "after the core reset");
     expect_register(REG_STATUS, status_word(1'b0, 1'b1, 8, 0), "after the core reset");
+
+    // Write frames cut by a core reset at flits 14 to 17
+    for (int offset = 14; offset < 18; offset++) begin
+      core_reset_after_write(offset);
+    end
+    expect_register(REG_STATUS, status_word(1'b0, 1'b1, 8, 0), "after the core resets that cut writes");
   endtask
 
   // ===========================================================================

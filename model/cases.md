@@ -58,7 +58,7 @@ Descriptor 0 is a 512x512 bilinear texture, and descriptor 1 a 256x256 trilinear
 
 ### 1.8 reset_core
 
-The stream mixes four descriptors. A resident 64x64 texture is swept at 1:1 (40% of the quads), new tiles of a 4096x256 texture are walked (10%), and random quads go to a 256x256 trilinear texture (20%) and a 1024x1024 clamped texture (30%). The bench asserts `rst_core_n` in mid-traffic with L2 requests in flight, and injects a stale fill after the reset. Descriptors 4 to 7 are left at 0, and the bench uses descriptor 7 for directed quads around two more core resets. It then writes the descriptors again from `desc.hex` and resumes the stream at a quad boundary in the first cycle in which `sc_frag_ready` is high. The samples of beats that were accepted and not delivered before the reset are not expected.
+The stream mixes four descriptors. A resident 64x64 texture is swept at 1:1 (40% of the quads), new tiles of a 4096x256 texture are walked (10%), and random quads go to a 256x256 trilinear texture (20%) and a 1024x1024 clamped texture (30%). The bench asserts `rst_core_n` in mid-traffic with L2 requests in flight, and injects a stale fill after the reset. Descriptors 4 to 7 are left at 0. After the reset the bench writes the descriptors again from `desc.hex` and resumes the stream at a quad boundary in the first cycle in which `sc_frag_ready` is high. The samples of beats that were accepted and not delivered before the reset are not expected. After the stream the bench uses descriptor 7 for directed quads around seven more core resets (*Elnath-TMU top-level testbench*, section 6.9).
 
 ### 1.9 reset_ring
 
