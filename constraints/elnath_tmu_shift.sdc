@@ -48,7 +48,8 @@ set_input_delay  {*}$core_outside -min 0    $l2_inputs
 set_output_delay {*}$core_outside -max 4000 $l2_outputs
 set_output_delay {*}$core_outside -min 0    $l2_outputs
 
-# Scan enable, to the SE pins of both domains
+# Scan enable, against clk_core alone. A second delay against clk_ring would
+# time it from the ring's early mean into every clk_core register.
 set_input_delay  {*}$core_outside -max 4000 [get_ports scan_en]
 set_input_delay  {*}$core_outside -min 0    [get_ports scan_en]
 
@@ -75,10 +76,6 @@ set_input_delay  {*}$ring_outside -max 4000 $ring_inputs
 set_input_delay  {*}$ring_outside -min 0    $ring_inputs
 set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0    $ring_outputs
-
-# Scan enable, for the SE pins of the clk_ring registers
-set_input_delay  {*}$ring_outside -max 4000 -add_delay [get_ports scan_en]
-set_input_delay  {*}$ring_outside -min 0    -add_delay [get_ports scan_en]
 
 # Scan chain 8
 set_input_delay  {*}$ring_outside -max 4000 [get_ports {scan_in[8]}]

@@ -8,6 +8,7 @@
 PNR_DIR       ?= build/pnr
 SYNTH_NETLIST ?= build/synth/results/asap7/elnath_tmu/base/1_synth.v
 FUNC_SDC      ?= constraints/elnath_tmu_func.sdc
+FLOW_SDC      ?= constraints/elnath_tmu_flow.sdc
 OPENROAD      ?= openroad -no_init -exit
 PYTHON        ?= python3
 
@@ -22,7 +23,7 @@ GDS_LEFS      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(foreach macro,fakeram_256x128 fakeram7_64x28 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 GDS_CELLS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PNR_LOGS      := $(PNR_DIR)/logs
-PNR_SDC       := $(FUNC_SDC) constraints/elnath_tmu_common.sdc
+PNR_SDC       := $(FLOW_SDC) $(FUNC_SDC) constraints/elnath_tmu_common.sdc
 PNR_COMMON    := flow/settings.tcl $(PNR_SCRIPTS)/libraries.tcl
 # The final stage reads the hold swap's database: the route ECO repairs the
 # last misses of the extracted route and routes again, and the hold swap
@@ -31,7 +32,7 @@ PNR_COMMON    := flow/settings.tcl $(PNR_SCRIPTS)/libraries.tcl
 # FINAL_FROM=5_2_route the detailed route.
 FINAL_FROM    ?= 5_4_hold
 PNR_ENV       := FINAL_FROM=$(FINAL_FROM) PNR_DIR=$(abspath $(PNR_DIR)) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
-                 SDC_FILE=$(FUNC_SDC)
+                 SDC_FILE=$(FLOW_SDC)
 
 .PHONY: floorplan pdn place scan cts groute route route-eco hold-swap final ci-place pnr-force
 
