@@ -573,11 +573,9 @@ head record's entry.
 
 This falls short of the required rule, under which only the head record's
 entry is issued while two or fewer credits remain, so that other entries
-hold at most six credits. In one run of about 20 us (misses on a large
-texture, each line requested once, the L2 returning each credit 1 to 3
-cycles after its request or with the fill), 161 requests for entries other
-than the head record's were sent with ``count(r)`` of 2, that is with
-``held(r)`` of 3. Meeting the requirement needs the request and the credit
+hold at most six credits. Requests for other entries are sent with
+``count(r)`` of 2, that is with two credits remaining, whenever ``held(r)``
+is 3. Meeting the requirement needs the request and the credit
 of the cycle before in the rule's decode, within the 30 spare gates of the
 change. The respin's decode does not include them.
 
@@ -741,9 +739,9 @@ of the one trilinear sample every two clocks that a lane owes at one
 bilinear sample a clock.
 
 The count is set for one lane, so a build with two lanes is paced at the
-same rate. With ``LANES`` = 2 the bench measured 1,002 samples in 1,000
-cycles on sustained bilinear hits with the sample port ready, against about
-2,000 at one bilinear sample per lane per clock, so the value does not give
+same rate. With ``LANES`` = 2 in the design and the testbench, the
+``workload`` run measured 1,000 samples in 1,000 cycles on sustained
+bilinear hits with the sample port ready, against about 2,000 at one bilinear sample per lane per clock, so the value does not give
 the two-lane rate. The delivered build has one lane and meets its own
 figure (section 15).
 

@@ -50,7 +50,7 @@ Every figure names the run that produced it; the run records are in
 | Hit throughput, bilinear | >= 950 samples / 1,000 cycles (one lane) | 1,000 | bench `workload`, release-06 |
 | Hit latency, bilinear | <= 22 cycles | 22 | bench `workload`, release-06 |
 | Hit throughput, trilinear | 1 sample every 2 cycles (one lane) | 4 samples in 9 cycles, 0.44 a cycle (not met), because the pacing count books 8 lane cycles for a trilinear quad and one more for the fraction | pacing count, specification section 9.3 |
-| Hit throughput, two lanes | 2 bilinear samples a cycle with `LANES` = 2 | 1,002 samples in 1,000 cycles (not met), since the pacing count is set for one lane. The delivered build has one lane | bench measurement |
+| Hit throughput, two lanes | 2 bilinear samples a cycle with `LANES` = 2 | 1,000 samples in 1,000 cycles with `LANES` = 2 (not met), since the pacing count is set for one lane. The delivered build has one lane | bench `workload` with `LANES` = 2, rates-01 |
 | Die area | <= 47,000 um2 | 44,818 um2 (259.36 x 172.80 um) | floorplan of release-01 |
 | Cells including spares | about 52,000 | 73,726 synthesized; 92,493 standard cells routed | synth-05, release-06 |
 | `LANES` | 1 or 2 | 1, the value the sizing rule gives | synth-01, `afeb499` |
@@ -63,7 +63,7 @@ Every figure names the run that produced it; the run records are in
 | Bench, gate-level runs | pass | 16 of 16 on RTL, 24 of 24 on netlists | release-06 |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | release-06 |
 | Respin, both changes | spares only (at most 30 a change), equivalent to the patched RTL, identical below V1, signed off like the base | 25 spare cells (2 flops) for the issue rule and 6 (1 flop) for the status bit, no cell added, moved or resized; equivalent to the patched RTL; routed with 0 markers (3 attempts each); setup +11.7 ps at SS, hold +1.4 ps at FF and +11.4 ps at TT (met); LVS, routing, DRC, IR pass; M1 differs in 38 shapes, all new VIA12 enclosures beyond a pin's end (72 VIA12 changes in sign-off's count), every other layer below V1 and the placement equal; SIGNOFF OPEN on M1 (not met) | release-06 |
-| Respin issue rule | with two or fewer credits left, only the head record's entry is issued, so other entries hold at most 6 credits | other entries can hold 7 (not met), because the rule reads a credit count that lags the credit check by one request. In a run of about 20 us, 161 requests for other entries were sent with two credits left | bench measurement |
+| Respin issue rule | with two or fewer credits left, only the head record's entry is issued, so other entries hold at most 6 credits | other entries can hold 7 (not met), because the rule reads a credit count that lags the credit check by one request, so other entries are sent with two credits left | specification, respin issue rule |
 | Respin registers in the base | >= 150 ps setup slack at SS | 45.1 ps at the least (`event_held`) (not met) | release-06, flow report |
 
 Layer comparison of the base and respin GDS (`make gds-compare`, run
