@@ -41,8 +41,8 @@ set eco_marker_margin    0.0
 # L2 fill port the markers between nets went 10, 8, 11 and 14 in rounds 4
 # to 7 of eco-05, each round meeting the rules of held nets anew, which the
 # router does not check against fixed shapes. With eco_full_route, the
-# stage removes every net's wires, keeps the guides and routes the whole
-# design on route_threads threads (settings.tcl), as the detailed route
+# stage removes every net's wires, routes the whole design globally and in
+# detail on route_threads threads (settings.tcl), as the detailed route
 # stage does (75 minutes and up to 40 GB at 8 threads for route-05).
 set eco_full_route       1
 # With eco_via_in_pin, the full route keeps every VIA12 that lands on a

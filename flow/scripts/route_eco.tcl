@@ -142,12 +142,10 @@ if {$eco_port_balance} {
   tee -file $report -append [list puts "port balance changed [llength $::port_balance_changed_nets] clock nets"]
 }
 
-# The clock-gate copies of the tree stage share their original's scan_en
-# net, which case analysis holds constant, so repair skips it. The case is
-# lifted for the slew, load and fan-out repair.
-unset_case_analysis [get_ports scan_en]
+# The flow constraints leave scan_en free, so the slew, load and fan-out
+# repair reaches the scan_en net of the clock-gate copies, and hold repair
+# the paths of scan_en into the SE pins.
 repair_design
-set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -max_passes 10
 # Extra hold margin at the core-clock input ports (route_eco_settings.tcl):
 # their minimum input delay drops by eco_port_hold_margin for the hold pass

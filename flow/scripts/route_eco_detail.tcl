@@ -37,10 +37,9 @@ puts "ECO cells added, resized or moved by the repair: [llength $release_boxes]"
 odb::dbDatabase_destroy $route_db
 
 if {$eco_full_route} {
-  # Every net loses its wires and keeps its guides (the changed nets have
-  # those of the incremental global route), and the router routes the
-  # whole design with every rule checked both ways, as the detailed route
-  # stage does. The database is the stage's result, and no round follows.
+  # Every net loses its wires, and the router routes the whole design with
+  # every rule checked both ways, as the detailed route stage does. The
+  # database is the stage's result, and no round follows.
   set destroyed 0
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -48,7 +47,17 @@ if {$eco_full_route} {
       incr destroyed
     }
   }
-  puts "ECO full route: wires of $destroyed nets removed, guides kept"
+  puts "ECO full route: wires of $destroyed nets removed"
+
+  # The guides that the first detailed route saved can leave a net's pins
+  # unconnected for a second route (DRT-0218 on clknet_leaf_119_clk_core in
+  # release-07), so every net takes new guides from a global route with the
+  # adjustments of the global route stage.
+  foreach {layer adjustment} {M2 0.25 M3 0.20 M4 0.15 M5 0.15 M6 0.10 M7 0.10} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 20 -allow_congestion \
+    -congestion_report_file $report_dir/5_3_eco_congestion.rpt
   set_thread_count $route_threads
   set blockages [add_cell_cut_blockages]
   set via_args {}
