@@ -60,30 +60,29 @@ The insertion delay is the mean arrival of the rising edge at the block's
 registers, SRAM macros aside, from an ideal edge at the clock pin. It is
 given below with the mean early and late arrivals, which carry the 5%
 derates, for each corner. The figures are those of the hand-off views of
-the base of run release-06 (the route ECO's route with VIA12 cuts asked to
-stay in the cells' pins, and the hold swap; the same as release-04's to
-0.1 ps), which ``make
-handoff-revision REVISION=base`` measures with no driving cell on the clock
-pins. Other sections still give final-02's figures where they name it; they
+the base of run release-07, which ``make handoff-revision REVISION=base``
+measures with no driving cell on the clock pins. That base is not signed
+off (README). Other sections still give final-02's figures where they name it; they
 were not measured again.
 
-.. table:: Mean register arrival from the clock pin, functional mode (release-06)
+.. table:: Mean register arrival from the clock pin, both modes (release-07)
 
    ============ ====== ========= ========== ========= ==========
    Clock        Corner Mean (ps) Early (ps) Late (ps) Registers
    ============ ====== ========= ========== ========= ==========
-   ``clk_core`` SS     424.5     391.5      457.5     13,327
-   ``clk_core`` TT     315.2     291.3      339.2     13,327
-   ``clk_core`` FF     254.0     235.1      272.8     13,327
-   ``clk_ring`` SS     76.9      69.2       84.5      150
-   ``clk_ring`` TT     56.8      51.3       62.3      150
-   ``clk_ring`` FF     45.6      41.4       49.7      150
+   ``clk_core`` SS     420.7     388.0      453.4     13,307
+   ``clk_core`` TT     312.8     288.9      336.7     13,307
+   ``clk_core`` FF     252.2     233.4      271.0     13,307
+   ``clk_ring`` SS     77.0      69.4       84.7      150
+   ``clk_ring`` TT     56.6      51.1       62.0      150
+   ``clk_ring`` FF     45.2      41.1       49.3      150
    ============ ====== ========= ========== ========= ==========
 
-In shift mode ``scan_en`` opens every clock gate, and the timer propagates
-no rising edge through a gate whose enable is held at 1. The registers
-behind the gates are therefore left out of the mean in that mode, which
-counts 1,987 ``clk_core`` registers and gives 431.2 ps at SS in release-06.
+The shift-mode constraints leave ``scan_en`` free, so the mean in that mode
+counts the same registers as in functional mode, and gives the same figures. Holding
+``scan_en`` at 1 would drop the rising arc of every clock gate from the
+timing graph, because the kit's ICG masters condition their CLK to GCLK
+fall arcs on SE and have an unconditioned rise arc.
 The shift-mode figures of each corner are in its hand-off SDC. The SRAM
 clock pins are clocked ahead of the registers on purpose (block
 specification, section 14.6), and the Liberty view's clock-tree paths
@@ -114,8 +113,9 @@ modes. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs carry 4 fF.
    every signal port                    its clock    shift 0 / 4,000     0 / 4,000
    ==================================== ============ ===== ============= =============
 
-``scan_en`` is held at 0 in functional mode and at 1 in shift mode, and has
-no budget. ``rst_core_n`` and ``rst_ring_n`` are asynchronous. Each reaches
+``scan_en`` is held at 0 in functional mode. In shift mode it takes the
+shift budget against both clocks and is timed as data to the SE pin of every
+scan flop and clock gate. ``rst_core_n`` and ``rst_ring_n`` are asynchronous. Each reaches
 only the first flop of its synchronizer, over a path bounded to 937.5 ps.
 
 The hand-off SDC states these budgets against the clock pin. A ``-max``

@@ -1293,9 +1293,12 @@ final-06; the route ECO's router now takes each unlisted cut, grown by
 15.1 RTL freeze
 ---------------
 
-The RTL is frozen at commit ``28e6005``. Later RTL changes need a reason
-from a report, a review or a failing test. The frozen design has the
-figures below.
+The RTL was frozen at commit ``28e6005``. Later RTL changes need a reason
+from a report, a review or a failing test. Commit ``f7a5c8e`` mends two
+faults that failing bench runs showed: a ring read whose handshake starts
+while the core is in reset now returns 0 (section 10.3), and the tag banks
+clear their live matches in reset. The frozen design, with those mends, has
+the figures below.
 
 .. table:: Frozen design
 
@@ -1303,7 +1306,7 @@ figures below.
    Item                          Value
    ============================= ====================================
    ``LANES``                     1
-   Cells, synthesized            73,745 (run synth-04)
-   Die                           259.362 um x 172.800 um (44,818 um2)
+   Cells, synthesized            73,886 (run release-07)
+   Die                           259.416 um x 173.070 um (44,897 um2)
    Core utilization at start     52%
    ============================= ====================================

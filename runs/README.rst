@@ -176,6 +176,11 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
                          input buffers,                                             +11.7 ps, hold met, SIGNOFF
                          base and                                                   OPEN on 72 M1 changes (38
                          respin                                                     shapes)
+   rates-01     19cae3a  bench          --        --         --     --       --     LANES = 2: 1,000 samples
+                                                                                    per 1,000 cycles
+   release-07   41ff9ca  sign-off,      -13.6     -0.017     -2.9   0        0      base SIGNOFF FAIL on slack,
+                         mended RTL,                                                slew and shift-mode reset
+                         base only                                                  crossings; 44,897 um2 die
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -338,3 +343,12 @@ Release-06 adds the input ports' own buffers and the TT corner to the hold
 swap stage (``6cbfdb6``) and builds the base from the hold swap on, and the
 respin, in release-04's build (record *Run release-06: input buffers in the
 hold swap, base and respin again*).
+
+Rates-01 runs the ``workload`` bench run on a scratch copy of the design
+and bench with ``LANES`` = 2 (record *Run rates-01: hit rate of a build
+with LANES = 2*).
+
+Release-07 lays out the base of the mended RTL (``f7a5c8e``) with the flow
+SDC that leaves ``scan_en`` free, from an empty build folder, and signs it
+off; the respin was not built on it (record *Run release-07: base layout of
+the mended RTL and shift constraints*).

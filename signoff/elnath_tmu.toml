@@ -69,8 +69,8 @@ output_ns = [0.0, 0.375]
 [[crossing]]
 scheme = "synchroniser"
 from   = ["rst_core_n", "rst_ring_n"]
-modes  = ["func"]
-reason = "each reset pin is sampled as data by a two-flop synchronizer in its own domain for assertion and release alike, and only the synchronizer output resets the domain's registers"
+modes  = ["func", "shift"]
+reason = "each reset pin is sampled as data by a two-flop synchronizer in its own domain for assertion and release alike, and only the synchronizer output resets the domain's registers; in shift mode the first stage takes the pin through the functional input of its scan mux, as in functional mode"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -13,61 +13,61 @@ at 1,066.7 MHz with 19 SRAM macros.
 
 ## Targets and results
 
-The base revision is **signed off**: in run release-06, `signoff run`
-(`--record`) of `6cbfdb6` ended SIGNOFF PASS for `elnath_tmu`, with the
-lock check among its 28 passed checks. That run is not a build from an
-empty folder: it took the stages up to the route ECO from release-03, a
-`make signoff` from a clean checkout of `4d3b5ce` whose files for those
-stages are the same, and ran the hold swap stage, the final stage and every
-check from there. Release-06's hold swap also swaps an input port's own
-buffer where a port path has no hold buffer, which took the L2 fill input
-that release-04 left at +0.8 ps to +16.7 ps. The last base built from an
-empty folder and signed off is release-02's (`57cd21e`; `v1.0` is tagged on
-its records commit `29d1b5d`). The project's own clock-tree and spare-flop
-checks still fail, and the respin's registers keep less setup slack in the
-base than the specification asks (below); these are the project's own
-targets, not sign-off checks. The respin is **not signed off**: in run
-release-06 it passes every sign-off check, hold included, but its frozen
-M1 layer, which stays open: sign-off counts 72 VIA12 changes and the layer
-comparison 38 M1 shapes (release-04: 118 and 73; release-02: 112 and 133).
-Every figure names the run that produced it; the run records are in
-`runs/`. The RTL is frozen at `28e6005` (one lane, specification section
-15.1). The design is flat, so its sign-off timing is the flat timing.
+The current RTL and constraints are **not signed off**. Commit `f7a5c8e`
+mends two RTL faults that failing bench runs showed (a ring read whose
+handshake starts during a core reset returned the old data, and the tag
+banks kept their live CAM matches through a reset), and the shift-mode
+constraints now leave `scan_en` free, so that shift mode times every
+register, those behind the clock gates too. The base was laid out again
+from an empty build folder in run release-07, where `signoff run` ends
+SIGNOFF FAIL: setup misses by 13.6 ps at SS on 3 endpoints, hold by 2.9 ps
+at FF on one scan link, and 100 pins of one `scan_en` net exceed the slew
+limit, none of them mended by ECO yet. Its reset crossings in shift mode
+failed too and pass with the configuration of this commit. The respin has
+not been built on that base. The last revision signed off is release-06's
+base (`6cbfdb6`, SIGNOFF PASS), which has neither mend and whose shift-mode
+timing left out the registers behind the clock gates; its respin ended
+SIGNOFF OPEN on its frozen M1 layer (72 VIA12 changes, 38 M1 shapes).
+`v1.0` is tagged on `29d1b5d`, the records of release-02. The project's own
+clock-tree and spare-flop checks still fail, and the respin's registers keep
+less setup slack in the base than the specification asks (below). Every
+figure names the run that produced it; the run records are in `runs/`. The
+design is flat, so its sign-off timing is the flat timing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 0.9375 ns | WNS +14.6 ps at SS, no endpoint fails, in both modes (met) | release-06 |
-| Hold at SS, TT and FF | >= 0 | +1.4 ps at FF (a register path), +11.4 ps at TT, +17.0 ps at SS; input ports +15.2 ps at TT at the least (met) | release-06 |
-| Port skew at port registers | within 46.9 ps of the mean | 30.2 ps, met at SS, TT and FF | release-06 |
-| Clock slew | 60 ps at TT | 51.0 ps (met) | release-06 |
-| Slew and load | Liberty and SDC limits | met at every corner and mode | release-06 |
-| Static IR drop | <= 2% per rail | 1.04% VDD, 1.15% VSS (met) | release-06 |
-| Global route | no overflow | 0 overflowing edges | grt-06 |
-| Detailed route | no violation, M1 to M7 | router: 0 after 6 passes (48 min), the route ECO's full route with VIA12 held to pins 0 after 8 passes (51 min); sign-off's routing check: 0 markers, 0 opens (met) | release-03, release-04 |
-| DRC | no class of error beyond a stock block's | 0 markers, 258 rules (met) | release-06 |
-| LVS, grid, macros, power, parasitics, corners, IR | pass | pass | release-06 |
-| Logic equivalence, RTL match, crossings, structure, SDC | pass | all pass | release-06 |
-| Hit throughput, bilinear | >= 950 samples / 1,000 cycles (one lane) | 1,000 | bench `workload`, release-06 |
-| Hit latency, bilinear | <= 22 cycles | 22 | bench `workload`, release-06 |
+| Core clock, setup at SS, 0.63 V, 100 C | 0.9375 ns | WNS -13.6 ps at SS in functional mode, 3 of 29,360 endpoints miss (`event_held`, two copies of the fill port's clock gate); shift mode met with every register timed (not met) | release-07 (release-06, previous RTL: +14.6 ps) |
+| Hold at SS, TT and FF | >= 0 | -2.9 ps at FF in both modes on one scan link into `spare_236_flop0/SI`, 1 of 44,147 endpoints in shift mode; SS and TT met (not met) | release-07 (release-06: +1.4 ps at FF) |
+| Port skew at port registers | within 46.9 ps of the mean | 32.3 ps at the most, met at SS, TT and FF | release-07 |
+| Clock slew | 60 ps at TT | 47.4 ps (met) | release-07 |
+| Slew and load | Liberty and SDC limits | 100 pins at SS over 0.32 ns, worst 0.377 ns, all on `net13024` of the `scan_en` tree (108 pins on one buffer), in both modes (not met) | release-07 |
+| Static IR drop | <= 2% per rail | 0.98% VDD, 1.22% VSS (met) | release-07 |
+| Global route | no overflow | 0 overflowing edges | release-07 |
+| Detailed route | no violation, M1 to M7 | router: 0 after 54 min, the route ECO's full route with VIA12 held to pins 0 after 9 passes (55 min); sign-off's routing check: 0 violations, 0 opens (met) | release-07 |
+| DRC | no class of error beyond a stock block's | 0 markers, 258 rules (met) | release-07 |
+| LVS, grid, macros, power, parasitics, corners, IR | pass | pass | release-07 |
+| Logic equivalence, RTL match, crossings, structure, SDC | pass | equivalence, RTL match, structure and SDC pass; crossings failed on the reset pins in shift mode, and pass (7 of 7, `--only crossings`) with the configuration that lists them for both modes | release-07 |
+| Hit throughput, bilinear | >= 950 samples / 1,000 cycles (one lane) | 1,000 | bench `workload`, release-07 |
+| Hit latency, bilinear | <= 22 cycles | 22 | bench `workload`, release-07 |
 | Hit throughput, trilinear | 1 sample every 2 cycles (one lane) | 4 samples in 9 cycles, 0.44 a cycle (not met), because the pacing count books 8 lane cycles for a trilinear quad and one more for the fraction | pacing count, specification section 9.3 |
 | Hit throughput, two lanes | 2 bilinear samples a cycle with `LANES` = 2 | 1,000 samples in 1,000 cycles with `LANES` = 2 (not met), since the pacing count is set for one lane. The delivered build has one lane | bench `workload` with `LANES` = 2, rates-01 |
-| Die area | <= 47,000 um2 | 44,818 um2 (259.36 x 172.80 um) | floorplan of release-01 |
-| Cells including spares | about 52,000 | 73,726 synthesized; 92,493 standard cells routed | synth-05, release-06 |
+| Die area | <= 47,000 um2 | 44,897 um2 (259.42 x 173.07 um) | floorplan of release-07 |
+| Cells including spares | about 52,000 | 73,886 synthesized; 90,320 instances routed, taps, fill and decap aside | release-07 |
 | `LANES` | 1 or 2 | 1, the value the sizing rule gives | synth-01, `afeb499` |
-| SLVT share | <= 35% of cells | 14.7% routed | release-06, `check_layout.py` |
-| Spares | >= 2% of routed instances, every cell within 25 um | 2.21%, 14.3 um at most (met) | release-06, `check_layout.py` |
-| Spare flops | on leaves with functional registers | 116 faults: flops on clock nets that clock no other register (not met) | release-06, `check_layout.py` |
-| Clock tree (specification 14.6) | insertion <= 350 ps, register skew <= 60 ps, SRAM clocks before the mean, SRAM setup >= 50 ps, <= 200 hold buffers at SRAM inputs, <= 2,000 in all | root, clk_ring skew and SRAM setup (+64.4 ps) pass; insertion 481.3 ps, skew 222.8 ps, 3 SRAM clocks late, 1,157 and 6,911 hold buffers (not met) | release-06, `check_clocks.py` |
-| Keep-out, pins, macros, utilization | floorplan targets | 7 of 7 checks pass, no M1 to M4 wire over the keep-out | final-07, `check_floorplan.py`, `check_layout.py` |
-| Scan | 9 chains shift through | all 9 pass on the routed netlist | release-06, `scan_shift.sh` |
-| Bench, gate-level runs | pass | 16 of 16 on RTL, 24 of 24 on netlists | release-06 |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | release-06 |
-| Respin, both changes | spares only (at most 30 a change), equivalent to the patched RTL, identical below V1, signed off like the base | 25 spare cells (2 flops) for the issue rule and 6 (1 flop) for the status bit, no cell added, moved or resized; equivalent to the patched RTL; routed with 0 markers (3 attempts each); setup +11.7 ps at SS, hold +1.4 ps at FF and +11.4 ps at TT (met); LVS, routing, DRC, IR pass; M1 differs in 38 shapes, all new VIA12 enclosures beyond a pin's end (72 VIA12 changes in sign-off's count), every other layer below V1 and the placement equal; SIGNOFF OPEN on M1 (not met) | release-06 |
+| SLVT share | <= 35% of cells | 13.3% routed | release-07, `check_layout.py` |
+| Spares | >= 2% of routed instances, every cell within 25 um | 2.18%, 15.1 um at most (met) | release-07, `check_layout.py` |
+| Spare flops | on leaves with functional registers | 113 faults: flops on clock nets that clock no other register (not met) | release-07, `check_layout.py` |
+| Clock tree (specification 14.6) | insertion <= 350 ps, register skew <= 60 ps, SRAM clocks before the mean, SRAM setup >= 50 ps, <= 200 hold buffers at SRAM inputs, <= 2,000 in all | root and clk_ring skew pass; insertion 478.2 ps, skew 180.5 ps, 3 SRAM clocks late, SRAM setup 4.2 ps, 276 and 5,765 hold buffers (not met) | release-07, `check_clocks.py` |
+| Keep-out, pins, macros, utilization | floorplan targets | 7 of 7 checks pass, no M1 to M4 wire over the keep-out | release-07, `check_floorplan.py`, `check_layout.py` |
+| Scan | 9 chains shift through | all 9 pass on the routed netlist | release-07, `scan_shift.sh` |
+| Bench, gate-level runs | pass | 16 of 16 on RTL, 24 of 24 on netlists; mutants 28 of 30 and 19 of 20 caught | release-07 |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | release-07 |
+| Respin, both changes | spares only (at most 30 a change), equivalent to the patched RTL, identical below V1, signed off like the base | 25 spare cells (2 flops) for the issue rule and 6 (1 flop) for the status bit, no cell added, moved or resized; equivalent to the patched RTL; routed with 0 markers (3 attempts each); setup +11.7 ps at SS, hold +1.4 ps at FF and +11.4 ps at TT (met); LVS, routing, DRC, IR pass; M1 differs in 38 shapes, all new VIA12 enclosures beyond a pin's end (72 VIA12 changes in sign-off's count), every other layer below V1 and the placement equal; SIGNOFF OPEN on M1 (not met). Built on release-06's base and RTL, not on release-07's | release-06 |
 | Respin issue rule | with two or fewer credits left, only the head record's entry is issued, so other entries hold at most 6 credits | other entries can hold 7 (not met), because the rule reads a credit count that lags the credit check by one request, so other entries are sent with two credits left | specification, respin issue rule |
-| Respin registers in the base | >= 150 ps setup slack at SS | 45.1 ps at the least (`event_held`) (not met) | release-06, flow report |
+| Respin registers in the base | >= 150 ps setup slack at SS | -13.6 ps at the least (`event_held`) (not met) | release-07, flow report |
 
-Layer comparison of the base and respin GDS (`make gds-compare`, run
-release-06, the same as release-05's). Every layer below V1 other than M1, the pin layers and the
+Layer comparison of the base and respin GDS of release-06 (`make
+gds-compare`, the same as release-05's), on the previous base. Every layer below V1 other than M1, the pin layers and the
 placement of all 566,966 placed cells are equal:
 
 | Layer | Stack | Base shapes | Respin shapes | Differing |
@@ -87,13 +87,11 @@ its old cut. No base enclosure is lost any more; the 38 shapes left are new
 enclosures where the hold was released round V1 markers or where the band
 does not fit (run records release-05 and release-06).
 
-The picture is the routed layout of final-07, which `scripts/layout_png.py`
-draws byte for byte the same from release-04's final DEF (release-06 changed only
-masters of the same outline): cells and fill blue, spare
-groups red, macros orange. The bank row runs along the south edge with its
-channels, the empty square between banks 4 and 5 is the keep-out, the FIFO
-register files stand under the tag ways in the north. Made by
-`scripts/layout_png.py` from the final DEF.
+The picture is the routed base of release-07, drawn by
+`scripts/layout_png.py` from its final DEF: cells blue, spare groups red,
+macros orange. The bank row runs along the south edge with its channels,
+the empty square between banks 4 and 5 is the keep-out, and the FIFO
+register files stand under the tag ways in the north.
 
 ## Status
 
@@ -111,54 +109,61 @@ the input ports, slew, port skew) and routes the whole design again with
 its guides, the cells' unlisted V1 cuts as router blockages and VIA12 cuts
 asked to stay in the cells' pins, a hold swap stage that mends the last hold
 misses without new wires (swapping an input port's own buffer where a port
-path has no hold buffer, since release-06), fill, GDS, and a full `signoff
-run` in both modes at SS, TT and FF that ends SIGNOFF PASS on the base of
-release-06. The respin's two changes are built from spare cells only and
-routed with no marker in the router's incremental mode, with the base's M1
-held since release-05; in release-06 they are equivalent to the patched
-RTL and pass every sign-off check, setup and hold included, but the frozen
-M1 layer. The spare map (`make spare-map`), the layer comparison (`make
-gds-compare`) and the hand-off views of both revisions were rebuilt in
-release-06.
+path has no hold buffer, since release-06), fill and GDS. A full `signoff
+run` in both modes at SS, TT and FF ended SIGNOFF PASS on release-06's base,
+of the RTL and constraints before `f7a5c8e`. The respin's two changes are
+built from spare cells only and routed with no marker in the router's
+incremental mode, with the base's M1 held since release-05; in release-06
+they are equivalent to the patched RTL and pass every sign-off check, setup
+and hold included, but the frozen M1 layer. The ring read during a core
+reset and the tag banks' live matches are mended, each with a bench step
+that fails on the RTL before the mend (`ring` and `reset_core` runs), and
+shift mode times every register (44,147 hold endpoints against 29,355 in
+functional mode, release-07). The base of that RTL was laid out from an
+empty build folder in release-07, and its hand-off views rebuilt.
 
 Open (`signoff/pending` lists each miss with its figure):
 
-- The respin is not signed off (release-06: SIGNOFF OPEN on its frozen M1 layer alone). M1 differs from the
-  base's in 38 shapes (72 VIA12 changes in sign-off's count), all new VIA12
-  enclosures (read in release-05, whose 38 shapes release-06 repeats): 24 where the M1 hold was released round V1 markers (the
-  release took the M1 band out too) and 6 on spare output pins where the
-  band does not fit. Keeping the band on release and V1 end caps on pins
-  without a cut are not yet tried. The new VIA12 on each used spare cell's
-  output is a V1 cut that the requirements allow, but sign-off counts it on
-  M1; that remainder would be a tool item once the M1 mask is identical.
-  Release-05's respin missed hold at TT by 0.555 ps on `l2_fill_data[231]`,
-  whose input delay is referred to the register nearest the mean clock
-  arrival, which its rerouted clock leaves changed; release-06's base gives
-  that path +16.7 ps (an input buffer swapped to a hold buffer), and its
-  respin meets hold.
-- Release-06 is not a build from an empty folder: it ran in release-04's
-  build, whose stages up to the route ECO are release-03's, from a clean
-  checkout of `4d3b5ce`, and from the hold swap on. No clean `make
-  signoff` of the current commit has run (release-03's, from an empty
-  folder, reached the respin's second step in 3 h 44 min; release-06's two
-  respin routes took 2 h 35 min).
-- The clock tree misses its insertion (481.3 ps against 350), skew (222.8
-  against 60) and hold-buffer (6,911 against 2,000) limits, and 3 SRAM
-  clocks arrive after the register mean (the project's own check).
-- 116 spare flops sit on clock nets with no other register (the project's
+- Release-07's base is not signed off: setup -13.6 ps at SS on 3 endpoints,
+  hold -2.9 ps at FF on the scan link into `spare_236_flop0/SI`, and 100
+  pins of `net13024`, a `scan_en` net with 108 pins on one buffer, over
+  the slew limit. The route ECO's full route, which takes new global-route
+  guides since `41ff9ca` (the guides saved by the first route stopped the
+  router with DRT-0218), lost the +1.4 ps that its repair had read. A
+  timing and slew ECO on the routed database is the next step. The global
+  route and placement stages still hold `scan_en` at 0 for their own
+  repair, so only the tree stage and the route ECO repair its hold.
+- The respin has not been built on release-07's base. Its figures above
+  are release-06's, on the previous base and RTL, whose respin ended
+  SIGNOFF OPEN on its frozen M1 layer alone: 38 M1 shapes (72 VIA12 changes
+  in sign-off's count), all new VIA12 enclosures, 24 where the M1 hold was
+  released round V1 markers (the release took the M1 band out too) and 6 on
+  spare output pins where the band does not fit. Keeping the band on
+  release and V1 end caps on pins without a cut are not yet tried. The new
+  VIA12 on each used spare cell's output is a V1 cut that the requirements
+  allow, but sign-off counts it on M1; that remainder would be a tool item
+  once the M1 mask is identical. The spare map, the layer comparison and
+  the VIA12 count are release-06's for the same reason.
+- No `make signoff` of the current commit has run. Release-07 ran the
+  stages by their own targets from an empty folder, and its final stage by
+  hand on the hold swap's database, which the stage had written before it
+  stopped on the hold miss.
+- The respin's issue rule, the two-lane rate and the trilinear rate fall
+  short of the requirements (table above).
+- The clock tree misses its insertion (478.2 ps against 350), skew (180.5
+  against 60), SRAM setup (4.2 against 50 ps) and hold-buffer (5,765
+  against 2,000) limits, and 3 SRAM clocks arrive after the register mean
+  (the project's own check).
+- 113 spare flops sit on clock nets with no other register (the project's
   own check).
-- The respin's registers keep 45.1 ps, not 150 ps, of setup slack in the
+- The respin's registers keep -13.6 ps, not 150 ps, of setup slack in the
   base.
-- The base's worst hold in sign-off is +1.4 ps at FF, on register paths
-  with no hold buffer for the hold swap to use (`u_cache.u_tag.pass[74]`
-  and `forward_line_equal`, below the stage's 2 ps margin).
 - The scan chains are not reordered by clock leaf.
 - Three mutants survive that no port can observe (tb/README.rst section
   12.1).
 - The cell count is 42% over the estimate of 52,000 with one lane.
 - The hold swap stage uses HB2xp67, which the flow's dont-use list keeps
-  out of synthesis and repair; it was run on one route only (release-04,
-  and again with the input buffers in release-06).
+  out of synthesis and repair.
 - Icarus 13 cannot elaborate the RTL, so the four-state check runs on the
   synthesized netlist.
 
