@@ -105,8 +105,8 @@ tree built on the clock-pin nets with the gate copies as leaves and the port
 registers moved to the mean arrival, timing repair after the tree and at
 global route, detailed routing with no violation, a route ECO stage that
 repairs the last misses on the extracted route (hold, with extra margin at
-the input ports, slew, port skew) and routes the whole design again with
-its guides, the cells' unlisted V1 cuts as router blockages and VIA12 cuts
+the input ports, slew, port skew) and routes the whole design again
+on new guides, the cells' unlisted V1 cuts as router blockages and VIA12 cuts
 asked to stay in the cells' pins, a hold swap stage that mends the last hold
 misses without new wires (swapping an input port's own buffer where a port
 path has no hold buffer, since release-06), fill and GDS. A full `signoff
@@ -133,6 +133,11 @@ Open (`signoff/pending` lists each miss with its figure):
   timing and slew ECO on the routed database is the next step. The global
   route and placement stages still hold `scan_en` at 0 for their own
   repair, so only the tree stage and the route ECO repair its hold.
+- The layout stages' SDC false-paths the setup of `scan_en` and its paths
+  into `clk_ring` registers, with written reasons, because the functional
+  SDC holds `scan_en` at 0 and shift mode times both at 100 MHz in
+  sign-off. No proof or bench assertion stands behind the setup exception,
+  which lies inside `clk_core`; sign-off's own constraints carry neither.
 - The respin has not been built on release-07's base. Its figures above
   are release-06's, on the previous base and RTL, whose respin ended
   SIGNOFF OPEN on its frozen M1 layer alone: 38 M1 shapes (72 VIA12 changes
@@ -199,7 +204,7 @@ on good and bad reports, and its round driver and the respin's incremental-route
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis in OpenROAD-flow-scripts |
-| `make floorplan`, `pdn`, `place`, `scan`, `cts`, `groute`, `route`, `route-eco`, `hold-swap`, `final` | the project's own OpenROAD stages, each saving a database; `final` fills the route and writes the GDS; `route-eco` repairs hold, slew and port skew on the extracted route and routes the whole design again with its guides, the cells' V1 cuts that their LEF omits blocked and VIA12 cuts asked to stay in the cells' pins; `hold-swap` mends the hold misses of that route by swapping hold buffers (and, on a port path with none, the port's input buffer) to a slower cell of the same outline, without new wires, and `final` reads its database (`FINAL_FROM=5_3_eco` or `5_2_route` takes an earlier one) |
+| `make floorplan`, `pdn`, `place`, `scan`, `cts`, `groute`, `route`, `route-eco`, `hold-swap`, `final` | the project's own OpenROAD stages, each saving a database; `final` fills the route and writes the GDS; `route-eco` repairs hold, slew and port skew on the extracted route and routes the whole design again, globally and in detail, with the cells' V1 cuts that their LEF omits blocked and VIA12 cuts asked to stay in the cells' pins; `hold-swap` mends the hold misses of that route by swapping hold buffers (and, on a port path with none, the port's input buffer) to a slower cell of the same outline, without new wires, and `final` reads its database (`FINAL_FROM=5_3_eco` or `5_2_route` takes an earlier one) |
 | `make signoff` | the flow from a clean checkout to GDS, then `signoff run` with every check and the project's own checks (layout, clock tree, scan shift, resets, four-state); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the Murphi models of the miss protocol (about six minutes) |
@@ -223,7 +228,7 @@ on good and bad reports, and its round driver and the respin's incremental-route
 | `tb/` | testbench, L2 model, ring master, macro and clock-gate models for simulation |
 | `model/` | reference model, case generator, Murphi models |
 | `tests/cases/` | generated bench cases and check inputs |
-| `constraints/` | SDC by mode |
+| `constraints/` | SDC by mode, and the layout stages' SDC (functional, with `scan_en` free for its hold repair) |
 | `eco/` | the respin's RTL and bench patches, applied in order to copies of `rtl/` and `tb/` |
 | `flow/` | synthesis configuration and the physical design scripts |
 | `signoff/` | sign-off configuration, locked limits and pending items |
