@@ -110,7 +110,10 @@ crossings`` then passed (7 of 7). The slew misses are on ``net13024``, a
 net of the ``scan_en`` tree with 108 pins on one ``BUFx16f_ASAP7_75t_R``,
 which the route ECO's slew repair built once ``scan_en`` was free. The
 setup and hold misses are listed in ``signoff/pending`` with the slew.
-None of them is mended by ECO yet.
+None of them is mended by ECO yet. With those rows and the new crossing
+entry, ``signoff run --only lock,crossings,slack,electrical`` on the same
+base gave crossings PASS and slack and electrical OPEN; the full run was
+not repeated.
 
 The other figures, against release-06's base on the previous RTL:
 
