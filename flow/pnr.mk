@@ -25,16 +25,19 @@ GDS_CELLS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22
 PNR_LOGS      := $(PNR_DIR)/logs
 PNR_SDC       := $(FLOW_SDC) $(FUNC_SDC) constraints/elnath_tmu_common.sdc
 PNR_COMMON    := flow/settings.tcl $(PNR_SCRIPTS)/libraries.tcl
-# The final stage reads the hold swap's database: the route ECO repairs the
+# The final stage reads the timing ECO's database: the route ECO repairs the
 # last misses of the extracted route and routes again, and the hold swap
 # mends the hold misses of that route by swapping hold buffers, without new
-# wires. FINAL_FROM=5_3_eco takes the route ECO's database as it stands,
-# FINAL_FROM=5_2_route the detailed route.
-FINAL_FROM    ?= 5_4_hold
+# wires. The timing ECO then repairs what is left on that database
+# (setup, hold, and the slew of the scan-enable tree) and routes the
+# changed nets. FINAL_FROM=5_4_hold takes the hold swap's database as it
+# stands, FINAL_FROM=5_3_eco the route ECO's, FINAL_FROM=5_2_route the
+# detailed route.
+FINAL_FROM    ?= 5_5_timing
 PNR_ENV       := FINAL_FROM=$(FINAL_FROM) PNR_DIR=$(abspath $(PNR_DIR)) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
                  SDC_FILE=$(FLOW_SDC)
 
-.PHONY: floorplan pdn place scan cts groute route route-eco hold-swap final ci-place pnr-force
+.PHONY: floorplan pdn place scan cts groute route route-eco hold-swap timing-eco final ci-place pnr-force
 
 floorplan: $(PNR_DIR)/2_1_floorplan.odb
 pdn: $(PNR_DIR)/2_2_pdn.odb
@@ -45,6 +48,7 @@ groute: $(PNR_DIR)/5_1_grt.odb
 route: $(PNR_DIR)/5_2_route.odb
 route-eco: $(PNR_DIR)/5_3_eco.odb
 hold-swap: $(PNR_DIR)/5_4_hold.odb
+timing-eco: $(PNR_DIR)/5_5_timing.odb
 final: $(PNR_DIR)/6_final.gds
 
 # ---------------------------------------------------------------------------
@@ -116,6 +120,13 @@ $(PNR_DIR)/eco_detail.sha256: $(PNR_DIR)/5_3_eco_repair.odb $(PNR_DIR)/cell_v1_c
 
 $(PNR_DIR)/hold.sha256: $(PNR_DIR)/5_3_eco.odb $(PNR_SDC) $(PNR_COMMON) \
                         $(PNR_SCRIPTS)/hold_swap.tcl flow/hold_swap_settings.tcl pnr-force
+	$(pnr_stamp)
+
+$(PNR_DIR)/timing.sha256: $(PNR_DIR)/5_4_hold.odb $(PNR_DIR)/cell_v1_cuts.tcl $(PNR_SDC) $(PNR_COMMON) \
+                          $(PNR_SCRIPTS)/timing_eco.tcl $(PNR_SCRIPTS)/extract_hold.tcl $(PNR_SCRIPTS)/eco_route.tcl \
+                          $(PNR_SCRIPTS)/setup_swap.tcl $(PNR_SCRIPTS)/swap_vias.tcl \
+                          $(PNR_SCRIPTS)/eco_route_incr.tcl $(PNR_SCRIPTS)/eco_route_incr.sh \
+                          flow/timing_eco_settings.tcl flow/respin_settings.tcl pnr-force
 	$(pnr_stamp)
 
 $(PNR_DIR)/final.sha256: $(PNR_DIR)/$(FINAL_FROM).odb $(PNR_SDC) $(PNR_COMMON) \
@@ -195,6 +206,30 @@ $(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/eco_detail.sha256
 $(PNR_DIR)/5_4_hold.odb: $(PNR_DIR)/hold.sha256
 	$(call pnr_stage,hold_swap,5_4_hold,ss tt ff)
 	@grep -E '^(before|after|round)' $(PNR_DIR)/reports/5_4_hold.rpt
+
+# Last setup, hold and slew misses of the hold swap's database, repaired
+# in one session (timing_eco.tcl); the changed nets are then routed by
+# eco_route_incr.sh without the M1 hold, in sessions of their own, as a
+# respin step's are in its incremental mode. The setup misses left after
+# that route get SLVT masters on their paths, without new wires
+# (setup_swap.tcl), which writes the stage's database.
+TIMING_ATTEMPTS = echo 'source flow/timing_eco_settings.tcl; puts $$timing_eco_route_attempts' | tclsh
+
+$(PNR_DIR)/5_5_timing.odb: $(PNR_DIR)/timing.sha256
+	rm -rf $@ $(PNR_DIR)/5_5_timing $(PNR_DIR)/5_4_hold.spef
+	@mkdir -p $(PNR_LOGS)
+	$(PNR_ENV) $(OPENROAD) $(PNR_SCRIPTS)/extract_hold.tcl > $(PNR_LOGS)/5_5_extract.log 2>&1 \
+	  || { tail -20 $(PNR_LOGS)/5_5_extract.log; exit 1; }
+	$(call pnr_stage,timing_eco,5_5_timing,ss ff)
+	@sed -n '/^Before/,/^nets routed/p' $(PNR_DIR)/reports/5_5_timing.rpt | grep -E '^(Before|After|worst|tns|cells|nets)'
+	$(PNR_ENV) ECO_M1_HOLD=0 $(PNR_SCRIPTS)/eco_route_incr.sh $(abspath $(PNR_DIR))/5_5_timing timing \
+	  $$($(TIMING_ATTEMPTS)) > $(PNR_LOGS)/5_5_timing_route.log 2>&1 \
+	  || { cat $(PNR_LOGS)/5_5_timing_route.log; exit 1; }
+	cat $(PNR_LOGS)/5_5_timing_route.log
+	sed -n '/^worst slack/,/^tns/p' $(PNR_DIR)/5_5_timing/reports/eco_timing.rpt
+	$(PNR_ENV) ANALYSIS_CORNERS="ss ff" $(OPENROAD) $(PNR_SCRIPTS)/setup_swap.tcl > $(PNR_LOGS)/5_5_setup_swap.log 2>&1 \
+	  || { tail -20 $(PNR_LOGS)/5_5_setup_swap.log; exit 1; }
+	@grep -E '^(before|after|round)' $(PNR_DIR)/reports/5_5_setup_swap.rpt
 
 $(PNR_DIR)/6_final.gds: $(PNR_DIR)/final.sha256
 	$(call pnr_stage,final,6_final,ss ff)

@@ -65,6 +65,11 @@ if {[llength $unrouted] == 0} {
   error "ECO incremental route: no net without wires in $eco_dir/6_access.odb"
 }
 set blockages [add_cell_cut_blockages]
+# The base's timing ECO routes without the M1 hold (ECO_M1_HOLD=0): there
+# is no frozen layout before it, and its M1 becomes the frozen layout's
+if {[info exists ::env(ECO_M1_HOLD)]} {
+  set respin_m1_hold $::env(ECO_M1_HOLD)
+}
 if {$respin_m1_hold ni {0 1}} {
   error "ECO incremental route: respin_m1_hold is $respin_m1_hold, not 0 or 1"
 }
