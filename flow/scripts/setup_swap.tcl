@@ -5,9 +5,10 @@
 # with the SPEF that its route session extracted after writing it, and
 # times it at the stage's corners (ANALYSIS_CORNERS, "ss ff") with the
 # flow's SDC. On the worst path to each endpoint whose setup slack is below
-# setup_swap_margin (flow/timing_eco_settings.tcl), the cells of the data
-# path, the launching register first, take the SLVT master of the same
-# cell, which has the same outline, one at a time. Wires are not touched:
+# setup_swap_margin (flow/timing_eco_settings.tcl), the cells of the path
+# take the SLVT master of the same cell, which has the same outline, one at
+# a time in the order in which the timer lists the path's pins (in
+# release-08 the capturing register came first). Wires are not touched:
 # a swap is kept only if the cell's vias fit the new master (vias_kept,
 # swap_vias.tcl), the endpoint's setup slack rises, and the hold slack at
 # the cell's output stays at setup_swap_hold_margin ps or more (or no lower
@@ -75,8 +76,8 @@ proc output_hold {inst} {
   return $worst
 }
 
-# Instances of the worst setup path to an endpoint, from the start (names
-# only, so that no path object outlives a swap)
+# Instances of the worst setup path to an endpoint, in the timer's order
+# (names only, so that no path object outlives a swap)
 proc path_instances {endpoint} {
   set names {}
   foreach end [find_timing_paths -path_delay max -to [get_pins $endpoint] \
@@ -133,8 +134,16 @@ for {set round 1} {$round <= $setup_swap_rounds} {incr round} {
       if {$slack >= $setup_swap_margin} {
         break
       }
-      set inst [$block findInst $name]
-      if {$inst eq "NULL" || [dict exists $tried $name] || ![swappable $inst]} {
+      # The database escapes the brackets of bus bits in instance names
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst $name]
+      }
+      if {$inst eq "NULL"} {
+        error "setup swap: no instance $name in the database"
+      }
+      set name [$inst getName]
+      if {[dict exists $tried $name] || ![swappable $inst]} {
         continue
       }
       dict set tried $name 1
