@@ -60,19 +60,18 @@ The insertion delay is the mean arrival of the rising edge at the block's
 registers, SRAM macros aside, from an ideal edge at the clock pin. It is
 given below with the mean early and late arrivals, which carry the 5%
 derates, for each corner. The figures are those of the hand-off views of
-the base of run release-07, which ``make handoff-revision REVISION=base``
-measures with no driving cell on the clock pins. That base is not signed
-off (README). Other sections still give final-02's figures where they name it; they
-were not measured again.
+the base of run release-08, which ``make handoff-revision REVISION=base``
+measures with no driving cell on the clock pins. Other sections still
+give final-02's figures where they name it; they were not measured again.
 
-.. table:: Mean register arrival from the clock pin, both modes (release-07)
+.. table:: Mean register arrival from the clock pin, both modes (release-08)
 
    ============ ====== ========= ========== ========= ==========
    Clock        Corner Mean (ps) Early (ps) Late (ps) Registers
    ============ ====== ========= ========== ========= ==========
-   ``clk_core`` SS     420.7     388.0      453.4     13,307
-   ``clk_core`` TT     312.8     288.9      336.7     13,307
-   ``clk_core`` FF     252.2     233.4      271.0     13,307
+   ``clk_core`` SS     420.7     387.9      453.4     13,307
+   ``clk_core`` TT     312.7     288.9      336.6     13,307
+   ``clk_core`` FF     252.2     233.3      271.0     13,307
    ``clk_ring`` SS     77.0      69.4       84.7      150
    ``clk_ring`` TT     56.6      51.1       62.0      150
    ``clk_ring`` FF     45.2      41.1       49.3      150

@@ -181,6 +181,9 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
    release-07   41ff9ca  sign-off,      -13.6     -0.017     -2.9   0        0      base SIGNOFF FAIL on slack,
                          mended RTL,                                                slew and shift-mode reset
                          base only                                                  crossings; 44,897 um2 die
+   release-08   d3cfec5  timing ECO,    +3.2      0.0        +3.8   0        0      base SIGNOFF PASS; respin
+                         sign-off of                                                in its record
+                         both revisions
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -352,3 +355,8 @@ Release-07 lays out the base of the mended RTL (``f7a5c8e``) with the flow
 SDC that leaves ``scan_en`` free, from an empty build folder, and signs it
 off; the respin was not built on it (record *Run release-07: base layout of
 the mended RTL and shift constraints*).
+
+Release-08 adds the timing ECO stage (``854a5a4``, ``d3cfec5``) and runs it
+and the final stage in release-07's build, signs the base off, and builds
+the respin on it (record *Run release-08: timing ECO on the base, respin on
+the new base*).

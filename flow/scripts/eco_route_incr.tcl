@@ -100,13 +100,37 @@ remove_cell_cut_blockages $blockages
 set markers [drc_report_markers $drc_report]
 puts "ECO incremental route: [llength $markers] router markers"
 if {$respin_m1_hold && [llength $markers] > 0} {
-  # Markers on V1 alone are vias that the M1 hold left no clean place:
-  # their boxes go to 6_access.hold_markers, and eco_route_incr.sh lets
-  # the next attempt route without the hold around them.
+  # Markers on V1, with M2 markers that overlap one of them, are vias that
+  # the M1 hold left no clean place: their boxes go to
+  # 6_access.hold_markers, and eco_route_incr.sh lets the next attempt
+  # route without the hold around them. In release-08's issue rule the
+  # first attempt left 50 V1 markers and one M2 short on the box of three
+  # of them. Any other marker ends the step.
   set v1_markers {}
+  set m2_boxes {}
   foreach marker $markers {
     lassign $marker type nets box layer
-    if {$layer ne "V1"} {
+    if {$layer eq "V1"} {
+      lappend v1_markers [join $box " "]
+    } elseif {$layer eq "M2"} {
+      lappend m2_boxes $box
+    } else {
+      set v1_markers {}
+      set m2_boxes {}
+      break
+    }
+  }
+  foreach box $m2_boxes {
+    lassign $box x0 y0 x1 y1
+    set met 0
+    foreach v1 $v1_markers {
+      lassign $v1 vx0 vy0 vx1 vy1
+      if {$vx1 >= $x0 && $vx0 <= $x1 && $vy1 >= $y0 && $vy0 <= $y1} {
+        set met 1
+        break
+      }
+    }
+    if {!$met} {
       set v1_markers {}
       break
     }
@@ -116,7 +140,7 @@ if {$respin_m1_hold && [llength $markers] > 0} {
     set file [open $eco_dir/6_access.hold_markers w]
     puts $file [join $v1_markers "\n"]
     close $file
-    puts "ECO incremental route: [llength $v1_markers] markers, all on V1, written for the M1 hold"
+    puts "ECO incremental route: [llength $v1_markers] markers, on V1 or on M2 over a V1 marker, written for the M1 hold"
   }
 }
 if {[llength $markers] > 0} {

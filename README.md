@@ -13,20 +13,18 @@ at 1,066.7 MHz with 19 SRAM macros.
 
 ## Targets and results
 
-The current RTL and constraints are **not signed off**. Commit `f7a5c8e`
-mends two RTL faults that failing bench runs showed (a ring read whose
-handshake starts during a core reset returned the old data, and the tag
-banks kept their live CAM matches through a reset), and the shift-mode
-constraints now leave `scan_en` free, so that shift mode times every
-register, those behind the clock gates too. The base was laid out again
-from an empty build folder in run release-07, where `signoff run` ends
-SIGNOFF FAIL: setup misses by 13.6 ps at SS on 3 endpoints, hold by 2.9 ps
-at FF on one scan link, and 100 pins of one `scan_en` net exceed the slew
-limit, none of them mended by ECO yet. Its reset crossings in shift mode
-failed too and pass with the configuration of this commit. The respin has
-not been built on that base. The last revision signed off is release-06's
-base (`6cbfdb6`, SIGNOFF PASS), which has neither mend and whose shift-mode
-timing left out the registers behind the clock gates; its respin ended
+The base is **signed off**; the respin is not yet rebuilt on it. Commit
+`f7a5c8e` mends two RTL faults that failing bench runs showed (a ring read
+whose handshake starts during a core reset returned the old data, and the
+tag banks kept their live CAM matches through a reset), and the shift-mode
+constraints leave `scan_en` free, so that shift mode times every register,
+those behind the clock gates too. The base of that RTL was laid out from an
+empty build folder in run release-07 (SIGNOFF FAIL on setup, hold and the
+slew of the `scan_en` tree), and in run release-08 a timing ECO stage on its
+routed database mended all three: `signoff run` ends **SIGNOFF PASS** on
+that base, with setup +3.2 ps at SS and hold +3.8 ps at FF in both modes.
+The respin on this base is being built in release-08; the respin figures
+below are release-06's, on the previous base and RTL, whose respin ended
 SIGNOFF OPEN on its frozen M1 layer (72 VIA12 changes, 38 M1 shapes).
 `v1.0` is tagged on `29d1b5d`, the records of release-02. The project's own
 clock-tree and spare-flop checks still fail, and the respin's registers keep
@@ -36,35 +34,35 @@ design is flat, so its sign-off timing is the flat timing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 0.9375 ns | WNS -13.6 ps at SS in functional mode, 3 of 29,360 endpoints miss (`event_held`, two copies of the fill port's clock gate); shift mode met with every register timed (not met) | release-07 (release-06, previous RTL: +14.6 ps) |
-| Hold at SS, TT and FF | >= 0 | -2.9 ps at FF in both modes on one scan link into `spare_236_flop0/SI`, 1 of 44,147 endpoints in shift mode; SS and TT met (not met) | release-07 (release-06: +1.4 ps at FF) |
-| Port skew at port registers | within 46.9 ps of the mean | 32.3 ps at the most, met at SS, TT and FF | release-07 |
-| Clock slew | 60 ps at TT | 47.4 ps (met) | release-07 |
-| Slew and load | Liberty and SDC limits | 100 pins at SS over 0.32 ns, worst 0.377 ns, all on `net13024` of the `scan_en` tree (108 pins on one buffer), in both modes (not met) | release-07 |
-| Static IR drop | <= 2% per rail | 0.98% VDD, 1.22% VSS (met) | release-07 |
-| Global route | no overflow | 0 overflowing edges | release-07 |
-| Detailed route | no violation, M1 to M7 | router: 0 after 54 min, the route ECO's full route with VIA12 held to pins 0 after 9 passes (55 min); sign-off's routing check: 0 violations, 0 opens (met) | release-07 |
-| DRC | no class of error beyond a stock block's | 0 markers, 258 rules (met) | release-07 |
-| LVS, grid, macros, power, parasitics, corners, IR | pass | pass | release-07 |
-| Logic equivalence, RTL match, crossings, structure, SDC | pass | equivalence, RTL match, structure and SDC pass; crossings failed on the reset pins in shift mode, and pass (7 of 7, `--only crossings`) with the configuration that lists them for both modes | release-07 |
-| Hit throughput, bilinear | >= 950 samples / 1,000 cycles (one lane) | 1,000 | bench `workload`, release-07 |
-| Hit latency, bilinear | <= 22 cycles | 22 | bench `workload`, release-07 |
+| Core clock, setup at SS, 0.63 V, 100 C | 0.9375 ns | WNS +3.2 ps at SS in functional mode (`texel_way[40]`), +93.0 ps at TT, +138.2 ps at FF; shift mode +538.9 ps with every register timed (met) | release-08 (release-07, before the timing ECO: -13.6 ps) |
+| Hold at SS, TT and FF | >= 0 | +6.4, +12.9 and +3.8 ps in both modes, 44,147 hold endpoints in shift mode (met) | release-08 (release-07: -2.9 ps at FF) |
+| Port skew at port registers | within 46.9 ps of the mean | 32.3 ps at the most, met at SS, TT and FF | release-08 |
+| Clock slew | 60 ps at TT | 47.4 ps (met) | release-08 |
+| Slew and load | Liberty and SDC limits | 0 pins over in both modes at every corner; worst slew 0.3055 ns at SS on a clock gate's SE pin against 0.32 (met) | release-08 (release-07: 100 pins over, worst 0.377 ns) |
+| Static IR drop | <= 2% per rail | 0.98% VDD, 1.22% VSS (met) | release-08 |
+| Global route | no overflow | 0 overflowing edges | release-07 (the timing ECO of release-08 routed 110 nets incrementally) |
+| Detailed route | no violation, M1 to M7 | router: 0 after 54 min, the route ECO's full route with VIA12 held to pins 0 after 9 passes (55 min, release-07), the timing ECO's incremental route of 111 nets 0 after 6 passes (21 min); sign-off's routing check: 0 violations, 0 opens (met) | release-08 |
+| DRC | no class of error beyond a stock block's | 0 markers, 258 rules (met) | release-08 |
+| LVS, grid, macros, power, parasitics, corners, IR | pass | pass | release-08 |
+| Logic equivalence, RTL match, crossings, structure, SDC | pass | pass; crossings 7 of 7 with the reset entry for both modes | release-08 |
+| Hit throughput, bilinear | >= 950 samples / 1,000 cycles (one lane) | 1,000 | bench `workload`, release-08 |
+| Hit latency, bilinear | <= 22 cycles | 22 | bench `workload`, release-08 |
 | Hit throughput, trilinear | 1 sample every 2 cycles (one lane) | 4 samples in 9 cycles, 0.44 a cycle (not met), because the pacing count books 8 lane cycles for a trilinear quad and one more for the fraction | pacing count, specification section 9.3 |
 | Hit throughput, two lanes | 2 bilinear samples a cycle with `LANES` = 2 | 1,000 samples in 1,000 cycles with `LANES` = 2 (not met), since the pacing count is set for one lane. The delivered build has one lane | bench `workload` with `LANES` = 2, rates-01 |
 | Die area | <= 47,000 um2 | 44,897 um2 (259.42 x 173.07 um) | floorplan of release-07 |
-| Cells including spares | about 52,000 | 73,886 synthesized; 90,320 instances routed, taps, fill and decap aside | release-07 |
+| Cells including spares | about 52,000 | 73,886 synthesized; 90,345 standard cells routed, taps, fill and decap aside | release-08 |
 | `LANES` | 1 or 2 | 1, the value the sizing rule gives | synth-01, `afeb499` |
-| SLVT share | <= 35% of cells | 13.3% routed | release-07, `check_layout.py` |
-| Spares | >= 2% of routed instances, every cell within 25 um | 2.18%, 15.1 um at most (met) | release-07, `check_layout.py` |
-| Spare flops | on leaves with functional registers | 113 faults: flops on clock nets that clock no other register (not met) | release-07, `check_layout.py` |
-| Clock tree (specification 14.6) | insertion <= 350 ps, register skew <= 60 ps, SRAM clocks before the mean, SRAM setup >= 50 ps, <= 200 hold buffers at SRAM inputs, <= 2,000 in all | root and clk_ring skew pass; insertion 478.2 ps, skew 180.5 ps, 3 SRAM clocks late, SRAM setup 4.2 ps, 276 and 5,765 hold buffers (not met) | release-07, `check_clocks.py` |
-| Keep-out, pins, macros, utilization | floorplan targets | 7 of 7 checks pass, no M1 to M4 wire over the keep-out | release-07, `check_floorplan.py`, `check_layout.py` |
-| Scan | 9 chains shift through | all 9 pass on the routed netlist | release-07, `scan_shift.sh` |
-| Bench, gate-level runs | pass | 16 of 16 on RTL, 24 of 24 on netlists; mutants 28 of 30 and 19 of 20 caught | release-07 |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | release-07 |
+| SLVT share | <= 35% of cells | 13.3% routed | release-08, `check_layout.py` |
+| Spares | >= 2% of routed instances, every cell within 25 um | 2.18%, 15.1 um at most (met) | release-08, `check_layout.py` |
+| Spare flops | on leaves with functional registers | 113 faults: flops on clock nets that clock no other register (not met) | release-08, `check_layout.py` |
+| Clock tree (specification 14.6) | insertion <= 350 ps, register skew <= 60 ps, SRAM clocks before the mean, SRAM setup >= 50 ps, <= 200 hold buffers at SRAM inputs, <= 2,000 in all | root and clk_ring skew pass; insertion 478.2 ps, skew 180.5 ps, 3 SRAM clocks late, SRAM setup 6.1 ps, 276 and 5,785 hold buffers (not met) | release-08, `check_clocks.py` |
+| Keep-out, pins, macros, utilization | floorplan targets | 7 of 7 checks pass, no M1 to M4 wire over the keep-out | release-08, `check_floorplan.py`, `check_layout.py` |
+| Scan | 9 chains shift through | all 9 pass on the routed netlist | release-08, `scan_shift.sh` |
+| Bench, gate-level runs | pass | 16 of 16 on RTL, 24 of 24 on netlists; mutants 28 of 30 and 19 of 20 caught | release-08 |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | release-08 |
 | Respin, both changes | spares only (at most 30 a change), equivalent to the patched RTL, identical below V1, signed off like the base | 25 spare cells (2 flops) for the issue rule and 6 (1 flop) for the status bit, no cell added, moved or resized; equivalent to the patched RTL; routed with 0 markers (3 attempts each); setup +11.7 ps at SS, hold +1.4 ps at FF and +11.4 ps at TT (met); LVS, routing, DRC, IR pass; M1 differs in 38 shapes, all new VIA12 enclosures beyond a pin's end (72 VIA12 changes in sign-off's count), every other layer below V1 and the placement equal; SIGNOFF OPEN on M1 (not met). Built on release-06's base and RTL, not on release-07's | release-06 |
 | Respin issue rule | with two or fewer credits left, only the head record's entry is issued, so other entries hold at most 6 credits | other entries can hold 7 (not met), because the rule reads a credit count that lags the credit check by one request, so other entries are sent with two credits left | specification, respin issue rule |
-| Respin registers in the base | >= 150 ps setup slack at SS | -13.6 ps at the least (`event_held`) (not met) | release-07, flow report |
+| Respin registers in the base | >= 150 ps setup slack at SS | 4.4 ps at the least (`event_held`) (not met) | release-08, flow report |
 
 Layer comparison of the base and respin GDS of release-06 (`make
 gds-compare`, the same as release-05's), on the previous base. Every layer below V1 other than M1, the pin layers and the
@@ -109,9 +107,13 @@ the input ports, slew, port skew) and routes the whole design again
 on new guides, the cells' unlisted V1 cuts as router blockages and VIA12 cuts
 asked to stay in the cells' pins, a hold swap stage that mends the last hold
 misses without new wires (swapping an input port's own buffer where a port
-path has no hold buffer, since release-06), fill and GDS. A full `signoff
-run` in both modes at SS, TT and FF ended SIGNOFF PASS on release-06's base,
-of the RTL and constraints before `f7a5c8e`. The respin's two changes are
+path has no hold buffer, since release-06), a timing ECO stage that repairs
+the slew, setup and hold misses left on that database, routes the changed
+nets incrementally and swaps SLVT masters onto the last setup paths without
+new wires (since release-08), fill and GDS. A full `signoff
+run` in both modes at SS, TT and FF ended SIGNOFF PASS on release-08's
+base, of the mended RTL and constraints, with every register timed in shift
+mode. The respin's two changes are
 built from spare cells only and routed with no marker in the router's
 incremental mode, with the base's M1 held since release-05; in release-06
 they are equivalent to the patched RTL and pass every sign-off check, setup
@@ -119,20 +121,11 @@ and hold included, but the frozen M1 layer. The ring read during a core
 reset and the tag banks' live matches are mended, each with a bench step
 that fails on the RTL before the mend (`ring` and `reset_core` runs), and
 shift mode times every register (44,147 hold endpoints against 29,355 in
-functional mode, release-07). The base of that RTL was laid out from an
-empty build folder in release-07, and its hand-off views rebuilt.
+functional mode). The base of that RTL was laid out from an empty build
+folder in release-07 and given the timing ECO in release-08.
 
 Open (`signoff/pending` lists each miss with its figure):
 
-- Release-07's base is not signed off: setup -13.6 ps at SS on 3 endpoints,
-  hold -2.9 ps at FF on the scan link into `spare_236_flop0/SI`, and 100
-  pins of `net13024`, a `scan_en` net with 108 pins on one buffer, over
-  the slew limit. The route ECO's full route, which takes new global-route
-  guides since `41ff9ca` (the guides saved by the first route stopped the
-  router with DRT-0218), lost the +1.4 ps that its repair had read. A
-  timing and slew ECO on the routed database is the next step. The global
-  route and placement stages still hold `scan_en` at 0 for their own
-  repair, so only the tree stage and the route ECO repair its hold.
 - The layout stages' SDC false-paths the setup of `scan_en` and its paths
   into `clk_ring` registers, with written reasons, because the functional
   SDC holds `scan_en` at 0 and shift mode times both at 100 MHz in
@@ -149,26 +142,38 @@ Open (`signoff/pending` lists each miss with its figure):
   allow, but sign-off counts it on M1; that remainder would be a tool item
   once the M1 mask is identical. The spare map, the layer comparison and
   the VIA12 count are release-06's for the same reason.
-- No `make signoff` of the current commit has run. Release-07 ran the
-  stages by their own targets from an empty folder, and its final stage by
-  hand on the hold swap's database, which the stage had written before it
-  stopped on the hold miss.
+- No `make signoff` of the current commit has run, and the base has not
+  been laid out from an empty folder with the timing ECO: release-08 ran
+  the timing ECO and the final stage in release-07's build, whose stages up
+  to the hold swap are release-07's (release-07 ran its stages by their own
+  targets from an empty folder, and its final stage by hand on the hold
+  swap's database). The setup swap of the timing ECO was run by hand with
+  the stage's own command after a fix to its script, and the stage's
+  content stamp renewed, so that the repair and the route were not run a
+  third time.
+- The timing ECO's setup swap leaves -1.9 ps in the flow's own reading at
+  SS, on two enables of the fill port's clock gate, which sign-off reads
+  about 13 ps better (it passes them); the flow's model of those clock
+  gating checks is not sign-off's.
 - The respin's issue rule, the two-lane rate and the trilinear rate fall
   short of the requirements (table above).
 - The clock tree misses its insertion (478.2 ps against 350), skew (180.5
-  against 60), SRAM setup (4.2 against 50 ps) and hold-buffer (5,765
+  against 60), SRAM setup (6.1 against 50 ps) and hold-buffer (5,785
   against 2,000) limits, and 3 SRAM clocks arrive after the register mean
   (the project's own check).
 - 113 spare flops sit on clock nets with no other register (the project's
   own check).
-- The respin's registers keep -13.6 ps, not 150 ps, of setup slack in the
-  base.
+- The respin's registers keep 4.4 ps, not 150 ps, of setup slack in the
+  base (`event_held`).
 - The scan chains are not reordered by clock leaf.
 - Three mutants survive that no port can observe (tb/README.rst section
   12.1).
 - The cell count is 42% over the estimate of 52,000 with one lane.
 - The hold swap stage uses HB2xp67, which the flow's dont-use list keeps
   out of synthesis and repair.
+- The setup swap's procedures for the vias (`flow/scripts/swap_vias.tcl`)
+  are a copy of the hold swap's, which keeps its own until its stage next
+  runs.
 - Icarus 13 cannot elaborate the RTL, so the four-state check runs on the
   synthesized netlist.
 
@@ -204,7 +209,7 @@ on good and bad reports, and its round driver and the respin's incremental-route
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis in OpenROAD-flow-scripts |
-| `make floorplan`, `pdn`, `place`, `scan`, `cts`, `groute`, `route`, `route-eco`, `hold-swap`, `final` | the project's own OpenROAD stages, each saving a database; `final` fills the route and writes the GDS; `route-eco` repairs hold, slew and port skew on the extracted route and routes the whole design again, globally and in detail, with the cells' V1 cuts that their LEF omits blocked and VIA12 cuts asked to stay in the cells' pins; `hold-swap` mends the hold misses of that route by swapping hold buffers (and, on a port path with none, the port's input buffer) to a slower cell of the same outline, without new wires, and `final` reads its database (`FINAL_FROM=5_3_eco` or `5_2_route` takes an earlier one) |
+| `make floorplan`, `pdn`, `place`, `scan`, `cts`, `groute`, `route`, `route-eco`, `hold-swap`, `timing-eco`, `final` | the project's own OpenROAD stages, each saving a database; `final` fills the route and writes the GDS; `route-eco` repairs hold, slew and port skew on the extracted route and routes the whole design again, globally and in detail, with the cells' V1 cuts that their LEF omits blocked and VIA12 cuts asked to stay in the cells' pins; `hold-swap` mends the hold misses of that route by swapping hold buffers (and, on a port path with none, the port's input buffer) to a slower cell of the same outline, without new wires; `timing-eco` repairs slew, setup and hold on the hold swap's extracted database, routes the changed nets in the router's incremental mode and swaps SLVT masters of the same outline onto the paths still short of setup; `final` reads its database (`FINAL_FROM=5_4_hold`, `5_3_eco` or `5_2_route` takes an earlier one) |
 | `make signoff` | the flow from a clean checkout to GDS, then `signoff run` with every check and the project's own checks (layout, clock tree, scan shift, resets, four-state); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the Murphi models of the miss protocol (about six minutes) |
