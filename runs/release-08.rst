@@ -127,5 +127,39 @@ and the four-state run passed.
 5 Respin
 ========
 
-The respin's build on this base had not ended when this section was
-written; its figures are added when it ends.
+The respin was built with ``make respin`` on the signed-off base, from the
+patched RTL and its netlist of release-07's build. The issue rule's step
+ran its session on the base (21 spare cells, 2 flops, in 10 groups; 67
+nets touched, 39 more released for M2 over the used spares) and routed in
+the incremental mode under the M1 hold:
+
+.. table:: Issue rule's route attempts (router violations by pass)
+
+   ======= ==================================== =========================
+   Attempt Passes                               End
+   ======= ==================================== =========================
+   --      stopped in its first pass            killed for memory: the
+                                                base's sign-off ran beside
+                                                it (13 GB and 35 GB)
+   1       717, 205, 152, 111, 71, 51           50 V1 markers and one M2
+                                                short on three of them
+   2       637, 113, 60, 8, 4, 3                3 V1 markers
+   3       626, 100, 55, 8, 0                   routed
+   ======= ==================================== =========================
+
+Each attempt took about 25 minutes at up to 37.7 GB on 8 threads. The
+driver of ``d3cfec5`` released the M1 hold only round markers that were
+all on V1, so it stopped after attempt 1; ``544ba22`` counts M2 markers that
+overlap a V1 marker with them. Attempts 2 and 3 were run by hand with the
+driver's steps (the markers of the attempt before added to
+``6_access.hold_release``, ``eco_route_incr.tcl`` run again), in the
+driver's order, since the driver empties the release lists when it starts.
+
+That change to ``eco_route_incr.tcl`` is also an input of the base's timing
+ECO stage, so the next ``make respin`` started to run the base's timing ECO
+again and removed its database (``5_5_timing.odb``) before it was stopped.
+The base's final views were kept, and the status bit's step ran with
+``ECO_BASE_ODB`` and ``ECO_FROZEN_GDS`` given as absolute paths, which no
+rule of the flow rebuilds. The changed part of ``eco_route_incr.tcl`` runs
+only under the M1 hold, which the timing ECO turns off, but the base of this
+record was made with ``d3cfec5``'s copy of it.
