@@ -314,8 +314,14 @@ buffer, which gives that path +16.7 ps at TT; the respin, built again from
 that base with the same spare cells and route, meets setup (+11.7 ps in
 the flow's report) and hold, and passes every sign-off check but its frozen
 M1 layer (the same 38 shapes), so it is not signed off. Its hand-off views
-were rebuilt from release-06; its mean ``clk_core`` arrival is that of the
-base within 0.1 ps at every corner, and it keeps the base's scan chains.
+were rebuilt from release-06. In run release-08 both changes were built
+again on the base of the mended RTL, which a timing ECO had brought to
+sign-off: 21 spare cells (2 flops) for the issue rule and 6 (1 flop) for
+the status bit, equivalent to the patched RTL, with 22 M1 shapes different
+from the base (63 VIA12 changes in sign-off's count) and every other layer
+below V1 and the placement equal. Its hand-off views were rebuilt from
+release-08; its mean ``clk_core`` arrival is that of the base within 0.1 ps
+at every corner, and it keeps the base's scan chains.
 
 10 Hand-off views
 =================

@@ -163,3 +163,55 @@ The base's final views were kept, and the status bit's step ran with
 rule of the flow rebuilds. The changed part of ``eco_route_incr.tcl`` runs
 only under the M1 hold, which the timing ECO turns off, but the base of this
 record was made with ``d3cfec5``'s copy of it.
+
+The status bit's step took 6 spare cells (1 flop) in one group, touched 12
+nets and released 9 for M2 over its spares (the clock leaf
+``clknet_leaf_120_clk_core_regs`` among them); its first attempt left 6 V1
+markers under the hold (131, 25, 23, 8, 8, 6) and its second routed to 0
+(115, 21, 9, 0), each in about 24 minutes at up to 36.0 GB. No cell was
+added, moved or resized. ``make respin`` then wrote the GDS and ran
+``signoff run signoff/elnath_tmu_respin.toml --only equiv,frozen``:
+equivalence passed (13,221 registers' next states and 132 outputs proved
+equal to the patched RTL's netlist), and frozen stood open on M1 alone
+with 63 changes, each a VIA12 new or gone at a pin.
+
+.. table:: Layer comparison of the base and the respin (``make gds-compare``)
+
+   ============ ========== =========== =========== ==========
+   Layer        Stack      Base        Respin      Differing
+   ============ ========== =========== =========== ==========
+   M1 19/0      below V1   2,131,929   2,131,954   22 (fails)
+   V1 21/0      V1 and up  3,310,172   3,310,197   207
+   M2 20/0      V1 and up  1,396,663   1,396,918   3,972
+   V2 to M7     V1 and up                          8,769
+   V7 and up    V1 and up                          0
+   ============ ========== =========== =========== ==========
+
+Every other layer below V1 and the placement of all 578,810 cells are
+equal. The 22 M1 shapes were counted and not classified in this run.
+``make via-overhang`` counts 53,237 of 272,620 VIA12 enclosures beyond the
+cells' M1 in the base and 53,253 of 272,645 in the respin. ``make
+spare-map`` wrote ``doc/spare_map.rst`` and its picture from this base and
+respin (27 spare cells used of 1,968). The respin's hand-off views were
+rebuilt; its mean ``clk_core`` arrival is the base's within 0.1 ps at each
+corner.
+
+6 Respin sign-off
+=================
+
+The first ``signoff run signoff/elnath_tmu_respin.toml -j 8 --record``
+ended **SIGNOFF FAIL**: 27 checks passed, frozen stood open on M1, and
+crossings failed, because the respin's configuration still listed the
+reset pins for functional mode only, which the base's had been changed
+from in release-07:
+
+.. code-block:: text
+
+   fail unlisted/shift: 2 crossings with no [[crossing]] entry: rst_core_n (asynchronous) to
+        u_core_reset_sync.stage1 (clk_core), rst_ring_n (asynchronous) to u_ring_reset_sync.stage1 (clk_ring)
+
+Its timing: setup +3.0 ps at SS (``texel_way[40]``, as in the base), hold
++6.5, +13.6 and +3.7 ps at SS, TT and FF (the FF path into
+``u_cache.u_missq.g_entry[14].older_q[6]/SI``), shift-mode setup +539.3 ps;
+IR, DRC, LVS, routing, gate-level runs and mutants passed. The entry now
+names both modes, as the base's does, and the run was made again.

@@ -100,7 +100,7 @@ output_ns = [0.0, 0.375]
 [[crossing]]
 scheme = "synchroniser"
 from   = ["rst_core_n", "rst_ring_n"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "each reset pin is sampled as data by a two-flop synchronizer in its own domain for assertion and release alike, and only the synchronizer output resets the domain's registers"
 
 [[crossing]]

@@ -13,19 +13,21 @@ at 1,066.7 MHz with 19 SRAM macros.
 
 ## Targets and results
 
-The base is **signed off**; the respin is not yet rebuilt on it. Commit
-`f7a5c8e` mends two RTL faults that failing bench runs showed (a ring read
-whose handshake starts during a core reset returned the old data, and the
-tag banks kept their live CAM matches through a reset), and the shift-mode
-constraints leave `scan_en` free, so that shift mode times every register,
-those behind the clock gates too. The base of that RTL was laid out from an
-empty build folder in run release-07 (SIGNOFF FAIL on setup, hold and the
-slew of the `scan_en` tree), and in run release-08 a timing ECO stage on its
-routed database mended all three: `signoff run` ends **SIGNOFF PASS** on
-that base, with setup +3.2 ps at SS and hold +3.8 ps at FF in both modes.
-The respin on this base is being built in release-08; the respin figures
-below are release-06's, on the previous base and RTL, whose respin ended
-SIGNOFF OPEN on its frozen M1 layer (72 VIA12 changes, 38 M1 shapes).
+The base is **signed off**; the respin is not, on its frozen M1 layer
+alone. Commit `f7a5c8e` mends two RTL faults that failing bench runs
+showed (a ring read whose handshake starts during a core reset returned the
+old data, and the tag banks kept their live CAM matches through a reset),
+and the shift-mode constraints leave `scan_en` free, so that shift mode
+times every register, those behind the clock gates too. The base of that
+RTL was laid out from an empty build folder in run release-07 (SIGNOFF FAIL
+on setup, hold and the slew of the `scan_en` tree), and in run release-08 a
+timing ECO stage on its routed database mended all three: `signoff run`
+ends **SIGNOFF PASS** on that base, with setup +3.2 ps at SS and hold
++3.8 ps at FF in both modes. The respin was rebuilt on that base in
+release-08 from spare cells only; it meets setup and hold and passes every
+other check, but 22 M1 shapes differ from the base (63 VIA12 changes in
+sign-off's count), so its sign-off stays open on the frozen M1 layer, as in
+release-06.
 `v1.0` is tagged on `29d1b5d`, the records of release-02. The project's own
 clock-tree and spare-flop checks still fail, and the respin's registers keep
 less setup slack in the base than the specification asks (below). Every
@@ -60,32 +62,33 @@ design is flat, so its sign-off timing is the flat timing.
 | Scan | 9 chains shift through | all 9 pass on the routed netlist | release-08, `scan_shift.sh` |
 | Bench, gate-level runs | pass | 16 of 16 on RTL, 24 of 24 on netlists; mutants 28 of 30 and 19 of 20 caught | release-08 |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | release-08 |
-| Respin, both changes | spares only (at most 30 a change), equivalent to the patched RTL, identical below V1, signed off like the base | 25 spare cells (2 flops) for the issue rule and 6 (1 flop) for the status bit, no cell added, moved or resized; equivalent to the patched RTL; routed with 0 markers (3 attempts each); setup +11.7 ps at SS, hold +1.4 ps at FF and +11.4 ps at TT (met); LVS, routing, DRC, IR pass; M1 differs in 38 shapes, all new VIA12 enclosures beyond a pin's end (72 VIA12 changes in sign-off's count), every other layer below V1 and the placement equal; SIGNOFF OPEN on M1 (not met). Built on release-06's base and RTL, not on release-07's | release-06 |
+| Respin, both changes | spares only (at most 30 a change), equivalent to the patched RTL, identical below V1, signed off like the base | 21 spare cells (2 flops) for the issue rule and 6 (1 flop) for the status bit, no cell added, moved or resized; equivalent to the patched RTL; routed with 0 markers (3 attempts for the issue rule, 2 for the status bit); setup +3.0 ps at SS, hold +6.5, +13.6 and +3.7 ps at SS, TT and FF (met); LVS, routing, DRC, IR pass; M1 differs in 22 shapes (63 VIA12 changes in sign-off's count), every other layer below V1 and the placement equal; M1 open (not met) | release-08 |
 | Respin issue rule | with two or fewer credits left, only the head record's entry is issued, so other entries hold at most 6 credits | other entries can hold 7 (not met), because the rule reads a credit count that lags the credit check by one request, so other entries are sent with two credits left | specification, respin issue rule |
 | Respin registers in the base | >= 150 ps setup slack at SS | 4.4 ps at the least (`event_held`) (not met) | release-08, flow report |
 
-Layer comparison of the base and respin GDS of release-06 (`make
-gds-compare`, the same as release-05's), on the previous base. Every layer below V1 other than M1, the pin layers and the
-placement of all 566,966 placed cells are equal:
+Layer comparison of the base and respin GDS of release-08 (`make
+gds-compare`). Every layer below V1 other than M1, the pin layers and the
+placement of all 578,810 placed cells are equal:
 
 | Layer | Stack | Base shapes | Respin shapes | Differing |
 |---|---|---|---|---|
-| M1 19/0 | below V1 | 2,121,133 | 2,121,159 | 38 (fails; 38 in release-05, 73 in release-04, 133 in release-02) |
-| V1 21/0 | V1 and up | 3,309,155 | 3,309,181 | 190 |
-| M2 20/0 | V1 and up | 1,410,100 | 1,410,253 | 5,402 |
-| V2 to M7 | V1 and up | | | 11,022 in all |
+| M1 19/0 | below V1 | 2,131,929 | 2,131,954 | 22 (fails; 38 in release-05 and release-06, 73 in release-04, 133 in release-02) |
+| V1 21/0 | V1 and up | 3,310,172 | 3,310,197 | 207 |
+| M2 20/0 | V1 and up | 1,396,663 | 1,396,918 | 3,972 |
+| V2 to M7 | V1 and up | | | 8,769 in all |
 | V7 and above | V1 and up | | | 0 |
 
-In the base GDS 53,570 of 276,661 VIA12 enclosures stand beyond the cells'
-M1 (`make via-overhang`, release-06; 53,592 of 276,687 in its respin), against 112,134 of 276,906 in
+In the base GDS 53,237 of 272,620 VIA12 enclosures stand beyond the cells'
+M1 (`make via-overhang`, release-08; 53,253 of 272,645 in its respin), against 112,134 of 276,906 in
 final-07. Since release-05 the respin's route holds the base's M1
 (`scripts/m1_hold.py`): an M1 band 32 nm beyond the base's M1 stops new
 enclosures from standing out, and V1 blockages leave each rerouted pin only
-its old cut. No base enclosure is lost any more; the 38 shapes left are new
-enclosures where the hold was released round V1 markers or where the band
-does not fit (run records release-05 and release-06).
+its old cut. In release-05 and release-06 every differing M1 shape was a
+new enclosure, where the hold was released round V1 markers or where the
+band does not fit; release-08's 22 shapes were counted but not classified
+(run records release-05, release-06 and release-08).
 
-The picture is the routed base of release-07, drawn by
+The picture is the routed base of release-08, drawn by
 `scripts/layout_png.py` from its final DEF: cells blue, spare groups red,
 macros orange. The bank row runs along the south edge with its channels,
 the empty square between banks 4 and 5 is the keep-out, and the FIFO
@@ -115,9 +118,9 @@ run` in both modes at SS, TT and FF ended SIGNOFF PASS on release-08's
 base, of the mended RTL and constraints, with every register timed in shift
 mode. The respin's two changes are
 built from spare cells only and routed with no marker in the router's
-incremental mode, with the base's M1 held since release-05; in release-06
-they are equivalent to the patched RTL and pass every sign-off check, setup
-and hold included, but the frozen M1 layer. The ring read during a core
+incremental mode, with the base's M1 held since release-05; in release-08,
+on the signed-off base, they are equivalent to the patched RTL and pass
+every sign-off check, setup and hold included, but the frozen M1 layer. The ring read during a core
 reset and the tag banks' live matches are mended, each with a bench step
 that fails on the RTL before the mend (`ring` and `reset_core` runs), and
 shift mode times every register (44,147 hold endpoints against 29,355 in
@@ -131,17 +134,21 @@ Open (`signoff/pending` lists each miss with its figure):
   SDC holds `scan_en` at 0 and shift mode times both at 100 MHz in
   sign-off. No proof or bench assertion stands behind the setup exception,
   which lies inside `clk_core`; sign-off's own constraints carry neither.
-- The respin has not been built on release-07's base. Its figures above
-  are release-06's, on the previous base and RTL, whose respin ended
-  SIGNOFF OPEN on its frozen M1 layer alone: 38 M1 shapes (72 VIA12 changes
-  in sign-off's count), all new VIA12 enclosures, 24 where the M1 hold was
-  released round V1 markers (the release took the M1 band out too) and 6 on
-  spare output pins where the band does not fit. Keeping the band on
-  release and V1 end caps on pins without a cut are not yet tried. The new
-  VIA12 on each used spare cell's output is a V1 cut that the requirements
-  allow, but sign-off counts it on M1; that remainder would be a tool item
-  once the M1 mask is identical. The spare map, the layer comparison and
-  the VIA12 count are release-06's for the same reason.
+- The respin of release-08 is not signed off: its frozen M1 layer differs
+  from the base in 22 shapes (63 VIA12 changes in sign-off's count). The
+  shapes were counted, not classified, in this run; in release-06 each was
+  a new VIA12 enclosure where the M1 hold was released round V1 markers
+  (release-08 released it round 54 markers for the issue rule and 6 for
+  the status bit) or on a spare output pin where the hold's band does not
+  fit. Keeping the band on release and V1 end caps on
+  pins without a cut are not yet tried. The new VIA12 on each used spare
+  cell's output is a V1 cut that the requirements allow, but sign-off
+  counts it on M1; that remainder would be a tool item once the M1 mask is
+  identical.
+- The respin's first sign-off run of release-08 failed its reset crossings
+  in shift mode, since its configuration still listed the reset pins for
+  functional mode only; the entry names both modes since the commit of
+  the run record, and the respin's figures above are of the run with it.
 - No `make signoff` of the current commit has run, and the base has not
   been laid out from an empty folder with the timing ECO: release-08 ran
   the timing ECO and the final stage in release-07's build, whose stages up
@@ -192,10 +199,12 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It passed in a fresh clone of `be81033` with an empty HOME and only the
-system's directories on PATH in 12 min 22 s, including `make
-m1-hold-case` (and in fresh clones of `c3de9cc`, `5989b25` and of
-`29d1b5d`, tag `v1.0`, before).
+It passed in a fresh clone of `92e67ae` with an empty HOME and only the
+system's directories on PATH in 14 min, running to its last target,
+`make m1-hold-case`, with no error (and in fresh clones of `aa42a54`,
+`be81033`, `c3de9cc`, `5989b25` and of `29d1b5d`, tag `v1.0`, before).
+Later commits change the sign-off configurations, records and documents
+only.
 It runs the model tests, checks that the committed cases equal the
 generator's output, runs `signoff run signoff/elnath_tmu.toml --only
 lock,design,bench,coverage,mutants`, takes the flow through global
