@@ -182,8 +182,9 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
                          mended RTL,                                                slew and shift-mode reset
                          base only                                                  crossings; 44,897 um2 die
    release-08   d3cfec5  timing ECO,    +3.2      0.0        +3.8   0        0      base SIGNOFF PASS; respin
-                         sign-off of                                                in its record
-                         both revisions
+                         sign-off of                                                +3.0 ps, hold met, SIGNOFF
+                         both revisions                                             OPEN on 63 M1 changes (22
+                                                                                    shapes)
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits

@@ -215,3 +215,21 @@ Its timing: setup +3.0 ps at SS (``texel_way[40]``, as in the base), hold
 ``u_cache.u_missq.g_entry[14].older_q[6]/SI``), shift-mode setup +539.3 ps;
 IR, DRC, LVS, routing, gate-level runs and mutants passed. The entry now
 names both modes, as the base's does, and the run was made again.
+
+The second run (``-j 12 --record``, with the entry for both modes) ended
+**SIGNOFF OPEN** for ``elnath_tmu-respin``: 28 checks passed, crossings
+among them (7 of 7), and frozen stands open on M1 alone under its pending
+row (63 changes). Its timing equals the first run's. The respin rows of
+``runs/signoff.csv`` are this run's.
+
+7 Not run
+=========
+
+No ``make signoff`` of the final commit has run: the base's stages up to
+the hold swap are release-07's, the timing ECO's setup swap was run by
+hand with the stage's command after a fix to its script (the stage's
+content stamp renewed, so that its repair and route did not run a third
+time), and two of the issue rule's route attempts were run by hand as the
+driver makes them. The 22 differing M1 shapes were not classified. CI
+(``.ci/run``) ran in a fresh clone of ``92e67ae`` with an empty HOME and
+the system's PATH, to its last target with no error, in 14 min.
