@@ -37,7 +37,7 @@ design is flat, so its sign-off timing is the flat timing.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS, 0.63 V, 100 C | 0.9375 ns | WNS +3.2 ps at SS in functional mode (`texel_way[40]`), +93.0 ps at TT, +138.2 ps at FF; shift mode +538.9 ps with every register timed (met) | release-08 (release-07, before the timing ECO: -13.6 ps) |
-| Hold at SS, TT and FF | >= 0 | +6.4, +12.9 and +3.8 ps in both modes, 44,147 hold endpoints in shift mode (met) | release-08 (release-07: -2.9 ps at FF) |
+| Hold at SS, TT and FF | >= 0 | +6.4, +12.9 and +3.8 ps in both modes (met) | release-08 (release-07: -2.9 ps at FF) |
 | Port skew at port registers | within 46.9 ps of the mean | 32.3 ps at the most, met at SS, TT and FF | release-08 |
 | Clock slew | 60 ps at TT | 47.4 ps (met) | release-08 |
 | Slew and load | Liberty and SDC limits | 0 pins over in both modes at every corner; worst slew 0.3055 ns at SS on a clock gate's SE pin against 0.32 (met) | release-08 (release-07: 100 pins over, worst 0.377 ns) |
@@ -124,7 +124,8 @@ every sign-off check, setup and hold included, but the frozen M1 layer. The ring
 reset and the tag banks' live matches are mended, each with a bench step
 that fails on the RTL before the mend (`ring` and `reset_core` runs), and
 shift mode times every register (44,147 hold endpoints against 29,355 in
-functional mode). The base of that RTL was laid out from an empty build
+functional mode in release-07; 13,307 `clk_core` registers in the mean
+arrival of both modes in release-08's hand-off views). The base of that RTL was laid out from an empty build
 folder in release-07 and given the timing ECO in release-08.
 
 Open (`signoff/pending` lists each miss with its figure):
