@@ -113,7 +113,7 @@ modes. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs carry 4 fF.
    ==================================== ============ ===== ============= =============
 
 ``scan_en`` is held at 0 in functional mode. In shift mode it takes the
-shift budget against both clocks and is timed as data to the SE pin of every
+shift budget against ``clk_core`` and is timed as data to the SE pin of every
 scan flop and clock gate. ``rst_core_n`` and ``rst_ring_n`` are asynchronous. Each reaches
 only the first flop of its synchronizer, over a path bounded to 937.5 ps.
 

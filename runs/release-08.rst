@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. release-08.rst - timing ECO on release-07's base, both revisions signed off
+.. release-08.rst - timing ECO on release-07's base, respin on the new base
 .. ===========================================================================
 
 ==================================================================
@@ -127,7 +127,7 @@ and the four-state run passed.
 5 Respin
 ========
 
-The respin was built with ``make respin`` on the signed-off base, from the
+The respin was built with ``make respin`` on the base that passed ``signoff run``, from the
 patched RTL and its netlist of release-07's build. The issue rule's step
 ran its session on the base (21 spare cells, 2 flops, in 10 groups; 67
 nets touched, 39 more released for M2 over the used spares) and routed in

@@ -35,8 +35,6 @@ read_sdc $bare_sdc
 
 # Early and late arrival of the rising edge at each register clock pin,
 # SRAM macros aside. Their midpoint must be sign-off's mean arrival.
-# In shift mode the clock gates pass no rising edge in OpenSTA, so their
-# registers have no arrival and are left out, as sign-off leaves them out.
 source $handoff_sdc::signoff_helper
 set means [dict create]
 foreach clock [all_clocks] {

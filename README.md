@@ -13,21 +13,24 @@ at 1,066.7 MHz with 19 SRAM macros.
 
 ## Targets and results
 
-The base is **signed off**; the respin is not, on its frozen M1 layer
-alone. Commit `f7a5c8e` mends two RTL faults that failing bench runs
-showed (a ring read whose handshake starts during a core reset returned the
-old data, and the tag banks kept their live CAM matches through a reset),
-and the shift-mode constraints leave `scan_en` free, so that shift mode
-times every register, those behind the clock gates too. The base of that
-RTL was laid out from an empty build folder in run release-07 (SIGNOFF FAIL
-on setup, hold and the slew of the `scan_en` tree), and in run release-08 a
-timing ECO stage on its routed database mended all three: `signoff run`
-ends **SIGNOFF PASS** on that base, with setup +3.2 ps at SS and hold
-+3.8 ps at FF in both modes. The respin was rebuilt on that base in
-release-08 from spare cells only; it meets setup and hold and passes every
-other check, but 22 M1 shapes differ from the base (63 VIA12 changes in
-sign-off's count), so its sign-off stays open on the frozen M1 layer, as in
-release-06.
+The design is **not signed off**. `signoff run` ends **SIGNOFF PASS** on
+the base of release-08, whose timing ECO's setup swap was run by hand with
+the stage's command, and no `make signoff` of this commit has run (two of
+the respin's route attempts were also run by hand, as its driver makes
+them). The respin of release-08 ends SIGNOFF OPEN on its
+frozen M1 layer alone, and the rows of `signoff/pending` stand (listed
+under Status below). Commit `f7a5c8e` mends two RTL faults that failing
+bench runs showed (a ring read whose handshake starts during a core reset
+returned the old data, and the tag banks kept their live CAM matches
+through a reset), and the shift-mode constraints leave `scan_en` free, so
+that shift mode times every register, those behind the clock gates too.
+The base of that RTL was laid out from an empty build folder in run
+release-07 (SIGNOFF FAIL on setup, hold and the slew of the `scan_en`
+tree), and in run release-08 a timing ECO stage on its routed database
+mended all three, with setup +3.2 ps at SS and hold +3.8 ps at FF in both
+modes. The respin was rebuilt on that base in release-08 from spare cells
+only; it meets setup and hold and passes every other check, but 22 M1
+shapes differ from the base (63 VIA12 changes in sign-off's count).
 `v1.0` is tagged on `29d1b5d`, the records of release-02. The project's own
 clock-tree and spare-flop checks still fail, and the respin's registers keep
 less setup slack in the base than the specification asks (below). Every
@@ -119,7 +122,7 @@ base, of the mended RTL and constraints, with every register timed in shift
 mode. The respin's two changes are
 built from spare cells only and routed with no marker in the router's
 incremental mode, with the base's M1 held since release-05; in release-08,
-on the signed-off base, they are equivalent to the patched RTL and pass
+on the base that passed `signoff run`, they are equivalent to the patched RTL and pass
 every sign-off check, setup and hold included, but the frozen M1 layer. The ring read during a core
 reset and the tag banks' live matches are mended, each with a bench step
 that fails on the RTL before the mend (`ring` and `reset_core` runs), and
