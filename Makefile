@@ -11,7 +11,7 @@ RTL     := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("des
 .PHONY: help lint cases check-cases model-test model bench function early \
         check-floorplan check-floorplan-bad check-layout check-layout-bad \
         check-clocks check-clocks-bad \
-        scan-shift scan-shift-bad check-resets fourstate check-eco-drc ci signoff
+        scan-shift scan-shift-bad check-resets fourstate check-eco-drc bench-scan-en-bad ci signoff
 
 help:
 	@echo "targets: lint cases check-cases model-test model bench function"
@@ -58,6 +58,28 @@ bench:
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/function
+
+# The bench's scan_en check (tb/elnath_tmu_tb.sv), which stands behind the
+# layout SDC's setup false path from scan_en: the basic run must pass, and
+# the same run with scan_en raised for one cycle at the functional period
+# must fail on that check. The bench is built with Verilator and the
+# macros' and clock gates' models in tb/.
+BENCH_SCAN_EN := build/bench_scan_en
+BENCH_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+bench-scan-en-bad:
+	@mkdir -p $(BENCH_SCAN_EN)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir $(BENCH_SCAN_EN)/obj --cc --main --exe --build -j $(NUM_CORES) \
+	  --prefix Vbench --top-module elnath_tmu_tb -o bench -O1 \
+	  tb/macros/*.v tb/cells/*.v $(RTL) $(BENCH_FILES) > $(BENCH_SCAN_EN)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_SCAN_EN)/build.log; exit 1; }
+	$(BENCH_SCAN_EN)/obj/bench +test=basic > $(BENCH_SCAN_EN)/good.log 2>&1 || { tail -20 $(BENCH_SCAN_EN)/good.log; exit 1; }
+	grep -qx 'BENCH PASS' $(BENCH_SCAN_EN)/good.log
+	$(BENCH_SCAN_EN)/obj/bench +test=basic +scan_en_pulse=300 > $(BENCH_SCAN_EN)/bad.log 2>&1 || true
+	grep -q '^BENCH FAIL scan_en changed to 1 with clk_core at a period of' $(BENCH_SCAN_EN)/bad.log
+	! grep -qx 'BENCH PASS' $(BENCH_SCAN_EN)/bad.log
+	@echo "bench-scan-en-bad: the basic run passes, and fails on scan_en raised at the functional period"
 
 early: $(PNR_DIR)/3_1_place_global.odb
 	signoff run $(CONFIG) --early $(PNR_DIR)/3_1_place_global.odb --out build/signoff/early
@@ -187,4 +209,4 @@ signoff: $(PNR_DIR)/6_final.gds
 # ---------------------------------------------------------------------------
 
 ci: model-test check-cases function ci-place early check-floorplan-bad check-layout-bad \
-    check-clocks-bad check-resets fourstate check-eco-drc m1-hold-case
+    check-clocks-bad check-resets fourstate check-eco-drc m1-hold-case bench-scan-en-bad

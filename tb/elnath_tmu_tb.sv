@@ -258,6 +258,48 @@ module elnath_tmu_tb;
   endfunction
 
   // ===========================================================================
+  // scan_en
+  // ===========================================================================
+  // The layout stages' constraints (constraints/elnath_tmu_flow.sdc) leave
+  // the setup of every path from scan_en to shift mode, whose clocks run at
+  // the shift period of 10 ns (set_false_path -setup -from scan_en, inside
+  // clk_core). That holds only while scan_en changes with clk_core running
+  // no faster than the shift period. Every run checks each change of scan_en
+  // against the last two rising edges of clk_core. The functional runs hold
+  // scan_en at 0. +scan_en_pulse=N raises it for one clk_core cycle from
+  // cycle N at the functional period, which must fail the run
+  // (make bench-scan-en-bad).
+  localparam realtime SHIFT_PERIOD_NS = 10.0;
+
+  realtime core_rise_last   = 0.0;
+  realtime core_rise_before = 0.0;
+  int      scan_en_changes  = 0;
+  int      scan_en_pulse    = 0;
+
+  always @(posedge clk_core) begin
+    core_rise_before = core_rise_last;
+    core_rise_last   = $realtime;
+  end
+
+  always @(scan_en) begin
+    scan_en_changes++;
+    if (core_rise_before > 0.0 && core_rise_last - core_rise_before < SHIFT_PERIOD_NS) begin
+      fail($sformatf("scan_en changed to %b with clk_core at a period of %0.4f ns, below the shift period of %0.1f ns",
+                     scan_en, core_rise_last - core_rise_before, SHIFT_PERIOD_NS));
+    end
+  end
+
+  initial begin
+    if ($value$plusargs("scan_en_pulse=%d", scan_en_pulse)) begin
+      wait (cycle >= scan_en_pulse);
+      @(negedge clk_core);
+      scan_en = 1'b1;
+      @(negedge clk_core);
+      scan_en = 1'b0;
+    end
+  end
+
+  // ===========================================================================
   // Fragment driver and sample checker
   // ===========================================================================
 

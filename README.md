@@ -123,7 +123,11 @@ mode. The respin's two changes are
 built from spare cells only and routed with no marker in the router's
 incremental mode, with the base's M1 held since release-05; in release-08,
 on the base that passed `signoff run`, they are equivalent to the patched RTL and pass
-every sign-off check, setup and hold included, but the frozen M1 layer. The ring read during a core
+every sign-off check, setup and hold included, but the frozen M1 layer. The layout stages' setup false path from `scan_en`
+(inside `clk_core`) stands on a bench check: every bench run checks each
+change of `scan_en` against the period of `clk_core`, and
+`make bench-scan-en-bad` shows the check failing on a change at the
+functional period. The ring read during a core
 reset and the tag banks' live matches are mended, each with a bench step
 that fails on the RTL before the mend (`ring` and `reset_core` runs), and
 shift mode times every register (44,147 hold endpoints against 29,355 in
@@ -133,11 +137,6 @@ folder in release-07 and given the timing ECO in release-08.
 
 Open (`signoff/pending` lists each miss with its figure):
 
-- The layout stages' SDC false-paths the setup of `scan_en` and its paths
-  into `clk_ring` registers, with written reasons, because the functional
-  SDC holds `scan_en` at 0 and shift mode times both at 100 MHz in
-  sign-off. No proof or bench assertion stands behind the setup exception,
-  which lies inside `clk_core`; sign-off's own constraints carry neither.
 - The respin of release-08 is not signed off: its frozen M1 layer differs
   from the base in 22 shapes (63 VIA12 changes in sign-off's count). The
   shapes were counted, not classified, in this run; in release-06 each was
@@ -227,6 +226,7 @@ on good and bad reports, and its round driver and the respin's incremental-route
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the Murphi models of the miss protocol (about six minutes) |
 | `make bench` | the twelve bench runs under `signoff` |
+| `make bench-scan-en-bad` | the bench's `scan_en` check, which stands behind the layout SDC's setup false path from `scan_en`: the basic run built with Verilator must pass, and fail when `scan_en` is raised for one cycle at the functional period (part of `make ci`) |
 | `make scan-shift` | shift simulation through every scan chain of the stitched netlist |
 | `make respin` | the two-change respin: patched RTL and its netlist, the issue-rule ECO on the routed base, the fill-error ECO on its result (each routed in the router's incremental mode with the base's M1 held, `flow/respin_settings.tcl`), GDS, and the equivalence and frozen-layout checks of `signoff/elnath_tmu_respin.toml` |
 | `make respin-rewired` | both ECOs ahead of their detailed routes, with the same checks |
