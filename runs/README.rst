@@ -185,6 +185,8 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
                          sign-off of                                                +3.0 ps, hold met, SIGNOFF
                          both revisions                                             OPEN on 63 M1 changes (22
                                                                                     shapes)
+   respin-09    59b6c5e  ECO detailed   --        --         --     --       18     V1 caps in the M1 hold; not
+                         route                                                      converged in 4 attempts
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits

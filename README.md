@@ -143,8 +143,9 @@ Open (`signoff/pending` lists each miss with its figure):
   a new VIA12 enclosure where the M1 hold was released round V1 markers
   (release-08 released it round 54 markers for the issue rule and 6 for
   the status bit) or on a spare output pin where the hold's band does not
-  fit. Keeping the band on release and V1 end caps on
-  pins without a cut are not yet tried. The new VIA12 on each used spare
+  fit. V1 end caps on every pin, kept where the hold was
+  released, were tried in run respin-09 and did not converge in four
+  attempts (23, 14, 19 and 18 markers), so they are not in the flow. The new VIA12 on each used spare
   cell's output is a V1 cut that the requirements allow, but sign-off
   counts it on M1; that remainder would be a tool item once the M1 mask is
   identical.
@@ -152,6 +153,9 @@ Open (`signoff/pending` lists each miss with its figure):
   in shift mode, since its configuration still listed the reset pins for
   functional mode only; the entry names both modes since the commit of
   the run record, and the respin's figures above are of the run with it.
+- The bench gained the `scan_en` check after release-08's sign-off runs;
+  `make function` (lock, design, bench, coverage, mutants) passed on it,
+  but the full `signoff run` of both revisions was not repeated.
 - No `make signoff` of the current commit has run, and the base has not
   been laid out from an empty folder with the timing ECO: release-08 ran
   the timing ECO and the final stage in release-07's build, whose stages up
