@@ -29,9 +29,10 @@ PNR_COMMON    := flow/settings.tcl $(PNR_SCRIPTS)/libraries.tcl
 # last misses of the extracted route and routes again, and the hold swap
 # mends the hold misses of that route by swapping hold buffers, without new
 # wires. The timing ECO then repairs what is left on that database
-# (setup, hold, and the slew of the scan-enable tree) and routes the
-# changed nets. FINAL_FROM=5_4_hold takes the hold swap's database as it
-# stands, FINAL_FROM=5_3_eco the route ECO's, FINAL_FROM=5_2_route the
+# (setup, hold, among them the hold misses on paths with no hold buffer to
+# swap, and the slew of the scan-enable tree) and routes the changed nets.
+# FINAL_FROM=5_4_hold takes the hold swap's database as it stands, and
+# the hold swap then fails on a hold miss left; FINAL_FROM=5_3_eco the route ECO's, FINAL_FROM=5_2_route the
 # detailed route.
 FINAL_FROM    ?= 5_5_timing
 PNR_ENV       := FINAL_FROM=$(FINAL_FROM) PNR_DIR=$(abspath $(PNR_DIR)) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
@@ -118,9 +119,13 @@ $(PNR_DIR)/eco_detail.sha256: $(PNR_DIR)/5_3_eco_repair.odb $(PNR_DIR)/cell_v1_c
                               $(PNR_SCRIPTS)/eco_rounds.sh flow/route_eco_settings.tcl pnr-force
 	$(pnr_stamp)
 
+# The hold swap fails on a hold miss left only where the final stage takes
+# its database (FINAL_FROM=5_4_hold), so FINAL_FROM is part of its stamp.
 $(PNR_DIR)/hold.sha256: $(PNR_DIR)/5_3_eco.odb $(PNR_SDC) $(PNR_COMMON) \
                         $(PNR_SCRIPTS)/hold_swap.tcl flow/hold_swap_settings.tcl pnr-force
-	$(pnr_stamp)
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out pnr-force,$^); echo "FINAL_FROM $(FINAL_FROM)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(PNR_DIR)/timing.sha256: $(PNR_DIR)/5_4_hold.odb $(PNR_DIR)/cell_v1_cuts.tcl $(PNR_SDC) $(PNR_COMMON) \
                           $(PNR_SCRIPTS)/timing_eco.tcl $(PNR_SCRIPTS)/extract_hold.tcl $(PNR_SCRIPTS)/eco_route.tcl \
@@ -202,10 +207,11 @@ $(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/eco_detail.sha256
 
 # Hold misses of the route ECO's route, mended by hold-buffer swaps at SS,
 # TT and FF (flow/hold_swap_settings.tcl); sign-off's worst hold in
-# release-04 was at TT
+# release-04 was at TT. A miss left is reported on the stage's "left" line
+# and repaired by the timing ECO stage that follows (hold_swap.tcl).
 $(PNR_DIR)/5_4_hold.odb: $(PNR_DIR)/hold.sha256
 	$(call pnr_stage,hold_swap,5_4_hold,ss tt ff)
-	@grep -E '^(before|after|round)' $(PNR_DIR)/reports/5_4_hold.rpt
+	@grep -E '^(before|after|round|left)' $(PNR_DIR)/reports/5_4_hold.rpt
 
 # Last setup, hold and slew misses of the hold swap's database, repaired
 # in one session (timing_eco.tcl); the changed nets are then routed by

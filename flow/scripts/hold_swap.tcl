@@ -13,8 +13,12 @@
 # the cell keeps hold_swap_setup_margin ps of setup slack. Writes 5_4_hold.odb (the
 # swaps made on a fresh copy of 5_3_eco.odb, since extraction rewrites the
 # router patches of the session's database) and
-# reports/5_4_hold.rpt; a hold miss left after the last round fails the
-# stage.
+# reports/5_4_hold.rpt. A hold miss left after the last round, on a path
+# with no hold buffer to swap, is written to the report with its figure
+# and left to the timing ECO stage, which repairs hold with new buffers
+# and routes them (timing_eco.tcl), and then to the final stage's report
+# and sign-off. Where the final stage takes this database as it stands
+# (FINAL_FROM=5_4_hold), a hold miss left fails the stage.
 
 source [file join [file dirname [info script]] libraries.tcl]
 source $flow_dir/hold_swap_settings.tcl
@@ -375,5 +379,9 @@ odb::write_db $out_db $pnr_dir/5_4_hold.odb
 odb::dbDatabase_destroy $out_db
 file delete $spef
 if {$worst_hold < 0} {
-  error "hold swap: hold still missed by [format %.1f [expr {-$worst_hold}]] ps"
+  set final_from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : {5_5_timing}}]
+  if {$final_from eq "5_4_hold"} {
+    error "hold swap: hold still missed by [format %.1f [expr {-$worst_hold}]] ps"
+  }
+  report_line "left: hold missed by [format %.1f [expr {-$worst_hold}]] ps, for the timing ECO stage"
 }

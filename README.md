@@ -225,8 +225,8 @@ on good and bad reports, and its round driver and the respin's incremental-route
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis in OpenROAD-flow-scripts |
-| `make floorplan`, `pdn`, `place`, `scan`, `cts`, `groute`, `route`, `route-eco`, `hold-swap`, `timing-eco`, `final` | the project's own OpenROAD stages, each saving a database; `final` fills the route and writes the GDS; `route-eco` repairs hold, slew and port skew on the extracted route and routes the whole design again, globally and in detail, with the cells' V1 cuts that their LEF omits blocked and VIA12 cuts asked to stay in the cells' pins; `hold-swap` mends the hold misses of that route by swapping hold buffers (and, on a port path with none, the port's input buffer) to a slower cell of the same outline, without new wires; `timing-eco` repairs slew, setup and hold on the hold swap's extracted database, routes the changed nets in the router's incremental mode and swaps SLVT masters of the same outline onto the paths still short of setup; `final` reads its database (`FINAL_FROM=5_4_hold`, `5_3_eco` or `5_2_route` takes an earlier one) |
-| `make signoff` | the flow from a clean checkout to GDS, then `signoff run` with every check and the project's own checks (layout, clock tree, scan shift, resets, four-state); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make floorplan`, `pdn`, `place`, `scan`, `cts`, `groute`, `route`, `route-eco`, `hold-swap`, `timing-eco`, `final` | the project's own OpenROAD stages, each saving a database; `final` fills the route and writes the GDS; `route-eco` repairs hold, slew and port skew on the extracted route and routes the whole design again, globally and in detail, with the cells' V1 cuts that their LEF omits blocked and VIA12 cuts asked to stay in the cells' pins; `hold-swap` mends the hold misses of that route by swapping hold buffers (and, on a port path with none, the port's input buffer) to a slower cell of the same outline, without new wires, and reports a miss that it cannot mend on its `left` line for `timing-eco` (with `FINAL_FROM=5_4_hold` such a miss fails the stage); `timing-eco` repairs slew, setup and hold on the hold swap's extracted database, routes the changed nets in the router's incremental mode and swaps SLVT masters of the same outline onto the paths still short of setup; `final` reads its database (`FINAL_FROM=5_4_hold`, `5_3_eco` or `5_2_route` takes an earlier one) |
+| `make signoff` | the flow from a clean checkout to GDS, then `signoff run` with every check and the project's own checks (layout, clock tree, scan shift, resets, four-state), then the respin and its `signoff run`; every part runs, and the target exits non-zero if any part fails (the clock-tree and spare-flop checks and the respin's frozen M1 fail as listed under Status); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the Murphi models of the miss protocol (about six minutes) |
 | `make bench` | the twelve bench runs under `signoff` |
