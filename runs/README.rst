@@ -187,6 +187,9 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
                                                                                     shapes)
    respin-09    59b6c5e  ECO detailed   --        --         --     --       18     V1 caps in the M1 hold; not
                          route                                                      converged in 4 attempts
+   clean-02     788013a  route ECO      +1.4      0.0        +5.0   --       --     empty build folder; equal
+                         repair, full                                               to release-07 at every
+                         route running                                              stage read
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -363,3 +366,8 @@ Release-08 adds the timing ECO stage (``854a5a4``, ``d3cfec5``) and runs it
 and the final stage in release-07's build, signs the base off, and builds
 the respin on it (record *Run release-08: timing ECO on the base, respin on
 the new base*).
+
+Clean-02 runs the base flow from an empty build folder, to find how far
+``make signoff`` gets with the hold swap change of ``29201f3`` (record
+*Run clean-02: the base flow from an empty build folder, to the hold
+swap*).

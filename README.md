@@ -15,9 +15,12 @@ at 1,066.7 MHz with 19 SRAM macros.
 
 The design is **not signed off**. `signoff run` ends **SIGNOFF PASS** on
 the base of release-08, whose timing ECO's setup swap was run by hand with
-the stage's command, and no `make signoff` of this commit has run (two of
+the stage's command, and no `make signoff` has run to its end (two of
 the respin's route attempts were also run by hand, as its driver makes
-them). The respin of release-08 ends SIGNOFF OPEN on its
+them). Run clean-02 ran the base flow from an empty build folder into the
+route ECO's full route, whose stages the hold swap change leaves as they
+were, with the same readings as release-07 at every stage so far; the hold swap, timing ECO, final stage and sign-off have not
+run on it. The respin of release-08 ends SIGNOFF OPEN on its
 frozen M1 layer alone, and the rows of `signoff/pending` stand (listed
 under Status below). Commit `f7a5c8e` mends two RTL faults that failing
 bench runs showed (a ring read whose handshake starts during a core reset
@@ -156,8 +159,12 @@ Open (`signoff/pending` lists each miss with its figure):
 - The bench gained the `scan_en` check after release-08's sign-off runs;
   `make function` (lock, design, bench, coverage, mutants) passed on it,
   but the full `signoff run` of both revisions was not repeated.
-- No `make signoff` of the current commit has run, and the base has not
-  been laid out from an empty folder with the timing ECO: release-08 ran
+- No `make signoff` has run to its end, and the base has not been laid
+  out from an empty folder with the timing ECO. Run clean-02 ran the
+  stages from an empty build folder through the route ECO's repair, whose
+  readings equal release-07's (setup +1.4 ps, hold +5.0 ps), and its full
+  route was running when this was written. The base whose sign-off is
+  given above was built in parts: release-08 ran
   the timing ECO and the final stage in release-07's build, whose stages up
   to the hold swap are release-07's (release-07 ran its stages by their own
   targets from an empty folder, and its final stage by hand on the hold
@@ -206,12 +213,13 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It passed in a fresh clone of `92e67ae` with an empty HOME and only the
-system's directories on PATH in 14 min, running to its last target,
-`make m1-hold-case`, with no error (and in fresh clones of `aa42a54`,
-`be81033`, `c3de9cc`, `5989b25` and of `29d1b5d`, tag `v1.0`, before).
-Later commits change the sign-off configurations, records and documents
-only.
+It passed in a fresh clone of `788013a` with the hold swap change of
+`29201f3` applied, with an empty HOME and only the system's directories on
+PATH, in 23 min beside a layout run, running to its last target, `make
+bench-scan-en-bad`, with no error (run clean-02; before, in fresh clones
+of `92e67ae`, `aa42a54`, `be81033`, `c3de9cc`, `5989b25` and of
+`29d1b5d`, tag `v1.0`). Later commits change the run records and
+documents only.
 It runs the model tests, checks that the committed cases equal the
 generator's output, runs `signoff run signoff/elnath_tmu.toml --only
 lock,design,bench,coverage,mutants`, takes the flow through global
