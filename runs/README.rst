@@ -187,9 +187,10 @@ worst of SS and FF. A dash marks a figure that the stage does not give.
                                                                                     shapes)
    respin-09    59b6c5e  ECO detailed   --        --         --     --       18     V1 caps in the M1 hold; not
                          route                                                      converged in 4 attempts
-   clean-02     788013a  route ECO      +1.4      0.0        +5.0   --       --     empty build folder; equal
-                         repair, full                                               to release-07 at every
-                         route running                                              stage read
+   clean-02     63d1083  hold swap      -13.6     --         -2.9   0        0      empty build folder; equal
+                                                                                    to release-07 at every
+                                                                                    stage; miss left to the
+                                                                                    timing ECO
    ============ ======== ============== ========= ========== ====== ======== ====== ==========================
 
 Runs place-02 to place-06 were made on working RTL between commits
@@ -369,5 +370,5 @@ the new base*).
 
 Clean-02 runs the base flow from an empty build folder, to find how far
 ``make signoff`` gets with the hold swap change of ``29201f3`` (record
-*Run clean-02: the base flow from an empty build folder, to the hold
+*Run clean-02: the base flow from an empty build folder, past the hold
 swap*).

@@ -2,9 +2,9 @@
 .. clean-02.rst - make signoff's flow from an empty build folder, in part
 .. ===========================================================================
 
-=====================================================================
-Run clean-02: the base flow from an empty build folder, to the hold swap
-=====================================================================
+=========================================================================
+Run clean-02: the base flow from an empty build folder, past the hold swap
+=========================================================================
 
 1 What ran
 ==========
@@ -14,7 +14,8 @@ was empty. ``make build/pnr/5_3_eco.odb`` ran the stages of ``788013a``
 from synthesis to the route ECO, on the committed thread counts (4 for the
 stages, 8 for the detailed routes), from 23:46 UTC on 2026-12-25. Those
 stages are the same in ``29201f3``, which changes the hold swap stage
-only. The machine has 15 cores of 2.0 GHz and 47 GB; its detailed routes
+only. ``make build/pnr/5_5_timing.odb`` on ``63d1083`` then ran the hold
+swap stage from 05:47 and went on into the timing ECO stage. The machine has 15 cores of 2.0 GHz and 47 GB; its detailed routes
 took about twice as long as release-07's.
 
 .. table:: Stages, their times and the flow's readings (SS and FF)
@@ -31,34 +32,44 @@ took about twice as long as release-07's.
    route ECO repair     03:27   6 min       setup +1.4 ps, hold +5.0 ps; 39
                                             hold buffers, 39 clock nets changed
                                             by the port balance
-   route ECO full route running  --          passes 1 to 3: 35,466, 7,188 and
-                                            5,359 violations (03:40 to 05:17)
+   route ECO full route 05:28   2 h 1 min   0 violations after 9 passes
+                                            (35,466, 7,188, 5,359, 295, 28, 8,
+                                            7, 7, 0)
+   hold swap            06:02   15 min      20 swaps; hold -2.9 ps and setup
+                                            -13.6 ps left (``left`` line)
    ==================== ======= =========== ======================================
 
 Every reading above equals release-07's for the same stage (run record
-release-07), as do the cell count and the route ECO's first-pass count
-(35,466 violations).
+release-07), as do the cell count and the route ECO's pass counts.
 
 2 Hold swap
 ===========
 
-The hold swap stage had not started when this record was committed; the
-route ECO's full route was in its fourth pass. Release-07's route ECO gave
-this stage a database on which 20 swaps left -2.9 ps of hold at FF on
-scan links with no hold buffer (record release-07), where ``788013a``'s
-stage stopped the flow. Since ``29201f3`` the stage reports such a miss on
-its ``left`` line and the timing ECO stage repairs it; that path of the
-stage has not yet been seen to run.
+The stage read -2.9 ps of hold and -13.6 ps of setup before its swaps,
+made 20 swaps, and read the same after them, as in release-07. Its
+report ends::
+
+   after: 20 cells swapped, worst hold slack -2.9 ps, worst setup slack -13.6 ps
+   left: hold missed by 2.9 ps, for the timing ECO stage
+
+and make went on to the timing ECO stage, whose extraction ended at 06:03.
+The same stage on the same database with ``FINAL_FROM=5_4_hold`` (run by
+hand into a folder of its own, beside the flow) failed as it must::
+
+   Error: hold_swap.tcl, 387 hold swap: hold still missed by 2.9 ps
+
+and exited with status 1. Its ``5_4_hold.odb`` equals the flow's byte for
+byte.
 
 3 Not run
 =========
 
-The timing ECO stage, the final stage, ``signoff run`` and the project's
-own checks on this base, and the respin, were not run from this build in
-this run: on this machine the route ECO's full route alone took more
-than 1 h 40 min, and the timing ECO's route and the respin's six route
-attempts take longer than the time that was left. No ``make signoff`` has
-run to its end.
+The timing ECO stage was running when this record was committed. Its
+result, the final stage, ``signoff run`` and the project's own checks on
+this base, and the respin, were not run from this build: on this machine
+the two detailed routes took 2 h 7 min and 2 h 1 min, and the respin's
+route attempts take longer than the session had left. No ``make signoff``
+has run to its end.
 
 ``.ci/run`` ran in a fresh clone of ``788013a`` with the hold swap change
 of ``29201f3`` applied, with an empty HOME and only the system's

@@ -17,10 +17,10 @@ The design is **not signed off**. `signoff run` ends **SIGNOFF PASS** on
 the base of release-08, whose timing ECO's setup swap was run by hand with
 the stage's command, and no `make signoff` has run to its end (two of
 the respin's route attempts were also run by hand, as its driver makes
-them). Run clean-02 ran the base flow from an empty build folder into the
-route ECO's full route, whose stages the hold swap change leaves as they
-were, with the same readings as release-07 at every stage so far; the hold swap, timing ECO, final stage and sign-off have not
-run on it. The respin of release-08 ends SIGNOFF OPEN on its
+them). Run clean-02 ran the base flow from an empty build folder past the hold
+swap, which hands its -2.9 ps hold miss to the timing ECO stage, with the
+same readings as release-07 at every stage; the timing ECO was running at
+this commit, and the final stage and sign-off have not run on it. The respin of release-08 ends SIGNOFF OPEN on its
 frozen M1 layer alone, and the rows of `signoff/pending` stand (listed
 under Status below). Commit `f7a5c8e` mends two RTL faults that failing
 bench runs showed (a ring read whose handshake starts during a core reset
@@ -161,9 +161,9 @@ Open (`signoff/pending` lists each miss with its figure):
   but the full `signoff run` of both revisions was not repeated.
 - No `make signoff` has run to its end, and the base has not been laid
   out from an empty folder with the timing ECO. Run clean-02 ran the
-  stages from an empty build folder through the route ECO's repair, whose
-  readings equal release-07's (setup +1.4 ps, hold +5.0 ps), and its full
-  route was running when this was written. The base whose sign-off is
+  stages from an empty build folder through the hold swap, whose readings
+  equal release-07's (setup -13.6 ps, hold -2.9 ps at FF, left to the
+  timing ECO stage); the timing ECO was running at this commit. The base whose sign-off is
   given above was built in parts: release-08 ran
   the timing ECO and the final stage in release-07's build, whose stages up
   to the hold swap are release-07's (release-07 ran its stages by their own
