@@ -2,9 +2,9 @@
 .. clean-02.rst - make signoff's flow from an empty build folder, in part
 .. ===========================================================================
 
-=========================================================================
+==========================================================================
 Run clean-02: the base flow from an empty build folder, past the hold swap
-=========================================================================
+==========================================================================
 
 1 What ran
 ==========
@@ -37,10 +37,14 @@ took about twice as long as release-07's.
                                             7, 7, 0)
    hold swap            06:02   15 min      20 swaps; hold -2.9 ps and setup
                                             -13.6 ps left (``left`` line)
+   timing ECO repair    06:16   14 min      setup -0.6 ps, hold +4.2 ps
+                                            unrouted; 53 cells legalized, 110
+                                            nets to route
    ==================== ======= =========== ======================================
 
-Every reading above equals release-07's for the same stage (run record
-release-07), as do the cell count and the route ECO's pass counts.
+Every reading up to the hold swap equals release-07's for the same stage
+(run record release-07), as do the cell count and the route ECO's pass
+counts.
 
 2 Hold swap
 ===========
@@ -64,8 +68,10 @@ byte.
 3 Not run
 =========
 
-The timing ECO stage was running when this record was committed. Its
-result, the final stage, ``signoff run`` and the project's own checks on
+The timing ECO's repair read as release-08's did (run record
+release-08), and so did the first attempt of its incremental route, which
+stopped on DRT-1231 at ``u_cache.u_tag.skid[692]$_DFF_P_/SE`` (06:31);
+the second attempt was running when this record was committed. The route's result, the final stage, ``signoff run`` and the project's own checks on
 this base, and the respin, were not run from this build: on this machine
 the two detailed routes took 2 h 7 min and 2 h 1 min, and the respin's
 route attempts take longer than the session had left. No ``make signoff``
