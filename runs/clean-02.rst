@@ -71,7 +71,8 @@ byte.
 The timing ECO's repair read as release-08's did (run record
 release-08), and so did the first attempt of its incremental route, which
 stopped on DRT-1231 at ``u_cache.u_tag.skid[692]$_DFF_P_/SE`` (06:31);
-the second attempt was running when this record was committed. The route's result, the final stage, ``signoff run`` and the project's own checks on
+the second attempt's first pass left 917 violations, as release-08's did,
+and its later passes were running when this record was committed. The route's result, the final stage, ``signoff run`` and the project's own checks on
 this base, and the respin, were not run from this build: on this machine
 the two detailed routes took 2 h 7 min and 2 h 1 min, and the respin's
 route attempts take longer than the session had left. No ``make signoff``
